@@ -1,0 +1,349 @@
+MSA interface
+=============
+
+The MSA takes mirror requests from eight pipe lanes (two per packet pipe), samples them per session, cuts each copy to the session's snap length, polices each session's byte budget and enqueues passing copies on four mirror-queue ports. A register port on its own clock configures sessions and budgets and reads the counters. This note gives what is seen at the ports and registers. It is the reference for the testbench and the reference model.
+
+All times are in cycles of ``core_clk`` unless ``reg_clk`` is named. Every field is unsigned.
+
+Ports of msa_top
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Main clock, 800 MHz in ``func``, 100 MHz in ``shift``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core_clk
+     - Synchronous reset of the core domain, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register port clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - reg_clk
+     - Synchronous reset of the register front end, active low
+   * - ``pipe<p>_lane<l>_valid``
+     - in
+     - 1
+     - core_clk
+     - Request offered, p = 0..3, l = 0..1
+   * - ``pipe<p>_lane<l>_ready``
+     - out
+     - 1
+     - core_clk
+     - Lane can take a request (driven from a flop)
+   * - ``pipe<p>_lane<l>_data``
+     - in
+     - 96
+     - core_clk
+     - Lane request word
+   * - ``enq<q>_valid``
+     - out
+     - 1
+     - core_clk
+     - Copy offered to mirror queue q = 0..3 (driven from a flop)
+   * - ``enq<q>_ready``
+     - in
+     - 1
+     - core_clk
+     - Mirror queue takes the copy
+   * - ``enq<q>_data``
+     - out
+     - 64
+     - core_clk
+     - Enqueued copy word (driven from flops)
+   * - ``reg_req``
+     - in
+     - 1
+     - reg_clk
+     - Register request, held until acknowledged
+   * - ``reg_write``
+     - in
+     - 1
+     - reg_clk
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 16
+     - reg_clk
+     - Register word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg_clk
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg_clk
+     - One-cycle acknowledgement
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg_clk
+     - Read data, valid while ``reg_ack`` is high, 0 otherwise
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable; 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs; held at 0 in the RTL until the chains are stitched
+
+Ports of msa_slice
+------------------
+
+The slice is hardened once and placed four times. Every port but the lanes is registered on both sides of the slice boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - Clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Slice reset from the top's reset register stage, active low
+   * - ``lane<l>_valid``, ``lane<l>_ready``, ``lane<l>_data``
+     - in, out, in
+     - 1, 1, 96
+     - Lane l = 0..1, as at the top
+   * - ``copy_valid``
+     - out
+     - 1
+     - Copy word valid (flop)
+   * - ``copy_data``
+     - out
+     - 62
+     - Copy word (flops)
+   * - ``copy_credit``
+     - in
+     - 1
+     - One pulse for each copy that leaves the top's spine FIFO of this slice
+   * - ``cfg_req``
+     - in
+     - 1
+     - One-cycle configuration request
+   * - ``cfg_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 11
+     - [10] region (0 descriptor, 1 lane counter), [9:0] session or counter
+   * - ``cfg_wdata``
+     - in
+     - 64
+     - Descriptor to write
+   * - ``cfg_ack``
+     - out
+     - 1
+     - One-cycle acknowledgement (flop)
+   * - ``cfg_rdata``
+     - out
+     - 64
+     - Read data, valid with ``cfg_ack`` (flops)
+   * - ``init_done``
+     - out
+     - 1
+     - High once the slice's memories have been cleared after reset (flop)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - Scan, as at the top
+
+Lane handshake
+--------------
+
+A request is transferred on a rising edge of ``core_clk`` at which ``valid`` and ``ready`` are both high. ``ready`` comes from a flop and does not depend on ``valid`` in the same cycle. The pipe may raise ``valid`` at any time and may drop it or change ``data`` while ``ready`` is low. Each lane has a skid FIFO of ``LANE_FIFO_DEPTH`` entries. ``ready`` is low while the lane's logic is in reset, until init is done, and when the FIFO cannot take a further request.
+
+Requests of one lane are handled in lane order. The two lanes of a slice are merged round-robin. When both lanes hold a request, the lane that did not issue last issues next, so the order between the lanes is set by that rule and is otherwise free.
+
+Request word (96 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [95:86]
+     - session
+   * - [85:72]
+     - length in bytes
+   * - [71:48]
+     - buffer handle
+   * - [47:40]
+     - source port (not used by the MSA)
+   * - [39:32]
+     - class and flags (not used by the MSA)
+   * - [31:0]
+     - timestamp (not used by the MSA)
+
+Sampling and truncation
+-----------------------
+
+Each request is looked up in the session descriptor of its session.
+
+* A request of a disabled session (enable = 0) is discarded. Its sampling counter is not changed.
+* For an enabled session with sampling interval N and counter C (16 bits, one per session): if N is 0 or 1, or C >= N - 1, the request is sampled and C is set to 0. Otherwise C is incremented by 1 and the request is discarded. Lowering N in mid-count therefore samples the next request when C already lies at or above the new N - 1.
+* A sampled request becomes a copy. With snap length S and request length L, the copy length is S when S is not 0 and L > S, and the copy is marked truncated. Otherwise the copy length is L and truncated is 0.
+
+A descriptor write does not change the sampling counter. After reset all counters are 0.
+
+Copy word between slice and top (62 bits), and at an enqueue port (64 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:62]
+     - source pipe (enqueue ports only, added by the top)
+   * - [61:52]
+     - session
+   * - [51:38]
+     - copy length in bytes
+   * - [37:14]
+     - buffer handle
+   * - [13:2]
+     - destination from the descriptor; [13:12] of the copy word (descriptor bits [11:10]) select the enqueue port
+   * - [1]
+     - truncated
+   * - [0]
+     - lane within the pipe
+
+Byte budget
+-----------
+
+Each session has one bank entry in bank session[2:0], word session[9:3]. The entry holds a credit level in bytes (20 bits), a burst limit B and a refill rate R in 16-byte units (16 and 12 bits), and a drop count (16 bits). Operations on one entry are applied one at a time in the bank's order, and each sees the result of every earlier one.
+
+* Copy of length L: if credit >= L the copy passes and credit becomes credit - L. Otherwise the copy is dropped and the drop count rises by 1, saturating at 65,535. A passing copy is enqueued on the port that its destination selects.
+* Refill: the bank visits its 128 words in turn in every eighth cycle, so each entry is refilled once every 1,024 cycles. A visit sets credit to min(credit + 16 x R, 16 x B), with the sum formed in 21 bits.
+* Register write: sets B and R and sets credit to 16 x B. The drop count is unchanged.
+* Drop count read: returns the drop count and sets it to 0 in the same operation, so no drop is lost or counted twice.
+
+Copies of one session from different pipes meet in one bank and are judged in the order in which they win the bank's round-robin input arbiter. Copies that pass leave through one enqueue port in that order. Copies of different sessions, or of one session whose requests came from different lanes, have no order at the enqueue port beyond this rule.
+
+Enqueue handshake
+-----------------
+
+A copy is transferred on a rising edge of ``core_clk`` at which ``enq<q>_valid`` and ``enq<q>_ready`` are both high. ``valid`` and ``data`` come from flops, do not depend on ``ready`` in the same cycle, and stay unchanged while ``valid`` is high and ``ready`` is low. Each copy is transferred exactly once. ``valid`` is low from reset until init is done.
+
+Register port
+-------------
+
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until a ``reg_clk`` cycle in which ``reg_ack`` is high. ``reg_rdata`` is valid in that cycle. ``reg_ack`` is high for exactly one cycle per request. ``reg_req`` high in the cycle after the acknowledgement starts the next request. While the core domain is in reset or init a request waits. The front end keeps at most one request in flight.
+
+Register map (word addresses; every register is 32 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x0000 + 2 x s
+     - DESC_LO[s]
+     - RW
+     - 0
+     - Descriptor bits [31:0] of session s = 0..1023. A write is held in a staging register in the register front end and does not change the descriptor. A read returns bits [31:0] of the committed descriptor of replica 0.
+   * - 0x0001 + 2 x s
+     - DESC_HI[s]
+     - RW
+     - 0
+     - Descriptor bits [63:32]. A write commits {write data, staging register} to session s in all four slice replicas. A read returns bits [63:32] of replica 0.
+   * - 0x1000 + s
+     - BUDGET[s]
+     - RW
+     - 0
+     - [31:16] burst limit B, [11:0] refill rate R, others 0. A write sets B and R and fills the credit to 16 x B. A read returns B and R.
+   * - 0x2000 + s
+     - DROPS[s]
+     - RC
+     - 0
+     - [15:0] drop count of session s, [31:16] 0. A read returns the count and clears it. A write has no effect.
+   * - 0x3000 + 16 x p + 8 x l + c
+     - LANE_COUNT[p][l][c]
+     - RO
+     - 0
+     - 32-bit wrapping counter of pipe p, lane l. c = 0: requests taken from the lane. c = 1: copies sent (sampled requests of enabled sessions). c = 2: copies truncated. c = 3 to 7 read 0.
+
+Any other address reads 0, and a write to it has no effect. Every request is acknowledged, writes with no effect included.
+
+Descriptor fields: enable [63], sampling interval N [47:32], snap length S [31:18], destination [11:0] with the enqueue port in [11:10]. Other bits are stored and read back but have no effect.
+
+The staging register is one register shared by all sessions, so the host writes the low half of a session and then its high half. The staging register lies in the ``reg_clk`` domain. A core reset between the two halves does not clear it, and the commit carries all 64 bits across.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - Descriptor commit against lookups of that session
+     - Each replica takes the 64-bit write in one cycle that belongs to configuration, between two issue slots. A request issued after that cycle in its slice uses the new descriptor, and one issued before uses the old. The four replicas commit within a few cycles of each other, so across pipes the switch-over point is free within that window. A descriptor is never seen half written.
+   * - Budget write or drop read against a copy or refill of the same entry
+     - Applied in the bank's order: refill has its own cycle, and in any other cycle a register operation goes ahead of a waiting copy. Each operation sees every earlier one, including B and R just written (a refill right after a budget write uses the new B and R).
+   * - Two pipes' copies of one session
+     - Judged in bank arbitration order, each against the credit that the previous left.
+   * - Two lanes of one slice
+     - Round-robin merge; each lane keeps its own order.
+   * - Two requests of one session in one slice
+     - The second sees the sampling counter that the first left, whatever their spacing.
+   * - Lane counter read against traffic
+     - Returns the value at one cycle; increments are never lost.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each is first passed through a two-flop synchronizer in its own domain. The slices receive ``core_rst_n`` through one further register stage in the top and one in the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``core_rst_n`` alone
+     - 16 ``core_clk`` cycles
+     - Every ``core_clk`` flop: lane FIFOs, pipelines, copy buffers, spine FIFOs, banks' pipelines and output FIFOs, enqueue registers, lane counters, the core side of the register port. After it ends, an init sequence writes 0 to every SRAM word (all sessions disabled, counters, credits, limits and drop counts 0), which takes 256 cycles for the descriptor replicas. A register request in flight is performed after init and then acknowledged. The staging register keeps its value.
+   * - ``reg_rst_n`` alone
+     - 4 ``reg_clk`` cycles
+     - The register front end: staging register, request and acknowledge state. A request cut off by it may or may not take effect in the core and never acknowledges a later request. Core traffic is not disturbed.
+
+No port accepts a transfer while the logic behind it is in reset or init: lane ``ready`` and ``enq<q>_valid`` are low, and ``reg_ack`` stays low.
+
+The core minimum of 16 cycles covers the two synchronizer stages, the two register stages to the slices, and one cycle in which every flop takes its reset with the clock gates open, with margin for the copy-credit loop, whose four cycles of flight are cleared on both sides. The register minimum of 4 cycles covers the two synchronizer stages and one cycle of reset inside the front end.

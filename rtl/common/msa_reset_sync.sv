@@ -1,0 +1,15 @@
+// Two-flop synchronizer for an active-low reset input.
+module msa_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst_n_out
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta      <= rst_n_in;
+    rst_n_out <= meta;
+  end
+
+endmodule
