@@ -1,0 +1,82 @@
+// Four-entry copy buffer whose head drives the credit-based copy port.
+module msa_slice_copy_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        push,
+  input  logic [61:0] push_copy,
+  input  logic        copy_credit,
+  output logic        copy_valid,
+  output logic [61:0] copy_data,
+  output logic [2:0]  count,
+  output logic        active
+);
+
+  localparam logic [1:0] CREDITS = 2'd3;   // entries of the top's spine FIFO
+
+  logic [61:0] entry [4];
+  logic [2:0]  count_next;
+  logic [1:0]  credit;
+  logic [1:0]  credit_next;
+  logic        credit_return;
+  logic        pop;
+  logic [2:0]  slot;
+
+  // The head entry is on the port while copy_valid is high and leaves at the next edge.
+  assign pop       = copy_valid;
+  assign copy_data = entry[0];
+
+  // OCCUPANCY AND CREDITS
+  always_comb begin
+    case ({push, pop})
+      2'b10:   count_next = count + 3'd1;
+      2'b01:   count_next = count - 3'd1;
+      default: count_next = count;
+    endcase
+  end
+
+  always_comb begin
+    case ({credit_return, pop})
+      2'b10:   credit_next = credit + 2'd1;
+      2'b01:   credit_next = credit - 2'd1;
+      default: credit_next = credit;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count         <= '0;
+      credit        <= CREDITS;
+      credit_return <= 1'b0;
+      copy_valid    <= 1'b0;
+    end else begin
+      count         <= count_next;
+      credit        <= credit_next;
+      credit_return <= copy_credit;
+      copy_valid    <= (count_next != 3'd0) & (credit_next != 2'd0);
+    end
+  end
+
+  // ENTRIES
+
+  // A new copy lands behind the last entry that stays, at the head when the buffer drains.
+  assign slot = pop ? count - 3'd1 : count;
+
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (push && slot == 3'(i))
+        entry[i] <= push_copy;
+      else if (pop && i < 3)
+        entry[i] <= entry[(i + 1) % 4];
+    end
+  end
+
+  assign active = (count != 3'd0) | copy_valid | credit_return;
+
+  // CHECKS
+  a_count_range : assert property (@(posedge clk) disable iff (!rst_n) count <= 3'd4);
+  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != 3'd4) || pop);
+  a_credit_range : assert property (@(posedge clk) disable iff (!rst_n)
+    credit_return && !pop |-> credit != CREDITS);
+  a_send_with_credit : assert property (@(posedge clk) disable iff (!rst_n) copy_valid |-> credit != 2'd0);
+
+endmodule
