@@ -103,8 +103,9 @@ module msa_slice
 
   // PIPELINE CLOCK GATE
 
-  // Open for a request arriving or held anywhere in the slice, a credit, a configuration
-  // access, init and reset, so nothing is stranded and every flop takes its reset.
+  // Opens for a request arriving or held anywhere in the slice, a returned credit, a
+  // configuration access, init and reset. Nothing may be stranded behind it, and every
+  // flop behind it must see its reset.
   assign pipe_enable = ~rst_n
                      | (|lane_valid)
                      | copy_credit

@@ -69,11 +69,15 @@ module msa_slice_cfg (
     end
   end
 
-  // Read data is 0 outside the acknowledgement cycle; it settles to 0 within two cycles of reset.
+  // Read data is 0 outside the acknowledgement cycle. It needs no reset because it is
+  // reloaded in every cycle that the pipeline clock runs, reset included.
   always_ff @(posedge clk) begin
     cfg_rdata <= rdata_next;
   end
 
   assign active = pending | read_wait | cfg_ack;
+
+  // CHECKS
+  a_one_in_flight : assert property (@(posedge clk) disable iff (!rst_n) cfg_req |-> !pending && !read_wait);
 
 endmodule

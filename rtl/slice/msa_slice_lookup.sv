@@ -145,7 +145,6 @@ module msa_slice_lookup (
   end
 
   // CHECKS
-  a_read_known : assert property (@(posedge clk) disable iff (!rst_n)
-    s1_valid & ~forward_hit |-> !$isunknown(rf_word));
+  a_word_known : assert property (@(posedge clk) disable iff (!rst_n) s1_valid |-> !$isunknown(word));
 
 endmodule
