@@ -1,0 +1,560 @@
+MSA plan
+========
+
+The MSA (mirror session and truncation arbiter) sits in the egress of the switch, between the four packet pipes and the queue manager. Every pipe offers mirror requests on two lanes. The MSA looks up each request's session, decides whether the request is sampled, cuts the copy to the session's snap length, charges the copy against the session's byte budget and enqueues the copies that pass on four mirror-queue ports. A register port on its own clock programs sessions and budgets and reads the counters. What is seen at the ports and registers is given in *MSA interface*. This note gives the implementation, its floorplan and clocking, and the derivation of its sizes and margins.
+
+The block is built in ASAP7 from LVT and RVT cells and the kit's SRAM macros, with no SLVT cell, at 800 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+Block and data flow
+-------------------
+
+We harden the pipe slice once and place it four times, one for each pipe. The top holds the budget banks, both crossbars, the enqueue ports and the register port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Placed
+     - Cells
+     - Macros
+   * - slice
+     - ``msa_slice``
+     - 4
+     - 24,000 estimated, 11,000 to 12,500 counted bottom-up
+     - 4 x ``fakeram_256x64`` (descriptor replica), 2 x ``fakeregfile_128x64`` (sampling counters)
+   * - top
+     - ``msa_top``
+     - 1
+     - 16,000 of its own, plus about 3,200 hold buffers and 1,152 port buffers
+     - 8 x ``fakeregfile_128x64`` (budget banks)
+
+A request takes this path:
+
+* Slice p takes pipe p's two lanes into two skid FIFOs and merges them round-robin into one lookup pipeline.
+* The lookup reads the session descriptor from the slice's own replica and the session's sampling counter, and turns a sampled request of an enabled session into a 62-bit copy.
+* The copy crosses to the top on a credit-based copy port and waits in a three-entry spine FIFO for its slice.
+* The input crossbar sends each copy to the bank of its session (session[2:0]). Each of the eight banks holds the entries of 128 sessions and has its own debit engine, which passes or drops the copy.
+* A passing copy goes through the bank's output FIFO and the output crossbar to the enqueue port that its destination selects, with the source pipe added in bits [63:62].
+* The register port crosses from ``reg_clk`` to ``core_clk`` and reaches the slices through their configuration ports and the banks through their engines.
+
+Slice pipeline
+--------------
+
+Each lane writes into a skid FIFO of ``LANE_FIFO_DEPTH`` entries of 96 bits, held in flops. Lane ``ready`` comes from a flop. It is low when the FIFO, counting the write of the current cycle, could not take one more request, and it is also forced low by the slice's registered reset and until init is done, so no request is taken on the edge at which the FIFO clears.
+
+A round-robin merge issues at most one request every two cycles. The cycle between two issue slots belongs to the configuration port, which reads or writes one word of the descriptor replica in it, so a configuration access waits at most two cycles and never takes an issue slot. With edge e as the issue edge, the stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - e
+     - issue
+     - Descriptor address sampled (session[9:8] selects one of the four SRAMs, session[7:0] the word). Counter address sampled (session[9:2] selects one of 256 words over the two register files, session[1:0] one of the four 16-bit counters in it).
+   * - e+1
+     - read
+     - Descriptor and counter word registered.
+   * - e+2
+     - decide and send
+     - Sampling decision, new counter word written back, copy length set to the snap length where it is shorter, copy written into the copy buffer.
+
+The counter write of one request lands on edge e+2, which is the read edge of the next issued request. The decide stage therefore forwards its counter word to the next request when both address the same word (session[9:2]). Issues are two cycles apart, so no other request can be caught. The register file model returns X for a word read on the edge that writes it, so a missing forward fails the testbench.
+
+The copy buffer has four entries and drives ``copy_valid`` and ``copy_data`` from flops. The slice sends a copy in any cycle in which it holds a credit. It leaves reset with three credits, spends one for each copy and gets one back for each ``copy_credit`` pulse. The merge issues only while the copy buffer has a free entry for every request in flight plus the new one, so the lookup pipeline never stalls with SRAM data in it.
+
+Each lane has three 32-bit wrapping counters in flops, read through the configuration port. After the slice leaves reset, an init sequencer writes zero to all 256 words of the four descriptor SRAMs and all 128 words of both counter files in parallel, which takes 256 cycles. Then ``init_done`` rises and the lanes may raise ``ready``.
+
+Top pipeline
+------------
+
+Each slice's copy port enters a three-entry spine FIFO, written straight from the slice pin. Each bank has a round-robin arbiter over the four spine FIFO heads whose copy has session[2:0] equal to the bank number. A copy that leaves its spine FIFO returns a ``copy_credit`` pulse to its slice. With edge A as the edge on which a bank's read address is sampled, the bank pipeline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - A
+     - bank read
+     - Arbiter grant, word session[9:3] sampled by the register file, credit pulse registered for the slice.
+   * - A+1
+     - read data
+     - Entry registered, merged with the forwards from the write-back and held registers, headroom 16 x (burst - rate) formed.
+   * - A+2
+     - decide
+     - Pass or drop, refill, register operation. The result register closes the one-cycle loop.
+   * - A+3
+     - write back and queue
+     - Result written to the register file. A passing copy is loaded into the enqueue port's output register, past the bank's output FIFO when that is empty, or else into the FIFO.
+
+Every eighth cycle belongs to the refill sweep. All eight banks share one sweep counter, which starts from zero when the top's init ends. Its low three bits mark the sweep cycle (value 7) and its upper seven bits give the word, so each entry is refilled once every 1,024 cycles. In the other cycles a register operation goes ahead of a waiting copy. The top's init sequencer clears the 128 words of every bank in parallel in 128 cycles, well inside the slices' 256.
+
+A bank grants a copy only while its output FIFO has a free entry for every copy in flight plus the new one. Sweep and register operations need no entry and never wait.
+
+Each enqueue port has an output crossbar arbiter, round-robin over the banks whose head copy has that port in destination [11:10], and a two-entry skid buffer. The output register drives ``enq<q>_valid`` and ``enq<q>_data`` from flops and advances on ``valid`` and ``ready`` at the pin. Only the arbiter uses a flopped copy of ``enq<q>_ready``, and the second entry absorbs its one-cycle lag.
+
+All copies of a session meet in one bank and leave through one enqueue port, so they leave in the order in which the bank decided them.
+
+Debit engine
+------------
+
+The one-cycle loop is the critical path of the design. The result register of one operation feeds the forward multiplexer, the 20-bit compare and subtract and the result select, and returns to the same register. The design review estimated it at about 600 ps at SS without SLVT, against 1,215 ps available.
+
+An operation reads at the end of cycle a, decides in cycle a+2 and writes at the end of cycle a+3. A later operation that reads at the end of cycle b sees the register file's data only for operations whose write landed before that edge. Every earlier operation whose write lands at or after the edge must be forwarded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Earlier operation read at the end of
+     - Its write lands
+     - Where the later operation takes it
+   * - b-1
+     - end of b+2
+     - The result register, through the loop multiplexer in the decide stage.
+   * - b-2
+     - end of b+1
+     - The result register as it stands in the write-back stage, merged in the read-data stage.
+   * - b-3
+     - end of b, the later read's own edge
+     - A held register that keeps the written entry one cycle more, merged in the read-data stage.
+   * - b-4 or earlier
+     - before the read
+     - The register file.
+
+In the read-data stage the newer of the two matches wins over the read data, so the decide stage chooses only between its own result register and one merged entry. This keeps the loop to a two-way multiplexer.
+
+Every operation takes part in the forward window, because every operation writes the whole entry back:
+
+* a copy, which lowers the credit or raises the drop count,
+* a refill, which raises the credit,
+* a budget write, which sets burst and rate and fills the credit,
+* a budget read, which writes the entry back unchanged,
+* a drop count read, which clears the drop count.
+
+The whole 64-bit entry is forwarded, with the headroom 16 x (burst - rate) that belongs to it. A budget write forms the headroom from its own burst and rate in its decide stage, so a refill one to three operations later compares against the new burst and rate and never against the headroom that its own read formed from the old entry. A forward of the credit alone would let a drop count clear be undone by a drop three cycles later, and a forward without the headroom would let a refill right after a budget write ignore the new burst (*MSA design review*, findings 1 and 12).
+
+The refill keeps its add out of the loop. The loop compares the forwarded credit with the headroom while the 21-bit sum credit + 16 x rate is formed beside it. If the credit does not exceed the headroom, the sum fits in 20 bits and is taken. Otherwise 16 x burst is taken. This equals min(credit + 16 x rate, 16 x burst). The headroom is a signed 21-bit value, because a rate above the burst makes it negative, and the refill must then set the credit to 16 x burst.
+
+Register port
+-------------
+
+The front end runs on ``reg_clk``. It holds the host's command in its own registers, together with the descriptor staging register, and passes each request to ``core_clk`` by a four-phase level handshake through two-flop synchronizers. Every request crosses, the low descriptor half included, so that all requests wait alike through a core reset and init and are acknowledged in order. These rules make the crossing safe:
+
+* The core captures the command once, in the cycle in which its synchronized request rises. That is at most three ``core_clk`` cycles (3.75 ns) after the front end raised the request, before any later ``reg_clk`` edge can change or clear the command.
+* The command and read-data buses are held stable while the level crosses. They are constrained by a maximum delay without clock skew of one ``core_clk`` period for the command and one ``reg_clk`` period for the read data, less than the two synchronizer stages that the level takes.
+* The core's read-data register has no reset. A core reset in the last cycles of a read then cannot change the word while the front end samples it.
+* A core operation takes at most 16 ``core_clk`` cycles from the synchronized request to the acknowledge level. The longest is a descriptor read from replica 0, at about 11 cycles (estimate).
+* If the request falls before the operation completes, the core completes the operation and raises no acknowledge.
+* The front end keeps a busy level from raising its request until it has seen the acknowledge fall, and takes no new request while busy.
+
+Sizes and margins
+-----------------
+
+Lane FIFO depth
+~~~~~~~~~~~~~~~
+
+Two entries would be enough for a registered ``ready``. The depth is the main size parameter of the slice. Every entry holds 96 scan flops with their load and read multiplexers, so four entries on both lanes move the slice by about 1,300 to 1,500 cells. We plan 16 entries, and the specification allows 12 to 20. At the merge's rate of one request every two cycles, 16 entries absorb a burst of 32 back-to-back requests on one lane while the other lane is idle.
+
+The depth is set from the first synthesis count, which has not been taken yet. It is chosen within 12 to 20 to bring the slice nearest the specification's estimate. The chosen depth and the corrected planned size are recorded in the run records of the first synthesis.
+
+Copy credit loop and spine FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy loaded into the slice's output flops on edge S is written into the spine FIFO on S+1 and can leave it on S+2, when the top registers its credit pulse. The slice registers the pulse on S+3 and can use the credit for a new copy on S+4, so the loop is four cycles.
+
+At one copy every two cycles, a credit is out for 4 + d cycles, where d is the number of cycles the copy waits at the spine FIFO head beyond the first. That needs (4 + d) / 2 credits. Three credits, and so three entries, carry the full rate with d up to 2, which covers a collision with another slice at the same bank together with a sweep cycle. Longer waits are taken up by the copy buffer.
+
+Copy buffer
+~~~~~~~~~~~
+
+When the merge decides to issue, the request issued two cycles earlier is still being written into the copy buffer. Two entries therefore keep the full rate while credits are at hand. The other two entries ride out a credit gap of up to four cycles, two issue slots, without closing the merge. A lost issue slot is never made up, because the slice issues at exactly the rate that the sustained workload offers.
+
+Bank output FIFO
+~~~~~~~~~~~~~~~~
+
+When a bank grants a copy, up to three earlier copies can be in its read-data, decide and write-back stages, and each may pass. Four entries hold those three and the new one, so a bank takes back-to-back copies as long as its passing copies go straight to the output register. A bank sees 0.25 copies a cycle at full load, so the rule rarely holds a copy back.
+
+Latency
+~~~~~~~
+
+Latency is counted from the cycle in which a request is on its lane with ``valid`` and ``ready`` high (cycle 0) to the first cycle in which its copy is on the enqueue port with ``enq<q>_valid`` high. Edge n ends cycle n-1. The worst uncontended case is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 1
+     - lane FIFO written
+   * - 2
+     - wait for the issue slot (worst case)
+   * - 3
+     - descriptor and counter addresses sampled
+   * - 4
+     - read data registered
+   * - 5
+     - decided and written into the copy buffer
+   * - 6
+     - spine FIFO written
+   * - 7
+     - the bank's sweep cycle, the copy waits (worst case)
+   * - 8
+     - bank address sampled
+   * - 9
+     - bank read data registered
+   * - 10
+     - decided
+   * - 11
+     - enqueue output register loaded, past the empty output FIFO
+
+The copy is on the port in cycle 11, against the specification's 12. A register operation on the same bank can add one more cycle, and we count it as contention. The testbench prints ``FIGURE latency_cycles N`` from an uncontended run that places the copy on every one of the eight sweep phases and reports the maximum.
+
+Throughput
+~~~~~~~~~~
+
+Each slice issues one request every two cycles, so the four slices make 2 copies a cycle, 1.6 G copies/s, when every session is enabled with interval 1 and enough credit. With sessions spread evenly, each bank sees 2 / 8 = 0.25 copies a cycle against a capacity of 7/8 = 0.875 (one cycle in eight is the sweep's), and each enqueue port 2 / 4 = 0.5 against 1. The testbench prints ``FIGURE copies_per_kcycle N``, the copies delivered at the enqueue ports per 1,000 cycles in the steady part of the sustained workload run, against a target of 2,000.
+
+Refill
+~~~~~~
+
+The sweep visits each of a bank's 128 entries once every 8 x 128 = 1,024 cycles, 1.28 us at 800 MHz. A rate of R adds 16 x R bytes per visit, which is R x 12.5 MB/s (R x 100 Mb/s). The largest rate, 4,095, gives about 410 Gb/s for one session. The largest burst of 65,535 units is 1,048,560 bytes, so a full bucket plus the largest refill reaches 1,048,560 + 65,520 = 1,114,080 bytes. That does not fit the 20-bit credit, and the sum is formed in 21 bits before the limit is applied (the largest possible sum is 1,048,575 + 65,520 = 1,114,095).
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Both resets pass through a two-flop synchronizer, so the chip may drive them without regard to the clock edge. The synchronizer and the reset register stages delay the start and the end of a reset by the same number of edges, so they do not shorten it. Counting from the first edge that samples ``core_rst_n`` low (edge 1), a reset L cycles long reaches the flops as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Path from the pin
+     - Reset on edges
+   * - top
+     - two synchronizer stages
+     - 3 to L+2
+   * - slices
+     - synchronizer, top reset register, slice reset register
+     - 5 to L+4
+   * - behind a coarse clock gate
+     - as their level, because the gate is enabled by the registered reset and latches the enable while the clock is low
+     - as their level
+
+The core minimum of 16 ``core_clk`` cycles comes from these needs:
+
+* Every flop must take at least one reset edge. An asynchronous assertion can lose one edge at the synchronizer, so L - 1 >= 1. The lane FIFO's write pointer meets this only because its gate is also enabled by the reset (*MSA design review*, finding 11).
+* The top and the slices must be in reset together while the copy credit loop empties. They overlap on edges 5 to L+2, which is L - 2 edges. We ask for a whole loop of four cycles in that overlap, although the registered ports strictly need one, so L - 1 - 2 >= 4 and L >= 7.
+* The slice's ``init_done`` must be low before the top samples it again after reset. The slice clears it on edge 5 and the top samples it from edge L+3, so L >= 3.
+* The core side of the register handshake (request synchronizer, operation state and acknowledge level) clears on one edge. The front end's request stays high and waits through reset and init, and is then performed. The acknowledge stays low for at least 16 + 256 cycles, about 34 ``reg_clk`` cycles, so a front end that waits for it to fall is always released.
+
+The largest need is 7 cycles, and 16 leaves 9 cycles of margin. 16 cycles are also two ``reg_clk`` periods.
+
+The register minimum of 4 ``reg_clk`` cycles comes from the handshake:
+
+* The front end's request and busy levels fall on its first reset edge and stay low until the reset ends, for at least L - 1 cycles.
+* The core needs up to 3 ``core_clk`` cycles to see the fall and up to 16 to finish an operation that it had already taken, which it then does not acknowledge. Its acknowledge is low after 19 ``core_clk`` cycles (23.75 ns).
+* The front end may raise a new request only after that, so 10 ns x (L - 1) >= 23.75 ns and L >= 4. Its acknowledge synchronizer is held in reset in the meantime and restarts on a true low, so no stale acknowledge can release the busy level or acknowledge the new request.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``core_clk``
+     - 1.25 ns
+     - 10 ns
+     - everything but the register front end
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns, from the same tester clock as ``core_clk``
+     - register front end
+
+Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes. In ``func`` the scan enable is 0, and in ``shift`` it is 1 with both clocks at 100 MHz from the tester. In ``shift`` the two clocks are timed as one, so the lockup latch at the end of chain 7 is checked for setup and hold. In ``func`` the two domains meet only at these crossings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - ``core_rst_n``
+     - pin, ``core_clk``
+     - two-flop synchronizer
+   * - ``reg_rst_n``
+     - pin, ``reg_clk``
+     - two-flop synchronizer
+   * - request level
+     - ``reg_clk``, ``core_clk``
+     - two-flop synchronizer
+   * - acknowledge level
+     - ``core_clk``, ``reg_clk``
+     - two-flop synchronizer
+   * - command (write, address, 64-bit data)
+     - ``reg_clk``, ``core_clk``
+     - held while the request level crosses, maximum delay 1.25 ns
+   * - read data (32 bits)
+     - ``core_clk``, ``reg_clk``
+     - held while the acknowledge level crosses, maximum delay 10 ns
+
+Port budgets of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's budgets are those of the specification (see *MSA integration notes*). The slice's own budgets follow from the top floorplan. Every slice port but the lanes is registered on both sides of the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Budget at the slice pin (``func``)
+     - Left inside the slice
+     - Left to the top
+   * - ``lane<l>_valid``, ``lane<l>_data``
+     - 700 ps input delay
+     - 515 ps from pin to FIFO flop or clock gate
+     - 75 ps for its port buffer and wire after the 625 ps budget at the top pin
+   * - ``lane<l>_ready``
+     - 700 ps output delay
+     - 515 ps from flop to pin
+     - 75 ps for its buffer and wire to the 625 ps budget at the top pin
+   * - ``copy_*``, ``cfg_*``, ``init_done``, ``core_rst_n``
+     - 750 ps input and output delay
+     - 465 ps between pin and flop
+     - about 715 ps across the channel
+   * - ``scan_in``, ``scan_out``, ``scan_en`` (``shift``)
+     - 2 ns input and output delay (20% of 10 ns)
+     -
+     -
+
+Each level charges its own 35 ps of uncertainty, so 465 + 715 + 2 x 35 = 1,250 ps on the registered paths. The flat timing check across the hierarchy confirms these paths with the real clock skew. In ``shift`` every other data port also gets 20% of the period. In ``func``, ``scan_en`` is held at 0, and ``scan_in`` and ``scan_out`` carry no functional data and are not timed.
+
+The lane FIFO's clock gate takes its enable from the lane's ``valid`` in the same cycle. That path has the 515 ps less the gate's setup and less the gate's earlier clock, since the gate sits above the FIFO's branch of the tree. The gate is therefore placed beside the lane pins.
+
+Floorplan
+---------
+
+The die is a wide rectangle of about 1.2:1. The first estimate is 265 x 220 um, which is fixed at RTL freeze from the first placement. Slices sit 2 x 2, slices 0 (north) and 1 in the west column and slices 2 (north) and 3 in the east column, each slice next to its pipe's pins. Slices 2 and 3 are mirrored about the y axis, so that their lane pins face the east die edge and their copy and configuration pins face the spine, as those of slices 0 and 1 do. The channel between the north and south slice of a column is at most 12 um. A strip 6 um wide along the west and east die edges holds the top's port buffers for the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Sum (estimate, 100 um slices)
+   * - width
+     - 6 (strip) + 100 (slice) + 53 (spine) + 100 (slice) + 6 (strip) = 265 um
+   * - height
+     - 4 (margin) + 100 (slice) + 12 (channel) + 100 (slice) + 4 (margin) = 220 um
+
+Utilization is the standard-cell area over the core area less the macros and their halos. We start each slice at 52% and size the spine for the same figure. The outlines below take 0.3645 um² for the scan flop ``SDFHx1``, about 0.08 um² for other cells, and the macro footprints of the kit's abstracts (16.72 x 42 um for the SRAM, 8.36 x 33.6 um for the register file) with a 2 um halo. They are estimates until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Standard cells (estimate)
+     - Macros with 2 um halos
+     - Area at 52%
+     - Side or width
+   * - slice at 12,000 cells
+     - 4,000 flops and 8,000 others at 0.08 um², about 2,100 um²
+     - 4 x 953 + 2 x 465 = 4,742 um²
+     - about 8,800 um²
+     - about 94 um square
+   * - slice at 24,000 cells
+     - 4,000 flops and 20,000 others, about 3,100 um²
+     - 4,742 um²
+     - about 10,600 um²
+     - about 103 um square
+   * - spine
+     - about 8,000 flops and 11,600 others, about 3,800 um²
+     - 8 x 465 = 3,720 um²
+     - about 11,100 um²
+     - about 52 um over a height of 212 um, 53 um in the die estimate
+
+The first die estimate takes 100 um slices. The slice and spine outlines are set from the first synthesis count with its scan flops, hold buffers and port buffers, and the die follows from them.
+
+Slice
+~~~~~
+
+The lane pins are on the slice's west edge with the FIFOs next to them. The lookup, sampling and copy stages run eastward to the copy and configuration pins on the east edge, which faces the spine. The clock pin is at the middle of the east edge.
+
+The six macros stand upright (long side vertical) along the north and south edges, with pin edges facing logic and never another macro. Along each edge, from west to east, there is a back-to-back pair of descriptor SRAMs, the west one with its pins to the west and the east one mirrored with its pins to the east, and then a sampling register file with its pins to the east. Every pin edge faces at least 10 um of logic, and every macro has a 2 um halo.
+
+Spine
+~~~~~
+
+The eight bank register files stand upright in two columns back to back on the spine's centre line, banks 0 to 3 in the west column and 4 to 7 in the east column, north to south. Their pins face outward to the debit engines, which sit beside them. The input crossbar lies between the engines and the slices' copy ports. The output crossbar and the enqueue registers are at the south end, next to the ``enq*`` pins, and the register port is at the north end, next to the ``reg_*`` pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Pitch
+   * - top west
+     - pipes 0 and 1
+     - 392
+     - M4, M6
+     - about 0.5 um along slices 0 and 1
+   * - top east
+     - pipes 2 and 3
+     - 392
+     - M4, M6
+     - about 0.5 um along slices 2 and 3
+   * - top south
+     - enqueue ports 0 to 3, west to east
+     - 264
+     - M5, M7
+     - about 0.2 um, centred on the spine
+   * - top north
+     - register port, clocks, resets, scan
+     - 104
+     - M5, M7
+     - about 0.5 um, centred on the spine
+   * - slice west
+     - lanes 0 and 1
+     - 196
+     - M4, M6
+     - about 0.5 um
+   * - slice east
+     - copy, configuration, ``init_done``, reset, clock, scan
+     - 226
+     - M4, M6
+     - about 0.4 um
+
+Routing and power
+-----------------
+
+Slices route on M1 to M6, and the top on M1 to M7. M8 and M9 carry only power.
+
+The slice grid has row rails on M1 and M2, vertical straps on M5 and horizontal straps on M6. The M5 straps also join the macros' supply pins, which are on M4. The M6 straps are the slice's supply pins. The top has the same rails and M5 and M6 straps in the spine and strips, and vertical M7 straps over the whole die that join the slices' M6 straps. An M8 and M9 mesh lies over the M7 straps.
+
+The mesh is fed at modelled bump sites on M9, at most 50 um apart for each rail. On the first die estimate this is an array of 6 x 5 sites for each rail, at a pitch of about 44 um, with VDD and VSS sites interleaved. Each site is spread over the M9 strap segments under its bump, because a point source would show a drop at the feed that the real bump does not have.
+
+The static IR budget is 2.5% per rail, 15.75 mV at 0.63 V. It is shared as 0.6% (3.8 mV) in the slice and 1.9% (12.0 mV) at the top, because the two drops add on the way from a bump to a slice cell, and the top carries the whole die's current through M9 while the slice's own drop is small. For the IR analysis each 256x64 SRAM draws 3.0 mW and each 128x64 register file 2.0 mW at full rate. That is 16 mW in each slice and 16 mW in the banks, 80 mW in all, about 127 mA at 0.63 V. The standard cells' power comes from the activity of the sustained workload run.
+
+Clock tree
+----------
+
+``core_clk`` enters at the centre of the north edge and runs down the spine to the die centre. From there a balanced H reaches the four slice clock pins at the middle of their east edges. The top's own leaves are delayed to match the slices' insertion delay, taken from the slice's timing views, so that skew across the hierarchy stays within 100 ps at every pair of registers, the slice port registers included. The SRAM and register file clock pins are leaves of the register tree, not of a separate macro tree. ``reg_clk`` enters on the north edge and has its own small tree in the register front end.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group with a load enable has an integrated clock gate (``ICGx1_ASAP7_75t_R`` behind a wrapper, SE from ``scan_en``). Coarse gates sit high in the tree, and their branches are balanced with the ungated leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Branch
+     - Enable
+   * - lane FIFO
+     - 2 per slice
+     - the lane's entries and write pointer
+     - the lane's ``valid`` in the same cycle, or the slice's registered reset
+   * - slice pipeline
+     - 1 per slice
+     - merge, read pointers, lookup stages, copy buffer, configuration, lane counters
+     - either lane FIFO not empty, a request in the lookup stages, the copy buffer not empty, a configuration request, init running, or the slice's registered reset
+   * - bank engine
+     - 1 per bank
+     - bank stages, forward and held registers, output FIFO
+     - a spine FIFO head for this bank, a register operation for it, its sweep cycle, a valid in any of its stages, its output FIFO not empty, or the top's registered reset
+
+A gate enabled by its upstream valid alone would lose the first request of a burst and strand a lone request, and flops behind a closed gate would never take their synchronous reset. Note that the bank engine's gate stays open until every stage valid has cleared. Its forward and held registers keep their valid bits behind the gate, so a stale entry could otherwise match a new operation when the gate reopens.
+
+Scan
+----
+
+Scan is full and mux-D, with ``SDFH`` cells and synchronous resets. Eight chains run from ``scan_in[i]`` through slices 0, 1, 3 and 2 and then the top's own flops to ``scan_out[i]``. The ``reg_clk`` flops form their own segment at the end of chain 7, behind a lockup latch that is transparent while ``core_clk`` is low. No chain ends on a synchronizer's first stage. The top's segments are balanced so that chain 7, with its ``reg_clk`` segment, is no longer than the others. With about 4,000 flops in each slice and 8,000 in the top (estimate), a chain holds about 3,000 flops.
+
+The kit's scan flop has only an inverted output, so a chain inverts where it passes one. The scan shift simulation expects at ``scan_out[i]`` the stream at ``scan_in[i]`` delayed by the chain's length and inverted when the number of scan flops in the chain is odd.
+
+Power
+-----
+
+Standard-cell power in idle, with both clocks running and no copies offered, must be at most 15% of the power at sustained full load. In idle these still switch:
+
+* the clock trunk and the branches down to the coarse gates, and the ungated flops (reset stages, synchronizers, lane ``ready`` flops, credit counters, sweep counter),
+* each bank engine for one cycle in eight, for the sweep's read and write of one entry,
+* the register front end on ``reg_clk``.
+
+The design review estimated idle at about 10% of full load. Both figures are taken from the same corner and clocks, with activity from the testbench.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Bottom-up count and additions
+   * - slice
+     - about 24,000 cells
+     - about 11,000 at depth 16, 12,500 at depth 20
+   * - top
+     - 16,000 cells of its own
+     - plus about 3,200 hold buffers on the register file inputs (the macros need 50 ps of hold) and 1,152 port buffers
+   * - whole design
+     - about 112,000 placed cells and 32 macros
+     -
+
+The bottom-up slice is about half the estimate, and the depth range cannot close that gap. At the first synthesis the planned size is corrected to the measured one, and nothing is added or removed to reach the estimate. Counts include scan flops, hold buffers and port buffers.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Checked by
+   * - setup
+     - met in ``func`` and ``shift`` at SS with OCV, both levels
+     - sign-off timing
+   * - hold
+     - met at SS and FF, both levels
+     - sign-off timing
+   * - SLVT instances
+     - none at any level
+     - the project's own count
+   * - idle power
+     - standard cells at most 15% of sustained full load
+     - the project's own power script
+   * - ``core_clk`` skew
+     - within 100 ps across the hierarchy
+     - sign-off skew at port registers and the flat timing check
+   * - static IR drop
+     - 0.6% in the slice, 1.9% at the top, 2.5% per rail in all
+     - sign-off IR check at each level
+   * - latency
+     - at most 12 cycles uncontended
+     - ``FIGURE latency_cycles``
+   * - throughput
+     - at least 2,000 copies per 1,000 cycles
+     - ``FIGURE copies_per_kcycle``
+   * - utilization
+     - 52% at the start in each slice
+     - the floorplan check in CI
+
+RTL freeze
+----------
+
+The freeze has not been declared yet. At the freeze we set ``LANE_FIFO_DEPTH``, fix the slice, spine and die outlines from the first placement and add the outline to the sign-off limits. Until then every figure in this note that is marked as an estimate stands as one.
