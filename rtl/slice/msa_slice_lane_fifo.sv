@@ -31,6 +31,8 @@ module msa_slice_lane_fifo #(
   logic [PTR_W-1:0]   write_ptr;
   logic [PTR_W-1:0]   read_ptr;
   logic [COUNT_W-1:0] count;
+  logic [COUNT_W-1:0] count_if_push;
+  logic [COUNT_W-1:0] count_if_idle;
   logic [COUNT_W-1:0] count_next;
   logic               full_next;
   logic               nonempty_next;
@@ -58,9 +60,11 @@ module msa_slice_lane_fifo #(
       write_ptr <= (write_ptr == LAST_ENTRY) ? '0 : write_ptr + 1'b1;
   end
 
+  // The entry under the write pointer is loaded whenever the lane is ready, so the late
+  // valid stays off the entry enables. That entry holds no request until the pointer moves on.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     always_ff @(posedge write_clk) begin
-      if (push && write_ptr == PTR_W'(i))
+      if (ready_q && write_ptr == PTR_W'(i))
         entry[i] <= in_data;
     end
   end
@@ -76,15 +80,12 @@ module msa_slice_lane_fifo #(
   end
 
   // OCCUPANCY AND READY
-  always_comb begin
-    case ({push, out_pop})
-      2'b10:   count_next = count + 1'b1;
-      2'b01:   count_next = count - 1'b1;
-      default: count_next = count;
-    endcase
-  end
 
-  // Valid arrives late, so it only selects between terms formed from flops.
+  // Valid arrives late, so it only selects between terms formed ahead of it.
+  assign count_if_push = out_pop ? count : count + ONE;
+  assign count_if_idle = out_pop ? count - ONE : count;
+  assign count_next    = push ? count_if_push : count_if_idle;
+
   assign full_next     = ~out_pop & ((count == FULL) | (push & (count == ALMOST_FULL)));
   assign nonempty_next = push | (count > ONE) | ((count == ONE) & ~out_pop);
 
