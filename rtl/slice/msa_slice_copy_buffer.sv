@@ -15,6 +15,7 @@ module msa_slice_copy_buffer (
 
   logic [61:0] entry [4];
   logic [2:0]  count_next;
+  logic        filled_next;
   logic [1:0]  credit;
   logic [1:0]  credit_next;
   logic        credit_return;
@@ -42,6 +43,9 @@ module msa_slice_copy_buffer (
     endcase
   end
 
+  // Push comes late from the sampling compare, so it enters last.
+  assign filled_next = push | (count > 3'd1) | ((count == 3'd1) & ~pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count         <= '0;
@@ -52,18 +56,19 @@ module msa_slice_copy_buffer (
       count         <= count_next;
       credit        <= credit_next;
       credit_return <= copy_credit;
-      copy_valid    <= (count_next != 3'd0) & (credit_next != 2'd0);
+      copy_valid    <= filled_next & (credit_next != 2'd0);
     end
   end
 
   // ENTRIES
 
-  // A new copy lands behind the last entry that stays, at the head when the buffer drains.
+  // The decide stage's word is loaded into the first free entry in every cycle, with or
+  // without push, to keep the late push off the entry selects. Only push moves the count.
   assign slot = pop ? count - 3'd1 : count;
 
   for (genvar i = 0; i < 4; i++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (push && slot == 3'(i))
+      if (slot == 3'(i))
         entry[i] <= push_copy;
       else if (pop && i < 3)
         entry[i] <= entry[(i + 1) % 4];
