@@ -41,7 +41,7 @@ A request takes this path:
 Slice pipeline
 --------------
 
-Each lane writes into a skid FIFO of ``LANE_FIFO_DEPTH`` entries of 96 bits, held in flops. Lane ``ready`` comes from a flop. It is low when the FIFO, counting the write of the current cycle, could not take one more request, and it is also forced low by the slice's registered reset and until init is done, so no request is taken on the edge at which the FIFO clears.
+Each lane writes into a skid FIFO of ``LANE_FIFO_DEPTH`` entries held in flops. An entry keeps the 48 bits of the request that the MSA uses (session, length and buffer handle). The source port, class and timestamp are not stored. Lane ``ready`` comes from a flop. It is low when the FIFO, counting the write of the current cycle, could not take one more request, and it is also forced low by the slice's registered reset and until init is done, so no request is taken on the edge at which the FIFO clears.
 
 A round-robin merge issues at most one request every two cycles. The cycle between two issue slots belongs to the configuration port, which reads or writes one word of the descriptor replica in it, so a configuration access waits at most two cycles and never takes an issue slot. With edge e as the issue edge, the stages are:
 
@@ -91,7 +91,7 @@ Each slice's copy port enters a three-entry spine FIFO, written straight from th
      - write back and queue
      - Result written to the register file. A passing copy is loaded into the enqueue port's output register, past the bank's output FIFO when that is empty, or else into the FIFO.
 
-Every eighth cycle belongs to the refill sweep. All eight banks share one sweep counter, which starts from zero when the top's init ends. Its low three bits mark the sweep cycle (value 7) and its upper seven bits give the word, so each entry is refilled once every 1,024 cycles. In the other cycles a register operation goes ahead of a waiting copy. The top's init sequencer clears the 128 words of every bank in parallel in 128 cycles, well inside the slices' 256.
+Every eighth cycle belongs to the refill sweep. All eight banks share one sweep slot and word. The first cycle after the top's init ends is the sweep slot for word 0, and every eighth cycle after it visits the next word, so each entry is refilled once every 1,024 cycles. In the other cycles a register operation goes ahead of a waiting copy. The top's init sequencer clears the 128 words of every bank in parallel in 128 cycles, well inside the slices' 256.
 
 A bank grants a copy only while its output FIFO has a free entry for every copy in flight plus the new one. Sweep and register operations need no entry and never wait.
 
@@ -135,21 +135,22 @@ Every operation takes part in the forward window, because every operation writes
 * a budget read, which writes the entry back unchanged,
 * a drop count read, which clears the drop count.
 
-The whole 64-bit entry is forwarded, with the headroom 16 x (burst - rate) that belongs to it. A budget write forms the headroom from its own burst and rate in its decide stage, so a refill one to three operations later compares against the new burst and rate and never against the headroom that its own read formed from the old entry. A forward of the credit alone would let a drop count clear be undone by a drop three cycles later, and a forward without the headroom would let a refill right after a budget write ignore the new burst (*MSA design review*, findings 1 and 12).
+The whole 64-bit entry is forwarded, with the headroom 16 x (burst - rate) that belongs to it. A budget write carries the headroom of its own burst and rate, formed from the command before it enters the bank, so a refill one to three operations later compares against the new burst and rate and never against the headroom that its own read formed from the old entry. A forward of the credit alone would let a drop count clear be undone by a drop three cycles later, and a forward without the headroom would let a refill right after a budget write ignore the new burst (*MSA design review*, findings 1 and 12).
 
-The refill keeps its add out of the loop. The loop compares the forwarded credit with the headroom while the 21-bit sum credit + 16 x rate is formed beside it. If the credit does not exceed the headroom, the sum fits in 20 bits and is taken. Otherwise 16 x burst is taken. This equals min(credit + 16 x rate, 16 x burst). The headroom is a signed 21-bit value, because a rate above the burst makes it negative, and the refill must then set the credit to 16 x burst.
+The refill keeps its add out of the loop. The headroom is kept in 16-byte units as burst - rate, a signed 17-bit value, which is negative when the rate exceeds the burst. The loop compares the upper 16 bits of the forwarded credit with it while the 21-bit sum credit + 16 x rate is formed beside it. When the credit is below 16 x (burst - rate), the sum fits in 20 bits and is taken. Otherwise, and always when the headroom is negative, 16 x burst is taken. The compare on the upper bits is exact, because 16 x (burst - rate) is a multiple of 16, and the result equals min(credit + 16 x rate, 16 x burst).
 
 Register port
 -------------
 
-The front end runs on ``reg_clk``. It holds the host's command in its own registers, together with the descriptor staging register, and passes each request to ``core_clk`` by a four-phase level handshake through two-flop synchronizers. Every request crosses, the low descriptor half included, so that all requests wait alike through a core reset and init and are acknowledged in order. These rules make the crossing safe:
+The front end runs on ``reg_clk``. It holds the host's command in its own registers, together with the descriptor staging register, and passes each request to ``core_clk`` by a four-phase level handshake. Every request crosses, the low descriptor half included, so that all requests wait alike through a core reset and init and are acknowledged in order. The staging register takes the low half when that write is acknowledged. Three levels cross through two-flop synchronizers: the request toward the core, and the acknowledge and the core's idle level back. These rules make the crossing safe:
 
-* The core captures the command once, in the cycle in which its synchronized request rises. That is at most three ``core_clk`` cycles (3.75 ns) after the front end raised the request, before any later ``reg_clk`` edge can change or clear the command.
-* The command and read-data buses are held stable while the level crosses. They are constrained by a maximum delay without clock skew of one ``core_clk`` period for the command and one ``reg_clk`` period for the read data, less than the two synchronizer stages that the level takes.
-* The core's read-data register has no reset. A core reset in the last cycles of a read then cannot change the word while the front end samples it.
+* The front end launches a request only while its copy of the core's idle level is high and its copy of the acknowledge is low. The idle synchronizer reads busy out of reset, so after a ``reg_rst_n`` a new request waits until the core has finished or dropped the one that was cut off.
+* The core captures the command once, when it leaves its idle state on the synchronized request. That is at most about four ``core_clk`` cycles (5 ns) after the front end raised the request, before any later ``reg_clk`` edge can change the command. The command stays unchanged until the next launch, which waits for the core to be idle.
+* The command and read-data buses are held stable while a level crosses. They are constrained by a maximum delay without clock skew of one ``core_clk`` period for the command and one ``reg_clk`` period for the read data, less than the two synchronizer stages that the level takes.
+* The core's read-data register has no reset. It is cleared only when the core starts its next request, so a core reset cannot change the word while the front end samples it.
 * A core operation takes at most 16 ``core_clk`` cycles from the synchronized request to the acknowledge level. The longest is a descriptor read from replica 0, at about 11 cycles (estimate).
-* If the request falls before the operation completes, the core completes the operation and raises no acknowledge.
-* The front end keeps a busy level from raising its request until it has seen the acknowledge fall, and takes no new request while busy.
+* If the request falls before the operation completes, the core completes the operation, raises no acknowledge and returns to idle.
+* The core waits with a request until init is done.
 
 Sizes and margins
 -----------------
@@ -157,7 +158,7 @@ Sizes and margins
 Lane FIFO depth
 ~~~~~~~~~~~~~~~
 
-Two entries would be enough for a registered ``ready``. The depth is the main size parameter of the slice. Every entry holds 96 scan flops with their load and read multiplexers, so four entries on both lanes move the slice by about 1,300 to 1,500 cells. We plan 16 entries, and the specification allows 12 to 20. At the merge's rate of one request every two cycles, 16 entries absorb a burst of 32 back-to-back requests on one lane while the other lane is idle.
+Two entries would be enough for a registered ``ready``. The depth is the main size parameter of the slice. Every entry holds 48 scan flops with their load and read multiplexers, about 100 cells, so four entries on both lanes move the slice by about 800 cells (estimate). Entries of all 96 bits would cost 1,300 to 1,500 cells for the same step. We plan 16 entries, and the specification allows 12 to 20. At the merge's rate of one request every two cycles, 16 entries absorb a burst of 32 back-to-back requests on one lane while the other lane is idle.
 
 The depth is set from the first synthesis count, which has not been taken yet. It is chosen within 12 to 20 to bring the slice nearest the specification's estimate. The chosen depth and the corrected planned size are recorded in the run records of the first synthesis.
 
@@ -244,20 +245,23 @@ Both resets pass through a two-flop synchronizer, so the chip may drive them wit
      - as their level, because the gate is enabled by the registered reset and latches the enable while the clock is low
      - as their level
 
-The core minimum of 16 ``core_clk`` cycles comes from these needs:
+The core minimum of 16 ``core_clk`` cycles comes from these needs. An asynchronous assertion can lose one edge at the synchronizer, so each need below gets one edge more.
 
-* Every flop must take at least one reset edge. An asynchronous assertion can lose one edge at the synchronizer, so L - 1 >= 1. The lane FIFO's write pointer meets this only because its gate is also enabled by the reset (*MSA design review*, finding 11).
-* The top and the slices must be in reset together while the copy credit loop empties. They overlap on edges 5 to L+2, which is L - 2 edges. We ask for a whole loop of four cycles in that overlap, although the registered ports strictly need one, so L - 1 - 2 >= 4 and L >= 7.
-* The slice's ``init_done`` must be low before the top samples it again after reset. The slice clears it on edge 5 and the top samples it from edge L+3, so L >= 3.
-* The core side of the register handshake (request synchronizer, operation state and acknowledge level) clears on one edge. The front end's request stays high and waits through reset and init, and is then performed. The acknowledge stays low for at least 16 + 256 cycles, about 34 ``reg_clk`` cycles, so a front end that waits for it to fall is always released.
+* Every flop must take at least one reset edge, so L >= 2. The lane FIFO's write pointer meets this only because its gate is also enabled by the reset (*MSA design review*, finding 11).
+* The slice's ``init_done`` must be low before the top samples it again after reset. The slice clears it on edge 5 and the top samples it from edge L+3, so L >= 4.
+* The top and the slices must be in reset together while the copy credit loop empties. They overlap on edges 5 to L+2, which is L - 2 edges. We ask for a whole loop of four cycles in that overlap, although the registered ports strictly need one, so L >= 7.
+* The core side of the register handshake (request synchronizer, state, acknowledge and idle levels) clears on one edge. A front end still waiting keeps its request high, and the request is performed after init. The acknowledge stays low for at least 16 + 256 cycles, so a front end that waits for it to fall is always released.
+* A front end that caught the acknowledge just before the reset samples the core's read data up to two ``reg_clk`` cycles (20 ns) after the acknowledge fell on edge 3. After the reset the core needs three edges to take a new request and clears its read-data register on the edge after that, edge L+6. So (L + 3) x 1.25 ns >= 20 ns, which gives L >= 13, and L >= 14 with the lost edge.
 
-The largest need is 7 cycles, and 16 leaves 9 cycles of margin. 16 cycles are also two ``reg_clk`` periods.
+The largest need is 14 cycles, and 16 leaves a margin of 2. The last need is the reason why the core minimum is two ``reg_clk`` periods.
 
-The register minimum of 4 ``reg_clk`` cycles comes from the handshake:
+The register minimum of 4 ``reg_clk`` cycles covers the front end's own flops:
 
-* The front end's request and busy levels fall on its first reset edge and stay low until the reset ends, for at least L - 1 cycles.
-* The core needs up to 3 ``core_clk`` cycles to see the fall and up to 16 to finish an operation that it had already taken, which it then does not acknowledge. Its acknowledge is low after 19 ``core_clk`` cycles (23.75 ns).
-* The front end may raise a new request only after that, so 10 ns x (L - 1) >= 23.75 ns and L >= 4. Its acknowledge synchronizer is held in reset in the meantime and restarts on a true low, so no stale acknowledge can release the busy level or acknowledge the new request.
+* The reset reaches them through the two-flop synchronizer, and every one must take at least one reset edge, so L >= 2 with the lost edge.
+* The request level must stay low long enough for the core to see it fall. One ``reg_clk`` cycle is four times the two ``core_clk`` edges that the core's synchronizer needs.
+* The handshake adds nothing more. The idle synchronizer reads busy out of reset, so no new request is launched until the core has finished or dropped the one that was cut off, whatever the length of the reset.
+
+4 cycles leave a margin of 2.
 
 Clocks and modes
 ----------------
@@ -298,7 +302,10 @@ Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes. In ``func``
    * - acknowledge level
      - ``core_clk``, ``reg_clk``
      - two-flop synchronizer
-   * - command (write, address, 64-bit data)
+   * - core idle level
+     - ``core_clk``, ``reg_clk``
+     - two-flop synchronizer, reads busy out of reset
+   * - command (write, address, write data, staging register)
      - ``reg_clk``, ``core_clk``
      - held while the request level crosses, maximum delay 1.25 ns
    * - read data (32 bits)
@@ -364,15 +371,15 @@ Utilization is the standard-cell area over the core area less the macros and the
      - Area at 52%
      - Side or width
    * - slice at 12,000 cells
-     - 4,000 flops and 8,000 others at 0.08 um², about 2,100 um²
+     - 2,400 flops and 9,600 others, about 1,640 um²
      - 4 x 953 + 2 x 465 = 4,742 um²
-     - about 8,800 um²
-     - about 94 um square
+     - about 7,900 um²
+     - about 89 um square
    * - slice at 24,000 cells
-     - 4,000 flops and 20,000 others, about 3,100 um²
+     - 2,400 flops and 21,600 others, about 2,600 um²
      - 4,742 um²
-     - about 10,600 um²
-     - about 103 um square
+     - about 9,750 um²
+     - about 99 um square
    * - spine
      - about 8,000 flops and 11,600 others, about 3,800 um²
      - 8 x 465 = 3,720 um²
@@ -449,12 +456,12 @@ The static IR budget is 2.5% per rail, 15.75 mV at 0.63 V. It is shared as 0.6% 
 Clock tree
 ----------
 
-``core_clk`` enters at the centre of the north edge and runs down the spine to the die centre. From there a balanced H reaches the four slice clock pins at the middle of their east edges. The top's own leaves are delayed to match the slices' insertion delay, taken from the slice's timing views, so that skew across the hierarchy stays within 100 ps at every pair of registers, the slice port registers included. The SRAM and register file clock pins are leaves of the register tree, not of a separate macro tree. ``reg_clk`` enters on the north edge and has its own small tree in the register front end.
+``core_clk`` enters at the centre of the north edge and runs down the spine to the die centre. From there a balanced H reaches the four slice clock pins at the middle of the slices' east edges, which face the spine. The top's own leaves are delayed to match the slices' insertion delay, taken from the slice's timing views, so that skew across the hierarchy stays within 100 ps at every pair of registers, the slice port registers included. The SRAM and register file clock pins are leaves of the register tree, not of a separate macro tree. ``reg_clk`` enters on the north edge and has its own small tree in the register front end.
 
 Clock gating
 ~~~~~~~~~~~~
 
-Every register group with a load enable has an integrated clock gate (``ICGx1_ASAP7_75t_R`` behind a wrapper, SE from ``scan_en``). Coarse gates sit high in the tree, and their branches are balanced with the ungated leaves.
+Every register group with a load enable has an integrated clock gate (``ICGx1_ASAP7_75t_R`` behind a wrapper, SE from ``scan_en``). The coarse gates for the lane FIFOs, the slice pipelines and the bank engines sit high in the tree, and their branches are balanced with the ungated leaves.
 
 .. list-table::
    :header-rows: 1
@@ -469,19 +476,27 @@ Every register group with a load enable has an integrated clock gate (``ICGx1_AS
      - the lane's ``valid`` in the same cycle, or the slice's registered reset
    * - slice pipeline
      - 1 per slice
-     - merge, read pointers, lookup stages, copy buffer, configuration, lane counters
-     - either lane FIFO not empty, a request in the lookup stages, the copy buffer not empty, a configuration request, init running, or the slice's registered reset
+     - FIFO read side, merge, lookup stages, copy buffer, configuration, lane counters, init
+     - either lane's ``valid``, a lane FIFO not empty, a request in the lookup stages, the copy buffer not empty, a credit returning, a configuration access, a counter update, init running, or the slice's registered reset
    * - bank engine
      - 1 per bank
-     - bank stages, forward and held registers, output FIFO
-     - a spine FIFO head for this bank, a register operation for it, its sweep cycle, a valid in any of its stages, its output FIFO not empty, or the top's registered reset
+     - bank stages, forward and held registers, output FIFO, bank init
+     - a spine FIFO head for this bank, a register operation for it, the sweep slot, a valid in any of its stages, its output FIFO not empty, init running, or the top's registered reset
+   * - spine FIFO
+     - 1 per slice
+     - the FIFO's entries and credit flop
+     - a copy arriving, the FIFO not empty, a credit being returned, or reset
+   * - register port, core side
+     - 1
+     - decode, command and read-data registers, slice and bank requests
+     - the synchronized request, the core not idle, or reset
 
 A gate enabled by its upstream valid alone would lose the first request of a burst and strand a lone request, and flops behind a closed gate would never take their synchronous reset. Note that the bank engine's gate stays open until every stage valid has cleared. Its forward and held registers keep their valid bits behind the gate, so a stale entry could otherwise match a new operation when the gate reopens.
 
 Scan
 ----
 
-Scan is full and mux-D, with ``SDFH`` cells and synchronous resets. Eight chains run from ``scan_in[i]`` through slices 0, 1, 3 and 2 and then the top's own flops to ``scan_out[i]``. The ``reg_clk`` flops form their own segment at the end of chain 7, behind a lockup latch that is transparent while ``core_clk`` is low. No chain ends on a synchronizer's first stage. The top's segments are balanced so that chain 7, with its ``reg_clk`` segment, is no longer than the others. With about 4,000 flops in each slice and 8,000 in the top (estimate), a chain holds about 3,000 flops.
+Scan is full and mux-D, with ``SDFH`` cells and synchronous resets. Eight chains run from ``scan_in[i]`` through slices 0, 1, 3 and 2 and then the top's own flops to ``scan_out[i]``. The ``reg_clk`` flops form their own segment at the end of chain 7, behind a lockup latch that is transparent while ``core_clk`` is low. No chain ends on a synchronizer's first stage. The top's segments are balanced so that chain 7, with its ``reg_clk`` segment, is no longer than the others. With about 2,400 flops in each slice and 8,000 in the top (estimate), a chain holds about 2,200 flops.
 
 The kit's scan flop has only an inverted output, so a chain inverts where it passes one. The scan shift simulation expects at ``scan_out[i]`` the stream at ``scan_in[i]`` delayed by the chain's length and inverted when the number of scan flops in the chain is odd.
 
@@ -490,7 +505,7 @@ Power
 
 Standard-cell power in idle, with both clocks running and no copies offered, must be at most 15% of the power at sustained full load. In idle these still switch:
 
-* the clock trunk and the branches down to the coarse gates, and the ungated flops (reset stages, synchronizers, lane ``ready`` flops, credit counters, sweep counter),
+* the clock trunk and the branches down to the coarse gates, and the ungated flops (reset stages, synchronizers, the sweep slot and the top's init-done logic),
 * each bank engine for one cycle in eight, for the sweep's read and write of one entry,
 * the register front end on ``reg_clk``.
 
@@ -515,7 +530,7 @@ Sizes
      - about 112,000 placed cells and 32 macros
      -
 
-The bottom-up slice is about half the estimate, and the depth range cannot close that gap. At the first synthesis the planned size is corrected to the measured one, and nothing is added or removed to reach the estimate. Counts include scan flops, hold buffers and port buffers.
+The bottom-up slice is about half the estimate, and the depth range cannot close that gap. Their step of 1,300 to 1,500 cells per four entries is that of 96-bit entries, so with 48-bit entries the first count will probably be lower still. At the first synthesis the planned size is corrected to the measured one, and nothing is added or removed to reach the estimate. Counts include scan flops, hold buffers and port buffers.
 
 Targets
 -------
