@@ -14,6 +14,7 @@ module msa_slice_copy_buffer (
   localparam logic [1:0] CREDITS = 2'd3;   // entries of the top's spine FIFO
 
   logic [61:0] entry [4];
+  logic [61:0] behind [4];
   logic [2:0]  count_next;
   logic        filled_next;
   logic [1:0]  credit;
@@ -66,12 +67,17 @@ module msa_slice_copy_buffer (
   // without push, to keep the late push off the entry selects. Only push moves the count.
   assign slot = pop ? count - 3'd1 : count;
 
+  assign behind[0] = entry[1];
+  assign behind[1] = entry[2];
+  assign behind[2] = entry[3];
+  assign behind[3] = entry[3];
+
   for (genvar i = 0; i < 4; i++) begin : g_entry
     always_ff @(posedge clk) begin
       if (slot == 3'(i))
         entry[i] <= push_copy;
-      else if (pop && i < 3)
-        entry[i] <= entry[(i + 1) % 4];
+      else if (pop)
+        entry[i] <= behind[i];
     end
   end
 
