@@ -99,8 +99,9 @@ module msa_slice_lookup (
 
   // COUNTER FORWARD
 
-  // The word written on the edge that read it comes back unknown from the register
-  // file, so that write is held one more cycle and replaces the read data.
+  // A word read on the edge that writes it comes back stale or unknown from the register
+  // file. That write is held for one more cycle and replaces the read data. Issue slots
+  // are two cycles apart, so no read can come before the edge of an earlier write.
   always_ff @(posedge clk) begin
     if (!rst_n)
       forward_valid <= 1'b0;
