@@ -339,11 +339,11 @@ Both resets are synchronous and active low. Each is first passed through a two-f
      - What it clears
    * - ``core_rst_n`` alone
      - 16 ``core_clk`` cycles
-     - Every ``core_clk`` flop: lane FIFOs, pipelines, copy buffers, spine FIFOs, banks' pipelines and output FIFOs, enqueue registers, lane counters, the core side of the register port. After it ends, an init sequence writes 0 to every SRAM word (all sessions disabled, counters, credits, limits and drop counts 0), which takes 256 cycles for the descriptor replicas. A register request in flight is performed after init and then acknowledged. The staging register keeps its value.
+     - Every ``core_clk`` flop: lane FIFOs, pipelines, copy buffers, spine FIFOs, banks' pipelines and output FIFOs, enqueue registers, lane counters, the core side of the register port. After it ends, an init sequence writes 0 to every SRAM word (all sessions disabled, counters, credits, limits and drop counts 0), which takes 256 cycles for the descriptor replicas. A register request in flight is performed after init and then acknowledged. A request whose operation the core had already completed when the reset began may instead be acknowledged, with its result from before the reset, in the first ``reg_clk`` cycles of the reset, because its acknowledgement was already crossing. The staging register keeps its value.
    * - ``reg_rst_n`` alone
      - 4 ``reg_clk`` cycles
      - The register front end: staging register, request and acknowledge state. A request cut off by it may or may not take effect in the core and never acknowledges a later request. Core traffic is not disturbed.
 
-No port accepts a transfer while the logic behind it is in reset or init: lane ``ready`` and ``enq<q>_valid`` are low, and ``reg_ack`` stays low.
+No port accepts a transfer while the logic behind it is in reset or init: lane ``ready`` and ``enq<q>_valid`` are low, and ``reg_ack`` stays low apart from the late acknowledgement of a completed request described above.
 
 The core minimum of 16 cycles covers the two synchronizer stages, the two register stages to the slices, and one cycle in which every flop takes its reset with the clock gates open, with margin for the copy-credit loop, whose four cycles of flight are cleared on both sides. The register minimum of 4 cycles covers the two synchronizer stages and one cycle of reset inside the front end.
