@@ -1,0 +1,18 @@
+# SYNTHESIS
+SYNTH_THREADS   := 4
+SYNTHESIZE      := gatesyn
+SYNTH_SCRIPT    := tools/synth.tcl
+
+# EQUIVALENCE
+EQUIV           := eqcheck
+EQUIV_TEMPLATE  := tools/eqcheck/job.yaml
+EQUIV_WALL_S    := 3600
+
+# PLACE AND ROUTE
+PNR_THREADS     := 4
+PNR             := laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+PNR_EXE         := $(shell command -v laypnr)
+
+# SIMULATION
+SIMULATE        := poppy sim
+VERILATE        := poppy verilate
