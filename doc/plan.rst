@@ -1,7 +1,7 @@
 MSA plan
 ========
 
-The MSA (mirror session and truncation arbiter) sits in the egress of the switch, between the four packet pipes and the queue manager. Every pipe offers mirror requests on two lanes. The MSA looks up each request's session, decides whether the request is sampled, cuts the copy to the session's snap length, charges the copy against the session's byte budget and enqueues the copies that pass on four mirror-queue ports. A register port on its own clock programs sessions and budgets and reads the counters. What is seen at the ports and registers is given in *MSA interface*. This note gives the implementation, its floorplan and clocking, and the derivation of its sizes and margins.
+The MSA (mirror session and truncation arbiter) sits in the egress of the switch, between the four packet pipes and the queue manager. Each pipe offers mirror requests on two lanes. The MSA looks up each request's session, decides whether the request is sampled, cuts the copy to the session's snap length, charges the copy against the session's byte budget and enqueues the copies that pass on four mirror-queue ports. A register port on its own clock programs sessions and budgets and reads the counters. What is seen at the ports and registers is given in *MSA interface*. This note gives the implementation, its floorplan and clocking, and the derivation of its sizes and margins.
 
 The block is built in ASAP7 from LVT and RVT cells and the kit's SRAM macros, with no SLVT cell, at 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
@@ -32,18 +32,18 @@ We harden the pipe slice once and place it four times, one for each pipe. The to
 A request takes this path:
 
 * Slice p takes pipe p's two lanes into two skid FIFOs and merges them round-robin into one lookup pipeline.
-* The lookup reads the session descriptor from the slice's own replica and the session's sampling counter, and turns a sampled request of an enabled session into a 62-bit copy.
+* The lookup reads the session descriptor from the slice's replica and the session's sampling counter, and turns a sampled request of an enabled session into a 62-bit copy.
 * The copy crosses to the top on a credit-based copy port and waits in a three-entry spine FIFO for its slice.
-* The input crossbar sends each copy to the bank of its session (session[2:0]). Each of the eight banks holds the entries of 128 sessions and has its own debit engine, which passes or drops the copy.
+* The input crossbar sends each copy to the bank of its session (session[2:0]). Each of the eight banks holds the entries of 128 sessions and has a debit engine, which passes or drops the copy.
 * A passing copy goes through the bank's output FIFO and the output crossbar to the enqueue port that its destination selects, with the source pipe added in bits [63:62].
 * The register port crosses from ``reg_clk`` to ``core_clk`` and reaches the slices through their configuration ports and the banks through their engines.
 
 Slice pipeline
 --------------
 
-Each lane writes into a skid FIFO of ``LANE_FIFO_DEPTH`` entries held in flops. An entry keeps the 48 bits of the request that the MSA uses (session, length and buffer handle). The source port, class and timestamp are not stored. Lane ``ready`` comes from a flop. It is low when the FIFO, counting the write of the current cycle, could not take one more request, and it is also forced low by the slice's registered reset and until init is done, so no request is taken on the edge at which the FIFO clears.
+Each lane writes into a skid FIFO of ``LANE_FIFO_DEPTH`` entries held in flops. An entry keeps the 48 bits of the request that the MSA uses (session, length and buffer handle). The source port, class and timestamp are not stored. Lane ``ready`` comes from a flop. It is low when the FIFO, counting the write of the current cycle, could not take one more request. It is also low until init is done, and the slice's registered reset forces it low to avoid taking a request on the edge at which the FIFO clears.
 
-A round-robin merge issues at most one request every two cycles. The cycle between two issue slots belongs to the configuration port, which reads or writes one word of the descriptor replica in it, so a configuration access waits at most two cycles and never takes an issue slot. With edge e as the issue edge, the stages are:
+A round-robin merge issues at most one request every two cycles. The cycle between two issue slots belongs to the configuration port, which reads or writes one word of the descriptor replica in it. A configuration access therefore waits at most two cycles and takes no issue slot. With edge e as the issue edge, the stages are:
 
 .. list-table::
    :header-rows: 1
@@ -61,9 +61,9 @@ A round-robin merge issues at most one request every two cycles. The cycle betwe
      - decide and send
      - Sampling decision, new counter word written back, copy length set to the snap length where it is shorter, copy written into the copy buffer.
 
-The counter write of one request lands on edge e+2, which is the read edge of the next issued request. The decide stage therefore forwards its counter word to the next request when both address the same word (session[9:2]). Issues are two cycles apart, so no other request can be caught. The register file model returns X for a word read on the edge that writes it, so a missing forward fails the testbench.
+The counter write of one request lands on edge e+2, which is the read edge of the next issued request. The decide stage therefore forwards its counter word to the next request when both address the same word (session[9:2]). No other request can be caught, because issues are two cycles apart. Because the register file model returns X for a word read on the edge that writes it, a missing forward fails the testbench.
 
-The copy buffer has four entries and drives ``copy_valid`` and ``copy_data`` from flops. The slice sends a copy in any cycle in which it holds a credit. It leaves reset with three credits, spends one for each copy and gets one back for each ``copy_credit`` pulse. The merge issues only while the copy buffer has a free entry for every request in flight plus the new one, so the lookup pipeline never stalls with SRAM data in it.
+The copy buffer has four entries and drives ``copy_valid`` and ``copy_data`` from flops. The slice sends a copy in any cycle in which it holds a credit. It leaves reset with three credits, spends one for each copy and gets one back for each ``copy_credit`` pulse. The merge issues only while the copy buffer has a free entry for each request in flight plus the new one. The lookup pipeline then cannot stall with SRAM data in it.
 
 Each lane has three 32-bit wrapping counters in flops, read through the configuration port. After the slice leaves reset, an init sequencer writes zero to all 256 words of the four descriptor SRAMs and all 128 words of both counter files in parallel, which takes 256 cycles. Then ``init_done`` rises and the lanes may raise ``ready``.
 
@@ -91,13 +91,13 @@ Each slice's copy port enters a three-entry spine FIFO, written straight from th
      - write back and queue
      - Result written to the register file. A passing copy is loaded into the enqueue port's output register, past the bank's output FIFO when that is empty, or else into the FIFO.
 
-Every eighth cycle belongs to the refill sweep. All eight banks share one sweep slot and word. The first cycle after the top's init ends is the sweep slot for word 0, and every eighth cycle after it visits the next word, so each entry is refilled once every 1,024 cycles. In the other cycles a register operation goes ahead of a waiting copy. The top's init sequencer clears the 128 words of every bank in parallel in 128 cycles, well inside the slices' 256.
+Every eighth cycle belongs to the refill sweep. All eight banks share one sweep slot and word. The first cycle after the top's init ends is the sweep slot for word 0, and each eighth cycle after it visits the next word. Each entry is thus refilled once in 1,024 cycles. In the other cycles a register operation goes ahead of a waiting copy. The top's init sequencer clears the 128 words of all banks in parallel in 128 cycles, well inside the slices' 256.
 
-A bank grants a copy only while its output FIFO has a free entry for every copy in flight plus the new one. Sweep and register operations need no entry and never wait.
+A bank grants a copy only while its output FIFO has a free entry for each copy in flight plus the new one. Sweep and register operations need no entry and do not wait for one.
 
-Each enqueue port has an output crossbar arbiter, round-robin over the banks whose head copy has that port in destination [11:10], and a two-entry skid buffer. The output register drives ``enq<q>_valid`` and ``enq<q>_data`` from flops and advances on ``valid`` and ``ready`` at the pin. Only the arbiter uses a flopped copy of ``enq<q>_ready``, and the second entry absorbs its one-cycle lag.
+Each enqueue port has an output crossbar arbiter, round-robin over the banks whose head copy has that port in destination [11:10], and a two-entry skid buffer. The output register drives ``enq<q>_valid`` and ``enq<q>_data`` from flops and advances on ``valid`` and ``ready`` at the pin. The arbiter takes a copy only while the skid entry is free, which it knows from a flop, and does not need the ready of the current cycle. The skid entry holds a copy that the output register could not pass on because ``ready`` was low.
 
-All copies of a session meet in one bank and leave through one enqueue port, so they leave in the order in which the bank decided them.
+All copies of a session meet in one bank and leave through one enqueue port. They leave in the order in which the bank decided them.
 
 Debit engine
 ------------
@@ -125,7 +125,7 @@ An operation reads at the end of cycle a, decides in cycle a+2 and writes at the
      - before the read
      - The register file.
 
-In the read-data stage the newer of the two matches wins over the read data, so the decide stage chooses only between its own result register and one merged entry. This keeps the loop to a two-way multiplexer.
+In the read-data stage the newer of the two matches wins over the read data. The decide stage then chooses only between its result register and one merged entry, which keeps the loop to a two-way multiplexer.
 
 Every operation takes part in the forward window, because every operation writes the whole entry back:
 
@@ -135,19 +135,19 @@ Every operation takes part in the forward window, because every operation writes
 * a budget read, which writes the entry back unchanged,
 * a drop count read, which clears the drop count.
 
-The whole 64-bit entry is forwarded, with the headroom 16 x (burst - rate) that belongs to it. A budget write carries the headroom of its own burst and rate, formed from the command before it enters the bank, so a refill one to three operations later compares against the new burst and rate and never against the headroom that its own read formed from the old entry. A forward of the credit alone would let a drop count clear be undone by a drop three cycles later, and a forward without the headroom would let a refill right after a budget write ignore the new burst (*MSA design review*, findings 1 and 12).
+The whole 64-bit entry is forwarded, with the headroom 16 x (burst - rate) that belongs to it. A budget write carries the headroom of its new burst and rate, formed from the command before it enters the bank. A refill one to three operations later then compares against the new burst and rate, not against the headroom that its read formed from the old entry. A forward of the credit alone would let a drop count clear be undone by a drop three cycles later, and a forward without the headroom would let a refill right after a budget write ignore the new burst (*MSA design review*, findings 1 and 12).
 
 The refill keeps its add out of the loop. The headroom is kept in 16-byte units as burst - rate, a signed 17-bit value, which is negative when the rate exceeds the burst. The loop compares the upper 16 bits of the forwarded credit with it while the 21-bit sum credit + 16 x rate is formed beside it. When the credit is below 16 x (burst - rate), the sum fits in 20 bits and is taken. Otherwise, and always when the headroom is negative, 16 x burst is taken. The compare on the upper bits is exact, because 16 x (burst - rate) is a multiple of 16, and the result equals min(credit + 16 x rate, 16 x burst).
 
 Register port
 -------------
 
-The front end runs on ``reg_clk``. It holds the host's command in its own registers, together with the descriptor staging register, and passes each request to ``core_clk`` by a four-phase level handshake. Every request crosses, the low descriptor half included, so that all requests wait alike through a core reset and init and are acknowledged in order. The staging register takes the low half when that write is acknowledged. Three levels cross through two-flop synchronizers: the request toward the core, and the acknowledge and the core's idle level back. These rules make the crossing safe:
+The front end runs on ``reg_clk``. It holds the host's command in registers, together with the descriptor staging register, and passes each request to ``core_clk`` by a four-phase level handshake. All requests cross, the low descriptor half included, so that all requests wait alike through a core reset and init and are acknowledged in order. The staging register takes the low half when that write is acknowledged. Three levels cross through two-flop synchronizers: the request toward the core, and the acknowledge and the core's idle level back. These rules make the crossing safe:
 
-* The front end launches a request only while its copy of the core's idle level is high and its copy of the acknowledge is low. The idle synchronizer reads busy out of reset, so after a ``reg_rst_n`` a new request waits until the core has finished or dropped the one that was cut off.
+* The front end launches a request only while its copy of the core's idle level is high and its copy of the acknowledge is low. The idle synchronizer reads busy out of reset. After a ``reg_rst_n`` a new request therefore waits until the core has finished or dropped the one that was cut off.
 * The core captures the command once, when it leaves its idle state on the synchronized request. That is at most about four ``core_clk`` cycles (5 ns) after the front end raised the request, before any later ``reg_clk`` edge can change the command. The command stays unchanged until the next launch, which waits for the core to be idle.
 * The command and read-data buses are held stable while a level crosses. They are constrained by a maximum delay without clock skew of one ``core_clk`` period for the command and one ``reg_clk`` period for the read data, less than the two synchronizer stages that the level takes.
-* The core's read-data register has no reset. It is cleared only when the core starts its next request, so a core reset cannot change the word while the front end samples it.
+* The core's read-data register has no reset. It is cleared only when the core starts its next request, to avoid a core reset changing the word while the front end samples it.
 * A core operation takes at most 16 ``core_clk`` cycles from the synchronized request to the acknowledge level. The longest is a descriptor read from replica 0, at about 11 cycles (estimate).
 * If the request falls before the operation completes, the core completes the operation, raises no acknowledge and returns to idle.
 * The core waits with a request until init is done.
@@ -158,26 +158,26 @@ Sizes and margins
 Lane FIFO depth
 ~~~~~~~~~~~~~~~
 
-Two entries would be enough for a registered ``ready``. The depth is the main size parameter of the slice. Every entry holds 48 scan flops with their load and read multiplexers, about 100 cells, so four entries on both lanes move the slice by about 800 cells (estimate). Entries of all 96 bits would cost 1,300 to 1,500 cells for the same step. We plan 16 entries, and the specification allows 12 to 20. At the merge's rate of one request every two cycles, 16 entries absorb a burst of 32 back-to-back requests on one lane while the other lane is idle.
+Two entries would be enough for a registered ``ready``. The depth is the main size parameter of the slice. An entry holds 48 scan flops with their load and read multiplexers, about 100 cells. Four entries on both lanes move the slice by about 800 cells (estimate). Entries of all 96 bits would cost 1,300 to 1,500 cells for the same step. We plan 16 entries, and the specification allows 12 to 20. At the merge's rate of one request every two cycles, 16 entries absorb a burst of 32 back-to-back requests on one lane while the other lane is idle.
 
 The depth is set from the first synthesis count, which has not been taken yet. It is chosen within 12 to 20 to bring the slice nearest the specification's estimate. The chosen depth and the corrected planned size are recorded in the run records of the first synthesis.
 
 Copy credit loop and spine FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A copy loaded into the slice's output flops on edge S is written into the spine FIFO on S+1 and can leave it on S+2, when the top registers its credit pulse. The slice registers the pulse on S+3 and can use the credit for a new copy on S+4, so the loop is four cycles.
+A copy loaded into the slice's output flops on edge S is written into the spine FIFO on S+1 and can leave it on S+2, when the top registers its credit pulse. The slice registers the pulse on S+3 and can use the credit for a new copy on S+4. The loop is four cycles.
 
 At one copy every two cycles, a credit is out for 4 + d cycles, where d is the number of cycles the copy waits at the spine FIFO head beyond the first. That needs (4 + d) / 2 credits. Three credits, and so three entries, carry the full rate with d up to 2, which covers a collision with another slice at the same bank together with a sweep cycle. Longer waits are taken up by the copy buffer.
 
 Copy buffer
 ~~~~~~~~~~~
 
-When the merge decides to issue, the request issued two cycles earlier is still being written into the copy buffer. Two entries therefore keep the full rate while credits are at hand. The other two entries ride out a credit gap of up to four cycles, two issue slots, without closing the merge. A lost issue slot is never made up, because the slice issues at exactly the rate that the sustained workload offers.
+When the merge decides to issue, the request issued two cycles earlier is still being written into the copy buffer. Two entries therefore keep the full rate while credits are at hand. The other two entries ride out a credit gap of up to four cycles, two issue slots, without closing the merge. A lost issue slot cannot be made up, because the slice issues no faster than the sustained workload offers requests.
 
 Bank output FIFO
 ~~~~~~~~~~~~~~~~
 
-When a bank grants a copy, up to three earlier copies can be in its read-data, decide and write-back stages, and each may pass. Four entries hold those three and the new one, so a bank takes back-to-back copies as long as its passing copies go straight to the output register. A bank sees 0.25 copies a cycle at full load, so the rule rarely holds a copy back.
+When a bank grants a copy, up to three earlier copies can be in its read-data, decide and write-back stages, and each may pass. Four entries hold those three and the new one. A bank can then take back-to-back copies as long as its passing copies go straight to the output register. At 0.25 copies a cycle per bank the rule rarely holds a copy back.
 
 Latency
 ~~~~~~~
@@ -212,22 +212,22 @@ Latency is counted from the cycle in which a request is on its lane with ``valid
    * - 11
      - enqueue output register loaded, past the empty output FIFO
 
-The copy is on the port in cycle 11, against the specification's 12. A register operation on the same bank can add one more cycle, and we count it as contention. The testbench prints ``FIGURE latency_cycles N`` from an uncontended run that places the copy on every one of the eight sweep phases and reports the maximum.
+The copy is on the port in cycle 11, against the specification's 12. A register operation on the same bank can add one more cycle, and we count it as contention. The testbench prints ``FIGURE latency_cycles N`` from an uncontended run that places the copy on each of the eight sweep phases and reports the maximum.
 
 Throughput
 ~~~~~~~~~~
 
-Each slice issues one request every two cycles, so the four slices make 2 copies a cycle, 1.6 G copies/s, when every session is enabled with interval 1 and enough credit. With sessions spread evenly, each bank sees 2 / 8 = 0.25 copies a cycle against a capacity of 7/8 = 0.875 (one cycle in eight is the sweep's), and each enqueue port 2 / 4 = 0.5 against 1. The testbench prints ``FIGURE copies_per_kcycle N``, the copies delivered at the enqueue ports per 1,000 cycles in the steady part of the sustained workload run, against a target of 2,000.
+With each slice issuing one request in two cycles, the four slices make 2 copies a cycle, 1.6 G copies/s, when every session is enabled with interval 1 and enough credit. With sessions spread evenly, each bank sees 2 / 8 = 0.25 copies a cycle against a capacity of 7/8 = 0.875 (one cycle in eight is the sweep's), and each enqueue port 2 / 4 = 0.5 against 1. The testbench prints ``FIGURE copies_per_kcycle N``, the copies delivered at the enqueue ports per 1,000 cycles in the steady part of the sustained workload run, against a target of 2,000.
 
 Refill
 ~~~~~~
 
-The sweep visits each of a bank's 128 entries once every 8 x 128 = 1,024 cycles, 1.28 us at 800 MHz. A rate of R adds 16 x R bytes per visit, which is R x 12.5 MB/s (R x 100 Mb/s). The largest rate, 4,095, gives about 410 Gb/s for one session. The largest burst of 65,535 units is 1,048,560 bytes, so a full bucket plus the largest refill reaches 1,048,560 + 65,520 = 1,114,080 bytes. That does not fit the 20-bit credit, and the sum is formed in 21 bits before the limit is applied (the largest possible sum is 1,048,575 + 65,520 = 1,114,095).
+The sweep visits each of a bank's 128 entries once every 8 x 128 = 1,024 cycles, 1.28 us at 800 MHz. A rate of R adds 16 x R bytes per visit, which is R x 12.5 MB/s (R x 100 Mb/s). The largest rate, 4,095, gives about 410 Gb/s for one session. The largest burst of 65,535 units is 1,048,560 bytes. A full bucket plus the largest refill reaches 1,048,560 + 65,520 = 1,114,080 bytes. That does not fit the 20-bit credit, and the sum is formed in 21 bits before the limit is applied (the largest possible sum is 1,048,575 + 65,520 = 1,114,095).
 
 Reset lengths
 ~~~~~~~~~~~~~
 
-Both resets pass through a two-flop synchronizer, so the chip may drive them without regard to the clock edge. The synchronizer and the reset register stages delay the start and the end of a reset by the same number of edges, so they do not shorten it. Counting from the first edge that samples ``core_rst_n`` low (edge 1), a reset L cycles long reaches the flops as follows:
+Both resets pass through a two-flop synchronizer, and the chip may drive them without regard to the clock edge. The synchronizer and the reset register stages delay the start and the end of a reset by the same number of edges and do not shorten it. Counting from the first edge that samples ``core_rst_n`` low (edge 1), a reset L cycles long reaches the flops as follows:
 
 .. list-table::
    :header-rows: 1
@@ -245,21 +245,21 @@ Both resets pass through a two-flop synchronizer, so the chip may drive them wit
      - as their level, because the gate is enabled by the registered reset and latches the enable while the clock is low
      - as their level
 
-The core minimum of 16 ``core_clk`` cycles comes from these needs. An asynchronous assertion can lose one edge at the synchronizer, so each need below gets one edge more.
+The core minimum of 16 ``core_clk`` cycles comes from these needs. Each need below includes one edge that an asynchronous assertion can lose at the synchronizer.
 
-* Every flop must take at least one reset edge, so L >= 2. The lane FIFO's write pointer meets this only because its gate is also enabled by the reset (*MSA design review*, finding 11).
-* The slice's ``init_done`` must be low before the top samples it again after reset. The slice clears it on edge 5 and the top samples it from edge L+3, so L >= 4.
-* The top and the slices must be in reset together while the copy credit loop empties. They overlap on edges 5 to L+2, which is L - 2 edges. We ask for a whole loop of four cycles in that overlap, although the registered ports strictly need one, so L >= 7.
-* The core side of the register handshake (request synchronizer, state, acknowledge and idle levels) clears on one edge. A front end still waiting keeps its request high, and the request is performed after init. The acknowledge stays low for at least 16 + 256 cycles, so a front end that waits for it to fall is always released.
+* Each flop must take at least one reset edge, which gives L >= 2. The lane FIFO's write pointer meets this only because its gate is also enabled by the reset (*MSA design review*, finding 11).
+* The slice's ``init_done`` must be low before the top samples it again after reset. The slice clears it on edge 5 and the top samples it from edge L+3, which gives L >= 4.
+* The top and the slices must be in reset together while the copy credit loop empties. They overlap on edges 5 to L+2, which is L - 2 edges. We ask for a whole loop of four cycles in that overlap, although the registered ports strictly need one. That gives L >= 7.
+* The core side of the register handshake (request synchronizer, state, acknowledge and idle levels) clears on one edge. A front end still waiting keeps its request high, and the request is performed after init. A front end that waits for the acknowledge to fall is released, because it stays low for at least 16 + 256 cycles.
 * A front end that caught the acknowledge just before the reset samples the core's read data up to two ``reg_clk`` cycles (20 ns) after the acknowledge fell on edge 3. After the reset the core needs three edges to take a new request and clears its read-data register on the edge after that, edge L+6. So (L + 3) x 1.25 ns >= 20 ns, which gives L >= 13, and L >= 14 with the lost edge.
 
 The largest need is 14 cycles, and 16 leaves a margin of 2. The last need is the reason why the core minimum is two ``reg_clk`` periods.
 
 The register minimum of 4 ``reg_clk`` cycles covers the front end's own flops:
 
-* The reset reaches them through the two-flop synchronizer, and every one must take at least one reset edge, so L >= 2 with the lost edge.
+* The reset reaches them through the two-flop synchronizer, and each must take at least one reset edge. With the lost edge this gives L >= 2.
 * The request level must stay low long enough for the core to see it fall. One ``reg_clk`` cycle is four times the two ``core_clk`` edges that the core's synchronizer needs.
-* The handshake adds nothing more. The idle synchronizer reads busy out of reset, so no new request is launched until the core has finished or dropped the one that was cut off, whatever the length of the reset.
+* The handshake adds nothing more. Because the idle synchronizer reads busy out of reset, no new request is launched until the core has finished or dropped the one that was cut off, whatever the length of the reset.
 
 4 cycles leave a margin of 2.
 
@@ -282,7 +282,7 @@ Clocks and modes
      - 10 ns, from the same tester clock as ``core_clk``
      - register front end
 
-Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes. In ``func`` the scan enable is 0, and in ``shift`` it is 1 with both clocks at 100 MHz from the tester. In ``shift`` the two clocks are timed as one, so the lockup latch at the end of chain 7 is checked for setup and hold. In ``func`` the two domains meet only at these crossings:
+Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes. In ``func`` the scan enable is 0, and in ``shift`` it is 1 with both clocks at 100 MHz from the tester. In ``shift`` the two clocks are timed as one, and the lockup latch at the end of chain 7 is checked for setup and hold. In ``func`` the two domains meet only at these crossings:
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +315,7 @@ Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes. In ``func``
 Port budgets of the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's budgets are those of the specification (see *MSA integration notes*). The slice's own budgets follow from the top floorplan. Every slice port but the lanes is registered on both sides of the boundary.
+The top's budgets are those of the specification (see *MSA integration notes*). The slice's budgets follow from the top floorplan. All slice ports but the lanes are registered on both sides of the boundary.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +341,7 @@ The top's budgets are those of the specification (see *MSA integration notes*). 
      -
      -
 
-Each level charges its own 35 ps of uncertainty, so 465 + 715 + 2 x 35 = 1,250 ps on the registered paths. The flat timing check across the hierarchy confirms these paths with the real clock skew. In ``shift`` every other data port also gets 20% of the period. In ``func``, ``scan_en`` is held at 0, and ``scan_in`` and ``scan_out`` carry no functional data and are not timed.
+Each level charges 35 ps of uncertainty, and 465 + 715 + 2 x 35 = 1,250 ps on the registered paths. The flat timing check across the hierarchy confirms these paths with the real clock skew. In ``shift`` the other data ports also get 20% of the period. In ``func``, ``scan_en`` is held at 0, and ``scan_in`` and ``scan_out`` carry no functional data and are not timed.
 
 The lane FIFO's clock gate takes its enable from the lane's ``valid`` in the same cycle. That path has the 515 ps less the gate's setup and less the gate's earlier clock, since the gate sits above the FIFO's branch of the tree. The gate is therefore placed beside the lane pins.
 
@@ -393,7 +393,7 @@ Slice
 
 The lane pins are on the slice's west edge with the FIFOs next to them. The lookup, sampling and copy stages run eastward to the copy and configuration pins on the east edge, which faces the spine. The clock pin is at the middle of the east edge.
 
-The six macros stand upright (long side vertical) along the north and south edges, with pin edges facing logic and never another macro. Along each edge, from west to east, there is a back-to-back pair of descriptor SRAMs, the west one with its pins to the west and the east one mirrored with its pins to the east, and then a sampling register file with its pins to the east. Every pin edge faces at least 10 um of logic, and every macro has a 2 um halo.
+The six macros stand upright (long side vertical) along the north and south edges, with pin edges facing logic and not another macro. Along each edge, from west to east, there is a back-to-back pair of descriptor SRAMs, the west one with its pins to the west and the east one mirrored with its pins to the east, and then a sampling register file with its pins to the east. Each pin edge faces at least 10 um of logic, and each macro has a 2 um halo.
 
 Spine
 ~~~~~
@@ -451,12 +451,12 @@ The slice grid has row rails on M1 and M2, vertical straps on M5 and horizontal 
 
 The mesh is fed at modelled bump sites on M9, at most 50 um apart for each rail. On the first die estimate this is an array of 6 x 5 sites for each rail, at a pitch of about 44 um, with VDD and VSS sites interleaved. Each site is spread over the M9 strap segments under its bump, because a point source would show a drop at the feed that the real bump does not have.
 
-The static IR budget is 2.5% per rail, 15.75 mV at 0.63 V. It is shared as 0.6% (3.8 mV) in the slice and 1.9% (12.0 mV) at the top, because the two drops add on the way from a bump to a slice cell, and the top carries the whole die's current through M9 while the slice's own drop is small. For the IR analysis each 256x64 SRAM draws 3.0 mW and each 128x64 register file 2.0 mW at full rate. That is 16 mW in each slice and 16 mW in the banks, 80 mW in all, about 127 mA at 0.63 V. The standard cells' power comes from the activity of the sustained workload run.
+The static IR budget is 2.5% per rail, 15.75 mV at 0.63 V. It is shared as 0.6% (3.8 mV) in the slice and 1.9% (12.0 mV) at the top, because the two drops add on the way from a bump to a slice cell, and the top carries the whole die's current through M9 while the drop inside a slice is small. For the IR analysis each 256x64 SRAM draws 3.0 mW and each 128x64 register file 2.0 mW at full rate. That is 16 mW in each slice and 16 mW in the banks, 80 mW in all, about 127 mA at 0.63 V. The standard cells' power comes from the activity of the sustained workload run.
 
 Clock tree
 ----------
 
-``core_clk`` enters at the centre of the north edge and runs down the spine to the die centre. From there a balanced H reaches the four slice clock pins at the middle of the slices' east edges, which face the spine. The top's own leaves are delayed to match the slices' insertion delay, taken from the slice's timing views, so that skew across the hierarchy stays within 100 ps at every pair of registers, the slice port registers included. The SRAM and register file clock pins are leaves of the register tree, not of a separate macro tree. ``reg_clk`` enters on the north edge and has its own small tree in the register front end.
+``core_clk`` enters at the centre of the north edge and runs down the spine to the die centre. From there a balanced H reaches the four slice clock pins at the middle of the slices' east edges, which face the spine. The top's leaves are delayed to match the slices' insertion delay, taken from the slice's timing views, so that skew across the hierarchy stays within 100 ps between any two registers, the slice port registers included. The SRAM and register file clock pins are leaves of the register tree, not of a separate macro tree. ``reg_clk`` enters on the north edge and has a small tree of its own in the register front end.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -491,14 +491,14 @@ Every register group with a load enable has an integrated clock gate (``ICGx1_AS
      - decode, command and read-data registers, slice and bank requests
      - the synchronized request, the core not idle, or reset
 
-A gate enabled by its upstream valid alone would lose the first request of a burst and strand a lone request, and flops behind a closed gate would never take their synchronous reset. Note that the bank engine's gate stays open until every stage valid has cleared. Its forward and held registers keep their valid bits behind the gate, so a stale entry could otherwise match a new operation when the gate reopens.
+A gate enabled by its upstream valid alone would lose the first request of a burst and strand a lone request, and flops behind a closed gate would not take their synchronous reset. Note that the bank engine's gate stays open until all stage valids have cleared. Its forward and held registers keep their valid bits behind the gate, and a stale entry could otherwise match a new operation when the gate reopens.
 
 Scan
 ----
 
 Scan is full and mux-D, with ``SDFH`` cells and synchronous resets. Eight chains run from ``scan_in[i]`` through slices 0, 1, 3 and 2 and then the top's own flops to ``scan_out[i]``. The ``reg_clk`` flops form their own segment at the end of chain 7, behind a lockup latch that is transparent while ``core_clk`` is low. No chain ends on a synchronizer's first stage. The top's segments are balanced so that chain 7, with its ``reg_clk`` segment, is no longer than the others. With about 2,400 flops in each slice and 8,000 in the top (estimate), a chain holds about 2,200 flops.
 
-The kit's scan flop has only an inverted output, so a chain inverts where it passes one. The scan shift simulation expects at ``scan_out[i]`` the stream at ``scan_in[i]`` delayed by the chain's length and inverted when the number of scan flops in the chain is odd.
+The kit's scan flop has only an inverted output, and a chain inverts where it passes one. The scan shift simulation expects at ``scan_out[i]`` the stream at ``scan_in[i]`` delayed by the chain's length and inverted when the number of scan flops in the chain is odd.
 
 Power
 -----
@@ -530,7 +530,7 @@ Sizes
      - about 112,000 placed cells and 32 macros
      -
 
-The bottom-up slice is about half the estimate, and the depth range cannot close that gap. Their step of 1,300 to 1,500 cells per four entries is that of 96-bit entries, so with 48-bit entries the first count will probably be lower still. At the first synthesis the planned size is corrected to the measured one, and nothing is added or removed to reach the estimate. Counts include scan flops, hold buffers and port buffers.
+The bottom-up slice is about half the estimate, and the depth range cannot close that gap. Their step of 1,300 to 1,500 cells per four entries is that of 96-bit entries. With 48-bit entries the first count will probably be lower still. At the first synthesis the planned size is corrected to the measured one, and nothing is added or removed to reach the estimate. Counts include scan flops, hold buffers and port buffers.
 
 Targets
 -------
@@ -572,4 +572,4 @@ Targets
 RTL freeze
 ----------
 
-The freeze has not been declared yet. At the freeze we set ``LANE_FIFO_DEPTH``, fix the slice, spine and die outlines from the first placement and add the outline to the sign-off limits. Until then every figure in this note that is marked as an estimate stands as one.
+The freeze has not been declared yet. At the freeze we set ``LANE_FIFO_DEPTH``, fix the slice, spine and die outlines from the first placement and add the outline to the sign-off limits. Until then the figures in this note that are marked as estimates stand as such.
