@@ -2,7 +2,7 @@
 module msa_slice
   import msa_pkg::*;
 #(
-  parameter int LANE_FIFO_DEPTH = 16
+  parameter int LANE_FIFO_DEPTH = 20
 ) (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
