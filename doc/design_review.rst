@@ -17,8 +17,8 @@ No bench case or run named below has been run yet. Each row names the test or ru
    * - 1
      - The bank forward missed the write that lands on a later read's own edge. Copy A of a session with 3,000 bytes of credit passes a 2,000-byte debit and writes at the end of t+3. Copy D wins one cycle late because of a sweep cycle, reads on that same edge and gets the old 3,000 (X in the model). D passes as well, and 4,000 bytes leave on 3,000 of credit. In the same way a drop count clear followed three cycles later by a drop brings the cleared count back, and it is reported twice.
      - serious
-     - Every earlier operation whose write lands at or after a later read's edge is forwarded. The entry written on the read's edge is held one more cycle, and it is merged with the write-back stage's entry in the read-data stage.
-     - Bench case of back-to-back copies of one session at every spacing from 1 to 5 cycles, with and without a sweep cycle between, checked against the reference model. Assertion that the bank state equals the model after every operation.
+     - Each earlier operation whose write lands at or after a later read's edge is forwarded. The entry written on the read's edge is held one more cycle, and it is merged with the write-back stage's entry in the read-data stage.
+     - Bench case of back-to-back copies of one session at each spacing from 1 to 5 cycles, with and without a sweep cycle between, checked against the reference model. Assertion that the bank state equals the model after each operation.
    * - 2
      - Uncontended latency was 12 cycles, and 13 when the copy met its bank's sweep cycle, because the latency table left out the bank's read-data register.
      - serious
@@ -28,31 +28,31 @@ No bench case or run named below has been run yet. Each row names the test or ru
      - With a flopped ``enq<q>_ready`` a copy was enqueued twice. The queue manager takes X1 at the end of cycle c, but the port acted on the ready of cycle c-1 and still shows X1 in c+1, where it is taken again. A ready of 1 then 0 loses the refused copy.
      - serious
      - The output register advances on ``valid`` and ``ready`` at the pin, which leaves 715 ps after the 500 ps budget and the uncertainty. Only the arbiter uses a flopped ready, and a second skid entry absorbs its lag.
-     - Bench enqueue sink with random ready, single-cycle pulses and long stalls included, that checks every copy is taken exactly once and in order.
+     - Bench enqueue sink with random ready, single-cycle pulses and long stalls included, that checks that each copy is taken once and in order.
    * - 4
-     - The slice copy port could not carry one copy every two cycles. With ``copy_ready`` flopped on both sides and one spine register, every bank collision or sweep cycle dropped ready and cost an issue slot that never returned, about 1,570 to 1,700 copies per 1,000 cycles against 2,000.
+     - The slice copy port could not carry one copy every two cycles. With ``copy_ready`` flopped on both sides and one spine register, each bank collision or sweep cycle dropped ready and cost an issue slot that did not return, about 1,570 to 1,700 copies per 1,000 cycles against 2,000.
      - serious
      - ``copy_ready`` became a credit return, ``copy_credit``, with a three-entry spine FIFO for each slice and a four-entry copy buffer in the slice.
      - ``FIGURE copies_per_kcycle`` from the sustained workload run at full rate with sessions spread evenly, held to at least 2,000 by the sign-off goal.
    * - 5
      - The sweep lengthened the one-cycle debit loop. A refill right after a copy of the same word took the forwarded credit through a 20-bit add and a 21-bit compare in series, about twice the depth of the copy's path.
      - serious
-     - The headroom burst - rate is formed when the entry is read, so the loop compares the forwarded credit with it while the add runs beside the loop.
+     - The headroom burst - rate is formed when the entry is read. The loop compares the forwarded credit with it while the add runs beside the loop.
      - Placed and routed setup at SS with OCV at both levels, with the worst loop path shown in the run record. Bench case of a refill one cycle after a copy of the same word.
    * - 6
-     - Coarse clock gates were enabled a cycle ahead from the upstream valid. The first request of a burst was accepted and lost, a lone request was stranded in the pipeline, and flops behind a closed gate never took their synchronous reset and stayed X.
+     - Coarse clock gates were enabled a cycle ahead from the upstream valid. The first request of a burst was accepted and lost, a lone request was stranded in the pipeline, and flops behind a closed gate did not take their synchronous reset and stayed X.
      - serious
-     - The lane FIFO's gate is enabled by the lane's ``valid`` in the same cycle. Every other coarse gate is enabled by its upstream valid, by any valid held behind it, or by reset.
+     - The lane FIFO's gate is enabled by the lane's ``valid`` in the same cycle. Each other coarse gate is enabled by its upstream valid, by any valid held behind it, or by reset.
      - Bench cases of a single isolated request and of the first request after a long idle. The four-state reset simulation with no traffic, which shows no unknown control output after reset.
    * - 7
-     - ``LANE_FIFO_DEPTH`` cannot bring the slice to 24,000 cells. Counted bottom-up the slice is about 11,000 cells at depth 16 and 12,500 at depth 20, so a 100 um slice would sit near 37% utilization instead of 52%. The top's 16,000 cells left out about 3,200 hold buffers on the register files and 1,152 port buffers.
+     - ``LANE_FIFO_DEPTH`` cannot bring the slice to 24,000 cells. Counted bottom-up the slice is about 11,000 cells at depth 16 and 12,500 at depth 20. A 100 um slice would then sit near 37% utilization instead of 52%. The top's 16,000 cells left out about 3,200 hold buffers on the register files and 1,152 port buffers.
      - serious
      - Cells are counted at the first synthesis with scan flops, hold buffers and port buffers. The depth is set within 12 to 20 to come nearest the estimate, and the planned size is then corrected to the measured one, with nothing added or removed. The slice and spine outlines follow from that count at 52%.
      - Run record of the first synthesis, with the cell count at each depth tried and the depth chosen. The utilization check in CI.
    * - 8
-     - Lane ``ready`` stayed high in the first cycle of slice reset, so a request was taken on the edge at which the FIFO cleared. The top's copy path had the same gap.
+     - Lane ``ready`` stayed high in the first cycle of slice reset, and a request was taken on the edge at which the FIFO cleared. The top's copy path had the same gap.
      - minor
-     - Every ready flop is also forced low by the registered reset at its port.
+     - Each ready flop is also forced low by the registered reset at its port.
      - Bench case that offers a request in every cycle around each reset edge and checks that none is accepted while in reset.
    * - 9
      - The refill sum overflowed 20 bits. A burst of 65,535 (1,048,560 bytes) plus a rate of 4,095 (65,520 bytes) wraps to 65,504, and a full bucket loses 94% of its credit.
@@ -60,7 +60,7 @@ No bench case or run named below has been run yet. Each row names the test or ru
      - The sum is formed in 21 bits before the limit is applied.
      - Bench case with the largest burst and rate, checked against the reference model.
    * - 10
-     - An IR split of 1.0% in the slice and 1.5% at the top gave the margin to the wrong level. The slice's own drop is near 0.2%, while the top carries the whole die's current through M9.
+     - An IR split of 1.0% in the slice and 1.5% at the top gave the margin to the wrong level. The drop inside the slice is near 0.2%, while the top carries the whole die's current through M9.
      - minor
      - The budget is shared as 0.6% in the slice and 1.9% at the top. The M9 feed points are at most 50 um apart for each rail, each spread over the strap segments under its bump.
      - The sign-off IR check at each level against its share.
@@ -80,9 +80,9 @@ No bench case or run named below has been run yet. Each row names the test or ru
      - Settled in the specification: a request is sampled and the counter cleared when counter >= N - 1.
      - Bench case that lowers N from 1,000 to 10 at counter 500 and checks that the next request is sampled.
    * - 14
-     - A core reset between the two descriptor halves cleared the staged low half, which was held in the core domain. The high half then committed a zero low half, so the session sent untruncated copies to destination 0.
+     - A core reset between the two descriptor halves cleared the staged low half, which was held in the core domain. The high half then committed a zero low half, and the session sent untruncated copies to destination 0.
      - serious
      - The staging register is held in the ``reg_clk`` front end, which a core reset does not clear, and the commit carries all 64 bits across.
      - Bench case of a core reset between the low and the high half, checking the committed descriptor.
 
-The reviewers found these budgets closed, by their own estimates: the die ratio, the pin pitch on every edge, the debit loop (about 600 ps at SS), the crossbar paths across the spine (about 550 ps) and idle power (about 10% of full load).
+The reviewers found these budgets closed, with figures that are the review's estimates: the die ratio, the pin pitch on every edge, the debit loop (about 600 ps at SS), the crossbar paths across the spine (about 550 ps) and idle power (about 10% of full load).

@@ -19,12 +19,12 @@ Clocks
      - 100 MHz (10 ns), asynchronous to ``core_clk``
      - 100 MHz from the same tester clock as ``core_clk``
 
-Both clock pins are on the north edge, ``core_clk`` at its centre. The block was closed with 35 ps of setup and 10 ps of hold uncertainty on both clocks. The insertion delay from each clock pin to the registers is in the Liberty views, and the chip's tree should balance ``core_clk`` against it. Both clocks must run whenever a reset is applied, because both resets are synchronous.
+Both clock pins are on the north edge, ``core_clk`` at its centre. The block was closed with 35 ps of setup and 10 ps of hold uncertainty on both clocks. The insertion delay from each clock pin to the registers is in the Liberty views, and the chip's tree should balance ``core_clk`` against it. Both clocks must run while a reset is applied, because both resets are synchronous.
 
 Resets
 ------
 
-``core_rst_n`` and ``reg_rst_n`` are active low. Each passes through a two-flop synchronizer in its own domain, so the chip may assert and release them without regard to the clock edge. Each must be held low for at least its minimum length with its clock running:
+``core_rst_n`` and ``reg_rst_n`` are active low. Each passes through a two-flop synchronizer in its domain, and the chip may assert and release them without regard to the clock edge. Each must be held low for at least its minimum length with its clock running:
 
 .. list-table::
    :header-rows: 1
@@ -39,21 +39,21 @@ Resets
      - 4 ``reg_clk`` cycles
      - the register front end only, with the descriptor staging register
 
-Either reset may be applied alone, and at power-up they may be released in either order. A ``reg_rst_n`` alone does not disturb traffic. A request that it cuts off may or may not have taken effect, so the host should repeat it, and a descriptor should be restarted from its low half because the staging register is cleared. A ``core_rst_n`` alone leaves the staging register as it was.
+Either reset may be applied alone, and at power-up they may be released in either order. A ``reg_rst_n`` alone does not disturb traffic. A request that it cuts off may or may not have taken effect, and the host should repeat it. A descriptor should be restarted from its low half, because the staging register is cleared. A ``core_rst_n`` alone leaves the staging register as it was.
 
 Reset and init sequence
 -----------------------
 
 After ``core_rst_n`` rises, the top leaves reset two cycles later and the slices four cycles later. The slices then clear their descriptor replicas and sampling counters, which takes 256 cycles, and the banks clear their entries meanwhile. About 265 ``core_clk`` cycles (330 ns) after ``core_rst_n`` rises, the lanes raise ``ready`` and the register port starts to serve requests. Until then lane ``ready`` and ``enq<q>_valid`` are low.
 
-The host does not have to poll for the end of init. A register request raised during reset or init waits and is performed after init, so the first acknowledgement marks the end of init. A request whose operation had already completed when the core reset began may be acknowledged early in the reset with its result from before it.
+The host does not have to poll for the end of init. A register request raised during reset or init waits and is performed after init. The first acknowledgement therefore marks the end of init. A request whose operation had already completed when the core reset began may be acknowledged early in the reset with its result from before it.
 
-After every core reset all sessions are disabled and every budget, counter and drop count is zero, so the host programs the sessions again.
+After a core reset all sessions are disabled and all budgets, counters and drop counts are zero. The host then programs the sessions again.
 
 Register programming
 --------------------
 
-The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``. An access takes about 8 ``reg_clk`` cycles (estimate from two synchronizer crossings each way and at most 16 ``core_clk`` cycles of work), so setting up all 1,024 sessions with three writes each takes about 250 us.
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``. An access takes about 8 ``reg_clk`` cycles (estimate from two synchronizer crossings each way and at most 16 ``core_clk`` cycles of work). Setting up all 1,024 sessions with three writes each takes about 250 us.
 
 A session is set up in this order:
 
@@ -81,9 +81,9 @@ Each entry is refilled once every 1,024 ``core_clk`` cycles (1.28 us), so a rate
      - 1,000
      - 65,535
 
-``DROPS[s]`` returns the drops of session s since the last read and clears the count in the same operation, so no drop is lost. The count saturates at 65,535. One session can drop at most 0.875 copies per cycle, the capacity of its bank, so a count read at least every 90 us never saturates.
+``DROPS[s]`` returns the drops of session s since the last read and clears the count in the same operation, and no drop is lost. The count saturates at 65,535. One session can drop at most 0.875 copies per cycle, the capacity of its bank. A count read at least once in 90 us cannot saturate.
 
-``LANE_COUNT[p][l][c]`` are 32-bit wrapping counters. A lane takes at most one request per cycle, so a counter can wrap after 2^32 cycles (5.4 s). The host reads them at least every 5 s and takes differences modulo 2^32.
+``LANE_COUNT[p][l][c]`` are 32-bit wrapping counters. A lane takes at most one request per cycle, and a counter can wrap after 2^32 cycles (5.4 s). The host reads them at least once in 5 s and takes differences modulo 2^32.
 
 Port timing
 -----------
@@ -118,7 +118,7 @@ Budgets at the top pins, in ``func``:
      - input, output
      - 2 ns (20% of 10 ns)
 
-Every port is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and to drive a load of 5 fF, in both modes. Every output comes from a flop. Every input passes one buffer before it reaches a slice or a flop. Note that ``enq<q>_ready`` advances the enqueue port's output register in the same cycle, so it must be settled within its budget. Lane ``ready`` does not depend on lane ``valid``.
+All ports are assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and to drive a load of 5 fF, in both modes. All outputs come from flops. Each input passes one buffer before it reaches a slice or a flop. Note that ``enq<q>_ready`` advances the enqueue port's output register in the same cycle and must be settled within its budget. Lane ``ready`` does not depend on lane ``valid``.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +137,7 @@ Every port is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and to drive a loa
 Scan
 ----
 
-The block has full mux-D scan with eight chains, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is 1 in shift and must be held at 0 in functional operation. It also forces every clock gate open. Both clocks are driven at 100 MHz from the same tester clock while shifting. Chain 7 ends with the ``reg_clk`` flops behind a lockup latch. The kit's scan flop has only an inverted output, so a chain delivers its input stream delayed by its length and inverted when it holds an odd number of scan flops. The length of each chain follows from the delivered netlist. The resets need not be held during shift.
+The block has full mux-D scan with eight chains, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is 1 in shift and must be held at 0 in functional operation. It also forces all clock gates open. Both clocks are driven at 100 MHz from the same tester clock while shifting. Chain 7 ends with the ``reg_clk`` flops behind a lockup latch. The kit's scan flop has only an inverted output, and a chain delivers its input stream delayed by its length and inverted when it holds an odd number of scan flops. The length of each chain follows from the delivered netlist. The resets need not be held during shift.
 
 Hand-off views
 --------------
@@ -160,4 +160,4 @@ Hand-off views
    * - SDC
      - the constraints of the ``func`` and ``shift`` modes used for sign-off
 
-The Makefile builds every view from a clean checkout. The design is not signed off until the sign-off command passes at both levels, ``msa_slice`` and ``msa_top``, in one run, together with the project's own checks. Until then the open items stand in the sign-off configuration's pending list, and views built from the best routed database carry that status.
+The Makefile builds all views from a clean checkout. The design is not signed off until the sign-off command passes at both levels, ``msa_slice`` and ``msa_top``, in one run, together with the project's own checks. Until then the open items stand in the sign-off configuration's pending list, and views built from the best routed database carry that status.
