@@ -158,9 +158,9 @@ Sizes and margins
 Lane FIFO depth
 ~~~~~~~~~~~~~~~
 
-Two entries would be enough for a registered ``ready``. The depth is the main size parameter of the slice. An entry holds 48 scan flops with their load and read multiplexers, about 100 cells. Four entries on both lanes move the slice by about 800 cells (estimate). Entries of all 96 bits would cost 1,300 to 1,500 cells for the same step. We plan 16 entries, and the specification allows 12 to 20. At the merge's rate of one request every two cycles, 16 entries absorb a burst of 32 back-to-back requests on one lane while the other lane is idle.
+Two entries would be enough for a registered ``ready``. The depth is the main size parameter of the slice. An entry holds 48 scan flops with their load and read multiplexers, about 100 to 150 cells. Four entries on both lanes move the slice by about 800 to 1,200 cells (estimate). Entries of all 96 bits would cost 1,300 to 1,500 cells for the same step. We plan 16 entries, and the specification allows 12 to 20. At the merge's rate of one request every two cycles, 16 entries absorb a burst of 32 back-to-back requests on one lane while the other lane is idle, and 20 entries a burst of 40.
 
-The depth is set from the first synthesis count, which has not been taken yet. It is chosen within 12 to 20 to bring the slice nearest the specification's estimate. The chosen depth and the corrected planned size are recorded in the run records of the first synthesis.
+The depth is chosen within 12 to 20 to bring the slice nearest the specification's estimate of 24,000 cells. The slice lies well below that estimate at any allowed depth, so the nearest is 20, which the RTL now carries. The first synthesis count has not been recorded yet. The count, the depth and the corrected planned size are recorded in the run records of the first synthesis.
 
 Copy credit loop and spine FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -572,4 +572,4 @@ Targets
 RTL freeze
 ----------
 
-The freeze has not been declared yet. At the freeze we set ``LANE_FIFO_DEPTH``, fix the slice, spine and die outlines from the first placement and add the outline to the sign-off limits. Until then the figures in this note that are marked as estimates stand as such.
+The freeze has not been declared yet. At the freeze we confirm ``LANE_FIFO_DEPTH`` from the first synthesis, fix the slice, spine and die outlines from the first placement and add the outline to the sign-off limits. Until then the figures in this note that are marked as estimates stand as such.
