@@ -348,7 +348,7 @@ The lane FIFO's clock gate takes its enable from the lane's ``valid`` in the sam
 Floorplan
 ---------
 
-The die is a wide rectangle of about 1.2:1. The first estimate is 265 x 220 um, which is fixed at RTL freeze from the first placement. Slices sit 2 x 2, slices 0 (north) and 1 in the west column and slices 2 (north) and 3 in the east column, each slice next to its pipe's pins. Slices 2 and 3 are mirrored about the y axis, so that their lane pins face the east die edge and their copy and configuration pins face the spine, as those of slices 0 and 1 do. The channel between the north and south slice of a column is at most 12 um. A strip 6 um wide along the west and east die edges holds the top's port buffers for the lanes.
+The die is a wide rectangle of about 1.2:1. The first estimate is 265 x 220 um, which is fixed at RTL freeze from the first placement. Slices sit 2 x 2, slices 0 (north) and 1 in the west column and slices 2 (north) and 3 in the east column, each slice next to its pipe's pins. Slices 2 and 3 are mirrored about the y axis, so that their lane pins face the east die edge and their copy and configuration pins face the spine, as those of slices 0 and 1 do. The channel between the north and south slice of a column is at most 12 um, and the first floorplan sets it to 10.8 um to keep the slices on the row grid. A strip 6 um wide along the west and east die edges holds the top's port buffers for the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -358,42 +358,42 @@ The die is a wide rectangle of about 1.2:1. The first estimate is 265 x 220 um, 
    * - width
      - 6 (strip) + 100 (slice) + 53 (spine) + 100 (slice) + 6 (strip) = 265 um
    * - height
-     - 4 (margin) + 100 (slice) + 12 (channel) + 100 (slice) + 4 (margin) = 220 um
+     - 4 (margin) + 100 (slice) + 12 (channel at most) + 100 (slice) + 4 (margin) = 220 um
 
-Utilization is the standard-cell area over the core area less the macros and their halos. We start each slice at 52% and size the spine for the same figure. The outlines below take 0.3645 um² for the scan flop ``SDFHx1``, about 0.08 um² for other cells, and the macro footprints of the kit's abstracts (16.72 x 42 um for the SRAM, 8.36 x 33.6 um for the register file) with a 2 um halo. They are estimates until the first synthesis.
+Utilization is the standard-cell area over the core area less the macros and their halos. We start each slice at 52% and size the spine for the same figure. The outlines below take 0.3645 um² for the scan flop ``SDFHx1``, about 0.08 um² for other cells, and the macro footprints of the kit's abstracts (16.72 x 42 um for the SRAM, 8.36 x 33.6 um for the register file) with their 1.08 um halos. They are estimates until the first synthesis.
 
 .. list-table::
    :header-rows: 1
 
    * - Outline
      - Standard cells (estimate)
-     - Macros with 2 um halos
+     - Macros with halos
      - Area at 52%
      - Side or width
    * - slice at 12,000 cells
      - 2,400 flops and 9,600 others, about 1,640 um²
-     - 4 x 953 + 2 x 465 = 4,742 um²
-     - about 7,900 um²
-     - about 89 um square
+     - about 3,800 um²
+     - about 7,000 um²
+     - about 84 um square
    * - slice at 24,000 cells
      - 2,400 flops and 21,600 others, about 2,600 um²
-     - 4,742 um²
-     - about 9,750 um²
-     - about 99 um square
+     - about 3,800 um²
+     - about 8,800 um²
+     - about 94 um square
    * - spine
      - about 8,000 flops and 11,600 others, about 3,800 um²
-     - 8 x 465 = 3,720 um²
-     - about 11,100 um²
-     - about 52 um over a height of 212 um, 53 um in the die estimate
+     - about 2,700 um²
+     - about 10,100 um²
+     - about 48 um over a height of 212 um
 
-The first die estimate takes 100 um slices. The slice and spine outlines are set from the first synthesis count with its scan flops, hold buffers and port buffers, and the die follows from them.
+The first die estimate takes 100 um slices and a 53 um spine, which leaves room for the halos beside the slices. The slice and spine outlines are set from the first synthesis count with its scan flops, hold buffers and port buffers, and the die follows from them.
 
 Slice
 ~~~~~
 
 The lane pins are on the slice's west edge with the FIFOs next to them. The lookup, sampling and copy stages run eastward to the copy and configuration pins on the east edge, which faces the spine. The clock pin is at the middle of the east edge.
 
-The six macros stand upright (long side vertical) along the north and south edges, with pin edges facing logic and not another macro. Along each edge, from west to east, there is a back-to-back pair of descriptor SRAMs, the west one with its pins to the west and the east one mirrored with its pins to the east, and then a sampling register file with its pins to the east. Each pin edge faces at least 10 um of logic, and each macro has a 2 um halo.
+The six macros stand upright (long side vertical), flush with the north and south edges, with pin edges facing logic and not another macro. From west to east the slice holds the lane FIFOs, a sampling register file at each edge with its pins to the east, the issue and counter channel, a back-to-back pair of descriptor SRAMs at each edge with pins to the west and east, and the decide, copy and configuration logic out to the east edge. The north macros are flipped about the x axis, so that their clock and enable pins face the middle of the slice. Each pin edge faces at least 6 um of logic, and each macro has a halo of 1.08 um.
 
 Spine
 ~~~~~
@@ -414,32 +414,32 @@ Pins
    * - top west
      - pipes 0 and 1
      - 392
-     - M4, M6
+     - M4
      - about 0.5 um along slices 0 and 1
    * - top east
      - pipes 2 and 3
      - 392
-     - M4, M6
+     - M4
      - about 0.5 um along slices 2 and 3
    * - top south
      - enqueue ports 0 to 3, west to east
      - 264
-     - M5, M7
+     - M5
      - about 0.2 um, centred on the spine
    * - top north
      - register port, clocks, resets, scan
      - 104
-     - M5, M7
+     - M5
      - about 0.5 um, centred on the spine
    * - slice west
      - lanes 0 and 1
      - 196
-     - M4, M6
+     - M4
      - about 0.5 um
    * - slice east
      - copy, configuration, ``init_done``, reset, clock, scan
      - 226
-     - M4, M6
+     - M4
      - about 0.4 um
 
 Routing and power
@@ -449,7 +449,7 @@ Slices route on M1 to M6, and the top on M1 to M7. M8 and M9 carry only power.
 
 The slice grid has row rails on M1 and M2, vertical straps on M5 and horizontal straps on M6. The M5 straps also join the macros' supply pins, which are on M4. The M6 straps are the slice's supply pins. The top has the same rails and M5 and M6 straps in the spine and strips, and vertical M7 straps over the whole die that join the slices' M6 straps. An M8 and M9 mesh lies over the M7 straps.
 
-The mesh is fed at modelled bump sites on M9, at most 50 um apart for each rail. On the first die estimate this is an array of 6 x 5 sites for each rail, at a pitch of about 44 um, with VDD and VSS sites interleaved. Each site is spread over the M9 strap segments under its bump, because a point source would show a drop at the feed that the real bump does not have.
+The mesh is fed at modelled bump sites on M9, at most 50 um apart for each rail. The sites of each rail lie on a 50 um pitch in x and y, with VDD and VSS sites offset from each other. Each site is spread over 16 um of the M9 strap under its bump, because a point source would show a drop at the feed that the real bump does not have.
 
 The static IR budget is 2.5% per rail, 15.75 mV at 0.63 V. It is shared as 0.6% (3.8 mV) in the slice and 1.9% (12.0 mV) at the top, because the two drops add on the way from a bump to a slice cell, and the top carries the whole die's current through M9 while the drop inside a slice is small. For the IR analysis each 256x64 SRAM draws 3.0 mW and each 128x64 register file 2.0 mW at full rate. That is 16 mW in each slice and 16 mW in the banks, 80 mW in all, about 127 mA at 0.63 V. The standard cells' power comes from the activity of the sustained workload run.
 
