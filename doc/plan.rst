@@ -146,7 +146,7 @@ The front end runs on ``reg_clk``. It holds the host's command in registers, tog
 
 * The front end launches a request only while its copy of the core's idle level is high and its copy of the acknowledge is low. The idle synchronizer reads busy out of reset. After a ``reg_rst_n`` a new request therefore waits until the core has finished or dropped the one that was cut off.
 * The core captures the command once, when it leaves its idle state on the synchronized request. That is at most about four ``core_clk`` cycles (5 ns) after the front end raised the request, before any later ``reg_clk`` edge can change the command. The command stays unchanged until the next launch, which waits for the core to be idle.
-* The command and read-data buses are held stable while a level crosses. They are constrained by a maximum delay without clock skew of one ``core_clk`` period for the command and one ``reg_clk`` period for the read data, less than the two synchronizer stages that the level takes.
+* The command and read-data buses are held stable while a level crosses. Every path between the two clocks, levels and words alike, is held to a maximum delay of one ``core_clk`` period without clock latency. A word has then settled at its capture flops before the synchronized level that enables them, which comes at least two ``core_clk`` edges after the level is launched. Hold is not checked across the crossing.
 * The core's read-data register has no reset. It is cleared only when the core starts its next request, to avoid a core reset changing the word while the front end samples it.
 * A core operation takes at most 16 ``core_clk`` cycles from the synchronized request to the acknowledge level. The longest is a descriptor read from replica 0, at about 11 cycles (estimate).
 * If the request falls before the operation completes, the core completes the operation, raises no acknowledge and returns to idle.
@@ -282,7 +282,7 @@ Clocks and modes
      - 10 ns, from the same tester clock as ``core_clk``
      - register front end
 
-Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes. In ``func`` the scan enable is 0, and in ``shift`` it is 1 with both clocks at 100 MHz from the tester. In ``shift`` the two clocks are timed as one, and the lockup latch at the end of chain 7 is checked for setup and hold. In ``func`` the two domains meet only at these crossings:
+Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes. In ``func`` the scan enable is 0, and in ``shift`` it is 1 with both clocks at 100 MHz from the tester. In ``shift`` both clocks come from the same tester clock, and the lockup latch at the end of chain 7 takes the chain from ``core_clk`` to ``reg_clk``. In ``func`` the two domains meet only at these crossings:
 
 .. list-table::
    :header-rows: 1
@@ -307,10 +307,10 @@ Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes. In ``func``
      - two-flop synchronizer, reads busy out of reset
    * - command (write, address, write data, staging register)
      - ``reg_clk``, ``core_clk``
-     - held while the request level crosses, maximum delay 1.25 ns
+     - held while the request level crosses
    * - read data (32 bits)
      - ``core_clk``, ``reg_clk``
-     - held while the acknowledge level crosses, maximum delay 10 ns
+     - held while the acknowledge level crosses
 
 Port budgets of the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,7 +341,7 @@ The top's budgets are those of the specification (see *MSA integration notes*). 
      -
      -
 
-Each level charges 35 ps of uncertainty, and 465 + 715 + 2 x 35 = 1,250 ps on the registered paths. The flat timing check across the hierarchy confirms these paths with the real clock skew. In ``shift`` the other data ports also get 20% of the period. In ``func``, ``scan_en`` is held at 0, and ``scan_in`` and ``scan_out`` carry no functional data and are not timed.
+Each level charges 35 ps of uncertainty, and 465 + 715 + 2 x 35 = 1,250 ps on the registered paths. The flat timing check across the hierarchy confirms these paths with the real clock skew. In ``shift`` the other ports keep their ``func`` budgets. In ``func``, ``scan_en`` is held at 0. Nothing samples ``scan_in`` and ``scan_out`` in that mode, and they get a zero external delay, which keeps the chain ends timed without pulling their registers toward the pins.
 
 The lane FIFO's clock gate takes its enable from the lane's ``valid`` in the same cycle. That path has the 515 ps less the gate's setup and less the gate's earlier clock, since the gate sits above the FIFO's branch of the tree. The gate is therefore placed beside the lane pins.
 
