@@ -88,7 +88,7 @@ Each entry is refilled once every 1,024 ``core_clk`` cycles (1.28 us), so a rate
 Port timing
 -----------
 
-Budgets at the top pins, in ``func``:
+Budgets at the top pins, in ``func`` and kept in ``shift``, with the scan ports in ``shift`` only:
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ Budgets at the top pins, in ``func``:
      - 4 ns output delay on ``reg_clk``
    * - ``scan_in``, ``scan_out`` (``shift``)
      - input, output
-     - 2 ns (20% of 10 ns)
+     - 1 ns input and output delay, ``scan_out[7]`` on ``reg_clk`` and the others on ``core_clk``
 
 All ports are assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and to drive a load of 5 fF, in both modes. All outputs come from flops. Each input passes one buffer before it reaches a slice or a flop. Note that ``enq<q>_ready`` advances the enqueue port's output register in the same cycle and must be settled within its budget. Lane ``ready`` does not depend on lane ``valid``.
 
