@@ -19,7 +19,7 @@ Clocks
      - 100 MHz (10 ns), asynchronous to ``core_clk``
      - 100 MHz from the same tester clock as ``core_clk``
 
-Both clock pins are on the north edge, ``core_clk`` at its centre. The block was closed with 35 ps of setup and 10 ps of hold uncertainty on both clocks. The insertion delay from each clock pin to the registers is in the Liberty views, and the chip's tree should balance ``core_clk`` against it. Both clocks must run while a reset is applied, because both resets are synchronous.
+Both clock pins are on the north edge, ``core_clk`` at its centre. The block's constraints carry 35 ps of setup and 10 ps of hold uncertainty on both clocks. The insertion delay from each clock pin to the registers is in the Liberty views, and the chip's tree should balance ``core_clk`` against it. Both clocks must run while a reset is applied, because both resets are synchronous.
 
 Resets
 ------
@@ -152,7 +152,7 @@ Hand-off views
    * - LEF
      - the abstract of ``msa_top``: outline, pins with their layers, routing obstructions on M1 to M7, supply pins on M9
    * - Liberty
-     - one file per corner (slow SS at 0.63 V and 100 C, and fast FF), with every port's timing against its clock
+     - one file per corner (slow SS at 0.63 V and 100 C, typical TT and fast FF), with each port's timing against its clock
    * - netlist
      - the routed netlists of ``msa_top`` and ``msa_slice``, with scan
    * - SPEF
