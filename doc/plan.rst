@@ -144,7 +144,7 @@ Register port
 
 The front end runs on ``reg_clk``. It holds the host's command in registers, together with the descriptor staging register, and passes each request to ``core_clk`` by a four-phase level handshake. All requests cross, the low descriptor half included, so that all requests wait alike through a core reset and init and are acknowledged in order. The staging register takes the low half when that write is acknowledged. Three levels cross through two-flop synchronizers: the request toward the core, and the acknowledge and the core's idle level back. These rules make the crossing safe:
 
-* The front end launches a request only while its copy of the core's idle level is high and its copy of the acknowledge is low. The idle level is low, and the handshake busy, from the moment the core takes a request until it has finished or dropped it. The idle synchronizer reads busy out of reset. After a ``reg_rst_n`` a new request therefore waits until the core has finished or dropped the one that was cut off.
+* The front end launches a request only while its copy of the core's idle level is high and its copy of the acknowledge is low. The idle level is low, and the handshake busy, from the moment the core takes a request until that request has fallen and its operation is over. The idle synchronizer reads busy out of reset. After a ``reg_rst_n`` a new request therefore waits until the core has finished or dropped the one that was cut off.
 * The core captures the command once, when it leaves its idle state on the synchronized request. That is at most about four ``core_clk`` cycles (5 ns) after the front end raised the request, before any later ``reg_clk`` edge can change the command. The command stays unchanged until the next launch, which waits for the core to be idle.
 * The command and read-data buses are held stable while a level crosses. Every path between the two clocks, levels and words alike, is held to a maximum delay of one ``core_clk`` period without clock latency. A word has then settled at its capture flops before the synchronized level that enables them, which comes at least two ``core_clk`` edges after the level is launched. Hold is not checked across the crossing.
 * The core's read-data register has no reset. It is cleared only when the core starts its next request, to avoid a core reset changing the word while the front end samples it.
