@@ -16,3 +16,6 @@ PNR_EXE         := $(shell command -v laypnr)
 # SIMULATION
 SIMULATE        := poppy sim
 VERILATE        := poppy verilate
+SIM_THREADS     := --threads 2
+SIM_NETLIST     := -nospecify
+SIM_DUMP        := -vcd
