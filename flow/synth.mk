@@ -1,0 +1,96 @@
+BUILD ?= build
+
+# CELL LIST
+KIT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+KIT          := $(BUILD)/kit
+
+$(KIT)/cells.txt: scripts/kit_cells.tcl
+	tclsh scripts/kit_cells.tcl $(KIT_PLATFORM) $(KIT)
+
+.PHONY: kit
+kit: $(KIT)/cells.txt
+
+# RTL
+COMMON_RTL := rtl/common/msa_pkg.sv $(filter-out rtl/common/msa_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+SLICE_RTL  := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL    := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# SYNTHESIS
+# $(call synthesize,top,out folder,sdc,rtl,black boxes,parameters)
+define synthesize
+	mkdir -p $(2)
+	rm -rf $(2)/synth.v $(2)/stages $(2)/equiv
+	TMPDIR=/tmp $(SYNTHESIZE) $(SYNTH_SCRIPT) top $(1) out $(2) sdc $(3) libs $(KIT)/lib_SS.list \
+	  rtl "$(4)" blackbox "$(5)" parameter "$(6)" threads $(SYNTH_THREADS) > $(2)/synth.log 2>&1 \
+	  || { tail -n 20 $(2)/synth.log; exit 1; }
+	tclsh scripts/slvt_count.tcl $(2)/synth.v
+endef
+
+SLICE_SYNTH := $(BUILD)/msa_slice/synth
+TOP_SYNTH   := $(BUILD)/msa_top/synth
+SLICE_SDC   := constraints/msa_slice_func.sdc constraints/msa_slice_common.sdc
+TOP_SDC     := constraints/msa_top_func.sdc constraints/msa_top_common.sdc
+
+$(SLICE_SYNTH)/synth.v: $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(KIT)/cells.txt
+	$(call synthesize,msa_slice,$(@D),constraints/msa_slice_func.sdc,$(SLICE_RTL),,)
+
+# The slice stays a black box at the top, as it is hardened on its own.
+$(TOP_SYNTH)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(KIT)/cells.txt
+	$(call synthesize,msa_top,$(@D),constraints/msa_top_func.sdc,$(TOP_RTL),msa_slice,)
+
+.PHONY: synth synth-slice synth-top
+synth: synth-slice synth-top
+synth-slice: $(SLICE_SYNTH)/synth.v
+synth-top: $(TOP_SYNTH)/synth.v
+
+# LANE FIFO DEPTH
+# Cell counts of the slice at other depths. These netlists go no further.
+SLICE_DEPTHS := 12 16 20
+
+$(SLICE_SYNTH)/depth_%/synth.v: $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(KIT)/cells.txt
+	$(call synthesize,msa_slice,$(@D),constraints/msa_slice_func.sdc,$(SLICE_RTL),,LANE_FIFO_DEPTH=$*)
+
+.PHONY: synth-depths
+synth-depths: $(foreach depth,$(SLICE_DEPTHS),$(SLICE_SYNTH)/depth_$(depth)/synth.v)
+	@for depth in $(SLICE_DEPTHS); do \
+	  printf 'depth %-3s ' $$depth; tr '\n' ' ' < $(SLICE_SYNTH)/depth_$$depth/summary.txt; echo; \
+	done
+
+# EQUIVALENCE
+# The checker runs in the real folder, with its inputs one folder below.
+# $(call equivalence,top,synthesis folder,clocks)
+define equivalence
+	rm -rf $(2)/equiv
+	mkdir -p $(2)/equiv/in
+	cp -r $(2)/synth.v $(2)/reference.v $(2)/reference.v.boxes $(2)/stages $(2)/equiv/in/
+	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(3)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
+	  -e "s|@LIBERTY@|$$(while read -r file; do printf "'%s', " "$$(realpath $$file)"; done < $(KIT)/lib_SS.list | sed 's/, $$//')|" \
+	  $(EQUIV_TEMPLATE) > $(2)/equiv/job.yaml
+	cd $$(realpath $(2)/equiv) && $(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; \
+	  tail -n 3 equiv.out; echo "equivalence of $(1): exit $$status"; exit $$status
+endef
+
+.PHONY: equiv-slice
+equiv-slice: $(SLICE_SYNTH)/synth.v
+	$(call equivalence,msa_slice,$(SLICE_SYNTH),'core_clk')
+
+# SLVT COUNT
+.PHONY: slvt
+slvt: $(SLICE_SYNTH)/synth.v $(TOP_SYNTH)/synth.v
+	tclsh scripts/slvt_count.tcl $^
+
+# Each case file with the exit code that the script must give on it.
+SCRIPT_CASES := slvt_none.v:0 slvt_none.def:0 slvt_one.v:1 slvt_one.def:1 slvt_unparsed.v:2
+
+.PHONY: check-cases
+check-cases:
+	@status=0; for entry in $(SCRIPT_CASES); do \
+	  file=$${entry%:*}; want=$${entry#*:}; \
+	  tclsh scripts/slvt_count.tcl tests/cases/$$file > /dev/null 2>&1; got=$$?; \
+	  if [ $$got = $$want ]; then echo "pass slvt_count $$file (exit $$got)"; \
+	  else echo "FAIL slvt_count $$file: exit $$got, expected $$want"; status=1; fi; \
+	done; \
+	tclsh scripts/kit_cells.tcl tests/cases/kit_slvt_in_lvt $(KIT)/case > /dev/null 2>&1; got=$$?; \
+	if [ $$got = 1 ]; then echo "pass kit_cells kit_slvt_in_lvt (exit 1)"; \
+	else echo "FAIL kit_cells kit_slvt_in_lvt: exit $$got, expected 1"; status=1; fi; \
+	exit $$status
