@@ -71,12 +71,16 @@ report_checks -path_count 20 -format end > $out/endpoints.txt
 report_checks -path_count 5 > $out/paths.txt
 report_cell_usage > $out/cell_usage.txt
 
-set counts [dict create cells 0 buffers 0 inverters 0 flops 0 latches 0 clock_gates 0 macros 0 ties 0]
+set counts [dict create cells 0 buffers 0 inverters 0 flops 0 latches 0 clock_gates 0 macros 0 boxes 0 ties 0]
 set cell_area 0.0
 set macro_area 0.0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     dict incr counts cells
+    if {[get_property $cell area] eq ""} {
+        dict incr counts boxes
+        continue
+    }
     if {[get_property $cell is_macro]} {
         dict incr counts macros
         set macro_area [expr {$macro_area + [get_property $cell area]}]
@@ -96,7 +100,9 @@ set channel [open $out/summary.txt w]
 dict for {key value} $counts {
     puts $channel "$key $value"
 }
-puts $channel "cells_without_buffers [expr {[dict get $counts cells] - [dict get $counts buffers]}]"
+set standard [expr {[dict get $counts cells] - [dict get $counts macros] - [dict get $counts boxes]}]
+puts $channel "standard_cells $standard"
+puts $channel "standard_cells_without_buffers [expr {$standard - [dict get $counts buffers]}]"
 puts $channel [format "cell_area_um2 %.2f" $cell_area]
 puts $channel [format "macro_area_um2 %.2f" $macro_area]
 puts $channel [format "wns_ps %.1f" [expr {min(0.0, [worst_slack -max])}]]
