@@ -26,12 +26,15 @@ awk '
 ' "${sources[@]}" > "$tmp"
 
 # MODULES
+# Flop and latch outputs get 10 ps, so that in a run without delays a flop on a
+# deeper branch of the clock tree can never take its neighbour's new value.
 for flavour in $flavours; do
   awk '
     /^primitive/ { inside = 1 }
     !inside { print }
     /^endprimitive/ { inside = 0 }
-  ' "${sources[@]}" | sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" >> "$tmp"
+  ' "${sources[@]}" | sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" \
+    -e 's/^\([[:space:]]*\)buf (\(QN\?\), /\1buf #(0.01) (\2, /' >> "$tmp"
 done
 
 count=$(grep -c '^module' "$tmp")
