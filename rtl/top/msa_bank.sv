@@ -48,6 +48,12 @@ module msa_bank
 
   logic gclk;
   logic gate_enable;
+  logic read_clk;
+  logic merge_clk;
+  logic result_clk;
+  logic hold_clk;
+  logic fifo_clk;
+  logic fifo_enable;
 
   // Init
   logic       init_busy;
@@ -119,7 +125,11 @@ module msa_bank
   logic [3:0]  fill_stay;
   logic [3:0]  fill_shift;
 
-  // CLOCK GATE
+  // CLOCK GATES
+  // The engine gate carries the control flops, the arbiter and the register
+  // file. Each stage's data registers sit behind a second gate that opens
+  // only when the stage before it holds an operation, so an idle bank clocks
+  // them once per sweep visit.
   assign gate_enable = !rst_n | init_busy | sweep_slot | op_valid | (|request)
                      | rd_valid | dec_valid | res_valid | hold_valid | fifo_valid[0];
 
@@ -128,6 +138,41 @@ module msa_bank
     .enable (gate_enable),
     .scan_en(scan_en),
     .gclk   (gclk)
+  );
+
+  msa_clock_gate u_read_gate (
+    .clk    (gclk),
+    .enable (read_enable),
+    .scan_en(scan_en),
+    .gclk   (read_clk)
+  );
+
+  msa_clock_gate u_merge_gate (
+    .clk    (gclk),
+    .enable (rd_valid),
+    .scan_en(scan_en),
+    .gclk   (merge_clk)
+  );
+
+  msa_clock_gate u_result_gate (
+    .clk    (gclk),
+    .enable (dec_valid),
+    .scan_en(scan_en),
+    .gclk   (result_clk)
+  );
+
+  msa_clock_gate u_hold_gate (
+    .clk    (gclk),
+    .enable (res_valid),
+    .scan_en(scan_en),
+    .gclk   (hold_clk)
+  );
+
+  msa_clock_gate u_fifo_gate (
+    .clk    (gclk),
+    .enable (fifo_enable),
+    .scan_en(scan_en),
+    .gclk   (fifo_clk)
   );
 
   // INIT
@@ -212,7 +257,7 @@ module msa_bank
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge read_clk) begin
     rd_word    <= read_word;
     rd_payload <= winner_copy;
   end
@@ -246,7 +291,7 @@ module msa_bank
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge merge_clk) begin
     dec_word    <= rd_word;
     dec_payload <= rd_payload;
     dec_entry   <= merged;
@@ -296,7 +341,7 @@ module msa_bank
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge result_clk) begin
     res_word    <= dec_word;
     res_payload <= dec_payload;
     res_entry   <= next;
@@ -320,16 +365,17 @@ module msa_bank
       hold_valid <= res_valid;
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge hold_clk) begin
     hold_word  <= res_word;
     hold_entry <= res_entry;
   end
 
   // OUTPUT FIFO
   // A passing copy goes past an empty FIFO when the port takes it at once.
-  assign arrive    = res_valid & res_copy & res_passed;
-  assign out_valid = fifo_valid[0] | arrive;
-  assign out_data  = fifo_valid[0] ? fifo_entry[0] : res_payload;
+  assign arrive      = res_valid & res_copy & res_passed;
+  assign fifo_enable = arrive | fifo_valid[0];
+  assign out_valid   = fifo_valid[0] | arrive;
+  assign out_data    = fifo_valid[0] ? fifo_entry[0] : res_payload;
 
   assign fill_stay[0]  = arrive & !fifo_valid[0];
   assign fill_stay[1]  = arrive & fifo_valid[0] & !fifo_valid[1];
@@ -347,7 +393,7 @@ module msa_bank
       fifo_valid <= out_pop ? ({1'b0, fifo_valid[3:1]} | fill_shift) : (fifo_valid | fill_stay);
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge fifo_clk) begin
     fifo_entry[0] <= out_pop ? (fill_shift[0] ? res_payload : fifo_entry[1]) : (fill_stay[0] ? res_payload : fifo_entry[0]);
     fifo_entry[1] <= out_pop ? (fill_shift[1] ? res_payload : fifo_entry[2]) : (fill_stay[1] ? res_payload : fifo_entry[1]);
     fifo_entry[2] <= out_pop ? (fill_shift[2] ? res_payload : fifo_entry[3]) : (fill_stay[2] ? res_payload : fifo_entry[2]);
