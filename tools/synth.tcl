@@ -58,6 +58,10 @@ puts "synth.tcl: [llength $gates] clock gates held"
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
+# Aim 5% past the late derate of sign-off, which leaves room for what
+# placement loses against the estimate.
+set_timing_derate -late -cell_delay -net_delay 1.10
+
 # SYNTHESIS
 synthesize -stages $out/stages
 write_netlist $out/synth.v
