@@ -63,8 +63,9 @@ module msa_bank
   logic [3:0]  request;
   logic [3:0]  winner;
   logic        copy_take;
-  logic        room;
-  logic [1:0]  in_flight;
+  logic        room;             // a FIFO entry for this copy and all in flight
+  logic        room_next;
+  logic [1:0]  in_flight_next;
   logic [63:0] winner_copy;
   logic [6:0]  read_word;
   logic        read_enable;
@@ -122,6 +123,7 @@ module msa_bank
   logic        arrive;
   logic [3:0]  fifo_valid;
   logic [63:0] fifo_entry [4];
+  logic [3:0]  fifo_valid_next;
   logic [3:0]  fill_stay;
   logic [3:0]  fill_shift;
 
@@ -196,16 +198,6 @@ module msa_bank
       request[s] = head_valid[s] & (head_data[s][COPY_SESSION_LSB +: 3] == BANK);
   end
 
-  assign in_flight = {1'b0, rd_copy} + {1'b0, dec_copy} + {1'b0, res_copy & res_passed};
-
-  always_comb begin
-    case (in_flight)
-      2'd0:    room = !fifo_valid[3];
-      2'd1:    room = !fifo_valid[2];
-      2'd2:    room = !fifo_valid[1];
-      default: room = !fifo_valid[0];
-    endcase
-  end
 
   assign op_taken  = op_valid & !sweep_slot;
   assign copy_take = init_done & !sweep_slot & !op_valid & room & (|request);
@@ -386,11 +378,30 @@ module msa_bank
   assign fill_shift[2] = arrive & fifo_valid[2] & !fifo_valid[3];
   assign fill_shift[3] = arrive & fifo_valid[3];
 
+  assign fifo_valid_next = out_pop ? ({1'b0, fifo_valid[3:1]} | fill_shift) : (fifo_valid | fill_stay);
+
+  // ROOM FOR THE NEXT COPY
+  // Formed a cycle ahead so that the grant waits on a flop. Every copy in
+  // the read, merge and decide stages is counted, whether or not it will pass.
+  assign in_flight_next = {1'b0, copy_take} + {1'b0, rd_copy} + {1'b0, dec_copy};
+
+  always_comb begin
+    case (in_flight_next)
+      2'd0:    room_next = !fifo_valid_next[3];
+      2'd1:    room_next = !fifo_valid_next[2];
+      2'd2:    room_next = !fifo_valid_next[1];
+      default: room_next = !fifo_valid_next[0];
+    endcase
+  end
+
   always_ff @(posedge gclk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       fifo_valid <= '0;
-    else
-      fifo_valid <= out_pop ? ({1'b0, fifo_valid[3:1]} | fill_shift) : (fifo_valid | fill_stay);
+      room       <= 1'b1;
+    end else begin
+      fifo_valid <= fifo_valid_next;
+      room       <= room_next;
+    end
   end
 
   always_ff @(posedge fifo_clk) begin

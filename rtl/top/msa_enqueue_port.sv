@@ -66,9 +66,11 @@ module msa_enqueue_port
   end
 
   // OUTPUT REGISTER AND SKID ENTRY
-  // The output register moves on valid and ready at the pin.
+  // The output register moves on valid and ready at the pin. Its data and
+  // the free skid entry load whatever is offered, so the pin ready reaches
+  // the data enables through one gate and valid alone marks a copy.
   assign sent      = enq_valid & enq_ready;
-  assign out_load  = skid_valid ? sent : (take & (!enq_valid | sent));
+  assign out_load  = !enq_valid | enq_ready;
   assign skid_load = take & enq_valid & !sent;
 
   always_ff @(posedge gclk) begin
@@ -84,7 +86,7 @@ module msa_enqueue_port
   always_ff @(posedge gclk) begin
     if (out_load)
       enq_data <= skid_valid ? skid_data : chosen;
-    if (skid_load)
+    if (!skid_valid)
       skid_data <= chosen;
   end
 
