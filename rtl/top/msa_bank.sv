@@ -35,9 +35,9 @@ module msa_bank
   input  logic             out_pop
 );
 
-  // The headroom is 16 x (burst - rate) in 16-byte units, signed, kept
-  // beside the stored word so that a refill compares it with the credit
-  // while the refill sum is being formed.
+  // The headroom is burst - rate in 16-byte units, signed. It travels with
+  // the entry so that a refill compares it with the credit while the refill
+  // sum is formed beside the compare.
   typedef struct packed {
     logic [19:0] credit;
     logic [15:0] burst;
@@ -198,7 +198,6 @@ module msa_bank
       request[s] = head_valid[s] & (head_data[s][COPY_SESSION_LSB +: 3] == BANK);
   end
 
-
   assign op_taken  = op_valid & !sweep_slot;
   assign copy_take = init_done & !sweep_slot & !op_valid & room & (|request);
 
@@ -256,7 +255,7 @@ module msa_bank
 
   // FORWARD MERGE
   // The operation in write-back and the one written on this read's edge
-  // are not in the read data; the newer of the two replaces it.
+  // are missing from the read data. The newer of the two replaces it.
   assign stored.credit   = rdata[BANK_CREDIT_LSB +: 20];
   assign stored.burst    = rdata[BANK_BURST_LSB +: 16];
   assign stored.rate     = rdata[BANK_RATE_LSB +: 12];
@@ -290,8 +289,8 @@ module msa_bank
   end
 
   // DEBIT LOOP
-  // Result register, forward mux, compare and subtract, select, result
-  // register: this is the one-cycle loop of the bank.
+  // The operation one cycle ahead enters only through the forward mux, so
+  // the loop is the mux, the compare and subtract and the select.
   assign current     = dec_forward ? res_entry : dec_entry;
   assign copy_length = dec_payload[COPY_LENGTH_LSB +: 14];
   assign debit       = {1'b0, current.credit} - {7'b0, copy_length};
