@@ -35,6 +35,11 @@ module msa_bank
   input  logic             out_pop
 );
 
+  // A copy travels without its session, whose word is the bank word and
+  // whose low bits are the bank number. They are put back at the output.
+  localparam int PAYLOAD_W = 2 + COPY_SESSION_LSB;   // source pipe and copy[51:0]
+  localparam int QUEUED_W  = PAYLOAD_W + 7;          // with the bank word
+
   // The headroom is burst - rate in 16-byte units, signed. It travels with
   // the entry so that a refill compares it with the credit while the refill
   // sum is formed beside the compare.
@@ -46,86 +51,88 @@ module msa_bank
     logic [16:0] headroom;
   } entry_t;
 
-  logic gclk;
-  logic gate_enable;
-  logic read_clk;
-  logic merge_clk;
-  logic result_clk;
-  logic hold_clk;
-  logic fifo_clk;
-  logic fifo_enable;
+  logic                 gclk;
+  logic                 gate_enable;
+  logic                 read_clk;
+  logic                 merge_clk;
+  logic                 result_clk;
+  logic                 hold_clk;
+  logic                 fifo_clk;
+  logic                 fifo_enable;
 
   // Init
-  logic       init_busy;
-  logic [6:0] init_word;
+  logic                 init_busy;
+  logic [6:0]           init_word;
 
   // Issue
-  logic [3:0]  request;
-  logic [3:0]  winner;
-  logic        copy_take;
-  logic        room;             // a FIFO entry for this copy and all in flight
-  logic        room_next;
-  logic [1:0]  in_flight_next;
-  logic [63:0] winner_copy;
-  logic [6:0]  read_word;
-  logic        read_enable;
+  logic [3:0]           request;
+  logic [3:0]           winner;
+  logic                 copy_take;
+  logic                 room;             // a FIFO entry for this copy and all in flight
+  logic                 room_next;
+  logic [1:0]           in_flight_next;
+  logic [63:0]          winner_copy;
+  logic [6:0]           read_word;
+  logic                 read_enable;
 
   // Read stage
-  logic        rd_valid;
-  logic        rd_copy;
-  logic        rd_refill;
-  logic        rd_reg;
-  logic [6:0]  rd_word;
-  logic [63:0] rd_payload;
-  logic [63:0] rdata;
-  entry_t      stored;
-  entry_t      merged;
-  logic        match_result;
-  logic        match_hold;
+  logic                 rd_valid;
+  logic                 rd_copy;
+  logic                 rd_refill;
+  logic                 rd_reg;
+  logic [6:0]           rd_word;
+  logic [PAYLOAD_W-1:0] rd_payload;
+  logic [63:0]          rdata;
+  entry_t               stored;
+  entry_t               merged;
+  logic                 match_result;
+  logic                 match_hold;
 
   // Decide stage
-  logic        dec_valid;
-  logic        dec_copy;
-  logic        dec_refill;
-  logic        dec_reg;
-  logic        dec_forward;
-  logic [6:0]  dec_word;
-  logic [63:0] dec_payload;
-  entry_t      dec_entry;
-  entry_t      current;
-  entry_t      next;
-  logic [13:0] copy_length;
-  logic [20:0] debit;
-  logic [20:0] refill_sum;
-  logic        passes;
-  logic        at_limit;
-  logic [15:0] drop_raised;
-  logic [19:0] copy_credit;
-  logic [19:0] other_credit;
+  logic                 dec_valid;
+  logic                 dec_copy;
+  logic                 dec_refill;
+  logic                 dec_reg;
+  logic                 dec_forward;
+  logic [6:0]           dec_word;
+  logic [PAYLOAD_W-1:0] dec_payload;
+  entry_t               dec_entry;
+  entry_t               current;
+  entry_t               next;
+  logic [13:0]          copy_length;
+  logic [20:0]          debit;
+  logic [20:0]          refill_sum;
+  logic                 passes;
+  logic                 at_limit;
+  logic [15:0]          drop_raised;
+  logic [19:0]          copy_credit;
+  logic [19:0]          other_credit;
 
   // Result and write-back stage
-  logic        res_valid;
-  logic        res_copy;
-  logic        res_passed;
-  logic        res_reg;
-  logic [6:0]  res_word;
-  logic [63:0] res_payload;
-  entry_t      res_entry;
-  logic [31:0] res_rdata;
-  logic        hold_valid;
-  logic [6:0]  hold_word;
-  entry_t      hold_entry;
-  logic        write_enable;
-  logic [6:0]  write_word;
-  logic [63:0] write_data;
+  logic                 res_valid;
+  logic                 res_copy;
+  logic                 res_passed;
+  logic                 res_reg;
+  logic [6:0]           res_word;
+  logic [PAYLOAD_W-1:0] res_payload;
+  entry_t               res_entry;
+  logic [31:0]          res_rdata;
+  logic                 hold_valid;
+  logic [6:0]           hold_word;
+  entry_t               hold_entry;
+  logic                 write_enable;
+  logic [6:0]           write_word;
+  logic [63:0]          write_data;
 
   // Output FIFO
-  logic        arrive;
-  logic [3:0]  fifo_valid;
-  logic [63:0] fifo_entry [4];
-  logic [3:0]  fifo_valid_next;
-  logic [3:0]  fill_stay;
-  logic [3:0]  fill_shift;
+  logic                 arrive;
+  logic [QUEUED_W-1:0]  arrive_copy;
+  logic [QUEUED_W-1:0]  head_copy;
+  logic [3:0]           fifo_valid;
+  logic [QUEUED_W-1:0]  fifo_entry [4];
+  logic [3:0]           fifo_valid_next;
+  logic [3:0]           fill_stay;
+  logic [3:0]           fill_shift;
 
   // CLOCK GATES
   // The engine gate carries the control flops, the arbiter and the register
@@ -250,7 +257,7 @@ module msa_bank
 
   always_ff @(posedge read_clk) begin
     rd_word    <= read_word;
-    rd_payload <= winner_copy;
+    rd_payload <= {winner_copy[63:62], winner_copy[COPY_SESSION_LSB-1:0]};
   end
 
   // FORWARD MERGE
@@ -365,8 +372,10 @@ module msa_bank
   // A passing copy goes past an empty FIFO when the port takes it at once.
   assign arrive      = res_valid & res_copy & res_passed;
   assign fifo_enable = arrive | fifo_valid[0];
+  assign arrive_copy = {res_payload[PAYLOAD_W-1 -: 2], res_word, res_payload[COPY_SESSION_LSB-1:0]};
+  assign head_copy   = fifo_valid[0] ? fifo_entry[0] : arrive_copy;
   assign out_valid   = fifo_valid[0] | arrive;
-  assign out_data    = fifo_valid[0] ? fifo_entry[0] : res_payload;
+  assign out_data    = {head_copy[QUEUED_W-1 -: 9], BANK, head_copy[COPY_SESSION_LSB-1:0]};
 
   assign fill_stay[0]  = arrive & !fifo_valid[0];
   assign fill_stay[1]  = arrive & fifo_valid[0] & !fifo_valid[1];
@@ -404,10 +413,10 @@ module msa_bank
   end
 
   always_ff @(posedge fifo_clk) begin
-    fifo_entry[0] <= out_pop ? (fill_shift[0] ? res_payload : fifo_entry[1]) : (fill_stay[0] ? res_payload : fifo_entry[0]);
-    fifo_entry[1] <= out_pop ? (fill_shift[1] ? res_payload : fifo_entry[2]) : (fill_stay[1] ? res_payload : fifo_entry[1]);
-    fifo_entry[2] <= out_pop ? (fill_shift[2] ? res_payload : fifo_entry[3]) : (fill_stay[2] ? res_payload : fifo_entry[2]);
-    fifo_entry[3] <= (fill_shift[3] | fill_stay[3]) ? res_payload : fifo_entry[3];
+    fifo_entry[0] <= out_pop ? (fill_shift[0] ? arrive_copy : fifo_entry[1]) : (fill_stay[0] ? arrive_copy : fifo_entry[0]);
+    fifo_entry[1] <= out_pop ? (fill_shift[1] ? arrive_copy : fifo_entry[2]) : (fill_stay[1] ? arrive_copy : fifo_entry[1]);
+    fifo_entry[2] <= out_pop ? (fill_shift[2] ? arrive_copy : fifo_entry[3]) : (fill_stay[2] ? arrive_copy : fifo_entry[2]);
+    fifo_entry[3] <= (fill_shift[3] | fill_stay[3]) ? arrive_copy : fifo_entry[3];
   end
 
   // CHECKS
