@@ -53,8 +53,11 @@ module msa_reg_front (
   );
 
   // HANDSHAKE
+  // Only a request still held at the pin is acknowledged, so a host that
+  // drops its request with reg_rst_n sees no acknowledgement while the reset
+  // passes through the synchronizer.
   assign launch         = reg_req & !req_level & !reg_ack & !ack_seen & idle_seen;
-  assign finish         = req_level & ack_seen;
+  assign finish         = req_level & ack_seen & reg_req;
   assign desc_low_write = cmd_write & (cmd_addr[15:11] == 5'd0) & !cmd_addr[0];
 
   always_ff @(posedge reg_clk) begin
