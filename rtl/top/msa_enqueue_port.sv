@@ -24,11 +24,12 @@ module msa_enqueue_port
   logic        sent;
   logic        out_load;
   logic        skid_load;
+  logic        out_valid;
   logic        skid_valid;
   logic [63:0] skid_data;
 
   // CLOCK GATE
-  assign gate_enable = !rst_n | (|request) | enq_valid | skid_valid;
+  assign gate_enable = !rst_n | (|request) | out_valid | skid_valid;
 
   msa_clock_gate u_gate (
     .clk    (clk),
@@ -70,18 +71,23 @@ module msa_enqueue_port
   // the free skid entry load whatever is offered, so the pin ready reaches
   // the data enables through one gate and valid alone marks a copy.
   assign sent      = enq_valid & enq_ready;
-  assign out_load  = !enq_valid | enq_ready;
-  assign skid_load = take & enq_valid & !sent;
+  assign out_load  = !out_valid | enq_ready;
+  assign skid_load = take & out_valid & !sent;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      enq_valid  <= 1'b0;
+      out_valid  <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      enq_valid  <= skid_valid | take | (enq_valid & !sent);
+      out_valid  <= skid_valid | take | (out_valid & !sent);
       skid_valid <= skid_valid ? !sent : skid_load;
     end
   end
+
+  // The synchronized reset also holds valid low, so the port offers nothing
+  // from the cycle in which the reset leaves the synchronizer, one edge
+  // before the output flop clears.
+  assign enq_valid = out_valid & rst_n;
 
   always_ff @(posedge gclk) begin
     if (out_load)
