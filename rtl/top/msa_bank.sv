@@ -131,6 +131,10 @@ module msa_bank
   logic [3:0]           fifo_valid;
   logic [QUEUED_W-1:0]  fifo_entry [4];
   logic [3:0]           fifo_valid_next;
+  logic [3:0]           valid_after_pop;
+  logic [3:0]           valid_after_stay;
+  logic                 room_if_pop;
+  logic                 room_if_stay;
   logic [3:0]           fill_stay;
   logic [3:0]           fill_shift;
 
@@ -386,21 +390,38 @@ module msa_bank
   assign fill_shift[2] = arrive & fifo_valid[2] & !fifo_valid[3];
   assign fill_shift[3] = arrive & fifo_valid[3];
 
-  assign fifo_valid_next = out_pop ? ({1'b0, fifo_valid[3:1]} | fill_shift) : (fifo_valid | fill_stay);
+  assign valid_after_pop  = {1'b0, fifo_valid[3:1]} | fill_shift;
+  assign valid_after_stay = fifo_valid | fill_stay;
+  assign fifo_valid_next  = out_pop ? valid_after_pop : valid_after_stay;
 
   // ROOM FOR THE NEXT COPY
   // Formed a cycle ahead so that the grant waits on a flop. Every copy in
-  // the read, merge and decide stages is counted, whether or not it will pass.
+  // the read, merge and decide stages is counted, whether or not it will
+  // pass. The pop comes from the far end of the spine, so it selects last.
   assign in_flight_next = {1'b0, copy_take} + {1'b0, rd_copy} + {1'b0, dec_copy};
 
   always_comb begin
     case (in_flight_next)
-      2'd0:    room_next = !fifo_valid_next[3];
-      2'd1:    room_next = !fifo_valid_next[2];
-      2'd2:    room_next = !fifo_valid_next[1];
-      default: room_next = !fifo_valid_next[0];
+      2'd0: begin
+        room_if_pop  = !valid_after_pop[3];
+        room_if_stay = !valid_after_stay[3];
+      end
+      2'd1: begin
+        room_if_pop  = !valid_after_pop[2];
+        room_if_stay = !valid_after_stay[2];
+      end
+      2'd2: begin
+        room_if_pop  = !valid_after_pop[1];
+        room_if_stay = !valid_after_stay[1];
+      end
+      default: begin
+        room_if_pop  = !valid_after_pop[0];
+        room_if_stay = !valid_after_stay[0];
+      end
     endcase
   end
+
+  assign room_next = out_pop ? room_if_pop : room_if_stay;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
