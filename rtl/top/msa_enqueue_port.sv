@@ -6,6 +6,7 @@ module msa_enqueue_port
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
   input  logic [7:0]       bank_valid,
   input  logic [7:0][63:0] bank_data,
@@ -87,7 +88,7 @@ module msa_enqueue_port
   // The synchronized reset also holds valid low, so the port offers nothing
   // from the cycle in which the reset leaves the synchronizer, one edge
   // before the output flop clears.
-  assign enq_valid = out_valid & rst_n;
+  assign enq_valid = out_valid & port_rst_n;
 
   always_ff @(posedge gclk) begin
     if (out_load)

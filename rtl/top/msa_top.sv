@@ -60,6 +60,7 @@ module msa_top (
 );
 
   logic rst_n;
+  logic port_rst_n;
   logic [3:0] slice_rst_n;
 
   // Slice ports
@@ -126,6 +127,7 @@ module msa_top (
     .clk        (core_clk),
     .core_rst_n (core_rst_n),
     .rst_n      (rst_n),
+    .port_rst_n (port_rst_n),
     .slice_rst_n(slice_rst_n)
   );
 
@@ -306,6 +308,7 @@ module msa_top (
     ) u_port (
       .clk       (core_clk),
       .rst_n     (rst_n),
+      .port_rst_n(port_rst_n),
       .scan_en   (scan_en),
       .bank_valid(bank_valid),
       .bank_data (bank_data),
