@@ -231,4 +231,8 @@ module msa_reg_core (
       rdata <= finish_value;
   end
 
+  // CHECKS
+  one_bank_operation: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(op_valid));
+  slice_ack_expected: assert property (@(posedge clk) disable iff (!rst_n) (|cfg_ack_q) |-> (cfg_ack_q & ~pending) == 4'b0000);
+
 endmodule
