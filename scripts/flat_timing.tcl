@@ -1,0 +1,188 @@
+# Usage: FLAT_* variables in the environment, then sta -no_init -exit scripts/flat_timing.tcl
+#   FLAT_OUT         folder for the reports, emptied first
+#   FLAT_MODE        mode name, for the reports
+#   FLAT_CORNER      corner name, for the reports
+#   FLAT_LIBS        file that lists the corner's Liberty files
+#   FLAT_TOP         top module
+#   FLAT_NETLISTS    netlists of the top and of every hardened block
+#   FLAT_SPEF        parasitics of the top
+#   FLAT_BLOCKS      instances of the hardened block
+#   FLAT_BLOCK_SPEF  parasitics of that block, read once for each instance
+#   FLAT_SDC         the top's constraints for the mode
+#   FLAT_SKEW_CLOCK  clock whose arrival spread is measured, or empty
+#   FLAT_SKEW_PS     limit on that spread
+# Writes timing.txt, and skew.txt when a clock is named, each ending in one
+# PASS or FAIL line. A run that cannot finish exits 1. The bad inputs in
+# tests/cases/flat/ are run by make check-bad-inputs, where both must fail.
+
+source [file join [file dirname [info script]] load_design.tcl]
+
+proc fail_run {text} {
+  puts "flat timing: cannot run, $text"
+  exit 1
+}
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default ne ""} {
+    return $default
+  }
+  fail_run "$name is not set"
+}
+
+set out       [setting FLAT_OUT]
+set mode      [setting FLAT_MODE]
+set corner    [setting FLAT_CORNER]
+set top       [setting FLAT_TOP]
+set netlists  [setting FLAT_NETLISTS]
+set top_spef  [setting FLAT_SPEF]
+set sdc       [setting FLAT_SDC]
+set blocks    [setting FLAT_BLOCKS none]
+set skew_clock [setting FLAT_SKEW_CLOCK none]
+if {$blocks eq "none"} {
+  set blocks {}
+}
+if {$skew_clock eq "none"} {
+  set skew_clock ""
+}
+
+file delete -force $out
+file mkdir $out
+set label "$mode $corner"
+
+# INPUTS
+set inputs [concat $netlists [list $top_spef $sdc]]
+set block_spef ""
+if {[llength $blocks]} {
+  set block_spef [setting FLAT_BLOCK_SPEF]
+  lappend inputs $block_spef
+}
+foreach file $inputs {
+  if {![file exists $file] || [file size $file] == 0} {
+    fail_run "missing $file"
+  }
+}
+
+# DESIGN
+suppress_msg 1212
+sta::set_thread_count 2
+if {[catch {load_flat_design [setting FLAT_LIBS] [file join $out liberty] $netlists $top \
+      $top_spef $blocks $block_spef $out/parasitics.txt} unannotated]} {
+  fail_run $unannotated
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# SLACK
+proc picoseconds {seconds} {
+  format %.1f [expr {$seconds * 1e12}]
+}
+
+set timing_lines {}
+set timing_failed 0
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $side]
+  report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded -digits 1 > $out/$check.rpt
+  if {$worst > 1e20} {
+    lappend timing_lines "$check $label: no constrained path"
+    set timing_failed 1
+    continue
+  }
+  set violations [sta::endpoint_violation_count $side]
+  set total [sta::total_negative_slack_cmd $side]
+  lappend timing_lines "$check $label: worst slack [picoseconds $worst] ps, total [picoseconds $total] ps, $violations endpoints below zero"
+  if {$worst < 0} {
+    set timing_failed 1
+  }
+}
+if {$unannotated > 0} {
+  lappend timing_lines "$label: $unannotated drivers have no parasitics, see $out/parasitics.txt"
+  set timing_failed 1
+}
+
+set channel [open $out/timing.txt w]
+foreach line $timing_lines {
+  puts $channel $line
+}
+puts $channel "check-flat-timing $label: [expr {$timing_failed ? "FAIL" : "PASS"}]"
+close $channel
+
+# CLOCK ARRIVAL SPREAD
+# Every flop clocked by the clock counts, in the blocks and in the top.
+# Late and early arrivals are compared among themselves, so the derates do not
+# widen the spread.
+if {$skew_clock ne ""} {
+  set pins [all_registers -clock [get_clocks $skew_clock] -clock_pins -edge_triggered]
+  set skew_lines {}
+  set skew_failed 0
+  set unclocked {}
+  set arrivals {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set late_path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    set early_path [sta::vertex_worst_arrival_path_rf $vertex rise min]
+    if {$late_path eq "NULL" || $early_path eq "NULL"} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    lappend arrivals [list [get_full_name $pin] [$late_path arrival] [$early_path arrival]]
+  }
+  if {[llength $arrivals] == 0} {
+    fail_run "no register clock pin of $skew_clock has an arrival"
+  }
+
+  set channel [open $out/arrivals.tsv w]
+  puts $channel "pin\tlate_ps\tearly_ps"
+  foreach entry $arrivals {
+    lassign $entry name late early
+    puts $channel "$name\t[picoseconds $late]\t[picoseconds $early]"
+  }
+  close $channel
+
+  # Spread by level
+  set by_level {}
+  foreach entry $arrivals {
+    lassign $entry name late early
+    set level top
+    set first [lindex [split $name /] 0]
+    if {$first in $blocks} {
+      set level $first
+    }
+    dict lappend by_level $level $late
+  }
+  foreach level [lsort [dict keys $by_level]] {
+    set values [lsort -real [dict get $by_level $level]]
+    lappend skew_lines [format "%s %s: %d flops, late arrival %s to %s ps" $level $label [llength $values] \
+      [picoseconds [lindex $values 0]] [picoseconds [lindex $values end]]]
+  }
+
+  set limit [expr {[setting FLAT_SKEW_PS] * 1e-12}]
+  foreach {column kind} {1 late 2 early} {
+    set sorted [lsort -real -index $column $arrivals]
+    set first [lindex $sorted 0]
+    set last [lindex $sorted end]
+    set spread [expr {[lindex $last $column] - [lindex $first $column]}]
+    lappend skew_lines "$skew_clock $label: $kind arrival spread [picoseconds $spread] ps over [llength $arrivals] flops, from [lindex $first 0] to [lindex $last 0]"
+    if {$spread > $limit} {
+      set skew_failed 1
+    }
+  }
+  if {[llength $unclocked]} {
+    lappend skew_lines "$skew_clock $label: [llength $unclocked] flops have no clock arrival, such as [lindex $unclocked 0]"
+    set skew_failed 1
+  }
+
+  set channel [open $out/skew.txt w]
+  foreach line $skew_lines {
+    puts $channel $line
+  }
+  puts $channel "check-skew $label: [expr {$skew_failed ? "FAIL" : "PASS"}]"
+  close $channel
+}
+
+puts "flat timing: $label done, reports in $out"

@@ -1,0 +1,82 @@
+# Reads every Liberty file of a list. The kit's clock gates time CLK to GCLK
+# only under "when ENA or SE", which leaves the arc unused wherever ENA or SE
+# is held at 1 by case analysis. That is removed in a run-time copy, so gated
+# registers stay clocked in shift mode.
+proc read_liberty_list {list_file copy_dir} {
+  if {![file exists $list_file]} {
+    error "missing $list_file"
+  }
+  set channel [open $list_file]
+  set paths [split [string trim [read $channel]] \n]
+  close $channel
+  if {[llength $paths] == 0} {
+    error "$list_file lists no Liberty file"
+  }
+  file mkdir $copy_dir
+  foreach path $paths {
+    set path [string trim $path]
+    if {![file exists $path]} {
+      error "missing $path, listed in $list_file"
+    }
+    set channel [open $path rb]
+    if {[string match *.gz $path]} {
+      zlib push gunzip $channel
+    }
+    set text [read $channel]
+    close $channel
+    set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+    if {$count > 0} {
+      set path [file join $copy_dir [file rootname [file tail [string map {.gz ""} $path]]].lib]
+      set channel [open $path w]
+      puts -nonewline $channel $text
+      close $channel
+    }
+    read_liberty $path
+  }
+}
+
+# Each SPEF file's own divider is used while it is read.
+proc read_parasitics {file args} {
+  set channel [open $file]
+  set divider /
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+      break
+    }
+  }
+  close $channel
+  sta::set_path_divider $divider
+  set status [read_spef {*}$args $file]
+  sta::set_path_divider /
+  if {!$status} {
+    error "$file was not read"
+  }
+}
+
+# Links the top with the netlists of its hardened block and reads the
+# parasitics of both levels, the block's once for each instance. Returns the
+# number of drivers left without parasitics.
+proc load_flat_design {libs copy_dir netlists top top_spef blocks block_spef report} {
+  read_liberty_list $libs $copy_dir
+  foreach netlist $netlists {
+    read_verilog $netlist
+  }
+  if {![link_design -no_black_boxes $top]} {
+    error "$top does not link"
+  }
+  read_parasitics $top_spef
+  foreach block $blocks {
+    if {[get_cells -quiet $block] eq ""} {
+      error "no instance $block in $top"
+    }
+    read_parasitics $block_spef -path $block
+  }
+  report_parasitic_annotation -report_unannotated > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    error "no annotation count in $report"
+  }
+  return $unannotated
+}

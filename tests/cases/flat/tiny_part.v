@@ -1,0 +1,21 @@
+module tiny_part (clk, scan_en, data_in, data_out);
+  input clk;
+  input scan_en;
+  input data_in;
+  output data_out;
+  wire clk_leaf;
+  wire clk_gated;
+  wire enable_n;
+  wire stage0_n;
+  wire stage1_d;
+  wire stage1_n;
+  wire stage2_d;
+  BUFx4_ASAP7_75t_R clock_buffer (.A(clk), .Y(clk_leaf));
+  ICGx1_ASAP7_75t_R clock_gate (.CLK(clk_leaf), .ENA(enable_n), .SE(scan_en), .GCLK(clk_gated));
+  DFFHQNx1_ASAP7_75t_R enable_reg (.CLK(clk_leaf), .D(data_in), .QN(enable_n));
+  DFFHQNx1_ASAP7_75t_R stage0 (.CLK(clk_leaf), .D(data_in), .QN(stage0_n));
+  INVx1_ASAP7_75t_R stage1_logic (.A(stage0_n), .Y(stage1_d));
+  DFFHQNx1_ASAP7_75t_R stage1 (.CLK(clk_gated), .D(stage1_d), .QN(stage1_n));
+  NAND2xp5_ASAP7_75t_R stage2_logic (.A(stage1_n), .B(enable_n), .Y(stage2_d));
+  DFFHQNx1_ASAP7_75t_R stage2 (.CLK(clk_leaf), .D(stage2_d), .QN(data_out));
+endmodule
