@@ -85,9 +85,9 @@ module msa_enqueue_port
     end
   end
 
-  // The synchronized reset also holds valid low, so the port offers nothing
-  // from the cycle in which the reset leaves the synchronizer, one edge
-  // before the output flop clears.
+  // The synchronized reset also holds valid low. The port then offers
+  // nothing from the cycle in which the reset leaves the synchronizer, one
+  // edge before the output flop clears.
   assign enq_valid = out_valid & port_rst_n;
 
   always_ff @(posedge gclk) begin

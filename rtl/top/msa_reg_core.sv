@@ -148,7 +148,7 @@ module msa_reg_core (
 
   // CONTROL
   // A request whose level falls before it completes is finished without an
-  // acknowledgement, so it can never acknowledge a later request.
+  // acknowledgement. It can then never acknowledge a later request.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       state      <= IDLE;

@@ -43,8 +43,8 @@ module msa_reg_front (
     .q    (ack_seen)
   );
 
-  // The idle level reads as busy out of reset, so a request cut off by
-  // reset is never followed by a new one until the core has dropped it.
+  // The idle level reads as busy out of reset. A request cut off by reset is
+  // then never followed by a new one until the core has dropped it.
   msa_sync2 u_idle_sync (
     .clk  (reg_clk),
     .rst_n(rst_n),
