@@ -10,6 +10,7 @@ module msa_reg_core (
   input  logic             cmd_write,
   input  logic [15:0]      cmd_addr,
   input  logic [31:0]      cmd_wdata,
+  input  logic [16:0]      cmd_headroom,
   input  logic [31:0]      staging,
   output logic             ack_level,
   output logic             idle_level,
@@ -54,6 +55,7 @@ module msa_reg_core (
   logic        write_q;
   logic [15:0] addr_q;
   logic [31:0] wdata_q;
+  logic [16:0] headroom_q;
   logic [31:0] low_q;
 
   // Decode
@@ -210,26 +212,31 @@ module msa_reg_core (
   always_ff @(posedge gclk) begin
     cfg_rdata_q <= cfg_rdata;
     if (state == IDLE && req_seen) begin
-      write_q <= cmd_write;
-      addr_q  <= cmd_addr;
-      wdata_q <= cmd_wdata;
-      low_q   <= staging;
+      write_q    <= cmd_write;
+      addr_q     <= cmd_addr;
+      wdata_q    <= cmd_wdata;
+      headroom_q <= cmd_headroom;
+      low_q      <= staging;
     end
     if (state == WAIT) begin
-      rdata       <= '0;
-      cfg_write   <= {4{commit}};
-      cfg_addr    <= {4{is_desc ? {1'b0, session} : {7'b1000000, addr_q[3:0]}}};
-      cfg_wdata   <= {4{wdata_q, low_q}};
-      op_write    <= write_q;
-      op_clear    <= is_drops;
-      op_word     <= session[9:3];
-      op_burst    <= wdata_q[31:16];
-      op_rate     <= wdata_q[11:0];
-      op_headroom <= {1'b0, wdata_q[31:16]} - {5'b0, wdata_q[11:0]};
+      rdata     <= '0;
+      cfg_write <= {4{commit}};
+      cfg_addr  <= {4{is_desc ? {1'b0, session} : {7'b1000000, addr_q[3:0]}}};
+      cfg_wdata <= {4{wdata_q, low_q}};
     end
     if (finish)
       rdata <= finish_value;
   end
+
+  // BANK OPERATION FIELDS
+  // Taken straight from the captured command, which holds still until the
+  // operation has completed.
+  assign op_write    = write_q;
+  assign op_clear    = is_drops;
+  assign op_word     = addr_q[9:3];
+  assign op_burst    = wdata_q[31:16];
+  assign op_rate     = wdata_q[11:0];
+  assign op_headroom = headroom_q;
 
   // CHECKS
   one_bank_operation: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(op_valid));

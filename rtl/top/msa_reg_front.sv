@@ -16,6 +16,7 @@ module msa_reg_front (
   output logic        cmd_write,
   output logic [15:0] cmd_addr,
   output logic [31:0] cmd_wdata,
+  output logic [16:0] cmd_headroom,     // burst - rate of a budget write
   output logic [31:0] staging,          // DESC_LO write data
   input  logic        ack_level,
   input  logic        idle_level,
@@ -76,12 +77,14 @@ module msa_reg_front (
   end
 
   // The command stays unchanged from launch until the next launch, which
-  // waits for the core side to be idle.
+  // waits for the core side to be idle. The headroom of a budget write is
+  // formed here, where the slow clock leaves time for it.
   always_ff @(posedge reg_clk) begin
     if (launch) begin
-      cmd_write <= reg_write;
-      cmd_addr  <= reg_addr;
-      cmd_wdata <= reg_wdata;
+      cmd_write    <= reg_write;
+      cmd_addr     <= reg_addr;
+      cmd_wdata    <= reg_wdata;
+      cmd_headroom <= {1'b0, reg_wdata[31:16]} - {5'b0, reg_wdata[11:0]};
     end
   end
 

@@ -112,6 +112,7 @@ module msa_top (
   logic             cmd_write;
   logic [15:0]      cmd_addr;
   logic [31:0]      cmd_wdata;
+  logic [16:0]      cmd_headroom;
   logic [31:0]      staging;
   logic             ack_level;
   logic             idle_level;
@@ -330,53 +331,55 @@ module msa_top (
 
   // REGISTER PORT
   msa_reg_front u_reg_front (
-    .reg_clk   (reg_clk),
-    .reg_rst_n (reg_rst_n),
-    .reg_req   (reg_req),
-    .reg_write (reg_write),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (reg_ack),
-    .reg_rdata (reg_rdata),
-    .req_level (req_level),
-    .cmd_write (cmd_write),
-    .cmd_addr  (cmd_addr),
-    .cmd_wdata (cmd_wdata),
-    .staging   (staging),
-    .ack_level (ack_level),
-    .idle_level(idle_level),
-    .core_rdata(core_rdata)
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .req_level   (req_level),
+    .cmd_write   (cmd_write),
+    .cmd_addr    (cmd_addr),
+    .cmd_wdata   (cmd_wdata),
+    .cmd_headroom(cmd_headroom),
+    .staging     (staging),
+    .ack_level   (ack_level),
+    .idle_level  (idle_level),
+    .core_rdata  (core_rdata)
   );
 
   msa_reg_core u_reg_core (
-    .clk        (core_clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .init_done  (init_done),
-    .req_level  (req_level),
-    .cmd_write  (cmd_write),
-    .cmd_addr   (cmd_addr),
-    .cmd_wdata  (cmd_wdata),
-    .staging    (staging),
-    .ack_level  (ack_level),
-    .idle_level (idle_level),
-    .rdata      (core_rdata),
-    .cfg_req    (cfg_req),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_ack    (cfg_ack),
-    .cfg_rdata  (cfg_rdata),
-    .op_valid   (op_valid),
-    .op_write   (op_write),
-    .op_clear   (op_clear),
-    .op_word    (op_word),
-    .op_burst   (op_burst),
-    .op_rate    (op_rate),
-    .op_headroom(op_headroom),
-    .op_taken   (op_taken),
-    .op_done    (op_done),
-    .op_rdata   (op_rdata)
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .init_done   (init_done),
+    .req_level   (req_level),
+    .cmd_write   (cmd_write),
+    .cmd_addr    (cmd_addr),
+    .cmd_wdata   (cmd_wdata),
+    .cmd_headroom(cmd_headroom),
+    .staging     (staging),
+    .ack_level   (ack_level),
+    .idle_level  (idle_level),
+    .rdata       (core_rdata),
+    .cfg_req     (cfg_req),
+    .cfg_write   (cfg_write),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_ack     (cfg_ack),
+    .cfg_rdata   (cfg_rdata),
+    .op_valid    (op_valid),
+    .op_write    (op_write),
+    .op_clear    (op_clear),
+    .op_word     (op_word),
+    .op_burst    (op_burst),
+    .op_rate     (op_rate),
+    .op_headroom (op_headroom),
+    .op_taken    (op_taken),
+    .op_done     (op_done),
+    .op_rdata    (op_rdata)
   );
 
 endmodule
