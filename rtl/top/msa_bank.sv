@@ -70,7 +70,7 @@ module msa_bank
   logic                 copy_take;
   logic                 room;             // a FIFO entry for this copy and all in flight
   logic                 room_next;
-  logic [1:0]           in_flight_next;
+  logic [1:0]           in_flight;
   logic [63:0]          winner_copy;
   logic [6:0]           read_word;
   logic                 read_enable;
@@ -93,7 +93,7 @@ module msa_bank
   logic                 dec_copy;
   logic                 dec_refill;
   logic                 dec_reg;
-  logic                 dec_forward;
+  logic [3:0]           dec_forward;      // one copy per field group
   logic [6:0]           dec_word;
   logic [PAYLOAD_W-1:0] dec_payload;
   entry_t               dec_entry;
@@ -133,8 +133,7 @@ module msa_bank
   logic [3:0]           fifo_valid_next;
   logic [3:0]           valid_after_pop;
   logic [3:0]           valid_after_stay;
-  logic                 room_if_pop;
-  logic                 room_if_stay;
+  logic [1:0][1:0]      room_outcome;     // by pop, then by grant
   logic [3:0]           fill_stay;
   logic [3:0]           fill_shift;
 
@@ -283,13 +282,13 @@ module msa_bank
       dec_copy    <= 1'b0;
       dec_refill  <= 1'b0;
       dec_reg     <= 1'b0;
-      dec_forward <= 1'b0;
+      dec_forward <= '0;
     end else begin
       dec_valid   <= rd_valid;
       dec_copy    <= rd_copy;
       dec_refill  <= rd_refill;
       dec_reg     <= rd_reg;
-      dec_forward <= rd_valid & dec_valid & (rd_word == dec_word);
+      dec_forward <= {4{rd_valid & dec_valid & (rd_word == dec_word)}};
     end
   end
 
@@ -301,8 +300,15 @@ module msa_bank
 
   // DEBIT LOOP
   // The operation one cycle ahead enters only through the forward mux, so
-  // the loop is the mux, the compare and subtract and the select.
-  assign current     = dec_forward ? res_entry : dec_entry;
+  // the loop is the mux, the compare and subtract and the select. The
+  // forward select is kept in four copies, because one flop driving all 81
+  // mux bits took three buffer levels of the loop.
+  assign current.credit   = dec_forward[0] ? res_entry.credit : dec_entry.credit;
+  assign current.burst    = dec_forward[1] ? res_entry.burst : dec_entry.burst;
+  assign current.rate     = dec_forward[1] ? res_entry.rate : dec_entry.rate;
+  assign current.headroom = dec_forward[2] ? res_entry.headroom : dec_entry.headroom;
+  assign current.drop     = dec_forward[3] ? res_entry.drop : dec_entry.drop;
+
   assign copy_length = dec_payload[COPY_LENGTH_LSB +: 14];
   assign debit       = {1'b0, current.credit} - {7'b0, copy_length};
   assign refill_sum  = {1'b0, current.credit} + {5'b0, current.rate, 4'b0};
@@ -397,31 +403,28 @@ module msa_bank
   // ROOM FOR THE NEXT COPY
   // Formed a cycle ahead so that the grant waits on a flop. Every copy in
   // the read, merge and decide stages is counted, whether or not it will
-  // pass. The pop comes from the far end of the spine, so it selects last.
-  assign in_flight_next = {1'b0, copy_take} + {1'b0, rd_copy} + {1'b0, dec_copy};
+  // pass. The grant of this cycle and the pop from the far end of the spine
+  // arrive late, so they select among outcomes formed ahead.
+  assign in_flight = {rd_copy & dec_copy, rd_copy ^ dec_copy};
 
   always_comb begin
-    case (in_flight_next)
+    case (in_flight)
       2'd0: begin
-        room_if_pop  = !valid_after_pop[3];
-        room_if_stay = !valid_after_stay[3];
+        room_outcome[0] = {!valid_after_stay[2], !valid_after_stay[3]};
+        room_outcome[1] = {!valid_after_pop[2], !valid_after_pop[3]};
       end
       2'd1: begin
-        room_if_pop  = !valid_after_pop[2];
-        room_if_stay = !valid_after_stay[2];
-      end
-      2'd2: begin
-        room_if_pop  = !valid_after_pop[1];
-        room_if_stay = !valid_after_stay[1];
+        room_outcome[0] = {!valid_after_stay[1], !valid_after_stay[2]};
+        room_outcome[1] = {!valid_after_pop[1], !valid_after_pop[2]};
       end
       default: begin
-        room_if_pop  = !valid_after_pop[0];
-        room_if_stay = !valid_after_stay[0];
+        room_outcome[0] = {!valid_after_stay[0], !valid_after_stay[1]};
+        room_outcome[1] = {!valid_after_pop[0], !valid_after_pop[1]};
       end
     endcase
   end
 
-  assign room_next = out_pop ? room_if_pop : room_if_stay;
+  assign room_next = room_outcome[out_pop][copy_take];
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
