@@ -314,7 +314,7 @@ module msa_bank
   assign refill_sum  = {1'b0, current.credit} + {5'b0, current.rate, 4'b0};
   assign passes      = !debit[20];
   assign at_limit    = current.headroom[16] | (current.credit[19:4] >= current.headroom[15:0]);
-  assign drop_raised = (&current.drop) ? current.drop : current.drop + 16'd1;
+  assign drop_raised = current.drop + {15'b0, !(&current.drop)};
 
   assign copy_credit  = passes ? debit[19:0] : current.credit;
   assign other_credit = dec_refill ? (at_limit ? {current.burst, 4'b0} : refill_sum[19:0])
