@@ -1,19 +1,28 @@
 CHECKS      ?= $(BUILD)/checks
 CHECK_SEED  ?= 1
 CHECK_ENV   := SIMULATE='$(SIMULATE)' SIM_THREADS='$(SIM_THREADS)' SIM_NETLIST='$(SIM_NETLIST)' SIM_DUMP='$(SIM_DUMP)'
+STA         ?= sta
+
+# FINAL NETLISTS AND PARASITICS
+# As sign-off writes them for each level.
+SIGNOFF_OUT   ?= $(BUILD)/signoff
+SLICE_FINAL   ?= $(SIGNOFF_OUT)/msa_slice
+TOP_FINAL     ?= $(SIGNOFF_OUT)/msa_top
+SLICE_FINAL_V ?= $(SLICE_FINAL)/layout/final.v
+TOP_FINAL_V   ?= $(TOP_FINAL)/layout/final.v
+SLICES        := u_slice0 u_slice1 u_slice2 u_slice3
 
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
-
-# Final netlists of both levels, written by the layout flow
-SLICE_FINAL_V ?= $(BUILD)/msa_slice/layout/6_final.v
-TOP_FINAL_V   ?= $(BUILD)/msa_top/layout/6_final.v
 
 $(CELL_MODELS): scripts/cell_models.sh
 	bash scripts/cell_models.sh $@
 
-.PHONY: check-xprop check-xprop-synth check-xprop-final
+# Pattern rules never serve phony targets, so those sessions are forced instead.
+.PHONY: checks-force
+checks-force:
 
 # FOUR-STATE RESET
+.PHONY: check-xprop check-xprop-synth check-xprop-final
 check-xprop:
 	$(CHECK_ENV) SEED=$(CHECK_SEED) bash scripts/check_xprop.sh rtl $(CHECKS)/xprop/rtl
 
@@ -32,18 +41,37 @@ check-scan: $(CELL_MODELS)
 	$(CHECK_ENV) bash scripts/check_scan.sh msa_slice $(CHECKS)/scan/slice $(CELL_MODELS) $(SLICE_FINAL_V)
 	$(CHECK_ENV) bash scripts/check_scan.sh msa_top $(CHECKS)/scan/top $(CELL_MODELS) $(TOP_FINAL_V) $(SLICE_FINAL_V)
 
+# IDLE AGAINST FULL-LOAD POWER
+# The workload runs on the final netlists at the typical corner, where sign-off
+# takes its power too.
+POWER_BENCH     ?= rtl/common/msa_pkg.sv tb/msa_model.sv tb/msa_tb.sv
+POWER_LIMIT_PCT := 15
+
+.PHONY: check-power-ratio
+check-power-ratio: $(CELL_MODELS) $(KIT)/cells.txt
+	$(CHECK_ENV) STA=$(STA) POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) \
+	  POWER_SIM_FILES="$(CELL_MODELS) tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv $(SLICE_FINAL_V) $(TOP_FINAL_V) $(POWER_BENCH)" \
+	  POWER_TB=msa_tb POWER_PLUSARGS="+test=workload +period_ns=1.25" POWER_SCOPE=msa_tb/dut \
+	  POWER_LIBS=$(KIT)/lib_TT.list POWER_TOP=msa_top POWER_NETLISTS="$(TOP_FINAL_V) $(SLICE_FINAL_V)" \
+	  POWER_SPEF=$(TOP_FINAL)/parasitics/TT.spef POWER_BLOCKS="$(SLICES)" POWER_BLOCK_SPEF=$(SLICE_FINAL)/parasitics/TT.spef \
+	  POWER_SDC=constraints/msa_top_func.sdc bash scripts/check_power_ratio.sh $(CHECKS)/power
+
+# The synthesized netlists give an early estimate without wires.
+.PHONY: check-power-ratio-synth
+check-power-ratio-synth: $(CELL_MODELS) $(KIT)/cells.txt
+	$(CHECK_ENV) STA=$(STA) POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) \
+	  POWER_SIM_FILES="$(CELL_MODELS) tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv $(BUILD)/msa_slice/synth/synth.v $(BUILD)/msa_top/synth/synth.v $(POWER_BENCH)" \
+	  POWER_TB=msa_tb POWER_PLUSARGS="+test=workload +period_ns=1.25" POWER_SCOPE=msa_tb/dut \
+	  POWER_LIBS=$(KIT)/lib_TT.list POWER_TOP=msa_top POWER_NETLISTS="$(BUILD)/msa_top/synth/synth.v $(BUILD)/msa_slice/synth/synth.v" \
+	  POWER_SPEF=none POWER_BLOCKS="$(SLICES)" POWER_SDC=constraints/msa_top_func.sdc \
+	  bash scripts/check_power_ratio.sh $(CHECKS)/power-synth
+
 # FLAT TIMING AND SKEW
-# Both levels' final netlists and parasitics as sign-off writes them. One timer
-# session for each mode and corner; the func sessions also measure the spread
-# of core_clk arrival over every flop of the design, against the specification's
-# 100 ps.
-STA            ?= sta
-SIGNOFF_OUT    ?= $(BUILD)/signoff
-FLAT_SLICE     ?= $(SIGNOFF_OUT)/msa_slice
-FLAT_TOP       ?= $(SIGNOFF_OUT)/msa_top
-FLAT_SLICES    := u_slice0 u_slice1 u_slice2 u_slice3
-SKEW_LIMIT_PS  := 100
-FLAT_SESSIONS  := func_SS func_FF shift_SS shift_FF
+# One timer session for each mode and corner. The func sessions also measure
+# the spread of core_clk arrival over every flop of the design, against the
+# specification's 100 ps.
+SKEW_LIMIT_PS := 100
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 
 # $(call flat_session,out folder,mode,corner,libs,top,netlists,top spef,blocks,block spef,sdc,skew clock)
 flat_session = mkdir -p $(1) && FLAT_OUT=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS=$(4) FLAT_TOP=$(5) \
@@ -51,12 +79,13 @@ flat_session = mkdir -p $(1) && FLAT_OUT=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FL
   FLAT_SKEW_CLOCK=$(11) FLAT_SKEW_PS=$(SKEW_LIMIT_PS) $(STA) -no_init -exit scripts/flat_timing.tcl > $(1).log 2>&1 \
   || { tail -n 3 $(1).log; exit 1; }
 
-# Pattern rules never serve phony targets, so the sessions are forced instead.
-.PHONY: check-skew check-flat-timing checks-force
-checks-force:
-flat-%: checks-force $(KIT)/cells.txt
-	@$(call flat_session,$(CHECKS)/flat/$*,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(KIT)/lib_$(word 2,$(subst _, ,$*)).list,msa_top,$(FLAT_TOP)/layout/final.v $(FLAT_SLICE)/layout/final.v,$(FLAT_TOP)/parasitics/$(word 2,$(subst _, ,$*)).spef,$(FLAT_SLICES),$(FLAT_SLICE)/parasitics/$(word 2,$(subst _, ,$*)).spef,constraints/msa_top_$(word 1,$(subst _, ,$*)).sdc,$(if $(filter func,$(word 1,$(subst _, ,$*))),core_clk,none))
+mode_of   = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
 
+flat-%: checks-force $(KIT)/cells.txt
+	@$(call flat_session,$(CHECKS)/flat/$*,$(call mode_of,$*),$(call corner_of,$*),$(KIT)/lib_$(call corner_of,$*).list,msa_top,$(TOP_FINAL_V) $(SLICE_FINAL_V),$(TOP_FINAL)/parasitics/$(call corner_of,$*).spef,$(SLICES),$(SLICE_FINAL)/parasitics/$(call corner_of,$*).spef,constraints/msa_top_$(call mode_of,$*).sdc,$(if $(filter func,$(call mode_of,$*)),core_clk,none))
+
+.PHONY: check-skew check-flat-timing
 check-skew: flat-func_SS flat-func_FF
 	@cat $(CHECKS)/flat/func_SS/skew.txt $(CHECKS)/flat/func_FF/skew.txt
 	@! grep -q 'check-skew.*FAIL' $(CHECKS)/flat/func_SS/skew.txt $(CHECKS)/flat/func_FF/skew.txt
@@ -64,6 +93,25 @@ check-skew: flat-func_SS flat-func_FF
 check-flat-timing: $(addprefix flat-,$(FLAT_SESSIONS))
 	@cat $(foreach session,$(FLAT_SESSIONS),$(CHECKS)/flat/$(session)/timing.txt)
 	@! grep -q 'check-flat-timing.*FAIL' $(foreach session,$(FLAT_SESSIONS),$(CHECKS)/flat/$(session)/timing.txt)
+
+# SMALL DESIGNS
+# The small inputs in tests/cases/ that the bad inputs are made from must pass.
+TINY_FLAT = $(call flat_session,$(CHECKS)/cases/flat-$(1),func,SS,$(KIT)/lib_SS.list,tiny_top,tests/cases/flat/tiny_top.v tests/cases/flat/tiny_part.v,tests/cases/flat/tiny_top.spef,u_part0 u_part1,tests/cases/flat/$(2),tests/cases/flat/tiny_func.sdc,clk)
+
+SMALL_POWER = $(CHECK_ENV) STA=$(STA) POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) \
+  POWER_SIM_FILES="$(CELL_MODELS) tests/cases/power/power_small.v tests/cases/power/power_small_tb.sv" \
+  POWER_TB=power_small_tb POWER_PLUSARGS="$(2)" POWER_SCOPE=power_small_tb/dut \
+  POWER_LIBS=$(KIT)/lib_TT.list POWER_TOP=power_small POWER_NETLISTS=tests/cases/power/power_small.v \
+  POWER_SPEF=tests/cases/power/power_small.spef POWER_BLOCKS=none POWER_SDC=tests/cases/power/power_small.sdc \
+  bash scripts/check_power_ratio.sh $(CHECKS)/cases/power-$(1)
+
+.PHONY: check-small
+check-small: $(CELL_MODELS) $(KIT)/cells.txt
+	$(CHECK_ENV) bash scripts/check_scan.sh scan_small $(CHECKS)/cases/scan-good $(CELL_MODELS) tests/cases/scan/stitched.v
+	@$(call TINY_FLAT,good,tiny_part.spef)
+	@cat $(CHECKS)/cases/flat-good/skew.txt $(CHECKS)/cases/flat-good/timing.txt
+	@! grep -q FAIL $(CHECKS)/cases/flat-good/skew.txt $(CHECKS)/cases/flat-good/timing.txt
+	$(call SMALL_POWER,good,)
 
 # BAD INPUTS
 # Every check runs on its bad input in tests/cases/ and must fail there, with
@@ -84,23 +132,8 @@ endef
 check-bad-inputs: $(CELL_MODELS) $(KIT)/cells.txt
 	$(call expect_failure,xprop,$(CHECK_ENV) bash scripts/check_xprop.sh rtl $(CHECKS)/cases/xprop tests/cases/xprop/msa_slice_lane_fifo.sv,XCHECK pipe[0-3]_lane[01]_ready unknown)
 	$(call expect_failure,scan-cut,$(CHECK_ENV) bash scripts/check_scan.sh scan_small $(CHECKS)/cases/scan-cut $(CELL_MODELS) tests/cases/scan/cut.v,chain 3 stops after 1 flops)
-	$(call expect_failure,skew,$(call TINY_FLAT,skew,tiny_part_late_clock.spef) && cat $(CHECKS)/cases/flat-skew/skew.txt && ! grep -q FAIL $(CHECKS)/cases/flat-skew/skew.txt,check-skew func SS: FAIL)
-	$(call expect_failure,flat-timing,$(call TINY_FLAT,timing,tiny_part_slow_data.spef) && cat $(CHECKS)/cases/flat-timing/timing.txt && ! grep -q FAIL $(CHECKS)/cases/flat-timing/timing.txt,check-flat-timing func SS: FAIL)
-	$(call expect_failure,flat-missing,$(call TINY_FLAT,missing,no_such.spef),cannot run. missing tests/cases/flat/no_such.spef)
 	$(call expect_failure,scan-gate,$(CHECK_ENV) bash scripts/check_scan.sh scan_small $(CHECKS)/cases/scan-gate $(CELL_MODELS) tests/cases/scan/gate_closed.v,SCAN chain [25]: x after)
-
-# The small stitched netlist that the bad inputs are cut from must pass.
-.PHONY: check-scan-small
-check-scan-small: $(CELL_MODELS)
-	$(CHECK_ENV) bash scripts/check_scan.sh scan_small $(CHECKS)/scan/small $(CELL_MODELS) tests/cases/scan/stitched.v
-
-# The small two-level design in tests/cases/flat/ passes with its own
-# parasitics. A slow clock net inside the block fails the skew check, and a
-# slow data net fails flat timing.
-TINY_FLAT = $(call flat_session,$(CHECKS)/cases/flat-$(1),func,SS,$(KIT)/lib_SS.list,tiny_top,tests/cases/flat/tiny_top.v tests/cases/flat/tiny_part.v,tests/cases/flat/tiny_top.spef,u_part0 u_part1,tests/cases/flat/$(2),tests/cases/flat/tiny_func.sdc,clk)
-
-.PHONY: check-flat-small
-check-flat-small: $(KIT)/cells.txt
-	@$(call TINY_FLAT,good,tiny_part.spef)
-	@cat $(CHECKS)/cases/flat-good/skew.txt $(CHECKS)/cases/flat-good/timing.txt
-	@! grep -q FAIL $(CHECKS)/cases/flat-good/skew.txt $(CHECKS)/cases/flat-good/timing.txt
+	$(call expect_failure,power-ratio,$(call SMALL_POWER,open,+gates_open),^check-power-ratio: FAIL$$)
+	$(call expect_failure,skew,$(call TINY_FLAT,skew,tiny_part_late_clock.spef) && ! grep FAIL $(CHECKS)/cases/flat-skew/skew.txt,check-skew func SS: FAIL)
+	$(call expect_failure,flat-timing,$(call TINY_FLAT,timing,tiny_part_slow_data.spef) && ! grep FAIL $(CHECKS)/cases/flat-timing/timing.txt,check-flat-timing func SS: FAIL)
+	$(call expect_failure,flat-missing,$(call TINY_FLAT,missing,no_such.spef),cannot run. missing tests/cases/flat/no_such.spef)

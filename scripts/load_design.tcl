@@ -55,7 +55,8 @@ proc read_parasitics {file args} {
 
 # Links the top with the netlists of its hardened block and reads the
 # parasitics of both levels, the block's once for each instance. Returns the
-# number of drivers left without parasitics.
+# number of drivers left without parasitics. With no top parasitics given,
+# none are read and -1 is returned.
 proc load_flat_design {libs copy_dir netlists top top_spef blocks block_spef report} {
   read_liberty_list $libs $copy_dir
   foreach netlist $netlists {
@@ -64,11 +65,16 @@ proc load_flat_design {libs copy_dir netlists top top_spef blocks block_spef rep
   if {![link_design -no_black_boxes $top]} {
     error "$top does not link"
   }
-  read_parasitics $top_spef
   foreach block $blocks {
     if {[get_cells -quiet $block] eq ""} {
       error "no instance $block in $top"
     }
+  }
+  if {$top_spef eq ""} {
+    return -1
+  }
+  read_parasitics $top_spef
+  foreach block $blocks {
     read_parasitics $block_spef -path $block
   }
   report_parasitic_annotation -report_unannotated > $report
