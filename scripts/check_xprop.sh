@@ -3,8 +3,9 @@
 #   check_xprop.sh rtl OUT_DIR [STAND_IN.sv ...]
 #   check_xprop.sh netlist OUT_DIR CELL_MODELS.v NETLIST.v ...
 # Runs tb/xcheck/msa_xcheck_tb.sv in the four-state simulator from an unknown
-# start, both resets at their minimum lengths and no traffic. A stand-in file
-# replaces the RTL file of the same name; this one must fail:
+# start, both resets at their minimum lengths and no traffic, then once more
+# with one register read after init. A stand-in file replaces the RTL file of
+# the same name; this one must fail:
 #   check_xprop.sh rtl build/checks/xprop/case tests/cases/xprop/msa_slice_lane_fifo.sv
 # The simulator command comes from the environment: SIMULATE, SIM_THREADS,
 # and SIM_NETLIST for the options of a netlist run. SEED defaults to 1.
@@ -31,7 +32,6 @@ fail() {
 
 mkdir -p "$out"
 list=$out/files.f
-log=$out/sim.log
 : > "$list"
 
 # FILE LIST
@@ -61,20 +61,37 @@ for file in "${files[@]}"; do
   echo "$file" >> "$list"
 done
 
-# RUN
+# RUNS
 read -r -a simulate <<< "$SIMULATE ${SIM_THREADS:-}"
-timeout 600 "${simulate[@]}" -f "$list" --top msa_xcheck_tb --seed "$seed" "${options[@]}" > "$log" 2>&1
-status=$?
+failed=0
+for run in idle read; do
+  log=$out/$run.log
+  plusargs=()
+  [[ $run == read ]] && plusargs=(+register_read)
+  timeout 600 "${simulate[@]}" -f "$list" --top msa_xcheck_tb --seed "$seed" "${options[@]}" "${plusargs[@]}" \
+    > "$log" 2>&1
+  status=$?
+
+  errors=$(grep -c -E '^(ERROR|Error|%Error)' "$log")
+  summary=$(grep -E '^XCHECK [0-9]+ core samples' "$log" | tail -n 1)
+  grep -E '^ERROR' "$log" | grep -v 'ProcAssertFail' | head -n 10
+  grep -E -A1 'ProcAssertFail' "$log" | grep 'Scope:' | sed 's/.*Scope: /assertion failed: /' | sort | uniq -c | head -n 10
+  [[ -n $summary ]] && echo "$run: $summary"
+  if (( status == 124 )); then
+    echo "$run: the simulator timed out, see $log"
+  elif [[ -z $summary ]]; then
+    echo "$run: the bench did not finish, see $log"
+  elif (( status != 0 )); then
+    echo "$run: the simulator exited with $status and $errors errors, see $log"
+  elif (( errors > 0 )) || ! grep -qx 'XCHECK PASS' "$log"; then
+    echo "$run: the bench did not pass, see $log"
+  else
+    echo "$run: pass"
+    continue
+  fi
+  failed=1
+done
 
 # VERDICT
-errors=$(grep -c -E '^(ERROR|Error|%Error)' "$log")
-summary=$(grep -E '^XCHECK [0-9]+ core samples' "$log" | tail -n 1)
-grep -E '^ERROR' "$log" | grep -v 'ProcAssertFail' | head -n 10
-grep -E -A1 'ProcAssertFail' "$log" | grep 'Scope:' | sed 's/.*Scope: /assertion failed: /' | sort | uniq -c | head -n 10
-[[ -n $summary ]] && echo "$summary"
-(( status == 124 )) && fail "the simulator timed out, see $log"
-[[ -n $summary ]] || fail "the bench did not finish, see $log"
-(( status == 0 )) || fail "the simulator exited with $status and $errors errors, see $log"
-(( errors == 0 )) || fail "$errors errors in $log"
-grep -qx 'XCHECK PASS' "$log" || fail "the bench did not pass, see $log"
+(( failed == 0 )) || fail "$mode, seed $seed"
 echo "check-xprop: PASS ($mode, seed $seed)"

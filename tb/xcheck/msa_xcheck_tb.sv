@@ -153,6 +153,25 @@ module msa_xcheck_tb;
     end
   end
 
+  // REGISTER READ
+  // With +register_read, one read of DESC_LO of session 0 follows the idle run,
+  // so that state behind the register port shows at reg_ack and reg_rdata.
+  task automatic register_read();
+    int waited = 0;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 100);
+    if (reg_ack !== 1'b1) begin
+      failures++;
+      $error("XCHECK no reg_ack within %0d reg_clk cycles", waited);
+    end
+    reg_req = 1'b0;
+    repeat (4) @(negedge reg_clk);
+  endtask
+
   // RUN
   // Every lane must be ready by the end, or init has not finished and the run
   // has not covered the steady idle state.
@@ -165,6 +184,8 @@ module msa_xcheck_tb;
       failures++;
       $error("XCHECK lanes not all ready after %0d cycles: %b", RUN_CYCLES, lane_ready);
     end
+    if ($test$plusargs("register_read"))
+      register_read();
     $display("XCHECK %0d core samples, %0d reg samples, %0d ready samples high, %0d failures",
              core_checks, reg_checks, ready_high, failures);
     if (failures == 0 && core_checks >= RUN_CYCLES && reg_checks > 0)
