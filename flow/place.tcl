@@ -3,6 +3,11 @@ run_hook place_begin
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Placement blockages only keep logic out during global placement.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Every port that switches gets a buffer of its own at the pin.
 buffer_ports -buffer_cell $port_buffer_cell
 
