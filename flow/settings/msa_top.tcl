@@ -1,0 +1,70 @@
+# FLOORPLAN
+set die_aspect         1.2              ;# width over height
+set top_utilization    0.50             ;# least spine width, from the top's own cells
+set placed_utilization_band {0.25 0.62}
+set core_margin        {2.16 2.16 0.864 0.864}   ;# bottom top left right, um; keeps the slices on rows and M4 tracks
+set port_strip         6.0              ;# rows between the west and east die edges and the slices, um
+set slice_channel      10.8             ;# between the north and south slices, um
+set slice_grid         {0.432 2.16}     ;# x and y steps for slice origins
+
+set hold_buffers_per_macro_input 2
+set hold_buffer_cell   BUFx2_ASAP7_75t_R
+
+# MACROS
+set slice_master       msa_slice
+set slice_order        {u_slice0 u_slice1 u_slice2 u_slice3}   ;# north-west, south-west, north-east, south-east
+set macro_halo         {1.08 1.08}
+set macro_pin_clearance 6.0
+set bank_span          {0.13 0.90}      ;# share of the core height that the bank columns cover, from the south
+
+# PINS
+set pin_layers         {M4 M5}          ;# west and east, north and south
+set clock_port         core_clk
+# Groups on the north and south edges are placed within the spine, and the
+# fractions count from its west end; west and east fractions count from the south.
+set pin_groups {
+  {west  0.52 0.98 {pipe0_*}}
+  {west  0.02 0.48 {pipe1_*}}
+  {east  0.52 0.98 {pipe2_*}}
+  {east  0.02 0.48 {pipe3_*}}
+  {south 0.02 0.98 {enq*}}
+  {north 0.02 0.98 {reg_* reg_clk reg_rst_n core_rst_n scan_en scan_in* scan_out*}}
+}
+
+# GRID
+set rail_layers        {M1 M2}
+set strap_m5           {0.12 0.072 5.4 0.300}    ;# width spacing pitch offset
+set strap_m6           {0.288 0.096 5.4 0.513}
+set strap_m7           {0.544 0.544 10.8 2.0}
+set strap_m8           {1.6 10.9 25.0 4.0}
+set strap_m9           {1.6 10.9 25.0 4.0}
+set bump_pitch         50.0             ;# feed points of one rail on M9, um
+set bump_spread        16.0             ;# pad width over which each feed point is spread, um
+
+# ROUTING
+set routing_layers     M1-M7
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+
+# TAPS
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+# SCAN
+set scan_chains        8
+set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4}
+set scan_sync_first    {*meta*}
+set scan_inverter_cell INVx2_ASAP7_75t_R
+set scan_port_buffer   BUFx2_ASAP7_75t_R
+set scan_start         {u_slice2 scan_out}   ;# the top's segment follows the last slice
+set scan_tail_clock    reg_clk               ;# its flops end chain 7 behind a lockup latch
+set scan_tail_chain    7
+set scan_lockup_cell   DLLx1_ASAP7_75t_R
+
+# PLACEMENT
+set place_density      0.70
+set place_seed         1
+set place_padding      1
+set port_buffer_cell   BUFx4f_ASAP7_75t_R
+set repair_slew_margin 10
+set repair_cap_margin  10
