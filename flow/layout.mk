@@ -1,0 +1,113 @@
+# LAYOUT THROUGH PLACEMENT
+# Stages per level: 1_1_floorplan, 1_2_scan, 2_1_gplace, 2_2_stitch, 3_place.
+# Each saves an .odb and a .def in build/LEVEL/layout and restarts from the last.
+
+OPENROAD     ?= openroad
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_DIR      := $(BUILD)/kit
+SLICE_VIEWS  := $(BUILD)/msa_slice/views
+VIEW_CORNERS := ss ff tt
+
+kit_list = $(shell cat $(KIT_DIR)/$(1) 2>/dev/null)
+
+LAYOUT_TECH_LEF = $(firstword $(call kit_list,lef.list))
+LAYOUT_CELL_LEFS = $(wordlist 2,100,$(call kit_list,lef.list))
+
+LAYOUT_LEFS_msa_slice :=
+LAYOUT_LEFS_msa_top   := $(SLICE_VIEWS)/msa_slice.lef
+LAYOUT_LIBS_msa_slice_ss = $(call kit_list,lib_SS.list)
+LAYOUT_LIBS_msa_slice_ff = $(call kit_list,lib_FF.list)
+LAYOUT_LIBS_msa_slice_tt = $(call kit_list,lib_TT.list)
+LAYOUT_LIBS_msa_top_ss   = $(call kit_list,lib_SS.list) $(SLICE_VIEWS)/msa_slice_ss.lib
+
+# level, corner, input database or empty
+layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF="$(LAYOUT_TECH_LEF)" SC_LEF="$(LAYOUT_CELL_LEFS)" ADDITIONAL_LEFS="$(LAYOUT_LEFS_$(1))" \
+  LIB_FILES="$(LAYOUT_LIBS_$(1)_$(2))" NETLIST=$(BUILD)/$(1)/synth/synth.v \
+  SDC_FILE=$(or $(SDC_FILE),constraints/$(1)_func.sdc) \
+  RESULTS_DIR=$(BUILD)/$(1)/layout REPORTS_DIR=$(BUILD)/$(1)/layout/reports \
+  NUM_CORES=$(PNR_THREADS) $(if $(3),ODB_FILE=$(3))
+
+# level, script, input stage or empty, output stage
+define layout_stage
+	@mkdir -p $(BUILD)/$(1)/layout/logs
+	@echo "layout $(1) $(4)"
+	@$(call layout_env,$(1),ss,$(if $(3),$(BUILD)/$(1)/layout/$(3).odb)) \
+	  $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/layout/logs/$(4).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/layout/logs/$(4).log; rm -f $(BUILD)/$(1)/layout/$(4).odb; exit 1; }
+endef
+
+LAYOUT_COMMON := flow/load.tcl flow/checks.tcl flow/settings/%.tcl
+
+.PHONY: place place-slice place-top views-slice ci-place-slice check-floorplan check-floorplan-top pictures
+
+place: place-slice place-top
+place-slice: $(BUILD)/msa_slice/layout/3_place.odb
+place-top: $(BUILD)/msa_top/layout/3_place.odb
+views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/msa_slice_$(corner).lib)
+ci-place-slice: place-slice
+
+# FLOORPLAN
+$(BUILD)/msa_slice/layout/1_1_floorplan.odb: $(BUILD)/msa_slice/synth/synth.v constraints/msa_slice_func.sdc \
+    flow/floorplan_slice.tcl flow/grid_slice.tcl flow/load.tcl flow/checks.tcl flow/settings/msa_slice.tcl
+	$(call layout_stage,msa_slice,floorplan_slice,,1_1_floorplan)
+
+$(BUILD)/msa_top/layout/1_1_floorplan.odb: $(BUILD)/msa_top/synth/synth.v constraints/msa_top_func.sdc \
+    $(SLICE_VIEWS)/msa_slice.lef $(SLICE_VIEWS)/msa_slice_ss.lib \
+    flow/floorplan_top.tcl flow/grid_top.tcl flow/load.tcl flow/checks.tcl flow/settings/msa_top.tcl
+	$(call layout_stage,msa_top,floorplan_top,,1_1_floorplan)
+
+# SCAN, PLACEMENT
+$(BUILD)/%/layout/1_2_scan.odb: $(BUILD)/%/layout/1_1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$*,scan_swap,1_1_floorplan,1_2_scan)
+
+$(BUILD)/%/layout/2_1_gplace.odb: $(BUILD)/%/layout/1_2_scan.odb flow/global_place.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$*,global_place,1_2_scan,2_1_gplace)
+
+$(BUILD)/%/layout/2_2_stitch.odb: $(BUILD)/%/layout/2_1_gplace.odb flow/scan_stitch.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$*,scan_stitch,2_1_gplace,2_2_stitch)
+
+$(BUILD)/%/layout/3_place.odb: $(BUILD)/%/layout/2_2_stitch.odb flow/place.tcl flow/report.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$*,place,2_2_stitch,3_place)
+
+$(BUILD)/%/layout/3_place.def: $(BUILD)/%/layout/3_place.odb
+	@test -f $@
+
+# SLICE VIEWS
+# Each corner in a session of its own, from the constraints without the
+# driving cell, which would be counted into every arc of the view.
+# The func constraints source the common file beside them, so both are copied.
+$(SLICE_VIEWS)/msa_slice_func.sdc: constraints/msa_slice_func.sdc constraints/msa_slice_common.sdc
+	@mkdir -p $(SLICE_VIEWS)
+	for file in $^; do grep -v '^[[:space:]]*set_driving_cell' $$file > $(SLICE_VIEWS)/$$(basename $$file); done
+
+$(SLICE_VIEWS)/msa_slice_%.lib: $(BUILD)/msa_slice/layout/3_place.odb $(SLICE_VIEWS)/msa_slice_func.sdc flow/views.tcl flow/load.tcl
+	@mkdir -p $(SLICE_VIEWS)/logs
+	@echo "views msa_slice $*"
+	@$(call layout_env,msa_slice,$*,$<) SDC_FILE=$(SLICE_VIEWS)/msa_slice_func.sdc VIEW_CORNER=$* VIEWS_DIR=$(SLICE_VIEWS) \
+	  REPORTS_DIR=$(SLICE_VIEWS)/reports_$* $(PNR) flow/views.tcl > $(SLICE_VIEWS)/logs/$*.log 2>&1 \
+	  || { tail -n 20 $(SLICE_VIEWS)/logs/$*.log; rm -f $@; exit 1; }
+
+$(SLICE_VIEWS)/msa_slice.lef: $(SLICE_VIEWS)/msa_slice_ss.lib
+	@test -f $@
+
+# FLOORPLAN RULES
+# The bad inputs in tests/cases/floorplan must each be refused with their own fault.
+check-floorplan: $(BUILD)/msa_slice/layout/3_place.def
+	tclsh scripts/check_floorplan.tcl --level msa_slice --def $< --settings flow/settings/msa_slice.tcl \
+	  --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS)"
+	tclsh scripts/check_floorplan.tcl --expect-fail tests/cases/floorplan --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS)"
+
+check-floorplan-top: $(BUILD)/msa_top/layout/3_place.def
+	tclsh scripts/check_floorplan.tcl --level msa_top --def $< --settings flow/settings/msa_top.tcl \
+	  --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_LEFS_msa_top)"
+
+# PICTURES
+pictures: $(BUILD)/msa_slice/layout/3_place.png $(BUILD)/msa_top/layout/3_place.png
+
+$(BUILD)/%/layout/3_place.png: $(BUILD)/%/layout/3_place.def flow/picture.tcl
+	$(call layout_env,$*,ss,) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(if $(filter msa_top,$*),0.3,0.12) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/$*/layout/logs/picture.log 2>&1
+
+LAYOUT_STAGES := 1_1_floorplan 1_2_scan 2_1_gplace 2_2_stitch 3_place
+.SECONDARY: $(foreach level,msa_slice msa_top,$(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(level)/layout/$(stage).odb))
