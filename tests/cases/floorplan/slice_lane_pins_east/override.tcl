@@ -1,0 +1,3 @@
+set pin_groups {
+  {east  0.52 0.98 {lane0_*}}
+}
