@@ -19,3 +19,4 @@ VERILATE        := poppy verilate
 SIM_THREADS     := --threads 2
 SIM_NETLIST     := -nospecify
 SIM_DUMP        := -vcd
+sim_random_start = --two-state=random:$(1) --two-state-module $(2)
