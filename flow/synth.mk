@@ -58,12 +58,15 @@ synth-depths: $(foreach depth,$(SLICE_DEPTHS),$(SLICE_SYNTH)/depth_$(depth)/synt
 
 # EQUIVALENCE
 # The checker runs in the real folder, with its inputs one folder below.
+# Where the reference holds an x (a lane FIFO read past its last entry, for
+# one), the netlist may take any value there.
 # $(call equivalence,top,synthesis folder,clocks)
 define equivalence
 	rm -rf $(2)/equiv
 	mkdir -p $(2)/equiv/in
 	cp -r $(2)/synth.v $(2)/reference.v $(2)/reference.v.boxes $(2)/stages $(2)/equiv/in/
 	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(3)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
+	  -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/reference.findings && echo dont_care || echo free)|" \
 	  -e "s|@LIBERTY@|$$(while read -r file; do printf "'%s', " "$$(realpath $$file)"; done < $(KIT)/lib_SS.list | sed 's/, $$//')|" \
 	  $(EQUIV_TEMPLATE) > $(2)/equiv/job.yaml
 	cd $$(realpath $(2)/equiv) && $(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; \
@@ -73,6 +76,24 @@ endef
 .PHONY: equiv-slice
 equiv-slice: $(SLICE_SYNTH)/synth.v
 	$(call equivalence,msa_slice,$(SLICE_SYNTH),'core_clk')
+
+# The same check on a copy of the slice netlist with one AND gate turned into
+# an OR must fail.
+FAULT_SYNTH := $(SLICE_SYNTH)/fault
+
+.PHONY: check-equiv-fault
+check-equiv-fault: $(SLICE_SYNTH)/synth.v
+	rm -rf $(FAULT_SYNTH)
+	mkdir -p $(FAULT_SYNTH)
+	cp -r $(SLICE_SYNTH)/reference.v $(SLICE_SYNTH)/reference.v.boxes $(SLICE_SYNTH)/reference.findings $(SLICE_SYNTH)/stages $(FAULT_SYNTH)/
+	sed -f tests/cases/equiv_and_to_or.sed $(SLICE_SYNTH)/synth.v > $(FAULT_SYNTH)/synth.v
+	! cmp -s $(SLICE_SYNTH)/synth.v $(FAULT_SYNTH)/synth.v
+	if $(MAKE) --no-print-directory equiv-fault-run; then echo "FAIL equivalence passed a faulty netlist"; exit 1; \
+	else echo "pass equivalence refused the faulty netlist"; fi
+
+.PHONY: equiv-fault-run
+equiv-fault-run:
+	$(call equivalence,msa_slice,$(FAULT_SYNTH),'core_clk')
 
 # SLVT COUNT
 .PHONY: slvt
