@@ -144,6 +144,19 @@ proc first_stage {inst} {
   return 0
 }
 
+# No chain may end on the first stage of a synchronizer, since its output can
+# be metastable. The nearest earlier flop that is not one moves to the end.
+proc end_off_first_stage {order} {
+  if {[first_stage [lindex $order end]]} {
+    for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
+      if {![first_stage [lindex $order $k]]} {
+        return [concat [lreplace $order $k $k] [list [lindex $order $k]]]
+      }
+    }
+  }
+  return $order
+}
+
 # SCAN FLOPS
 set flops {}
 foreach inst [$block getInsts] {
@@ -244,17 +257,7 @@ for {set i 0} {$i < $scan_chains} {incr i} {
     lappend order [lindex $point 0]
   }
 
-  # No chain may end on the first stage of a synchronizer, since its output
-  # can be metastable. The nearest earlier flop that is not one moves to the end.
-  if {[first_stage [lindex $order end]]} {
-    for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
-      if {![first_stage [lindex $order $k]]} {
-        set order [concat [lreplace $order $k $k] [list [lindex $order $k]]]
-        break
-      }
-    }
-  }
-  lappend chains $order
+  lappend chains [end_off_first_stage $order]
 }
 
 # STITCHING
@@ -274,7 +277,7 @@ for {set i 0} {$i < $scan_chains} {incr i} {
     lassign [center [[lindex $order end] getBBox]] x y
     $latch setLocation [expr {int($x)}] [expr {int($y)}]
     $latch setPlacementStatus PLACED
-    set tail [nearest_order $tail $x $y]
+    set tail [end_off_first_stage [nearest_order $tail $x $y]]
     foreach inst $tail {
       connect_scan_input $inst $previous
       set previous [scan_output_net $inst]
