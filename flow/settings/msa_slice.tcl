@@ -1,12 +1,13 @@
 # FLOORPLAN
 set core_utilization   0.52             ;# cell area over the core less macros and halos
 set placed_utilization_band {0.48 0.62} ;# after repair, before the clock tree and hold buffers
-set core_aspect        1.0
+set core_aspect        1.15             ;# height over width; a slightly tall slice brings the die near 1.2:1
 set core_margin        {1.08 1.08 0.864 0.864}   ;# bottom top left right, um
 set die_step           {0.432 2.16}     ;# x and y; keeps rows and M4/M5 tracks in step when the top places the slice
 
-# Hold buffers on the SRAM inputs are counted into the area before the core is sized.
-set hold_buffers_per_macro_input 2
+# The macros need 50 ps of hold at every corner, about five buffers on each
+# data input, and that area is counted before the core is sized.
+set hold_buffers_per_macro_input 5
 set hold_buffer_cell   BUFx2_ASAP7_75t_R
 
 # MACROS

@@ -7,7 +7,9 @@ set port_strip         6.0              ;# rows between the west and east die ed
 set slice_channel      10.8             ;# between the north and south slices, um
 set slice_grid         {0.432 2.16}     ;# x and y steps for slice origins
 
-set hold_buffers_per_macro_input 2
+# The banks need 50 ps of hold at every corner, about five buffers on each
+# data input, and that area is counted before the spine is sized.
+set hold_buffers_per_macro_input 5
 set hold_buffer_cell   BUFx2_ASAP7_75t_R
 
 # MACROS
