@@ -1,0 +1,72 @@
+Top placement
+=============
+
+The first top netlist (29,164 cells, 4,320 um2 of the top's own cells,
+8,027 flops) was placed with the placed slice's abstract and its SS timing
+view. Timing is read at SS with the top's func constraints on placement
+estimates with ideal clocks. The slice figures inside the view are
+estimates from a placed, unrouted slice.
+
+Spine logic in the channels
+---------------------------
+
+The first run missed by 480 ps. The worst paths ran through chains of
+repair buffers with 10 to 24 fF of wire::
+
+  g_bank[0].u_bank.res_valid -> ... -> load_slew10101 (17.3 fF) -> load_slew10102 -> g_bank[0].u_bank.fifo_entry[2][60]   -480.5
+  u_slice1/copy_valid (327 ps, 23.5 fF) -> load_slew9746 -> load_slew9747 -> ... -> g_spine[1].u_fifo.entry[0][26]      -328.9
+
+The cells of each bank spread from the west port strip to the spine (bank 0
+from x = 1.2 um to 116 um), and spine FIFO and register port cells sat in
+the strips and in the channels between the north and south slices. Many of
+them are registers that drive nothing (unused copy bits in the spine FIFOs,
+high bits of the configuration address), which nothing pulls toward the
+spine, and they stretched the nets that do reach them.
+
+A placement blockage over the channels (place-top-2) made it worse, at
+-814.6 ps, and left 222 endcaps off their rows, since the taps had already
+been placed there. We then removed the channel rows before the taps are
+placed, and held the strips free with a blockage during global placement
+only, so that they take the port buffers afterwards. place-top-3 met timing
+with +164.9 ps, and every bank's cells stayed within the spine.
+
+Die ratio
+---------
+
+With the spine sized for the top's cells at 50%, square slices gave a die
+of 1.29:1, and 1.32:1 once five hold buffers per bank input were counted.
+Making the slice 1.15 times taller than wide keeps its area and brings the
+die to 247.104 x 205.200 um (1.20:1), with a 62.6 um spine.
+
+======================  ==========  ============  ==========  ===============
+run                     WNS (ps)    TNS (ps)      hold (ps)   die (um)
+======================  ==========  ============  ==========  ===============
+place-top-1             -480.5      -23,635.7     +27.3       252.3 x 196.6
+place-top-2             -814.6      -12,781.2     +29.8       254.0 x 196.6
+place-top-3             +164.9      0             +28.0       254.0 x 196.6
+place-top-4             +68.8       0             +28.0       260.1 x 196.6
+place-top-5             +41.2       0             +33.5       247.1 x 205.2
+======================  ==========  ============  ==========  ===============
+
+The worst path of place-top-5 is logic depth in the register port core, 17
+cells from the address register to the state register, most of them
+SRAM-flavour complex gates::
+
+  u_reg_core.addr_q[13] -> _32791_ (AND5x1) -> _32792_ (INVx2) -> _32797_ (AO32x1) -> _32798_ (INVx2)
+    -> rebuffer3826 -> _32806_ (OA33x2) -> _32807_ (OA332x1) -> _32808_ (OR2x2) -> _32809_ (OA331x2)
+    -> _32810_ (OA22x2) -> _32811_ (INVx1) -> _50758_ (AO32x1) -> _50759_ (OR2x2) -> _50760_ (AO21x1)
+    -> _50761_ (INVx1) -> _50762_ (AO332x1) -> u_reg_core.state[0]                                    +41.2
+
+The next are the input crossbar paths from one spine FIFO's head through
+the bank arbiters to another FIFO's entries (+57.5 ps).
+
+Failed or not checked
+---------------------
+
+The stage check stops the top's placement stage on three unconstrained
+endpoints, the D pins of the first synchronizer stages of both resets
+(u_core_reset.u_port_sync.meta, u_core_reset.u_sync.meta,
+u_reg_front.u_reset_sync.meta). The stage writes its DEF and reports before
+the check, and the figures above come from them. make then removes the
+stage's .odb, so the stage runs again once the constraints bound those
+inputs. Routing, the clock tree and the FF corner were not run.

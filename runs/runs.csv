@@ -1,0 +1,9 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+place-slice-1,2026-12-23,msa_slice,3_place,78.3,0.0,-13.1,0.099,,,,first placement of the synthesized slice; square core 85.5 x 90.7 um; no port buffers
+place-slice-2,2026-12-23,msa_slice,3_place,78.4,0.0,6.9,0.099,,,,a buffer on every switching port
+place-slice-3,2026-12-23,msa_slice,3_place,120.6,0.0,5.2,0.099,,2093,13918,five hold buffers counted per macro input; core 1.15 times taller than wide; die 82.9 x 95.0 um
+place-top-1,2026-12-23,msa_top,3_place,-480.5,-23635.7,27.3,0.099,,,,spine logic spread into the slice channels and port strips; die 252.3 x 196.6 um
+place-top-2,2026-12-23,msa_top,3_place,-814.6,-12781.2,29.8,0.099,,,,placement blockage over the channels left 222 endcaps off their rows; placement illegal
+place-top-3,2026-12-23,msa_top,3_place,164.9,0.0,28.0,0.098,,,,channel rows removed; strips blocked during global placement only; die 254.0 x 196.6 um (1.29:1)
+place-top-4,2026-12-23,msa_top,3_place,68.8,0.0,28.0,0.098,,,,five hold buffers counted per bank input widen the spine; die 260.1 x 196.6 um (1.32:1)
+place-top-5,2026-12-23,msa_top,3_place,41.2,0.0,33.5,0.098,,5822,37181,taller slice; die 247.1 x 205.2 um (1.20:1); three unconstrained endpoints stop the stage check
