@@ -48,11 +48,11 @@ views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/msa_slice_$(corner)
 ci-place-slice: place-slice
 
 # FLOORPLAN
-$(BUILD)/msa_slice/layout/1_1_floorplan.odb: $(BUILD)/msa_slice/synth/synth.v constraints/msa_slice_func.sdc \
+$(BUILD)/msa_slice/layout/1_1_floorplan.odb: $(BUILD)/msa_slice/synth/synth.v constraints/msa_slice_func.sdc $(KIT_DIR)/cells.txt \
     flow/floorplan_slice.tcl flow/grid_slice.tcl flow/load.tcl flow/checks.tcl flow/settings/msa_slice.tcl
 	$(call layout_stage,msa_slice,floorplan_slice,,1_1_floorplan)
 
-$(BUILD)/msa_top/layout/1_1_floorplan.odb: $(BUILD)/msa_top/synth/synth.v constraints/msa_top_func.sdc \
+$(BUILD)/msa_top/layout/1_1_floorplan.odb: $(BUILD)/msa_top/synth/synth.v constraints/msa_top_func.sdc $(KIT_DIR)/cells.txt \
     $(SLICE_VIEWS)/msa_slice.lef $(SLICE_VIEWS)/msa_slice_ss.lib \
     flow/floorplan_top.tcl flow/grid_top.tcl flow/load.tcl flow/checks.tcl flow/settings/msa_top.tcl
 	$(call layout_stage,msa_top,floorplan_top,,1_1_floorplan)

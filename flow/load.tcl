@@ -28,7 +28,9 @@ if {[info exists ::env(ODB_FILE)]} {
 sta::redirect_file_begin $reports_dir/constraints_read.log
 read_sdc $::env(SDC_FILE)
 sta::redirect_file_end
-puts [string trim [read [set sdc_log [open $reports_dir/constraints_read.log]]][close $sdc_log]]
+set sdc_log [open $reports_dir/constraints_read.log]
+puts -nonewline [read $sdc_log]
+close $sdc_log
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
