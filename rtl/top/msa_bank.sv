@@ -139,9 +139,11 @@ module msa_bank
 
   // CLOCK GATES
   // The engine gate carries the control flops, the arbiter and the register
-  // file. Each stage's data registers sit behind a second gate that opens
+  // file. Each stage's data registers have a gate of their own that opens
   // only when the stage before it holds an operation, so an idle bank clocks
-  // them once per sweep visit.
+  // them once per sweep visit. Every such enable implies the engine's. These
+  // gates take the clock itself, not the engine's gated clock, because the
+  // simulator was seen to mis-order flops behind two gates in series.
   assign gate_enable = !rst_n | init_busy | sweep_slot | op_valid | (|request)
                      | rd_valid | dec_valid | res_valid | hold_valid | fifo_valid[0];
 
@@ -153,35 +155,35 @@ module msa_bank
   );
 
   msa_clock_gate u_read_gate (
-    .clk    (gclk),
+    .clk    (clk),
     .enable (read_enable),
     .scan_en(scan_en),
     .gclk   (read_clk)
   );
 
   msa_clock_gate u_merge_gate (
-    .clk    (gclk),
+    .clk    (clk),
     .enable (rd_valid),
     .scan_en(scan_en),
     .gclk   (merge_clk)
   );
 
   msa_clock_gate u_result_gate (
-    .clk    (gclk),
+    .clk    (clk),
     .enable (dec_valid),
     .scan_en(scan_en),
     .gclk   (result_clk)
   );
 
   msa_clock_gate u_hold_gate (
-    .clk    (gclk),
+    .clk    (clk),
     .enable (res_valid),
     .scan_en(scan_en),
     .gclk   (hold_clk)
   );
 
   msa_clock_gate u_fifo_gate (
-    .clk    (gclk),
+    .clk    (clk),
     .enable (fifo_enable),
     .scan_en(scan_en),
     .gclk   (fifo_clk)
