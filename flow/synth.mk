@@ -57,15 +57,18 @@ synth-depths: $(foreach depth,$(SLICE_DEPTHS),$(SLICE_SYNTH)/depth_$(depth)/synt
 	done
 
 # EQUIVALENCE
+comma := ,
 # The checker runs in the real folder, with its inputs one folder below.
 # Where the reference holds an x (a lane FIFO read past its last entry, for
 # one), the netlist may take any value there.
-# $(call equivalence,top,synthesis folder,clocks)
+# With two clocks the guard against new pulses on clocks and resets is off,
+# so the crossings rest on the sign-off crossing check alone.
+# $(call equivalence,top,synthesis folder,clocks,control rule)
 define equivalence
 	rm -rf $(2)/equiv
 	mkdir -p $(2)/equiv/in
 	cp -r $(2)/synth.v $(2)/reference.v $(2)/reference.v.boxes $(2)/stages $(2)/equiv/in/
-	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(3)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
+	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(3)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" -e "s|@CONTROL_RULE@|$(4)|" \
 	  -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/reference.findings && echo dont_care || echo free)|" \
 	  -e "s|@LIBERTY@|$$(while read -r file; do printf "'%s', " "$$(realpath $$file)"; done < $(KIT)/lib_SS.list | sed 's/, $$//')|" \
 	  $(EQUIV_TEMPLATE) > $(2)/equiv/job.yaml
@@ -73,9 +76,14 @@ define equivalence
 	  tail -n 3 equiv.out; echo "equivalence of $(1): exit $$status"; exit $$status
 endef
 
-.PHONY: equiv-slice
+.PHONY: equiv equiv-slice equiv-top
+equiv: equiv-slice equiv-top
+
+equiv-top: $(TOP_SYNTH)/synth.v
+	$(call equivalence,msa_top,$(TOP_SYNTH),'core_clk'$(comma) 'reg_clk',off)
+
 equiv-slice: $(SLICE_SYNTH)/synth.v
-	$(call equivalence,msa_slice,$(SLICE_SYNTH),'core_clk')
+	$(call equivalence,msa_slice,$(SLICE_SYNTH),'core_clk',on)
 
 # The same check on a copy of the slice netlist with one AND gate turned into
 # an OR must fail.
@@ -93,7 +101,7 @@ check-equiv-fault: $(SLICE_SYNTH)/synth.v
 
 .PHONY: equiv-fault-run
 equiv-fault-run:
-	$(call equivalence,msa_slice,$(FAULT_SYNTH),'core_clk')
+	$(call equivalence,msa_slice,$(FAULT_SYNTH),'core_clk',on)
 
 # SLVT COUNT
 .PHONY: slvt
