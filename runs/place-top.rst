@@ -45,20 +45,25 @@ place-top-1             -480.5      -23,635.7     +27.3       252.3 x 196.6
 place-top-2             -814.6      -12,781.2     +29.8       254.0 x 196.6
 place-top-3             +164.9      0             +28.0       254.0 x 196.6
 place-top-4             +68.8       0             +28.0       260.1 x 196.6
-place-top-5             +41.2       0             +33.5       247.1 x 205.2
+place-top-5             +118.5      0             +31.1       247.1 x 205.2
 ======================  ==========  ============  ==========  ===============
 
-The worst path of place-top-5 is logic depth in the register port core, 17
-cells from the address register to the state register, most of them
-SRAM-flavour complex gates::
+place-top-5 is a clean rebuild of both levels and read the same twice. A
+run just before it, on the same settings, read +41.2 ps with the register
+port's state path worst. We did not find what differed; the slice view it
+read is the likely cause, since the rebuild wrote it afresh.
 
-  u_reg_core.addr_q[13] -> _32791_ (AND5x1) -> _32792_ (INVx2) -> _32797_ (AO32x1) -> _32798_ (INVx2)
-    -> rebuffer3826 -> _32806_ (OA33x2) -> _32807_ (OA332x1) -> _32808_ (OR2x2) -> _32809_ (OA331x2)
-    -> _32810_ (OA22x2) -> _32811_ (INVx1) -> _50758_ (AO32x1) -> _50759_ (OR2x2) -> _50760_ (AO21x1)
-    -> _50761_ (INVx1) -> _50762_ (AO332x1) -> u_reg_core.state[0]                                    +41.2
+The worst path of place-top-5 is the debit engine loop that the plan names
+as the critical path. Synthesis built the 20-bit compare and subtract as a
+ripple of full adders, so the path is logic depth::
 
-The next are the input crossbar paths from one spine FIFO's head through
-the bank arbiters to another FIFO's entries (+57.5 ps).
+  g_bank[5].u_bank.res_entry[33] -> _34406_ (OAI22xp33) -> rebuffer3131 -> _39778_ (NAND2xp33)
+    -> _39784_ -> _39788_ -> _39794_ -> _39798_ -> _39806_ -> _39810_ -> _39816_ (FAx1 carry chain)
+    -> _39824_ (MAJx2) -> _39825_ (FAx1) -> _39830_ (INVx1) -> _39831_ -> _39840_ (FAx1)
+    -> _39845_ (AND2x2) -> _39846_ (INVx1) -> _39859_ (OR3x1) -> _39862_ (INVxp67) -> _39865_ (AO331x1)
+    -> g_bank[5].u_bank.res_entry[80]                                                        +118.5
+
+The next paths are the same loop in banks 5 and 7 (+131.0 to +139.6 ps).
 
 Failed or not checked
 ---------------------

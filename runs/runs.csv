@@ -6,4 +6,4 @@ place-top-1,2026-12-23,msa_top,3_place,-480.5,-23635.7,27.3,0.099,,,,spine logic
 place-top-2,2026-12-23,msa_top,3_place,-814.6,-12781.2,29.8,0.099,,,,placement blockage over the channels left 222 endcaps off their rows; placement illegal
 place-top-3,2026-12-23,msa_top,3_place,164.9,0.0,28.0,0.098,,,,channel rows removed; strips blocked during global placement only; die 254.0 x 196.6 um (1.29:1)
 place-top-4,2026-12-23,msa_top,3_place,68.8,0.0,28.0,0.098,,,,five hold buffers counted per bank input widen the spine; die 260.1 x 196.6 um (1.32:1)
-place-top-5,2026-12-23,msa_top,3_place,41.2,0.0,33.5,0.098,,5822,37181,taller slice; die 247.1 x 205.2 um (1.20:1); three unconstrained endpoints stop the stage check
+place-top-5,2026-12-23,msa_top,3_place,118.5,0.0,31.1,0.099,,5801,37831,clean rebuild of both levels with the taller slice; die 247.1 x 205.2 um (1.20:1); three unconstrained endpoints stop the stage check
