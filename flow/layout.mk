@@ -6,7 +6,7 @@ OPENROAD     ?= openroad
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_DIR      := $(BUILD)/kit
 SLICE_VIEWS  := $(BUILD)/msa_slice/views
-VIEW_CORNERS := ss ff tt
+VIEW_CORNERS := SS FF TT
 
 kit_list = $(shell cat $(KIT_DIR)/$(1) 2>/dev/null)
 
@@ -15,10 +15,10 @@ LAYOUT_CELL_LEFS = $(wordlist 2,100,$(call kit_list,lef.list))
 
 LAYOUT_LEFS_msa_slice :=
 LAYOUT_LEFS_msa_top   := $(SLICE_VIEWS)/msa_slice.lef
-LAYOUT_LIBS_msa_slice_ss = $(call kit_list,lib_SS.list)
-LAYOUT_LIBS_msa_slice_ff = $(call kit_list,lib_FF.list)
-LAYOUT_LIBS_msa_slice_tt = $(call kit_list,lib_TT.list)
-LAYOUT_LIBS_msa_top_ss   = $(call kit_list,lib_SS.list) $(SLICE_VIEWS)/msa_slice_ss.lib
+LAYOUT_LIBS_msa_slice_SS = $(call kit_list,lib_SS.list)
+LAYOUT_LIBS_msa_slice_FF = $(call kit_list,lib_FF.list)
+LAYOUT_LIBS_msa_slice_TT = $(call kit_list,lib_TT.list)
+LAYOUT_LIBS_msa_top_SS   = $(call kit_list,lib_SS.list) $(SLICE_VIEWS)/msa_slice_SS.lib
 
 # level, corner, input database or empty
 layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -32,7 +32,7 @@ layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 define layout_stage
 	@mkdir -p $(BUILD)/$(1)/layout/logs
 	@echo "layout $(1) $(4)"
-	@$(call layout_env,$(1),ss,$(if $(3),$(BUILD)/$(1)/layout/$(3).odb)) \
+	@$(call layout_env,$(1),SS,$(if $(3),$(BUILD)/$(1)/layout/$(3).odb)) \
 	  $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/layout/logs/$(4).log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/layout/logs/$(4).log; rm -f $(BUILD)/$(1)/layout/$(4).odb; exit 1; }
 endef
@@ -53,7 +53,7 @@ $(BUILD)/msa_slice/layout/1_1_floorplan.odb: $(BUILD)/msa_slice/synth/synth.v co
 	$(call layout_stage,msa_slice,floorplan_slice,,1_1_floorplan)
 
 $(BUILD)/msa_top/layout/1_1_floorplan.odb: $(BUILD)/msa_top/synth/synth.v constraints/msa_top_func.sdc $(KIT_DIR)/cells.txt \
-    $(SLICE_VIEWS)/msa_slice.lef $(SLICE_VIEWS)/msa_slice_ss.lib \
+    $(SLICE_VIEWS)/msa_slice.lef $(SLICE_VIEWS)/msa_slice_SS.lib \
     flow/floorplan_top.tcl flow/grid_top.tcl flow/load.tcl flow/checks.tcl flow/settings/msa_top.tcl
 	$(call layout_stage,msa_top,floorplan_top,,1_1_floorplan)
 
@@ -88,7 +88,7 @@ $(SLICE_VIEWS)/msa_slice_%.lib: $(BUILD)/msa_slice/layout/3_place.odb $(SLICE_VI
 	  REPORTS_DIR=$(SLICE_VIEWS)/reports_$* $(PNR) flow/views.tcl > $(SLICE_VIEWS)/logs/$*.log 2>&1 \
 	  || { tail -n 20 $(SLICE_VIEWS)/logs/$*.log; rm -f $@; exit 1; }
 
-$(SLICE_VIEWS)/msa_slice.lef: $(SLICE_VIEWS)/msa_slice_ss.lib
+$(SLICE_VIEWS)/msa_slice.lef: $(SLICE_VIEWS)/msa_slice_SS.lib
 	@test -f $@
 
 # FLOORPLAN RULES
@@ -106,7 +106,7 @@ check-floorplan-top: $(BUILD)/msa_top/layout/3_place.def
 pictures: $(BUILD)/msa_slice/layout/3_place.png $(BUILD)/msa_top/layout/3_place.png
 
 $(BUILD)/%/layout/3_place.png: $(BUILD)/%/layout/3_place.def flow/picture.tcl
-	$(call layout_env,$*,ss,) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(if $(filter msa_top,$*),0.25,0.15) \
+	$(call layout_env,$*,SS,) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(if $(filter msa_top,$*),0.25,0.15) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/$*/layout/logs/picture.log 2>&1
 
 LAYOUT_STAGES := 1_1_floorplan 1_2_scan 2_1_gplace 2_2_stitch 3_place

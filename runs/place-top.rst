@@ -68,10 +68,11 @@ The next paths are the same loop in banks 5 and 7 (+131.0 to +139.6 ps).
 Failed or not checked
 ---------------------
 
-The stage check stops the top's placement stage on three unconstrained
-endpoints, the D pins of the first synchronizer stages of both resets
-(u_core_reset.u_port_sync.meta, u_core_reset.u_sync.meta,
-u_reg_front.u_reset_sync.meta). The stage writes its DEF and reports before
-the check, and the figures above come from them. make then removes the
-stage's .odb, so the stage runs again once the constraints bound those
-inputs. Routing, the clock tree and the FF corner were not run.
+The stage check stopped the top's placement stage in every run up to
+place-top-5 on three unconstrained endpoints, the D pins of the first
+synchronizer stages of both resets (u_core_reset.u_port_sync.meta,
+u_core_reset.u_sync.meta, u_reg_front.u_reset_sync.meta). The stage writes
+its DEF and reports before the check, and the figures above come from them.
+Once the constraints bounded the reset inputs with a maximum delay, the
+check passed with the same timing. Routing, the clock tree and the FF corner
+were not run.

@@ -6,4 +6,8 @@ place-top-1,2026-12-23,msa_top,3_place,-480.5,-23635.7,27.3,0.099,,,,spine logic
 place-top-2,2026-12-23,msa_top,3_place,-814.6,-12781.2,29.8,0.099,,,,placement blockage over the channels left 222 endcaps off their rows; placement illegal
 place-top-3,2026-12-23,msa_top,3_place,164.9,0.0,28.0,0.098,,,,channel rows removed; strips blocked during global placement only; die 254.0 x 196.6 um (1.29:1)
 place-top-4,2026-12-23,msa_top,3_place,68.8,0.0,28.0,0.098,,,,five hold buffers counted per bank input widen the spine; die 260.1 x 196.6 um (1.32:1)
-place-top-5,2026-12-23,msa_top,3_place,118.5,0.0,31.1,0.099,,5801,37831,clean rebuild of both levels with the taller slice; die 247.1 x 205.2 um (1.20:1); three unconstrained endpoints stop the stage check
+place-top-5,2026-12-23,msa_top,3_place,118.5,0.0,31.1,0.099,,5801,37831,clean rebuild of both levels with the taller slice; die 247.1 x 205.2 um (1.20:1)
+synth-01,2026-12-23,msa_slice,synth,-37.1,-262.3,,,,1590.4,11119,LANE_FIFO_DEPTH 20; ideal clocks and unbuffered nets; +5.5 ps with the buffers that synthesis expects placement to add; cell area without macros
+synth-01,2026-12-23,msa_slice,synth,-106.2,-1862.8,,,,1386.7,9740,LANE_FIFO_DEPTH 16 for the count only; +13 ps with expected buffers
+synth-01,2026-12-23,msa_slice,synth,-88.6,-1602.4,,,,1176.6,8194,LANE_FIFO_DEPTH 12 for the count only; +6 ps with expected buffers
+synth-01,2026-12-23,msa_top,synth,-7.3,-15.4,,,,4374.3,29940,own cells with the slices as black boxes; +2.2 ps with expected buffers; debit engine loop

@@ -60,4 +60,4 @@ set repair_slew_margin 10
 set repair_cap_margin  10
 
 # VIEWS
-set view_corners       {ss ff tt}
+set view_corners       {SS FF TT}
