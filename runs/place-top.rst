@@ -65,6 +65,10 @@ ripple of full adders, so the path is logic depth::
 
 The next paths are the same loop in banks 5 and 7 (+131.0 to +139.6 ps).
 
+A trial global route of place-top-5, outside the flow's stages, ended with
+no overflow at 14.4% of the M2 to M7 tracks, and setup on its wire estimates
+read +111.0 ps.
+
 Failed or not checked
 ---------------------
 
