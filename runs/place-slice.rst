@@ -50,9 +50,8 @@ The floorplan check passes at 52.4% placed utilization, and the early
 sign-off run passes its tap rule on the placed DEF.
 
 A trial global route of place-slice-3, outside the flow's stages, ended with
-no overflow at 21.4% of the M2 to M6 tracks (the first pass was short on
-2,338 gcell edges, mostly around the macro pin edges), and setup on its wire
-estimates read +122.3 ps. The overflow column of the run table is the global
+no overflow at 21.4% of the M2 to M6 tracks (its first pass was short on
+2,338 gcell edges), and setup on its wire estimates read +122.3 ps. The overflow column of the run table is the global
 placer's density overflow at its end.
 
 Not checked
