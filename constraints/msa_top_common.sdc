@@ -56,7 +56,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # RESETS
 # Both board resets are asynchronous to their clocks and enter two-flop reset
-# synchronizers. The wire from the pin to the first stage is held to one
-# core_clk period, and hold is not checked.
+# synchronizers. Each is launched on the clock of its synchronizer only so that
+# the first stage counts as a timed endpoint. The wire from the pin to that
+# stage is held to one core_clk period, and hold is not checked.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 1250 -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
