@@ -39,7 +39,7 @@ endef
 
 LAYOUT_COMMON := flow/load.tcl flow/checks.tcl flow/settings/%.tcl
 
-.PHONY: place place-slice place-top views-slice ci-place-slice check-floorplan check-floorplan-top pictures
+.PHONY: place place-slice place-top views-slice ci-place-slice check-floorplan check-stage-cases check-floorplan-top pictures
 
 place: place-slice place-top
 place-slice: $(BUILD)/msa_slice/layout/3_place.odb
@@ -93,10 +93,20 @@ $(SLICE_VIEWS)/msa_slice.lef: $(SLICE_VIEWS)/msa_slice_SS.lib
 
 # FLOORPLAN RULES
 # The bad inputs in tests/cases/floorplan must each be refused with their own fault.
-check-floorplan: $(BUILD)/msa_slice/layout/3_place.def
+check-floorplan: $(BUILD)/msa_slice/layout/3_place.def check-stage-cases
 	tclsh scripts/check_floorplan.tcl --level msa_slice --def $< --settings flow/settings/msa_slice.tcl \
 	  --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS)"
 	tclsh scripts/check_floorplan.tcl --expect-fail tests/cases/floorplan --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS)"
+
+# The stage checks must stop a floorplan whose constraints name a missing port.
+check-stage-cases: $(BUILD)/msa_slice/synth/synth.v $(KIT_DIR)/cells.txt
+	@mkdir -p $(BUILD)/msa_slice/layout/cases
+	@$(call layout_env,msa_slice,SS,) SDC_FILE=tests/cases/stage_checks/unmatched_port.sdc \
+	  RESULTS_DIR=$(BUILD)/msa_slice/layout/cases REPORTS_DIR=$(BUILD)/msa_slice/layout/cases \
+	  $(PNR) flow/floorplan_slice.tcl > $(BUILD)/msa_slice/layout/cases/unmatched_port.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q 'check: constraints: .*lane2_valid' $(BUILD)/msa_slice/layout/cases/unmatched_port.log; then \
+	  echo "pass stage_checks unmatched_port: refused as expected"; \
+	else echo "FAIL stage_checks unmatched_port: not refused"; exit 1; fi
 
 check-floorplan-top: $(BUILD)/msa_top/layout/3_place.def
 	tclsh scripts/check_floorplan.tcl --level msa_top --def $< --settings flow/settings/msa_top.tcl \

@@ -14,7 +14,8 @@ set hold_buffer_cell   BUFx2_ASAP7_75t_R
 set macro_halo         {1.08 1.08}      ;# x y, rows are cut this far from each macro
 set macro_pin_clearance 6.0             ;# logic in front of every macro pin edge, um
 set middle_rows_height 2.16             ;# rows between the north and south RAMs, um
-# Shares of the core width left beside the macros: lane FIFOs, decide channel, copy and config logic.
+# Shares of the core width beside the macros, west to east: lane FIFOs, issue
+# and counters, then decide, copy and config logic.
 set slice_column_shares {0.36 0.28 0.36}
 
 # PINS
