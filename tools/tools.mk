@@ -20,3 +20,8 @@ SIM_THREADS     := --threads 2
 SIM_NETLIST     := -nospecify
 SIM_DUMP        := -vcd
 sim_random_start = --two-state=random:$(1) --two-state-module $(2)
+
+# $(call reference,top,liberty list file,outputs to leave out,out file,sources)
+# The flat word-level reference of the RTL for an equivalence check.
+reference = gatesyn ref --threads $(SYNTH_THREADS) --top $(1) $(foreach file,$(shell cat $(2)),--lib $(file)) \
+  $(foreach port,$(3),--remove-port $(port)) --findings $(4).findings -o $(4) $(5)
