@@ -57,33 +57,42 @@ synth-depths: $(foreach depth,$(SLICE_DEPTHS),$(SLICE_SYNTH)/depth_$(depth)/synt
 	done
 
 # EQUIVALENCE
-comma := ,
 # The checker runs in the real folder, with its inputs one folder below.
 # Where the reference holds an x (a lane FIFO read past its last entry, for
-# one), the netlist may take any value there.
-# With two clocks the guard against new pulses on clocks and resets is off,
-# so the crossings rest on the sign-off crossing check alone.
+# one), the netlist may take any value there. With two clocks the guard
+# against new pulses on clocks and resets is off, so the crossings rest on the
+# sign-off crossing check alone.
+# $(call equivalence_job,top,folder holding in/,clocks,control rule,template,findings)
+comma := ,
+space := $(subst ,, )
+TAP_CELLS := $(foreach flavour,L R SRAM,TAPCELL_ASAP7_75t_$(flavour) TAPCELL_WITH_FILLER_ASAP7_75t_$(flavour))
+
+define equivalence_job
+	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(3)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" -e "s|@CONTROL_RULE@|$(4)|" \
+	  -e "s|@IGNORED@|$(subst $(space),$(comma) ,$(foreach cell,$(TAP_CELLS),'$(cell)'))|" \
+	  -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(6) && echo dont_care || echo free)|" \
+	  -e "s|@LIBERTY@|$$(while read -r file; do printf "'%s', " "$$(realpath $$file)"; done < $(KIT)/lib_SS.list | sed 's/, $$//')|" \
+	  $(5) > $(2)/job.yaml
+	cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; \
+	  tail -n 3 equiv.out; echo "equivalence of $(1): exit $$status"; exit $$status
+endef
+
 # $(call equivalence,top,synthesis folder,clocks,control rule)
 define equivalence
 	rm -rf $(2)/equiv
 	mkdir -p $(2)/equiv/in
 	cp -r $(2)/synth.v $(2)/reference.v $(2)/reference.v.boxes $(2)/stages $(2)/equiv/in/
-	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(3)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" -e "s|@CONTROL_RULE@|$(4)|" \
-	  -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/reference.findings && echo dont_care || echo free)|" \
-	  -e "s|@LIBERTY@|$$(while read -r file; do printf "'%s', " "$$(realpath $$file)"; done < $(KIT)/lib_SS.list | sed 's/, $$//')|" \
-	  $(EQUIV_TEMPLATE) > $(2)/equiv/job.yaml
-	cd $$(realpath $(2)/equiv) && $(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; \
-	  tail -n 3 equiv.out; echo "equivalence of $(1): exit $$status"; exit $$status
+	$(call equivalence_job,$(1),$(2)/equiv,$(3),$(4),$(EQUIV_TEMPLATE),$(2)/reference.findings)
 endef
 
 .PHONY: equiv equiv-slice equiv-top
 equiv: equiv-slice equiv-top
 
-equiv-top: $(TOP_SYNTH)/synth.v
-	$(call equivalence,msa_top,$(TOP_SYNTH),'core_clk'$(comma) 'reg_clk',off)
-
 equiv-slice: $(SLICE_SYNTH)/synth.v
 	$(call equivalence,msa_slice,$(SLICE_SYNTH),'core_clk',on)
+
+equiv-top: $(TOP_SYNTH)/synth.v
+	$(call equivalence,msa_top,$(TOP_SYNTH),'core_clk'$(comma) 'reg_clk',off)
 
 # The same check on a copy of the slice netlist with one AND gate turned into
 # an OR must fail.
@@ -102,6 +111,23 @@ check-equiv-fault: $(SLICE_SYNTH)/synth.v
 .PHONY: equiv-fault-run
 equiv-fault-run:
 	$(call equivalence,msa_slice,$(FAULT_SYNTH),'core_clk',on)
+
+# PLACED SLICE
+# Scan flops and chains come in after the floorplan. The check holds scan_en
+# at 0 and leaves the scan outputs off both designs, and the tap cells, which
+# have no logic, are dropped.
+SLICE_PLACED := $(BUILD)/msa_slice/layout/3_place
+PLACED_EQUIV := $(SLICE_SYNTH)/placed
+
+.PHONY: equiv-slice-placed
+equiv-slice-placed: $(SLICE_PLACED).odb $(SLICE_SYNTH)/synth.v
+	rm -rf $(PLACED_EQUIV)
+	mkdir -p $(PLACED_EQUIV)/in
+	TMPDIR=/tmp $(call reference,msa_slice,$(KIT)/lib_SS.list,scan_out,$(PLACED_EQUIV)/in/reference.v,$(SLICE_RTL)) \
+	  > $(PLACED_EQUIV)/reference.log 2>&1 || { tail -n 20 $(PLACED_EQUIV)/reference.log; exit 1; }
+	tclsh scripts/drop_outputs.tcl $(SLICE_PLACED).v $(PLACED_EQUIV)/in/netlist.v scan_out
+	cp -r $(SLICE_SYNTH)/stages $(PLACED_EQUIV)/in/
+	$(call equivalence_job,msa_slice,$(PLACED_EQUIV),'core_clk',on,tools/eqcheck/placed.yaml,$(PLACED_EQUIV)/in/reference.v.findings)
 
 # SLVT COUNT
 .PHONY: slvt
