@@ -96,7 +96,7 @@ $(SLICE_VIEWS)/msa_slice.lef: $(SLICE_VIEWS)/msa_slice_SS.lib
 check-floorplan: $(BUILD)/msa_slice/layout/3_place.def check-stage-cases
 	tclsh scripts/check_floorplan.tcl --level msa_slice --def $< --settings flow/settings/msa_slice.tcl \
 	  --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS)"
-	tclsh scripts/check_floorplan.tcl --expect-fail tests/cases/floorplan --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS)"
+	BUILD=$(BUILD) tclsh scripts/check_floorplan.tcl --expect-fail tests/cases/floorplan --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS)"
 
 # The stage checks must stop a floorplan whose constraints name a missing port.
 check-stage-cases: $(BUILD)/msa_slice/synth/synth.v $(KIT_DIR)/cells.txt

@@ -729,9 +729,9 @@ proc run_check {arguments} {
 }
 
 if {[lindex $argv 0] eq "--expect-fail"} {
-  # Each case folder holds args (options; $CASE names the folder) and expect
-  # (text that one of its faults must contain). Options after the folder,
-  # such as the LEF files, go to every case.
+  # Each case folder holds args (options; $CASE names the folder and $BUILD
+  # the build folder) and expect (text that one of its faults must contain).
+  # Options after the folder, such as the LEF files, go to every case.
   set cases [lsort [glob -nocomplain -type d [file join [lindex $argv 1] *]]]
   if {![llength $cases]} {
     puts "no cases in [lindex $argv 1]"
@@ -741,7 +741,8 @@ if {[lindex $argv 0] eq "--expect-fail"} {
   set failed 0
   foreach case $cases {
     set channel [open $case/args]
-    set arguments [concat [string map [list \$CASE $case] [string trim [read $channel]]] [lrange $argv 2 end]]
+    set build [expr {[info exists env(BUILD)] ? $env(BUILD) : "build"}]
+    set arguments [concat [string map [list \$CASE $case \$BUILD $build] [string trim [read $channel]]] [lrange $argv 2 end]]
     close $channel
     set channel [open $case/expect]
     set expected [string trim [read $channel]]
