@@ -139,6 +139,8 @@ module msa_tb;
   real core_fall_ns = 0.0;
   real core_rise_ns = 1.0e9;
   bit  core_checks = 0;           // outputs are judged once a reset has acted
+  int  ready_rise = 0;            // first cycle with lane ready high after init
+  bit  ready_pending = 1;
 
   function automatic bit lane_blackout(int c);
     return c >= core_fall + 4 && c <= core_rise + 256;
@@ -323,6 +325,7 @@ module msa_tb;
       if (core_rst_n === 1'b0) begin
         core_rise = cycle;
         core_rise_ns = $realtime;
+        ready_pending = 1;
       end
       core_rst_n = 1'b1;
     end
@@ -334,6 +337,11 @@ module msa_tb;
       core_checks = 1;
       for (int i = 0; i < 8; i++)
         sink_held[i % 4] = 0;
+    end
+
+    if (ready_pending && cycle > core_rise && lane_ready[0] === 1'b1) begin
+      ready_rise = cycle;
+      ready_pending = 0;
     end
 
     // LANES
@@ -433,6 +441,8 @@ module msa_tb;
   bit  result_late [int];
   bit  result_aborted [int];
   command_t release_command [$];  // launched in the first reg_clk cycle after a core reset
+  int  core_reset_arm = -1;       // core reset this many core_clk cycles after the next launch
+  bit  result_before [int];       // acknowledged before a core reset began
 
   int  reg_cycle = 0;
   int  reg_reset_request = 0;
@@ -464,6 +474,7 @@ module msa_tb;
     logic [31:0] expected;
     late = core_epoch != host_start_epoch && $realtime <= core_fall_ns + 4.0 * 10.0 + period_ns;
     result_late[command.id] = late;
+    result_before[command.id] = core_epoch == host_start_epoch;
     result_aborted[command.id] = 0;
     result_data[command.id] = data;
     host_latency = cycle - host_start_cycle;
@@ -556,6 +567,11 @@ module msa_tb;
       host_start_cycle = cycle;
       host_start_epoch = core_epoch;
       host_peek = model.peek(host_current.address);
+      if (core_reset_arm >= 0) begin
+        core_reset_length = 16;
+        core_reset_start = cycle + 1 + core_reset_arm;
+        core_reset_arm = -1;
+      end
       if (trace_host)
         $display("%0.1f ns: reg cycle %0d launch %0d %s %h %h", $realtime, reg_cycle, host_current.id,
                  host_current.write ? "write" : "read", host_current.address, host_current.data);
@@ -742,12 +758,12 @@ module msa_tb;
     return ((value + step - 1) / step) * step;
   endfunction
 
-  // Start of the sweep: word 0 in the first cycle after the top's init
+  // Sweep visit of a word, counted from the end of init as the lanes show it.
+  // The exact slot is not visible at the ports, so the cases that need it
+  // scan a window of cycles around this estimate.
   function automatic int sweep_visit(int word, int after);
-    int first;
     int visit;
-    first = core_rise + 131 + 8 * word;
-    visit = first;
+    visit = ready_rise + 1 + 8 * word;
     while (visit < after)
       visit += 1024;
     return visit;
@@ -1046,6 +1062,23 @@ module msa_tb;
     sampling_pool[411] = 0;
     model.sample_count[3][411] = 0;
 
+    // A disabled session leaves its counter alone
+    configure(413, descriptor(1, 3, 0, 12'h00D), 65535, 4095);
+    host_wait();
+    send(0, 1, 413, 70);
+    send(0, 1, 413, 71);
+    drain();
+    reg_write_word(desc_lo_addr(413), descriptor(0, 3, 0, 12'h00D) >> 0);
+    reg_write_word(desc_hi_addr(413), 32'(descriptor(0, 3, 0, 12'h00D) >> 32));
+    for (int n = 0; n < 5; n++)
+      send(0, 1, 413, 72 + n);
+    drain();
+    reg_write_word(desc_lo_addr(413), descriptor(1, 3, 0, 12'h00D) >> 0);
+    reg_write_word(desc_hi_addr(413), 32'(descriptor(1, 3, 0, 12'h00D) >> 32));
+    for (int n = 0; n < 4; n++)
+      send(0, 1, 413, 80 + n);
+    drain();
+
     // Interval lowered from 1,000 to 10 with the counter at 500
     for (int n = 0; n < 500; n++)
       send(1, 0, 412, 64);
@@ -1142,26 +1175,31 @@ module msa_tb;
     send(2, 1, 520, 129);
     drain();
 
-    // Reset at each reg_clk cycle of a transfer, and an access right after it
-    for (int k = 0; k < 24; k++) begin
-      bit kind;
+    // Reset at each core_clk cycle of a transfer, and an access right after it
+    for (int k = 0; k < 48; k++) begin
+      bit    kind;
+      string outcome;
       kind = k % 2;
       if (kind)
         reg_write_word(budget_addr(531), budget_word(777, 55));
       host_wait();
+      core_reset_arm = k;
       id = kind ? post(0, budget_addr(531), '0) : post(1, budget_addr(530), budget_word(300 + k, k));
-      while (!(host_busy && host_current.id == id))
-        @(posedge reg_clk);
-      repeat (k / 2) @(posedge reg_clk);
       release_command.push_back('{id: host_next_id++, write: 0, address: budget_addr(532),
                                   data: 0, check: 1});
-      core_reset(16);
       wait_result(id);
+      while (core_rst_n !== 1'b0 && core_reset_start >= cycle)
+        core_wait(1);
+      core_wait(20);
       wait_ready();
       host_wait();
+      release_command.delete();
       reg_check(budget_addr(530));
-      $display("%0.1f ns: core reset %0d reg_clk cycles into a %s: %s", $realtime, k / 2,
-               kind ? "read" : "write", result_late[id] ? "acknowledged in the reset" : "performed after init");
+      reg_check(budget_addr(531));
+      outcome = result_before[id] ? "completed before the reset" :
+                result_late[id] ? "acknowledged in the reset" : "performed after init";
+      $display("%0.1f ns: core reset %0d cycles after the launch of a %s: %s", $realtime, k + 1,
+               kind ? "read" : "write", outcome);
     end
   endtask
 
@@ -1408,6 +1446,16 @@ module msa_tb;
     drain();
     check_drops(7);
     reg_check(budget_addr(7));
+
+    // Drop count saturates
+    configure(45, descriptor(1, 1, 0, 12'h02D), 0, 0);
+    host_wait();
+    for (int n = 0; n < 65540; n++)
+      send(n % 4, (n / 4) % 2, 45, 1);
+    drain(200000);
+    core_wait(2000);
+    reg_check(drops_addr(45));
+    reg_check(drops_addr(45));
   endtask
 
   // BUDGET WRITE AGAINST THE REFILL OF ITS WORD
