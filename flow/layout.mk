@@ -116,7 +116,7 @@ check-floorplan-top: $(BUILD)/msa_top/layout/3_place.def
 pictures: $(BUILD)/msa_slice/layout/3_place.png $(BUILD)/msa_top/layout/3_place.png
 
 $(BUILD)/%/layout/3_place.png: $(BUILD)/%/layout/3_place.def flow/picture.tcl
-	$(call layout_env,$*,SS,) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(if $(filter msa_top,$*),0.25,0.15) \
+	$(call layout_env,$*,SS,) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(if $(filter msa_top,$*),0.25,0.2) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/$*/layout/logs/picture.log 2>&1
 
 LAYOUT_STAGES := 1_1_floorplan 1_2_scan 2_1_gplace 2_2_stitch 3_place
