@@ -43,8 +43,8 @@ add_pdn_connect -grid banks -layers {M4 M5}
 pdngen
 
 # BUMP SITES
-# Feed points for IR analysis: one bump of each rail every bump_pitch in x and
-# y on the M9 straps, each spread over the strap length under its pad.
+# Feed points for IR analysis: bumps of each rail on a square grid of
+# bump_pitch on the M9 straps, each spread over the strap length under its pad.
 set m9 [[ord::get_db_tech] findLayer M9]
 set sources [open $results_dir/power_sources.toml w]
 foreach net_name {VDD VSS} {
@@ -64,8 +64,7 @@ foreach net_name {VDD VSS} {
   foreach strap $straps {
     lassign $strap x low high
     if {$index % $every == 0} {
-      set phase [expr {($index / $every) % 2 ? $bump_pitch / 2.0 : 0.0}]
-      for {set y [expr {$low + $bump_pitch / 4.0 + $phase}]} {$y < $high} {set y [expr {$y + $bump_pitch}]} {
+      for {set y [expr {$low + $bump_pitch / 4.0}]} {$y < $high} {set y [expr {$y + $bump_pitch}]} {
         foreach offset [list [expr {-$bump_spread / 2}] [expr {-$bump_spread / 4}] 0 [expr {$bump_spread / 4}] [expr {$bump_spread / 2}]] {
           set point [expr {$y + $offset}]
           if {$point > $low && $point < $high} {
