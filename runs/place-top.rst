@@ -46,6 +46,7 @@ place-top-2             -814.6      -12,781.2     +29.8       254.0 x 196.6
 place-top-3             +164.9      0             +28.0       254.0 x 196.6
 place-top-4             +68.8       0             +28.0       260.1 x 196.6
 place-top-5             +118.5      0             +31.1       247.1 x 205.2
+place-top-6             +118.5      0             +31.1       248.0 x 205.2
 ======================  ==========  ============  ==========  ===============
 
 place-top-5 is a clean rebuild of both levels and read the same twice. A
@@ -77,6 +78,7 @@ place-top-5 on three unconstrained endpoints, the D pins of the first
 synchronizer stages of both resets (u_core_reset.u_port_sync.meta,
 u_core_reset.u_sync.meta, u_reg_front.u_reset_sync.meta). The stage writes
 its DEF and reports before the check, and the figures above come from them.
-Once the constraints bounded the reset inputs with a maximum delay, the
-check passed with the same timing. Routing, the clock tree and the FF corner
+place-top-6 ran on the second top netlist (29,952 cells, 4,374 um2), with
+the reset inputs bounded by the constraints, and passed every stage check.
+Its spine grew to 63.5 um and the die to 247.968 x 205.200 um (1.21:1). Routing, the clock tree and the FF corner
 were not run.

@@ -11,3 +11,4 @@ synth-01,2026-12-23,msa_slice,synth,-37.1,-262.3,,,,1590.4,11119,LANE_FIFO_DEPTH
 synth-01,2026-12-23,msa_slice,synth,-106.2,-1862.8,,,,1386.7,9740,LANE_FIFO_DEPTH 16 for the count only; +13 ps with expected buffers
 synth-01,2026-12-23,msa_slice,synth,-88.6,-1602.4,,,,1176.6,8194,LANE_FIFO_DEPTH 12 for the count only; +6 ps with expected buffers
 synth-01,2026-12-23,msa_top,synth,-7.3,-15.4,,,,4374.3,29940,own cells with the slices as black boxes; +2.2 ps with expected buffers; debit engine loop
+place-top-6,2026-12-23,msa_top,3_place,118.5,0.0,31.1,0.099,,5801,37831,second top netlist (29952 cells) with the reset inputs bounded; die 248.0 x 205.2 um (1.21:1); stage checks pass
