@@ -41,9 +41,17 @@ check-scan: $(CELL_MODELS)
 	$(CHECK_ENV) bash scripts/check_scan.sh msa_slice $(CHECKS)/scan/slice $(CELL_MODELS) $(SLICE_FINAL_V)
 	$(CHECK_ENV) bash scripts/check_scan.sh msa_top $(CHECKS)/scan/top $(CELL_MODELS) $(TOP_FINAL_V) $(SLICE_FINAL_V)
 
+# The placed netlists that the layout flow writes, before routing
+.PHONY: check-scan-placed
+check-scan-placed: $(CELL_MODELS)
+	$(CHECK_ENV) bash scripts/check_scan.sh msa_slice $(CHECKS)/scan/placed_slice $(CELL_MODELS) $(BUILD)/msa_slice/layout/3_place.v
+	$(CHECK_ENV) bash scripts/check_scan.sh msa_top $(CHECKS)/scan/placed_top $(CELL_MODELS) \
+	  $(BUILD)/msa_top/layout/3_place.v $(BUILD)/msa_slice/layout/3_place.v
+
 # IDLE AGAINST FULL-LOAD POWER
-# The workload runs on the final netlists at the typical corner, where sign-off
-# takes its power too.
+# The workload runs on the final netlists from a random two-state start, as in
+# sign-off's own netlist runs, and power is taken at the typical corner, as
+# there. A four-state start is the reset check's concern.
 POWER_BENCH     ?= rtl/common/msa_pkg.sv tb/msa_model.sv tb/msa_tb.sv
 POWER_LIMIT_PCT := 15
 
@@ -52,6 +60,7 @@ check-power-ratio: $(CELL_MODELS) $(KIT)/cells.txt
 	$(CHECK_ENV) STA=$(STA) POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) \
 	  POWER_SIM_FILES="$(CELL_MODELS) tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv $(SLICE_FINAL_V) $(TOP_FINAL_V) $(POWER_BENCH)" \
 	  POWER_TB=msa_tb POWER_PLUSARGS="+test=workload +period_ns=1.25" POWER_SCOPE=msa_tb/dut \
+	  POWER_SIM_OPTIONS="$(call sim_random_start,1,msa_top)" \
 	  POWER_LIBS=$(KIT)/lib_TT.list POWER_TOP=msa_top POWER_NETLISTS="$(TOP_FINAL_V) $(SLICE_FINAL_V)" \
 	  POWER_SPEF=$(TOP_FINAL)/parasitics/TT.spef POWER_BLOCKS="$(SLICES)" POWER_BLOCK_SPEF=$(SLICE_FINAL)/parasitics/TT.spef \
 	  POWER_SDC=constraints/msa_top_func.sdc bash scripts/check_power_ratio.sh $(CHECKS)/power
@@ -62,6 +71,7 @@ check-power-ratio-synth: $(CELL_MODELS) $(KIT)/cells.txt
 	$(CHECK_ENV) STA=$(STA) POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) \
 	  POWER_SIM_FILES="$(CELL_MODELS) tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv $(BUILD)/msa_slice/synth/synth.v $(BUILD)/msa_top/synth/synth.v $(POWER_BENCH)" \
 	  POWER_TB=msa_tb POWER_PLUSARGS="+test=workload +period_ns=1.25" POWER_SCOPE=msa_tb/dut \
+	  POWER_SIM_OPTIONS="$(call sim_random_start,1,msa_top)" \
 	  POWER_LIBS=$(KIT)/lib_TT.list POWER_TOP=msa_top POWER_NETLISTS="$(BUILD)/msa_top/synth/synth.v $(BUILD)/msa_slice/synth/synth.v" \
 	  POWER_SPEF=none POWER_BLOCKS="$(SLICES)" POWER_SDC=constraints/msa_top_func.sdc \
 	  bash scripts/check_power_ratio.sh $(CHECKS)/power-synth
@@ -101,6 +111,7 @@ TINY_FLAT = $(call flat_session,$(CHECKS)/cases/flat-$(1),func,SS,$(KIT)/lib_SS.
 SMALL_POWER = $(CHECK_ENV) STA=$(STA) POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) \
   POWER_SIM_FILES="$(CELL_MODELS) tests/cases/power/power_small.v tests/cases/power/power_small_tb.sv" \
   POWER_TB=power_small_tb POWER_PLUSARGS="$(2)" POWER_SCOPE=power_small_tb/dut \
+  POWER_SIM_OPTIONS="$(call sim_random_start,1,power_small)" \
   POWER_LIBS=$(KIT)/lib_TT.list POWER_TOP=power_small POWER_NETLISTS=tests/cases/power/power_small.v \
   POWER_SPEF=tests/cases/power/power_small.spef POWER_BLOCKS=none POWER_SDC=tests/cases/power/power_small.sdc \
   bash scripts/check_power_ratio.sh $(CHECKS)/cases/power-$(1)

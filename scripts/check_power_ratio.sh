@@ -3,6 +3,7 @@
 #   SIMULATE SIM_THREADS SIM_NETLIST SIM_DUMP  the simulator command and its options
 #   POWER_SIM_FILES  cell models, memory models, netlists and the bench, in that order
 #   POWER_TB POWER_PLUSARGS  the bench's top and its run
+#   POWER_SIM_OPTIONS  more simulator options for both runs, such as a random start
 #   STA and the POWER_* settings of scripts/window_power.tcl but POWER_OUT and POWER_VCD
 #   POWER_LIMIT_PCT  highest idle power, in percent of full load
 # Runs the bench on the netlist twice, first to read its FIGURE lines for the
@@ -13,7 +14,7 @@ set -uo pipefail
 
 out=${1:-}
 if [[ -z $out ]]; then
-  sed -n '2,11p' "$0" >&2
+  sed -n '2,12p' "$0" >&2
   exit 2
 fi
 
@@ -33,6 +34,7 @@ done
 read -r -a simulate <<< "$SIMULATE ${SIM_THREADS:-}"
 read -r -a netlist_options <<< "$SIM_NETLIST"
 read -r -a plusargs <<< "${POWER_PLUSARGS:-}"
+read -r -a sim_options <<< "${POWER_SIM_OPTIONS:-}"
 rm -rf "$out"
 mkdir -p "$out"
 printf '%s\n' "${sim_files[@]}" > "$out/files.f"
@@ -47,7 +49,7 @@ bench_passed() {
 
 # WINDOWS
 timeout 3600 "${simulate[@]}" -f "$out/files.f" --top "$POWER_TB" --seed 1 "${netlist_options[@]}" \
-  "${plusargs[@]}" > "$out/sim.log" 2>&1
+  "${sim_options[@]}" "${plusargs[@]}" > "$out/sim.log" 2>&1
 status=$?
 (( status == 0 )) || fail "the bench run exited with $status, see $out/sim.log"
 bench_passed "$out/sim.log" || fail "the bench did not pass, see $out/sim.log"
@@ -67,7 +69,7 @@ timeout 7200 python3 scripts/vcd_window.py "$out/dump.vcd" "${windows[0]}" "${wi
   "${windows[2]}" "${windows[3]}" "$out/load.vcd" > "$out/window.log" 2>&1 &
 cutter=$!
 timeout 7200 "${simulate[@]}" -f "$out/files.f" --top "$POWER_TB" --seed 1 "${netlist_options[@]}" \
-  "${dump[@]}" "$out/dump.vcd" "${plusargs[@]}" > "$out/sim_dump.log" 2>&1
+  "${sim_options[@]}" "${dump[@]}" "$out/dump.vcd" "${plusargs[@]}" > "$out/sim_dump.log" 2>&1
 status=$?
 # A simulator that never opened the pipe would leave the cutter waiting.
 timeout 5 bash -c ": > '$out/dump.vcd'" 2> /dev/null

@@ -12,7 +12,7 @@ import sys
 from collections import defaultdict
 
 # CELL ROLES
-# pattern, input pin, output pin, inverting, counts as a shift stage
+# name, cell pattern, input pin, output pin, inverting, shift stage
 ROLES = [
     ("scan_flop", re.compile(r"^SDF[HL]x\w*_ASAP7_75t_"), "SI", "QN", True, True),
     ("latch", re.compile(r"^DHLx\w*_ASAP7_75t_|^DLLx\w*_ASAP7_75t_"), "D", "Q", False, False),
