@@ -22,13 +22,17 @@ $(CELL_MODELS): scripts/cell_models.sh
 checks-force:
 
 # FOUR-STATE RESET
-.PHONY: check-xprop check-xprop-synth check-xprop-final
+.PHONY: check-xprop check-xprop-synth check-xprop-placed check-xprop-final
 check-xprop:
 	$(CHECK_ENV) SEED=$(CHECK_SEED) bash scripts/check_xprop.sh rtl $(CHECKS)/xprop/rtl
 
 check-xprop-synth: $(CELL_MODELS)
 	$(CHECK_ENV) SEED=$(CHECK_SEED) bash scripts/check_xprop.sh netlist $(CHECKS)/xprop/synth \
 	  $(CELL_MODELS) $(BUILD)/msa_slice/synth/synth.v $(BUILD)/msa_top/synth/synth.v
+
+check-xprop-placed: $(CELL_MODELS)
+	$(CHECK_ENV) SEED=$(CHECK_SEED) bash scripts/check_xprop.sh netlist $(CHECKS)/xprop/placed \
+	  $(CELL_MODELS) $(BUILD)/msa_slice/layout/3_place.v $(BUILD)/msa_top/layout/3_place.v
 
 check-xprop-final: $(CELL_MODELS)
 	$(CHECK_ENV) SEED=$(CHECK_SEED) bash scripts/check_xprop.sh netlist $(CHECKS)/xprop/final \
