@@ -53,12 +53,48 @@ proc read_parasitics {file args} {
   }
 }
 
+# Layout netlists hold tap, filler and decap cells, which have no Liberty view
+# and would stop the link. They get empty cells in a run-time library.
+proc read_physical_only_cells {netlists copy_dir} {
+  set masters {}
+  foreach netlist $netlists {
+    set channel [open $netlist]
+    set text [read $channel]
+    close $channel
+    foreach {match master} [regexp -all -inline -line {^\s*((?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+)\s} $text] {
+      dict set masters $master 1
+    }
+  }
+  if {[dict size $masters] == 0} {
+    return
+  }
+  set path [file join $copy_dir physical_only.lib]
+  set channel [open $path w]
+  puts $channel "library (physical_only) {"
+  puts $channel "  delay_model : table_lookup;"
+  puts $channel "  capacitive_load_unit (1,ff);"
+  puts $channel "  current_unit : \"1mA\";"
+  puts $channel "  leakage_power_unit : \"1pW\";"
+  puts $channel "  pulling_resistance_unit : \"1kohm\";"
+  puts $channel "  time_unit : \"1ps\";"
+  puts $channel "  voltage_unit : \"1V\";"
+  foreach master [dict keys $masters] {
+    puts $channel "  cell ($master) {"
+    puts $channel "    area : 0;"
+    puts $channel "  }"
+  }
+  puts $channel "}"
+  close $channel
+  read_liberty $path
+}
+
 # Links the top with the netlists of its hardened block and reads the
 # parasitics of both levels, the block's once for each instance. Returns the
 # number of drivers left without parasitics. With no top parasitics given,
 # none are read and -1 is returned.
 proc load_flat_design {libs copy_dir netlists top top_spef blocks block_spef report} {
   read_liberty_list $libs $copy_dir
+  read_physical_only_cells $netlists $copy_dir
   foreach netlist $netlists {
     read_verilog $netlist
   }

@@ -10,6 +10,7 @@ module tiny_part (clk, scan_en, data_in, data_out);
   wire stage1_d;
   wire stage1_n;
   wire stage2_d;
+  TAPCELL_ASAP7_75t_R tap_0 ();
   BUFx4_ASAP7_75t_R clock_buffer (.A(clk), .Y(clk_leaf));
   ICGx1_ASAP7_75t_R clock_gate (.CLK(clk_leaf), .ENA(enable_n), .SE(scan_en), .GCLK(clk_gated));
   DFFHQNx1_ASAP7_75t_R enable_reg (.CLK(clk_leaf), .D(data_in), .QN(enable_n));
