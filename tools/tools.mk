@@ -25,3 +25,4 @@ sim_random_start = --two-state=random:$(1) --two-state-module $(2)
 # The flat word-level reference of the RTL for an equivalence check.
 reference = gatesyn ref --threads $(SYNTH_THREADS) --top $(1) $(foreach file,$(shell cat $(2)),--lib $(file)) \
   $(foreach port,$(3),--remove-port $(port)) --findings $(4).findings -o $(4) $(5)
+SIM_ONE_THREAD  := --threads 1
