@@ -198,6 +198,8 @@ module msa_tb;
   int  accepted_session [SESSIONS];
   int  latency_worst = 0;
   bit  latency_track = 0;
+  int  unsure_count = 0;          // verdicts that the model could not predict
+  bit  unsure_allowed = 0;
 
   function automatic int stream_key(int port, logic [63:0] word);
     return port * 8192 + int'(word[63:62]) * 2048 + int'(word[0]) * 1024 + int'(word[61:52]);
@@ -236,6 +238,8 @@ module msa_tb;
       return;
     end
     outcome = model.request(pipe, lane, word);
+    if (outcome.copied && outcome.verdict == UNSURE)
+      unsure_count++;
     if (outcome.copied && outcome.verdict != DROP)
       push_expect(outcome.port, outcome.word, outcome.verdict == UNSURE, cycle);
   endfunction
@@ -412,6 +416,26 @@ module msa_tb;
       end
       sink_held[q] = enq_valid[q] === 1'b1 && !ready_next;
       sink_held_data[q] = enq_data[q];
+    end
+  end
+
+  // FLOP-DRIVEN OUTPUTS
+  // Lane ready and the enqueue outputs must not follow the inputs that the
+  // bench has just driven, so they are sampled again a quarter period later.
+  always @(negedge core_clk) begin
+    logic [7:0]  ready_before;
+    logic [3:0]  valid_before;
+    logic [63:0] data_before [4];
+    ready_before = lane_ready;
+    valid_before = enq_valid;
+    data_before = enq_data;
+    #(period_ns / 4.0);
+    if (core_checks && core_rst_n === 1'b1) begin
+      if (lane_ready !== ready_before)
+        fail($sformatf("lane ready moved between edges: %b to %b", ready_before, lane_ready));
+      for (int q = 0; q < 4; q++)
+        if (enq_valid[q] !== valid_before[q] || (valid_before[q] && enq_data[q] !== data_before[q]))
+          fail($sformatf("enq%0d output moved between edges", q));
     end
   end
 
@@ -790,9 +814,11 @@ module msa_tb;
 
     start_run();
     for (int k = 0; k < 32; k++) begin
-      configure(k, descriptor(1, 1, (k % 3 == 0) ? 256 : 0, ((k / 8) << 10) | k), 65535, 4095);
+      configure(k, descriptor(1, 1, (k % 3 == 0) ? 100 : 0, ((k / 8) << 10) | k), 65535, 4095);
       feed_sessions.push_back(k);
     end
+    feed_length_min = 40;
+    feed_length_max = 300;
     host_wait();
     core_wait(50);
 
@@ -806,13 +832,14 @@ module msa_tb;
     feed_random = 1;
     core_wait(600);
     first = accepted_total;
-    window = 8000;
+    window = 40000;
     core_wait(window);
     copies = accepted_total - first;
     feed_random = 0;
     load_end = $realtime;
     drain();
 
+    $display("%0d copies in %0d cycles", copies, window);
     rate = (copies * 1000 + window / 2) / window;
     $display("FIGURE copies_per_kcycle %0d", rate);
     $display("FIGURE idle_start_ns %0d", int'(idle_start));
@@ -1339,6 +1366,7 @@ module msa_tb;
     int session;
 
     start_run();
+    unsure_allowed = 1;
     configure(43, descriptor(1, 1, 0, 12'h42B), 188, 0);
     configure(44, descriptor(1, 1, 0, 12'h82C), 0, 0);
     configure(7, descriptor(1, 1, 0, 12'h807), 65535, 4095);
@@ -1563,6 +1591,8 @@ module msa_tb;
     run_test(test_name);
     host_wait();
     drain();
+    if (unsure_count > 0 && !unsure_allowed)
+      fail($sformatf("%0d copy verdicts were left open by the stimulus", unsure_count));
     if (errors == 0 && mandatory_pending == 0) begin
       $display("%0.1f ns: %s done at cycle %0d", $realtime, test_name, cycle);
       $display("BENCH PASS");
