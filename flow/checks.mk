@@ -59,9 +59,12 @@ check-scan-placed: $(CELL_MODELS)
 POWER_BENCH     ?= rtl/common/msa_pkg.sv tb/msa_model.sv tb/msa_tb.sv
 POWER_LIMIT_PCT := 15
 
+# The simulator takes one thread, as the VCD cutter runs beside it.
+POWER_ENV = $(CHECK_ENV) SIM_THREADS='$(SIM_ONE_THREAD)' STA=$(STA) POWER_LIMIT_PCT=$(POWER_LIMIT_PCT)
+
 .PHONY: check-power-ratio
 check-power-ratio: $(CELL_MODELS) $(KIT)/cells.txt
-	$(CHECK_ENV) STA=$(STA) POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) \
+	$(POWER_ENV) \
 	  POWER_SIM_FILES="$(CELL_MODELS) tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv $(SLICE_FINAL_V) $(TOP_FINAL_V) $(POWER_BENCH)" \
 	  POWER_TB=msa_tb POWER_PLUSARGS="+test=workload +period_ns=1.25" POWER_SCOPE=msa_tb/dut \
 	  POWER_SIM_OPTIONS="$(call sim_random_start,1,msa_top)" \
@@ -72,7 +75,7 @@ check-power-ratio: $(CELL_MODELS) $(KIT)/cells.txt
 # The synthesized netlists give an early estimate without wires.
 .PHONY: check-power-ratio-synth
 check-power-ratio-synth: $(CELL_MODELS) $(KIT)/cells.txt
-	$(CHECK_ENV) STA=$(STA) POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) \
+	$(POWER_ENV) \
 	  POWER_SIM_FILES="$(CELL_MODELS) tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv $(BUILD)/msa_slice/synth/synth.v $(BUILD)/msa_top/synth/synth.v $(POWER_BENCH)" \
 	  POWER_TB=msa_tb POWER_PLUSARGS="+test=workload +period_ns=1.25" POWER_SCOPE=msa_tb/dut \
 	  POWER_SIM_OPTIONS="$(call sim_random_start,1,msa_top)" \
@@ -112,7 +115,7 @@ check-flat-timing: $(addprefix flat-,$(FLAT_SESSIONS))
 # The small inputs in tests/cases/ that the bad inputs are made from must pass.
 TINY_FLAT = $(call flat_session,$(CHECKS)/cases/flat-$(1),func,SS,$(KIT)/lib_SS.list,tiny_top,tests/cases/flat/tiny_top.v tests/cases/flat/tiny_part.v,tests/cases/flat/tiny_top.spef,u_part0 u_part1,tests/cases/flat/$(2),tests/cases/flat/tiny_func.sdc,clk)
 
-SMALL_POWER = $(CHECK_ENV) STA=$(STA) POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) \
+SMALL_POWER = $(POWER_ENV) \
   POWER_SIM_FILES="$(CELL_MODELS) tests/cases/power/power_small.v tests/cases/power/power_small_tb.sv" \
   POWER_TB=power_small_tb POWER_PLUSARGS="$(2)" POWER_SCOPE=power_small_tb/dut \
   POWER_SIM_OPTIONS="$(call sim_random_start,1,power_small)" \
