@@ -78,6 +78,6 @@ module msa_slice_cfg (
   assign active = pending | read_wait | cfg_ack;
 
   // CHECKS
-  a_one_in_flight : assert property (@(posedge clk) disable iff (!rst_n) cfg_req |-> !pending && !read_wait);
+  a_one_in_flight : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cfg_req |-> !pending && !read_wait);
 
 endmodule

@@ -102,7 +102,7 @@ module msa_slice_lane_fifo #(
   end
 
   // CHECKS
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) push |-> count != FULL);
-  a_no_underflow : assert property (@(posedge clk) disable iff (!rst_n) out_pop |-> out_valid);
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count != FULL);
+  a_no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_pop |-> out_valid);
 
 endmodule

@@ -146,6 +146,6 @@ module msa_slice_lookup (
   end
 
   // CHECKS
-  a_word_known : assert property (@(posedge clk) disable iff (!rst_n) s1_valid |-> !$isunknown(word));
+  a_word_known : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) s1_valid |-> !$isunknown(word));
 
 endmodule

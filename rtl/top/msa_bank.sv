@@ -446,13 +446,13 @@ module msa_bank
   end
 
   // CHECKS
-  forward_known: assert property (@(posedge clk) disable iff (!rst_n)
+  forward_known: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rd_valid && !match_result && !match_hold |-> !$isunknown(rdata));
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     arrive && !out_pop |-> !fifo_valid[3]);
-  refill_sum_fits: assert property (@(posedge clk) disable iff (!rst_n)
+  refill_sum_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     dec_valid && dec_refill && !at_limit |-> !refill_sum[20]);
-  one_operation: assert property (@(posedge clk) disable iff (!rst_n)
+  one_operation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0({copy_take, op_taken, sweep_slot}));
 
 endmodule

@@ -98,7 +98,7 @@ module msa_enqueue_port
   end
 
   // CHECKS
-  held_while_stalled: assert property (@(posedge clk) disable iff (!rst_n)
+  held_while_stalled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     enq_valid && !enq_ready |=> enq_valid && $stable(enq_data));
 
 endmodule

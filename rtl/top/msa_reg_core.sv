@@ -90,7 +90,9 @@ module msa_reg_core (
   );
 
   // CLOCK GATE
-  assign gate_enable = !rst_n | req_seen | !idle_level;
+  // The request is not looked at before init is done. After power-up the
+  // front end may still be leaving its own reset, so its level is unknown.
+  assign gate_enable = !rst_n | (req_seen & init_done) | !idle_level;
 
   msa_clock_gate u_gate (
     .clk    (clk),
@@ -165,7 +167,7 @@ module msa_reg_core (
       cfg_req   <= '0;
       case (state)
         IDLE: begin
-          if (req_seen) begin
+          if (req_seen & init_done) begin
             state      <= WAIT;
             idle_level <= 1'b0;
           end
@@ -239,7 +241,7 @@ module msa_reg_core (
   assign op_headroom = headroom_q;
 
   // CHECKS
-  one_bank_operation: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(op_valid));
-  slice_ack_expected: assert property (@(posedge clk) disable iff (!rst_n) (|cfg_ack_q) |-> (cfg_ack_q & ~pending) == 4'b0000);
+  one_bank_operation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(op_valid));
+  slice_ack_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|cfg_ack_q) |-> (cfg_ack_q & ~pending) == 4'b0000);
 
 endmodule

@@ -58,7 +58,7 @@ module msa_spine_fifo (
   assign head_data  = entry[0];
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) copy_valid |-> !(valid[2] && !pop));
-  no_empty_pop: assert property (@(posedge clk) disable iff (!rst_n) pop |-> valid[0]);
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) copy_valid |-> !(valid[2] && !pop));
+  no_empty_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> valid[0]);
 
 endmodule
