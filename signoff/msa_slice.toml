@@ -14,6 +14,35 @@ sdc = ["constraints/msa_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/msa_slice_shift.sdc"]
 
+# SLICE PORT BUDGETS
+# Derived from the top floorplan in the plan's slice budget section.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["lane*"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["copy_*", "cfg_*", "init_done", "core_rst_n"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

@@ -1,0 +1,56 @@
+# Marrakech MSA: build, test and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD   ?= build
+THREADS ?= 8
+LEVELS  := msa_slice msa_top
+export FLOW_HOME PDK_ROOT
+
+include tools/tools.mk
+include flow/synth.mk
+include flow/layout.mk
+include flow/checks.mk
+
+# SIMULATION
+BENCH_FILES := $(shell sed -e 's/\#.*//' tb/msa_tb.f 2>/dev/null)
+BENCH_TESTS := $(shell sed -n 's/.*"+test=\([a-z_0-9]*\).*/\1/p' designs/msa_top.json)
+
+.PHONY: help sim sim-poppy lint ci signoff early clean-build
+
+help:
+	@echo "make sim          every bench run in Verilator"
+	@echo "make sim-poppy    every bench run in the four-state simulator"
+	@echo "make synth        synthesis of both levels"
+	@echo "make place        layout of both levels through placement"
+	@echo "make ci           what CI runs"
+	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
+
+$(BUILD)/tb/verilator/Vmsa_tb: $(BENCH_FILES) tb/msa_tb.f
+	mkdir -p $(BUILD)/tb/verilator
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module msa_tb \
+	  -Mdir $(BUILD)/tb/verilator -o Vmsa_tb -f tb/msa_tb.f > $(BUILD)/tb/verilator/build.log 2>&1
+
+sim: $(BUILD)/tb/verilator/Vmsa_tb
+	@fail=0; for t in $(BENCH_TESTS); do \
+	  $(BUILD)/tb/verilator/Vmsa_tb +test=$$t +period_ns=1.25 > $(BUILD)/tb/verilator/$$t.log 2>&1; \
+	  if tail -n 1 $(BUILD)/tb/verilator/$$t.log | grep -qx 'BENCH PASS'; then echo "pass $$t"; else echo "FAIL $$t"; fail=1; fi; \
+	done; exit $$fail
+
+sim-poppy:
+	@mkdir -p $(BUILD)/tb/poppy; fail=0; for t in $(BENCH_TESTS); do \
+	  $(SIMULATE) -f tb/msa_tb.f --top msa_tb --seed 1 +test=$$t +period_ns=1.25 > $(BUILD)/tb/poppy/$$t.log 2>&1; \
+	  if tail -n 1 $(BUILD)/tb/poppy/$$t.log | grep -qx 'BENCH PASS'; then echo "pass $$t"; else echo "FAIL $$t"; fail=1; fi; \
+	done; exit $$fail
+
+# SIGN-OFF
+early:
+	signoff run signoff/msa_slice.toml --early $(BUILD)/msa_slice/layout/3_place.def
+	signoff run signoff/msa_top.toml --early $(BUILD)/msa_top/synth/synth.v
+
+ci:
+	bash scripts/ci_steps.sh
+
+clean-build:
+	rm -rf $(BUILD)/*

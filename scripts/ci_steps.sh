@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Runs the CI steps in order, prints a verdict for each and a closing count.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+steps=(
+  "lock-bench-slice|signoff run signoff/msa_slice.toml --only lock,design,bench,mutants --out build/ci/signoff_slice"
+  "lock-bench-top|signoff run signoff/msa_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top"
+  "place-slice|make ci-place-slice"
+  "floorplan-rules|make check-floorplan"
+  "equivalence-slice|make equiv-slice-placed"
+  "early-slice|signoff run signoff/msa_slice.toml --early build/msa_slice/layout/3_place.def --out build/ci/early_slice"
+  "synth-top|make synth-top"
+  "early-top|signoff run signoff/msa_top.toml --early build/msa_top/synth/synth.v --out build/ci/early_top"
+)
+
+passed=0
+failed=0
+for step in "${steps[@]}"; do
+  name=${step%%|*}
+  command=${step#*|}
+  start=$(date +%s)
+  if bash -c "$command" > "build/ci/$name.log" 2>&1; then
+    verdict=pass
+    passed=$((passed + 1))
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  echo "$verdict $name ($(( $(date +%s) - start )) s)"
+  tail -n 3 "build/ci/$name.log" | sed 's/^/    /'
+done
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
