@@ -160,7 +160,7 @@ Lane FIFO depth
 
 Two entries would be enough for a registered ``ready``. The depth is the main size parameter of the slice. An entry holds 48 scan flops with their load and read multiplexers, about 100 to 150 cells. Four entries on both lanes move the slice by about 800 to 1,200 cells (estimate). Entries of all 96 bits would cost 1,300 to 1,500 cells for the same step. We plan 16 entries, and the specification allows 12 to 20. At the merge's rate of one request every two cycles, 16 entries absorb a burst of 32 back-to-back requests on one lane while the other lane is idle, and 20 entries a burst of 40.
 
-The depth is chosen within 12 to 20 to bring the slice nearest the specification's estimate of 24,000 cells. The slice lies well below that estimate at any allowed depth, so the nearest is 20, which the RTL now carries. The first synthesis count has not been recorded yet. The count, the depth and the corrected planned size are recorded in the run records of the first synthesis.
+The depth is chosen within 12 to 20 to bring the slice nearest the specification's estimate of 24,000 cells. The first synthesis (run synth-01) gave 8,194 cells at depth 12, 9,740 at 16 and 11,119 at 20, about 365 cells per entry pair. The slice lies well below the estimate at any allowed depth, so the depth is 20.
 
 Copy credit loop and spine FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,7 +348,7 @@ The lane FIFO's clock gate takes its enable from the lane's ``valid`` in the sam
 Floorplan
 ---------
 
-The die is a wide rectangle of about 1.2:1. The first estimate is 265 x 220 um, which is fixed at RTL freeze from the first placement. Slices sit 2 x 2, slices 0 (north) and 1 in the west column and slices 2 (north) and 3 in the east column, each slice next to its pipe's pins. Slices 2 and 3 are mirrored about the y axis, so that their lane pins face the east die edge and their copy and configuration pins face the spine, as those of slices 0 and 1 do. The channel between the north and south slice of a column is at most 12 um, and the first floorplan sets it to 10.8 um to keep the slices on the row grid. A strip 6 um wide along the west and east die edges holds the top's port buffers for the lanes.
+The die is a wide rectangle of about 1.2:1. The first estimate was 265 x 220 um. The first placement (place-top-6) gives 247.968 x 205.200 um (1.21:1) with slices of 82.944 x 95.040 um, and this outline is fixed at RTL freeze. Slices sit 2 x 2, slices 0 (north) and 1 in the west column and slices 2 (north) and 3 in the east column, each slice next to its pipe's pins. Slices 2 and 3 are mirrored about the y axis, so that their lane pins face the east die edge and their copy and configuration pins face the spine, as those of slices 0 and 1 do. The channel between the north and south slice of a column is at most 12 um, and the first floorplan sets it to 10.8 um to keep the slices on the row grid. A strip 6 um wide along the west and east die edges holds the top's port buffers for the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -514,23 +514,29 @@ The design review estimated idle at about 10% of full load. Both figures are tak
 Sizes
 -----
 
+The specification's estimates are corrected to the measured sizes below. Nothing was added or removed to reach the estimates.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Estimate
-     - Bottom-up count and additions
+     - Synthesized (synth-01)
+     - Placed, with scan, port and hold buffers
    * - slice
      - about 24,000 cells
-     - about 11,000 at depth 16, 12,500 at depth 20
-   * - top
-     - 16,000 cells of its own
-     - plus about 3,200 hold buffers on the register file inputs (the macros need 50 ps of hold) and 1,152 port buffers
+     - 11,119 cells, 2,863 flops, 1,590 um²
+     - 13,918 cells, 2,093 um² (place-slice-3)
+   * - top, own cells
+     - 16,000 cells, plus about 3,200 hold and 1,152 port buffers
+     - 29,940 cells, 8,027 flops, 4,374 um²
+     - 37,831 cells, 5,801 um² (place-top-6)
    * - whole design
      - about 112,000 placed cells and 32 macros
-     -
+     - 74,416 cells
+     - 93,503 cells and 32 macros
 
-The bottom-up slice is about half the estimate, and the depth range cannot close that gap. Their step of 1,300 to 1,500 cells per four entries is that of 96-bit entries. With 48-bit entries the first count will probably be lower still. At the first synthesis the planned size is corrected to the measured one, and nothing is added or removed to reach the estimate. Counts include scan flops, hold buffers and port buffers.
+The corrected planned size is 14,000 cells for the slice, 38,000 of its own for the top and 94,000 for the whole design. The slice falls short of its estimate because its FIFO entries hold the 48 request bits that the MSA reads rather than all 96. The top exceeds its estimate mainly through the eight banks' pipeline registers (entry, payload and forward registers of four stages) and their four-entry output FIFOs. Clock tree and repair after placement will add more, as the run records show.
 
 Targets
 -------
