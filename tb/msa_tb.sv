@@ -310,6 +310,25 @@ module msa_tb;
     endcase
   endfunction
 
+  // Arrays start cleared even where a simulator fills undefined bench state
+  initial begin
+    for (int i = 0; i < 8; i++) begin
+      lane_sequence[i] = 0;
+      handshakes[i] = 0;
+      last_handshake[i] = -1000;
+    end
+    for (int q = 0; q < 4; q++) begin
+      sink_kind[q] = 0;
+      sink_left[q] = 0;
+      sink_held[q] = 0;
+      sink_held_data[q] = '0;
+    end
+    for (int s = 0; s < SESSIONS; s++) begin
+      accepted_session[s] = 0;
+      sampling_pool[s] = 0;
+    end
+  end
+
   // CORE-SIDE BENCH
   always @(negedge core_clk) begin
     // RESET DRIVE
