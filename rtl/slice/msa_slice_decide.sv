@@ -38,9 +38,13 @@ module msa_slice_decide (
   assign update_write = s2_valid & s2_enable;
   assign update_word  = s2_session[9:2];
 
+  // Each field is written through a constant select. A variable select here is read back
+  // for the mutant runs as a select that starts below bit 0, which the simulator misreads.
   always_comb begin
     update_data = s2_word;
-    update_data[16*s2_session[1:0] +: 16] = count_next;
+    for (int field = 0; field < 4; field++)
+      if (s2_session[1:0] == 2'(field))
+        update_data[16*field +: 16] = count_next;
   end
 
   // TRUNCATION
