@@ -174,15 +174,17 @@ package msa_model_pkg;
 
     // Copy word as if the request were sampled, without side effects
     function outcome_t copy_of(int pipe, int lane, logic [95:0] word);
+      return copy_with(desc[pipe][int'(word[95:86])], pipe, lane, word);
+    endfunction
+
+    function outcome_t copy_with(logic [63:0] entry, int pipe, int lane, logic [95:0] word);
       outcome_t    result;
       int          session;
       int          length;
       int          snap;
-      logic [63:0] entry;
 
       session = int'(word[95:86]);
       length  = int'(word[85:72]);
-      entry   = desc[pipe][session];
       snap    = int'(entry[31:18]);
       result  = '{copied: entry[63], truncated: 0, word: '0, port: int'(entry[11:10]), verdict: UNSURE};
       if (snap != 0 && length > snap) begin

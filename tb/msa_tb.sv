@@ -168,6 +168,11 @@ module msa_tb;
   int  feed_length_min = 64;
   int  feed_length_max = 1500;
   bit  sampling_pool [SESSIONS];  // session whose sampled requests depend on merge order
+  bit  commit_window [SESSIONS];  // lookups may see either descriptor
+  logic [63:0] commit_old [SESSIONS];
+  logic [63:0] commit_new [SESSIONS];
+  bit  stream_switched [int];     // a stream has shown the new descriptor
+  bit  stream_unswitched [int];   // a stream has shown the old descriptor
 
   function automatic logic [95:0] next_request(int lane_index, int session, int length);
     int handle;
@@ -188,6 +193,7 @@ module msa_tb;
   // SCOREBOARD
   typedef struct {
     logic [63:0] word;
+    logic [63:0] other;           // the copy under the other descriptor, in a commit window
     bit          optional;        // verdict or sampling left open by the specification
     int          handshake;
   } expect_t;
@@ -208,6 +214,7 @@ module msa_tb;
   function automatic void push_expect(int port, logic [63:0] word, bit optional, int handshake);
     expect_t entry;
     entry.word = word;
+    entry.other = word;
     entry.optional = optional;
     entry.handshake = handshake;
     streams[stream_key(port, word)].push_back(entry);
@@ -237,6 +244,21 @@ module msa_tb;
         push_expect(outcome.port, outcome.word, 1, cycle);
       return;
     end
+    if (commit_window[session]) begin
+      outcome_t old_copy;
+      outcome_t new_copy;
+      expect_t  entry;
+      old_copy = model.copy_with(commit_old[session], pipe, lane, word);
+      new_copy = model.copy_with(commit_new[session], pipe, lane, word);
+      void'(model.request(pipe, lane, word));
+      entry.word = old_copy.word;
+      entry.other = new_copy.word;
+      entry.optional = 0;
+      entry.handshake = cycle;
+      streams[stream_key(old_copy.port, old_copy.word)].push_back(entry);
+      mandatory_pending++;
+      return;
+    end
     outcome = model.request(pipe, lane, word);
     if (outcome.copied && outcome.verdict == UNSURE)
       unsure_count++;
@@ -261,6 +283,17 @@ module msa_tb;
     while (streams[key].size() > 0) begin
       expect_t head;
       head = streams[key][0];
+      if (head.word !== head.other && (head.word === word || head.other === word)) begin
+        if (head.word === word && stream_switched.exists(key))
+          fail($sformatf("enq%0d copy %h used the old descriptor after the new one", port, word));
+        if (head.other === word)
+          stream_switched[key] = 1;
+        else
+          stream_unswitched[key] = 1;
+        void'(streams[key].pop_front());
+        mandatory_pending--;
+        return;
+      end
       if (head.word === word) begin
         void'(streams[key].pop_front());
         if (!head.optional)
@@ -1023,6 +1056,28 @@ module msa_tb;
     drain();
     reg_check(desc_lo_addr(301));
     reg_check(desc_hi_addr(301));
+
+    // Descriptor commit in mid-traffic: each pipe switches once and never
+    // shows a half-written descriptor
+    commit_old[302] = descriptor(1, 1, 100, 12'h4A1);
+    commit_new[302] = descriptor(1, 1, 200, 12'h5B2);
+    configure(302, commit_old[302], 65535, 0);
+    host_wait();
+    commit_window[302] = 1;
+    for (int i = 0; i < 8; i++)
+      for (int n = 0; n < 120; n++)
+        send(i / 2, i % 2, 302, 300 + n, cycle + 10 + 3 * n);
+    core_wait(60);
+    reg_write_word(desc_lo_addr(302), commit_new[302][31:0]);
+    reg_write_word(desc_hi_addr(302), commit_new[302][63:32]);
+    drain();
+    commit_window[302] = 0;
+    if (stream_switched.size() != 8 || stream_unswitched.size() != 8)
+      fail($sformatf("%0d of 8 lanes showed the old descriptor and %0d the new one",
+                     stream_unswitched.size(), stream_switched.size()));
+    stream_switched.delete();
+    stream_unswitched.delete();
+    reg_check(desc_lo_addr(302));
 
     // Read and clear of the drop count
     configure(300, descriptor(1, 1, 0, 12'h400), 0, 0);
