@@ -1497,6 +1497,18 @@ module msa_tb;
       fail($sformatf("drop reads add to %0d, expected 400", total));
     model.set_drops(44, 0);
 
+    // Budget reads under copies of the same entry, and a budget write that
+    // keeps the drop count
+    configure(46, descriptor(1, 1, 0, 12'h42E), 625, 0);
+    host_wait();
+    for (int n = 0; n < 120; n++)
+      send(3, 1, 46, 100);
+    while (lane_queue[7].size() > 0)
+      reg_check(budget_addr(46));
+    drain();
+    reg_write_word(budget_addr(46), budget_word(10, 0));
+    check_drops(46);
+
     // Every pipe and lane against one budget
     model.credit_unknown[12] = 1;
     base = accepted_session[12];
