@@ -26,3 +26,6 @@ sim_random_start = --two-state=random:$(1) --two-state-module $(2)
 reference = gatesyn ref --threads $(SYNTH_THREADS) --top $(1) $(foreach file,$(shell cat $(2)),--lib $(file)) \
   $(foreach port,$(3),--remove-port $(port)) --findings $(4).findings -o $(4) $(5)
 SIM_ONE_THREAD  := --threads 1
+# Random two-state start of one module; its own assertions hold only after
+# reset, so they are dropped in these trials and the bench's checks remain.
+sim_random_start_no_assert = $(call sim_random_start,$(1),$(2)) --two-state-no-assert
