@@ -17,7 +17,7 @@ include flow/checks.mk
 BENCH_FILES := $(shell sed -e 's/\#.*//' tb/msa_tb.f 2>/dev/null)
 BENCH_TESTS := $(shell sed -n 's/.*"+test=\([a-z_0-9]*\).*/\1/p' designs/msa_top.json)
 
-.PHONY: help sim sim-poppy lint ci signoff early clean-build
+.PHONY: help sim sim-poppy sim-random lint ci signoff early clean-build
 
 help:
 	@echo "make sim          every bench run in Verilator"
@@ -40,9 +40,22 @@ sim: $(BUILD)/tb/verilator/Vmsa_tb
 
 sim-poppy:
 	@mkdir -p $(BUILD)/tb/poppy; fail=0; for t in $(BENCH_TESTS); do \
-	  $(SIMULATE) -f tb/msa_tb.f --top msa_tb --seed 1 +test=$$t +period_ns=1.25 > $(BUILD)/tb/poppy/$$t.log 2>&1; \
-	  if tail -n 1 $(BUILD)/tb/poppy/$$t.log | grep -qx 'BENCH PASS'; then echo "pass $$t"; else echo "FAIL $$t"; fail=1; fi; \
+	  $(SIMULATE) -f tb/msa_tb.f --top msa_tb --seed 1 $(SIM_THREADS) +test=$$t +period_ns=1.25 > $(BUILD)/tb/poppy/$$t.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -n 1 $(BUILD)/tb/poppy/$$t.log | grep -qx 'BENCH PASS'; then echo "pass $$t"; else echo "FAIL $$t"; fail=1; fi; \
 	done; exit $$fail
+
+# Reset runs from random start states of the whole design. The RTL's own
+# assertions describe the state after reset, so they are left out here.
+RANDOM_TESTS := core_reset reg_reset both_reset workload
+RANDOM_SEEDS := 1 2 3
+
+sim-random:
+	@mkdir -p $(BUILD)/tb/random; fail=0; for s in $(RANDOM_SEEDS); do for t in $(RANDOM_TESTS); do \
+	  $(SIMULATE) -f tb/msa_tb.f --top msa_tb --seed $$s $(SIM_THREADS) $(call sim_random_start_no_assert,$$s,msa_top) \
+	    +test=$$t +period_ns=1.25 > $(BUILD)/tb/random/$$t.$$s.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -n 1 $(BUILD)/tb/random/$$t.$$s.log | grep -qx 'BENCH PASS'; then echo "pass $$t seed $$s"; \
+	  else echo "FAIL $$t seed $$s"; fail=1; fi; \
+	done; done; exit $$fail
 
 # SIGN-OFF
 early:

@@ -247,7 +247,7 @@ Byte budget
 Each session has one bank entry in bank session[2:0], word session[9:3]. The entry holds a credit level in bytes (20 bits), a burst limit B and a refill rate R in 16-byte units (16 and 12 bits), and a drop count (16 bits). Operations on one entry are applied one at a time in the bank's order, and each sees the result of every earlier one.
 
 * Copy of length L: if credit >= L the copy passes and credit becomes credit - L. Otherwise the copy is dropped and the drop count rises by 1, saturating at 65,535. A passing copy is enqueued on the port that its destination selects.
-* Refill: the bank visits its 128 words in turn in every eighth cycle, so each entry is refilled once every 1,024 cycles. A visit sets credit to min(credit + 16 x R, 16 x B), with the sum formed in 21 bits.
+* Refill: the bank visits its 128 words in turn in every eighth cycle, so each entry is refilled once every 1,024 cycles. Word 0 is visited in the first cycle after init of the whole block (the banks and all four slices) ends, within a few cycles of lane ``ready`` first rising, and word k in every eighth cycle after it, modulo 128. A visit sets credit to min(credit + 16 x R, 16 x B), with the sum formed in 21 bits.
 * Register write: sets B and R and sets credit to 16 x B. The drop count is unchanged.
 * Drop count read: returns the drop count and sets it to 0 in the same operation, so no drop is lost or counted twice.
 

@@ -91,7 +91,7 @@ Each slice's copy port enters a three-entry spine FIFO, written straight from th
      - write back and queue
      - Result written to the register file. A passing copy is loaded into the enqueue port's output register, past the bank's output FIFO when that is empty, or else into the FIFO.
 
-Every eighth cycle belongs to the refill sweep. All eight banks share one sweep slot and word. The first cycle after the top's init ends is the sweep slot for word 0, and each eighth cycle after it visits the next word. Each entry is thus refilled once in 1,024 cycles. In the other cycles a register operation goes ahead of a waiting copy. The top's init sequencer clears the 128 words of all banks in parallel in 128 cycles, well inside the slices' 256.
+Every eighth cycle belongs to the refill sweep. All eight banks share one sweep slot and word. Init ends when the banks and all four slices have cleared their memories, about 260 cycles after the reset, and the first cycle after that is the sweep slot for word 0, and each eighth cycle after it visits the next word. Each entry is thus refilled once in 1,024 cycles. In the other cycles a register operation goes ahead of a waiting copy. The top's init sequencer clears the 128 words of all banks in parallel in 128 cycles, well inside the slices' 256.
 
 A bank grants a copy only while its output FIFO has a free entry for each copy in flight plus the new one. Sweep and register operations need no entry and do not wait for one.
 
