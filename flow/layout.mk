@@ -19,6 +19,8 @@ LAYOUT_LIBS_msa_slice_SS = $(call kit_list,lib_SS.list)
 LAYOUT_LIBS_msa_slice_FF = $(call kit_list,lib_FF.list)
 LAYOUT_LIBS_msa_slice_TT = $(call kit_list,lib_TT.list)
 LAYOUT_LIBS_msa_top_SS   = $(call kit_list,lib_SS.list) $(SLICE_VIEWS)/msa_slice_SS.lib
+LAYOUT_LIBS_msa_top_FF   = $(call kit_list,lib_FF.list) $(SLICE_VIEWS)/msa_slice_FF.lib
+LAYOUT_LIBS_msa_top_TT   = $(call kit_list,lib_TT.list) $(SLICE_VIEWS)/msa_slice_TT.lib
 
 # level, corner, input database or empty
 layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -121,3 +123,69 @@ $(BUILD)/%/layout/3_place.png: $(BUILD)/%/layout/3_place.def flow/picture.tcl
 
 LAYOUT_STAGES := 1_1_floorplan 1_2_scan 2_1_gplace 2_2_stitch 3_place
 .SECONDARY: $(foreach level,msa_slice msa_top,$(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(level)/layout/$(stage).odb))
+
+# LAYOUT FROM THE CLOCK TREE ON
+# Stages 4_cts, 5_1_grt, 5_2_route and 6_final read the slow and fast
+# libraries side by side (flow/corners.tcl), so repair sees both corners.
+layout_corner_env = $(call layout_env,$(1),SS,$(2)) LIB_FILES= \
+  SLOW_LIB_FILES="$(LAYOUT_LIBS_$(1)_SS)" FAST_LIB_FILES="$(LAYOUT_LIBS_$(1)_FF)"
+
+# level, script, input stage, output stage
+define layout_corner_stage
+	@mkdir -p $(BUILD)/$(1)/layout/logs
+	@echo "layout $(1) $(4)"
+	@$(call layout_corner_env,$(1),$(BUILD)/$(1)/layout/$(3).odb) \
+	  $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/layout/logs/$(4).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/layout/logs/$(4).log; rm -f $(BUILD)/$(1)/layout/$(4).odb; exit 1; }
+endef
+
+LAYOUT_LATE := flow/corners.tcl flow/report_stage.tcl $(LAYOUT_COMMON)
+
+.PHONY: cts-slice route-slice finish-slice cts-top route-top finish-top
+
+cts-slice: $(BUILD)/msa_slice/layout/4_cts.odb
+route-slice: $(BUILD)/msa_slice/layout/5_2_route.odb
+finish-slice: $(BUILD)/msa_slice/layout/6_final.gds
+cts-top: $(BUILD)/msa_top/layout/4_cts.odb
+route-top: $(BUILD)/msa_top/layout/5_2_route.odb
+finish-top: $(BUILD)/msa_top/layout/6_final.gds
+
+# CLOCK TREE
+$(BUILD)/msa_slice/layout/4_cts.odb: $(BUILD)/msa_slice/layout/3_place.odb flow/cts.tcl tools/hooks/cts_options.tcl \
+    flow/corners.tcl flow/report_stage.tcl flow/load.tcl flow/checks.tcl flow/settings/msa_slice.tcl
+	$(call layout_corner_stage,msa_slice,cts,3_place,4_cts)
+
+# ROUTING
+$(BUILD)/%/layout/5_1_grt.odb: $(BUILD)/%/layout/4_cts.odb flow/global_route.tcl $(LAYOUT_LATE)
+	$(call layout_corner_stage,$*,global_route,4_cts,5_1_grt)
+
+$(BUILD)/%/layout/5_2_route.odb: $(BUILD)/%/layout/5_1_grt.odb flow/route.tcl $(LAYOUT_LATE)
+	$(call layout_corner_stage,$*,route,5_1_grt,5_2_route)
+
+# FINISH
+$(BUILD)/%/layout/6_final.odb: $(BUILD)/%/layout/5_2_route.odb flow/finish.tcl $(LAYOUT_LATE)
+	$(call layout_corner_stage,$*,finish,5_2_route,6_final)
+
+$(BUILD)/%/layout/6_final.def $(BUILD)/%/layout/6_final.v $(BUILD)/%/layout/6_final.spef: $(BUILD)/%/layout/6_final.odb
+	@test -f $@
+
+.SECONDARY: $(foreach level,msa_slice msa_top,$(foreach stage,4_cts 5_1_grt 5_2_route 6_final,$(BUILD)/$(level)/layout/$(stage).odb) \
+  $(foreach file,6_final.def 6_final.v 6_final.spef klayout.lyt,$(BUILD)/$(level)/layout/$(file)))
+
+# GDS
+# A run-time copy of the kit's KLayout technology names every LEF by its full
+# path, so the DEF keeps its vias wherever it is streamed from. The memories
+# have no layout and stay as empty cells of their abstract's size.
+LAYOUT_GDS_msa_slice = $(call kit_list,gds.list)
+LAYOUT_GDS_msa_top   = $(call kit_list,gds.list) $(BUILD)/msa_slice/layout/6_final.gds
+
+$(BUILD)/%/layout/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(KIT_DIR)/lef.list
+	sed 's,<lef-files>.*</lef-files>,$(foreach lef,$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_LEFS_$*),<lef-files>$(abspath $(lef))</lef-files>),' $< > $@
+
+$(BUILD)/%/layout/6_final.gds: $(BUILD)/%/layout/6_final.def $(BUILD)/%/layout/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=$< -rd in_files="$(LAYOUT_GDS_$*)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/$*/layout/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$*/layout/logs/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/layout/logs/6_final_gds.log; rm -f $@; exit 1; }
+
+$(BUILD)/msa_top/layout/6_final.gds: $(BUILD)/msa_slice/layout/6_final.gds

@@ -31,6 +31,7 @@ set pin_groups {
 }
 
 # GRID
+set grid_script        grid_slice.tcl
 set rail_layers        {M1 M2}
 set strap_m5           {0.12 0.072 5.4 0.300}    ;# width spacing pitch offset
 set strap_m6           {0.288 0.096 5.4 0.513}
@@ -62,3 +63,26 @@ set repair_cap_margin  10
 
 # VIEWS
 set view_corners       {SS FF TT}
+
+# CLOCK TREE
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx12f_ASAP7_75t_R
+set clock_buffers      {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set clock_cluster_size 20
+set clock_cluster_diameter 20          ;# um
+set clock_skew_limit   25              ;# ps; port registers must sit within 30 ps of the mean arrival
+set clock_slew_aim     45              ;# ps at SS; sign-off allows 60 at TT
+
+# REPAIR AFTER THE TREE
+set setup_margin       10              ;# ps
+set hold_margin        15              ;# ps, on top of the macros' own 50 ps hold
+
+# GLOBAL ROUTE
+set route_adjustment   0.25
+
+# DETAILED ROUTE
+set route_end_iteration 64
+
+# FINISH
+set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# one filler set per threshold implant
+set empty_gds_cells    {fake.*}        ;# memories with no layout stay as boxes

@@ -34,6 +34,7 @@ set pin_groups {
 }
 
 # GRID
+set grid_script        grid_top.tcl
 set rail_layers        {M1 M2}
 set strap_m5           {0.12 0.072 5.4 0.300}    ;# width spacing pitch offset
 set strap_m6           {0.288 0.096 5.4 0.513}
