@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] load.tcl]
 set_propagated_clock [all_clocks]
+source $flow_dir/clock_procs.tcl
 run_hook global_route_begin
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -10,8 +11,8 @@ global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
+repair_with_scan_enable
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repaired.rpt

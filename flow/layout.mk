@@ -83,11 +83,14 @@ $(SLICE_VIEWS)/msa_slice_func.sdc: constraints/msa_slice_func.sdc constraints/ms
 	@mkdir -p $(SLICE_VIEWS)
 	for file in $^; do grep -v '^[[:space:]]*set_driving_cell' $$file > $(SLICE_VIEWS)/$$(basename $$file); done
 
-$(SLICE_VIEWS)/msa_slice_%.lib: $(BUILD)/msa_slice/layout/3_place.odb $(SLICE_VIEWS)/msa_slice_func.sdc flow/views.tcl flow/load.tcl
+# The views are written from the routed slice with its extracted wires.
+$(SLICE_VIEWS)/msa_slice_%.lib: $(BUILD)/msa_slice/layout/6_final.odb $(BUILD)/msa_slice/layout/6_final.spef \
+    $(SLICE_VIEWS)/msa_slice_func.sdc flow/views_routed.tcl flow/load.tcl
 	@mkdir -p $(SLICE_VIEWS)/logs
 	@echo "views msa_slice $*"
 	@$(call layout_env,msa_slice,$*,$<) SDC_FILE=$(SLICE_VIEWS)/msa_slice_func.sdc VIEW_CORNER=$* VIEWS_DIR=$(SLICE_VIEWS) \
-	  REPORTS_DIR=$(SLICE_VIEWS)/reports_$* $(PNR) flow/views.tcl > $(SLICE_VIEWS)/logs/$*.log 2>&1 \
+	  SPEF_FILE=$(BUILD)/msa_slice/layout/6_final.spef \
+	  REPORTS_DIR=$(SLICE_VIEWS)/reports_$* $(PNR) flow/views_routed.tcl > $(SLICE_VIEWS)/logs/$*.log 2>&1 \
 	  || { tail -n 20 $(SLICE_VIEWS)/logs/$*.log; rm -f $@; exit 1; }
 
 $(SLICE_VIEWS)/msa_slice.lef: $(SLICE_VIEWS)/msa_slice_SS.lib
@@ -139,7 +142,7 @@ define layout_corner_stage
 	  || { tail -n 20 $(BUILD)/$(1)/layout/logs/$(4).log; rm -f $(BUILD)/$(1)/layout/$(4).odb; exit 1; }
 endef
 
-LAYOUT_LATE := flow/corners.tcl flow/report_stage.tcl $(LAYOUT_COMMON)
+LAYOUT_LATE := flow/corners.tcl flow/report_stage.tcl flow/clock_procs.tcl $(LAYOUT_COMMON)
 
 .PHONY: cts-slice route-slice finish-slice cts-top route-top finish-top
 
@@ -152,7 +155,7 @@ finish-top: $(BUILD)/msa_top/layout/6_final.gds
 
 # CLOCK TREE
 $(BUILD)/msa_slice/layout/4_cts.odb: $(BUILD)/msa_slice/layout/3_place.odb flow/cts.tcl tools/hooks/cts_options.tcl \
-    flow/corners.tcl flow/report_stage.tcl flow/load.tcl flow/checks.tcl flow/settings/msa_slice.tcl
+    flow/clock_procs.tcl flow/corners.tcl flow/report_stage.tcl flow/load.tcl flow/checks.tcl flow/settings/msa_slice.tcl
 	$(call layout_corner_stage,msa_slice,cts,3_place,4_cts)
 
 # ROUTING
@@ -175,17 +178,19 @@ $(BUILD)/%/layout/6_final.def $(BUILD)/%/layout/6_final.v $(BUILD)/%/layout/6_fi
 # GDS
 # A run-time copy of the kit's KLayout technology names every LEF by its full
 # path, so the DEF keeps its vias wherever it is streamed from. The memories
-# have no layout and stay as empty cells of their abstract's size.
+# have no layout and stay as empty cells of their abstract's size. The
+# slice's pin shapes are drawn on metal too, for the top's wires to meet.
 LAYOUT_GDS_msa_slice = $(call kit_list,gds.list)
 LAYOUT_GDS_msa_top   = $(call kit_list,gds.list) $(BUILD)/msa_slice/layout/6_final.gds
 
 $(BUILD)/%/layout/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(KIT_DIR)/lef.list
 	sed 's,<lef-files>.*</lef-files>,$(foreach lef,$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_LEFS_$*),<lef-files>$(abspath $(lef))</lef-files>),' $< > $@
 
-$(BUILD)/%/layout/6_final.gds: $(BUILD)/%/layout/6_final.def $(BUILD)/%/layout/klayout.lyt
+$(BUILD)/%/layout/6_final.gds: $(BUILD)/%/layout/6_final.def $(BUILD)/%/layout/klayout.lyt flow/gds_pins.py
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=$< -rd in_files="$(LAYOUT_GDS_$*)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/$*/layout/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$*/layout/logs/6_final_gds.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$*/layout/logs/6_final_gds.log; rm -f $@; exit 1; }
+	$(if $(filter msa_slice,$*),klayout -zz -rd gds=$@ -r flow/gds_pins.py >> $(BUILD)/$*/layout/logs/6_final_gds.log 2>&1 || { rm -f $@; exit 1; })
 
 $(BUILD)/msa_top/layout/6_final.gds: $(BUILD)/msa_slice/layout/6_final.gds

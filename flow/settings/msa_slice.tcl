@@ -68,6 +68,7 @@ set view_corners       {SS FF TT}
 set clock_wire_layer   M5
 set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set clock_buffers      {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set memory_clock_buffer BUFx12f_ASAP7_75t_R   ;# a memory clock pin is 25 fF
 set clock_cluster_size 20
 set clock_cluster_diameter 20          ;# um
 set clock_skew_limit   25              ;# ps; port registers must sit within 30 ps of the mean arrival

@@ -1,0 +1,214 @@
+# CLOCK TREE PROCEDURES
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# One signal input and one output: a buffer or inverter of the tree.
+proc tree_cell {inst} {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+# Nets of the tree below a net that drive registers.
+proc leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set registers 0
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[tree_cell $inst]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend pending [$pin getNet]
+          }
+        }
+      } else {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+# The router reaches a block's pins only on the tracks of their layer, and the
+# floorplan leaves some macros' pins half a pitch off them. Such a macro is
+# stepped onto the tracks, upward where that keeps it in the core, and the
+# supply grid is laid again around it.
+proc track_step {inst} {
+  set steps {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set mpins [[$iterm getMTerm] getMPins]
+    if {![llength $mpins]} {
+      continue
+    }
+    set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+    if {[$layer getDirection] ne "HORIZONTAL"} {
+      continue
+    }
+    lassign [[$::block findTrackGrid $layer] getGridPatternY 0] origin count step
+    set box [$iterm getBBox]
+    set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend steps [list [expr {($center - $origin) % $step}] $step]
+  }
+  return [lsort -unique $steps]
+}
+
+proc step_macros_onto_tracks {} {
+  set core [$::block getCoreArea]
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set steps [track_step $inst]
+    if {[llength $steps] != 1} {
+      continue
+    }
+    lassign [lindex $steps 0] offset step
+    if {$offset == 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    if {[$box yMax] + $step - $offset <= [$core yMax]} {
+      set y [expr {$y + $step - $offset}]
+    } else {
+      set y [expr {$y - $offset}]
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts "cts: [$inst getName] stepped to y [expr {$y / double([$::block getDbUnitsPerMicron])}] um, onto the tracks of its pins"
+    incr moved
+  }
+  if {!$moved} {
+    return
+  }
+  foreach name {VDD VSS} {
+    set net [$::block findNet $name]
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+    }
+  }
+  uplevel #0 {
+    lassign $macro_halo halo_x halo_y
+    source $flow_dir/$grid_script
+  }
+}
+
+# Left on their nets, the memories would get a tree of their own and be
+# clocked well ahead of the registers around them. Their clock pins come off
+# before the tree and go onto its nearest register leaf after it.
+proc detach_memory_clocks {} {
+  set detached {}
+  set memories [get_cells -hierarchical -filter "ref_name =~ fake*"]
+  foreach pin [get_pins -of_objects $memories -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      set iterm [sta::sta_to_db_pin $pin]
+      lappend detached [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+  puts "cts: [llength $detached] memory clock pins taken off before the tree"
+  return $detached
+}
+
+# A memory clock pin loads as much as a dozen registers, so each memory gets
+# a buffer of its own beside the nearest register leaf, driven from that
+# leaf's own input. It then sits one level down the tree like the registers.
+proc hang_memory_clocks {detached} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::memory_clock_buffer]
+  set by_memory {}
+  foreach entry $detached {
+    lassign $entry iterm net
+    dict lappend by_memory [[$iterm getInst] getName] $entry
+  }
+  set index 0
+  dict for {name entries} $by_memory {
+    lassign [lindex $entries 0] iterm net
+    lassign [pin_location $iterm] pin_x pin_y
+    set best ""
+    set best_distance Inf
+    foreach leaf [leaf_nets $net] {
+      set driver [$leaf getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [pin_location $driver] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no register leaf below [$net getName] for $name"
+    }
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set parent ""
+    foreach pin [$leaf_driver getITerms] {
+      if {[$pin isInputSignal]} {
+        set parent [$pin getNet]
+      }
+    }
+    set buffer [odb::dbInst_create $::block $master clkbuf_memory_$index]
+    set output [odb::dbNet_create $::block clknet_memory_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $output
+    lassign [pin_location [$leaf_driver findITerm A]] x y
+    $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    foreach entry $entries {
+      [lindex $entry 0] connect $output
+    }
+    puts [format "cts: %s on clkbuf_memory_%d, beside %s from %s" $name $index \
+      [$leaf_driver getName] [$parent getName]]
+    incr index
+  }
+  global_connect
+}
+
+# The scan enable is held at 0 by the constraints, and repair passes over a
+# constant net. Its case is lifted while the design is repaired, so that it
+# gets a buffer tree, and the constraints are read again after.
+proc repair_with_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
