@@ -158,6 +158,11 @@ $(BUILD)/msa_slice/layout/4_cts.odb: $(BUILD)/msa_slice/layout/3_place.odb flow/
     flow/clock_procs.tcl flow/corners.tcl flow/report_stage.tcl flow/load.tcl flow/checks.tcl flow/settings/msa_slice.tcl
 	$(call layout_corner_stage,msa_slice,cts,3_place,4_cts)
 
+$(BUILD)/msa_top/layout/4_cts.odb: $(BUILD)/msa_top/layout/3_place.odb flow/cts_top.tcl tools/hooks/cts_options.tcl \
+    flow/clock_procs.tcl flow/corners.tcl flow/report_stage.tcl flow/load.tcl flow/checks.tcl flow/settings/msa_top.tcl \
+    $(SLICE_VIEWS)/msa_slice_SS.lib $(SLICE_VIEWS)/msa_slice_FF.lib
+	$(call layout_corner_stage,msa_top,cts_top,3_place,4_cts)
+
 # ROUTING
 $(BUILD)/%/layout/5_1_grt.odb: $(BUILD)/%/layout/4_cts.odb flow/global_route.tcl $(LAYOUT_LATE)
 	$(call layout_corner_stage,$*,global_route,4_cts,5_1_grt)

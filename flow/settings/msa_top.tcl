@@ -71,3 +71,33 @@ set place_padding      1
 set port_buffer_cell   BUFx4f_ASAP7_75t_R
 set repair_slew_margin 10
 set repair_cap_margin  10
+
+# CLOCK TREE
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx12f_ASAP7_75t_R
+set clock_buffers      {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set memory_clock_buffer BUFx12f_ASAP7_75t_R   ;# a memory clock pin is 25 fF
+set clock_cluster_size 20
+set clock_cluster_diameter 20          ;# um
+set clock_skew_limit   25              ;# ps; port registers must sit within 30 ps of the mean arrival
+set clock_slew_aim     45              ;# ps at SS; sign-off allows 60 at TT
+
+# Trunk from the north pin down the spine, then an H to the slice clock pins.
+set trunk_buffer       BUFx12f_ASAP7_75t_R
+set trunk_step         34.0            ;# um between trunk buffers
+set h_arm_inset        2.0             ;# um from the slice pins into the spine
+set clock_delay_buffer BUFx4f_ASAP7_75t_R
+set hierarchy_skew_aim 10              ;# ps between the top's and the slices' mean register arrival
+
+# REPAIR AFTER THE TREE
+set setup_margin       10              ;# ps
+set hold_margin        15              ;# ps
+
+# GLOBAL ROUTE
+set route_adjustment   0.15             ;# 0.25 left a track short at the bank pins, where real tracks were free
+
+# DETAILED ROUTE
+set route_end_iteration 64
+
+# FINISH
+set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# one filler set per threshold implant

@@ -1,0 +1,255 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/clock_procs.tcl
+run_hook cts_begin
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc clock_buffer {name master x y input} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $buffer setPlacementStatus PLACED
+  lappend ::clock_structure $buffer
+  return $output
+}
+
+# MACROS
+step_macros_onto_tracks
+set memory_clocks [detach_memory_clocks]
+
+# SINKS OF THE CLOCK PORT
+set root_net [[$block findBTerm $clock_port] getNet]
+set port_box [[$block findBTerm $clock_port] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set slice_pins {}
+set top_sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq $slice_master} {
+    lappend slice_pins $iterm
+  } else {
+    lappend top_sinks $iterm
+  }
+}
+if {[llength $slice_pins] != [llength $slice_order]} {
+  error "cts: [llength $slice_pins] slice clock pins on $clock_port, expected [llength $slice_order]"
+}
+foreach iterm [concat $slice_pins $top_sinks] {
+  $iterm disconnect
+}
+
+# TRUNK
+# The trunk runs from the north pin straight down the spine to the point
+# halfway between the four slice clock pins.
+set centre_x 0.0
+set centre_y 0.0
+foreach iterm $slice_pins {
+  lassign [pin_location $iterm] x y
+  set centre_x [expr {$centre_x + $x / double($dbu) / [llength $slice_pins]}]
+  set centre_y [expr {$centre_y + $y / double($dbu) / [llength $slice_pins]}]
+}
+set clock_structure {}
+set net $root_net
+set trunk_nets [list $root_net]
+set index 0
+for {set y [expr {$port_y - $trunk_step}]} {$y > $centre_y + $trunk_step / 2} {set y [expr {$y - $trunk_step}]} {
+  set net [clock_buffer clock_trunk_$index $trunk_buffer $centre_x $y $net]
+  lappend trunk_nets $net
+  incr index
+}
+set centre_net [clock_buffer clock_centre $trunk_buffer $centre_x $centre_y $net]
+lappend trunk_nets $centre_net
+
+# H TO THE SLICES
+# One arm buffer on each side of the spine drives a leaf buffer beside each
+# slice clock pin, so the four pins see equal wire and equal stages.
+foreach side {west east} {
+  set pins {}
+  foreach iterm $slice_pins {
+    lassign [pin_location $iterm] x y
+    if {($side eq "west") == ($x < $centre_x * $dbu)} {
+      lappend pins $iterm
+    }
+  }
+  lassign [pin_location [lindex $pins 0]] x y
+  set arm_x [expr {$x / double($dbu) + ($side eq "west" ? $h_arm_inset : -$h_arm_inset)}]
+  set arm_net [clock_buffer clock_h_$side $trunk_buffer $arm_x $centre_y $centre_net]
+  foreach iterm $pins {
+    lassign [pin_location $iterm] x y
+    set slice [[$iterm getInst] getName]
+    set leaf_net [clock_buffer clock_h_$slice $trunk_buffer $arm_x [expr {$y / double($dbu)}] $arm_net]
+    $iterm connect $leaf_net
+  }
+}
+
+# THE TOP'S OWN TREE
+# The top's registers hang below a tap at the centre. The tree builder
+# builds from the tap and from every gated net below it, and the tap is
+# later put behind a delay line that matches the slices' insertion delay.
+set tap_net [clock_buffer clock_top_tap $trunk_buffer $centre_x $centre_y $centre_net]
+foreach iterm $top_sinks {
+  $iterm connect $tap_net
+}
+# Nets behind clock gates get a tree only if they are named.
+set tree_nets {}
+set pending [list $tap_net]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_full_name $source] ne $clock_port} {
+      lappend pending [[$block findBTerm [get_full_name $source]] getNet]
+    }
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  lappend tree_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach pin [[$iterm getInst] getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"
+          && [sta::is_clock [sta::db_to_sta_pin $pin]]} {
+        lappend pending [$pin getNet]
+      }
+    }
+  }
+}
+puts "cts: [llength $tree_nets] nets for the tree builder"
+set_wire_rc -clock -layer $clock_wire_layer
+set cts_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -clk_nets $tree_nets]
+run_hook cts_options
+clock_tree_synthesis {*}$cts_options
+hang_memory_clocks $memory_clocks
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TAP AND DELAY LINE
+# The slices' registers sit behind the H and the slice's own tree, whose
+# delay its timing view gives (midway between its shortest and longest
+# path). The tap is fed from the lowest trunk net that leaves the top's mean
+# register arrival no later than the slices', and buffers then go in front of
+# the tap until the two meet.
+proc mid_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc view_insertion {} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {[file rootname [file tail $lib]] ne "${::slice_master}_SS"} {
+      continue
+    }
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\([^)]*\) \{\s*values\("([-0-9.]+)}]
+      if {![regexp $pattern $text -> value]} {
+        error "cts: no $type in $lib"
+      }
+      lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+  }
+  error "cts: no slow timing view of $::slice_master"
+}
+
+proc slice_register_arrival {insertion} {
+  set arrival 0.0
+  foreach iterm $::slice_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [expr {$arrival + ([mid_arrival $pin] + $insertion) / [llength $::slice_pins]}]
+  }
+  return $arrival
+}
+
+set insertion [view_insertion]
+
+proc feed {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+}
+
+proc hierarchy_gap {} {
+  set ::top_arrival [mean_clock_arrival $::clock_port slow]
+  set ::slice_arrival [slice_register_arrival $::insertion]
+  return [expr {$::slice_arrival - $::top_arrival}]
+}
+
+set tap_input [[[$tap_net getFirstOutput] getInst] findITerm A]
+set best ""
+foreach net [lreverse $trunk_nets] {
+  feed [list $tap_input] $net
+  set gap [hierarchy_gap]
+  puts [format "cts: tap on %s, the top's registers at %.1f ps, the slices' at %.1f ps" [$net getName] $top_arrival $slice_arrival]
+  if {$best eq "" || abs($gap) < abs($best_gap)} {
+    set best $net
+    set best_gap $gap
+  }
+}
+feed [list $tap_input] $best
+set gap [hierarchy_gap]
+
+# Whichever side is early gets the delay line: the tap, or the H as a whole
+# so that the four slices stay even.
+set h_inputs {}
+foreach buffer $clock_structure {
+  if {[string match clock_h_west [$buffer getName]] || [string match clock_h_east [$buffer getName]]} {
+    lappend h_inputs [$buffer findITerm A]
+  }
+}
+set line_index 0
+while {abs($gap) > $hierarchy_skew_aim && $line_index < 40} {
+  set inputs [expr {$gap > 0 ? [list $tap_input] : $h_inputs}]
+  set line_input [[lindex $inputs 0] getNet]
+  set net [clock_buffer clock_delay_$line_index $clock_delay_buffer $centre_x [expr {$centre_y - 2.0}] $line_input]
+  feed $inputs $net
+  set gap [hierarchy_gap]
+  incr line_index
+}
+puts [format "cts: %d buffers in the delay line, the top's registers at %.1f ps, the slices' at %.1f ps" \
+  $line_index $top_arrival $slice_arrival]
+
+# Repair must keep the trunk, the H and the delay line as they are.
+foreach buffer $clock_structure {
+  set_dont_touch [get_cells [$buffer getName]]
+}
+global_connect
+
+# REPAIR
+repair_with_scan_enable
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+
+run_hook cts_end
+save_stage 4_cts
+
+source $flow_dir/report_stage.tcl
+report_stage cts
+foreach iterm $slice_pins {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "cts: %s at %.1f ps" [get_full_name $pin] [mid_arrival $pin]]
+}
+
+set check_placed 1
+source $flow_dir/checks.tcl
