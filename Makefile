@@ -14,7 +14,7 @@ include flow/layout.mk
 include flow/checks.mk
 
 # SIMULATION
-BENCH_FILES := $(shell sed -e 's/\#.*//' tb/msa_tb.f 2>/dev/null)
+BENCH_FILES := $(filter-out +%,$(shell sed -e 's/\#.*//' tb/msa_tb.f 2>/dev/null))
 BENCH_TESTS := $(shell sed -n 's/.*"+test=\([a-z_0-9]*\).*/\1/p' designs/msa_top.json)
 
 .PHONY: help sim sim-poppy sim-random lint ci signoff early clean-build
@@ -35,7 +35,7 @@ $(BUILD)/tb/verilator/Vmsa_tb: $(BENCH_FILES) tb/msa_tb.f
 sim: $(BUILD)/tb/verilator/Vmsa_tb
 	@fail=0; for t in $(BENCH_TESTS); do \
 	  $(BUILD)/tb/verilator/Vmsa_tb +test=$$t +period_ns=1.25 > $(BUILD)/tb/verilator/$$t.log 2>&1; \
-	  if tail -n 1 $(BUILD)/tb/verilator/$$t.log | grep -qx 'BENCH PASS'; then echo "pass $$t"; else echo "FAIL $$t"; fail=1; fi; \
+	  status=$$?; if [ $$status -eq 0 ] && grep -v '^- ' $(BUILD)/tb/verilator/$$t.log | tail -n 1 | grep -qx 'BENCH PASS'; then echo "pass $$t"; else echo "FAIL $$t"; fail=1; fi; \
 	done; exit $$fail
 
 sim-poppy:

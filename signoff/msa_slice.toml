@@ -51,6 +51,11 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["lane0_data", "lane1_data"]
+reason = "the MSA reads request bits [95:48] (session, length, buffer handle); source port, class and timestamp in [47:0] go no further"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

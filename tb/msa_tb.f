@@ -1,3 +1,4 @@
++define+MSA_ASSERT
 rtl/common/msa_pkg.sv
 rtl/common/msa_clock_gate.sv
 rtl/common/msa_reset_sync.sv

@@ -241,7 +241,11 @@ module msa_reg_core (
   assign op_headroom = headroom_q;
 
   // CHECKS
+  // These hold only once reset has reached the flops, so the sign-off
+  // runs from random start states build without them.
+`ifdef MSA_ASSERT
   one_bank_operation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(op_valid));
   slice_ack_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|cfg_ack_q) |-> (cfg_ack_q & ~pending) == 4'b0000);
+`endif
 
 endmodule
