@@ -101,3 +101,6 @@ set route_end_iteration 64
 
 # FINISH
 set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# one filler set per threshold implant
+
+# VIEWS
+set view_corners       {SS FF TT}
