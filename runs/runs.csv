@@ -12,3 +12,12 @@ synth-01,2026-12-23,msa_slice,synth,-106.2,-1862.8,,,,1386.7,9740,LANE_FIFO_DEPT
 synth-01,2026-12-23,msa_slice,synth,-88.6,-1602.4,,,,1176.6,8194,LANE_FIFO_DEPTH 12 for the count only; +6 ps with expected buffers
 synth-01,2026-12-23,msa_top,synth,-7.3,-15.4,,,,4374.3,29940,own cells with the slices as black boxes; +2.2 ps with expected buffers; debit engine loop
 place-top-6,2026-12-23,msa_top,3_place,118.5,0.0,31.1,0.099,,5801,37831,second top netlist (29952 cells) with the reset inputs bounded; die 248.0 x 205.2 um (1.21:1); stage checks pass
+cts-slice-1,2026-12-24,msa_slice,4_cts,43.6,0.0,14.9,,,,,memory clock pins on their nearest register leaf; placement estimates at SS and FF
+route-slice-1,2026-12-24,msa_slice,5_2_route,,,,0,,,,stopped: 488 south macro pins 24 nm off the M4 tracks have no access point
+cts-slice-2,2026-12-24,msa_slice,4_cts,43.6,0.0,14.9,,,,,south macros stepped onto the M4 tracks and the grid laid again
+grt-slice-2,2026-12-24,msa_slice,5_1_grt,65.4,0.0,15.3,0,,,,global route estimates
+final-slice-2,2026-12-24,msa_slice,6_final,92.1,0.0,13.4,,0,,,extracted; early sign-off run failed clock pin slew at TT (112.6 ps on 77 pins) and scan_en slew
+cts-slice-3,2026-12-24,msa_slice,4_cts,74.5,0.0,14.9,,,2001,14177,a clock buffer per memory; scan_en buffered with its case lifted during repair
+grt-slice-3,2026-12-24,msa_slice,5_1_grt,61.3,0.0,15.1,0,,2024,14581,global route estimates
+final-slice-3,2026-12-24,msa_slice,6_final,72.9,0.0,14.7,,0,2024,14581,extracted; filled; GDS with pin shapes drawn on metal
+signoff-slice-01,2026-12-24,msa_slice,signoff,84.5,0.0,12.3,,0,2024,14581,SIGNOFF OPEN; open: gatesim (RTL assertion), structure (unread inputs), ir (0.79% at the register files)
