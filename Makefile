@@ -65,5 +65,8 @@ early:
 ci:
 	bash scripts/ci_steps.sh
 
+signoff:
+	bash scripts/signoff_steps.sh
+
 clean-build:
 	rm -rf $(BUILD)/*

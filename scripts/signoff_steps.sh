@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Rebuilds every level to GDS, runs the sign-off command on each and then the
+# project's own checks, and prints a verdict for each step and a closing count.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/release
+
+steps=(
+  "layout-slice|make finish-slice views-slice"
+  "signoff-slice|signoff run signoff/msa_slice.toml"
+  "layout-top|make finish-top"
+  "signoff-top|signoff run signoff/msa_top.toml"
+  "slvt-final|tclsh scripts/slvt_count.tcl build/msa_slice/layout/6_final.v build/msa_top/layout/6_final.v"
+  "floorplan-top|make check-floorplan-top"
+  "four-state-reset-final|make check-xprop-final"
+  "scan-shift|make check-scan"
+  "power-ratio|make check-power-ratio"
+  "skew|make check-skew"
+  "flat-timing|make check-flat-timing"
+  "handoff|make handoff"
+)
+
+passed=0
+failed=0
+for step in "${steps[@]}"; do
+  name=${step%%|*}
+  command=${step#*|}
+  start=$(date +%s)
+  if bash -c "$command" > "build/release/$name.log" 2>&1; then
+    verdict=pass
+    passed=$((passed + 1))
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  echo "$verdict $name ($(( $(date +%s) - start )) s)"
+  tail -n 3 "build/release/$name.log" | sed 's/^/    /'
+done
+
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
