@@ -103,15 +103,120 @@ proc step_macros_onto_tracks {} {
     } else {
       set y [expr {$y - $offset}]
     }
-    $inst setPlacementStatus PLACED
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
+    move_macro $inst $x $y
     puts "cts: [$inst getName] stepped to y [expr {$y / double([$::block getDbUnitsPerMicron])}] um, onto the tracks of its pins"
     incr moved
   }
-  if {!$moved} {
-    return
+  return $moved
+}
+
+proc move_macro {inst x y} {
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+# Upright straps of a supply net on a layer that lie whole within a span of x.
+proc straps_within {net layer low high} {
+  set count 0
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer} {
+        continue
+      }
+      if {[$box getDY] > [$box getDX] && [$box xMin] >= $low && [$box xMax] <= $high} {
+        incr count
+      }
+    }
   }
+  return $count
+}
+
+# Fewest straps over any of a macro's supply bars, were it moved by shift. A
+# strap counts only two tracks in from a bar's end, since the via on a strap
+# nearer the end reaches past it toward the macro's signal pins.
+proc least_straps {supplies shift} {
+  set least Inf
+  foreach iterm $supplies {
+    set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+    set bar_layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+    set layer [[$bar_layer getUpperLayer] getUpperLayer]
+    set margin [expr {2 * [$bar_layer getPitch]}]
+    set box [$iterm getBBox]
+    set count [straps_within [$iterm getNet] $layer [expr {[$box xMin] + $shift + $margin}] [expr {[$box xMax] + $shift - $margin}]]
+    set least [expr {min($least, $count)}]
+  }
+  return $least
+}
+
+# Current enters a macro's horizontal supply bars only where straps of the
+# layer above cross them whole, and the floorplan leaves the register files
+# with one VDD strap, the next ending 4 nm past their bars. Such a macro is
+# stepped by whole sites, within its halo, to the nearest place where every
+# supply net has more straps, if it overlaps no other macro there.
+proc step_macros_under_straps {} {
+  set site_width [[[lindex [$::block getRows] 0] getSite] getWidth]
+  set reach [expr {int([lindex $::macro_halo 0] * [$::block getDbUnitsPerMicron] / $site_width)}]
+  set core [$::block getCoreArea]
+  set macros {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set moved 0
+  set ::macro_step_x 0.0
+  foreach inst $macros {
+    set supplies {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] ne "NULL"
+          && [llength [[$iterm getMTerm] getMPins]]} {
+        lappend supplies $iterm
+      }
+    }
+    if {![llength $supplies]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set best 0
+    set best_count [least_straps $supplies 0]
+    for {set step 1} {$step <= $reach} {incr step} {
+      foreach shift [list [expr {$step * $site_width}] [expr {-$step * $site_width}]] {
+        if {[$box xMin] + $shift < [$core xMin] || [$box xMax] + $shift > [$core xMax]} {
+          continue
+        }
+        set clear 1
+        foreach other $macros {
+          set other_box [$other getBBox]
+          if {$other ne $inst && [$box xMin] + $shift < [$other_box xMax] && [$other_box xMin] < [$box xMax] + $shift
+              && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            set clear 0
+          }
+        }
+        if {$clear && [least_straps $supplies $shift] > $best_count} {
+          set best $shift
+          set best_count [least_straps $supplies $shift]
+        }
+      }
+      if {$best != 0} {
+        break
+      }
+    }
+    if {$best != 0} {
+      lassign [$inst getLocation] x y
+      move_macro $inst [expr {$x + $best}] $y
+      set ::macro_step_x [expr {max($::macro_step_x, abs($best) / double([$::block getDbUnitsPerMicron]))}]
+      puts [format "cts: %s stepped by %.3f um in x, under %d straps of each supply" [$inst getName] \
+        [expr {$best / double([$::block getDbUnitsPerMicron])}] $best_count]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# The supply grid is laid again around macros that were moved. A step in x
+# brings a macro that much nearer its rows, so the grid's halo shrinks by it.
+proc lay_grid_again {} {
   foreach name {VDD VSS} {
     set net [$::block findNet $name]
     foreach wire [$net getSWires] {
@@ -125,6 +230,9 @@ proc step_macros_onto_tracks {} {
   }
   uplevel #0 {
     lassign $macro_halo halo_x halo_y
+    if {[info exists macro_step_x]} {
+      set halo_x [expr {$halo_x - $macro_step_x}]
+    }
     source $flow_dir/$grid_script
   }
 }

@@ -6,7 +6,11 @@ run_hook cts_begin
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # MACROS
-step_macros_onto_tracks
+set moved [step_macros_onto_tracks]
+incr moved [step_macros_under_straps]
+if {$moved} {
+  lay_grid_again
+}
 set memory_clocks [detach_memory_clocks]
 
 # TREE

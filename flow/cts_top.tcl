@@ -20,29 +20,41 @@ proc clock_buffer {name master x y input} {
 }
 
 # MACROS
-step_macros_onto_tracks
+set moved [step_macros_onto_tracks]
+incr moved [step_macros_under_straps]
+if {$moved} {
+  lay_grid_again
+}
 set memory_clocks [detach_memory_clocks]
 
-# SINKS OF THE CLOCK PORT
+# THE TOP'S OWN TREE
+# The slice clock pins come off the clock port, and the tree builder then
+# makes the top's tree from the port as it stands, gated branches balanced
+# against the free ones. The trunk and the H to the slices are laid beside it.
 set root_net [[$block findBTerm $clock_port] getNet]
 set port_box [[$block findBTerm $clock_port] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 set slice_pins {}
-set top_sinks {}
 foreach iterm [$root_net getITerms] {
   if {[[[$iterm getInst] getMaster] getName] eq $slice_master} {
     lappend slice_pins $iterm
-  } else {
-    lappend top_sinks $iterm
   }
 }
 if {[llength $slice_pins] != [llength $slice_order]} {
   error "cts: [llength $slice_pins] slice clock pins on $clock_port, expected [llength $slice_order]"
 }
-foreach iterm [concat $slice_pins $top_sinks] {
+foreach iterm $slice_pins {
   $iterm disconnect
 }
+
+set_wire_rc -clock -layer $clock_wire_layer
+set cts_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
+run_hook cts_options
+clock_tree_synthesis {*}$cts_options
+hang_memory_clocks $memory_clocks
+set tap_inputs [$root_net getITerms]
 
 # TRUNK
 # The trunk runs from the north pin straight down the spine to the point
@@ -88,48 +100,6 @@ foreach side {west east} {
   }
 }
 
-# THE TOP'S OWN TREE
-# The top's registers hang below a tap at the centre. The tree builder
-# builds from the tap and from every gated net below it, and the tap is
-# later put behind a delay line that matches the slices' insertion delay.
-set tap_net [clock_buffer clock_top_tap $trunk_buffer $centre_x $centre_y $centre_net]
-foreach iterm $top_sinks {
-  $iterm connect $tap_net
-}
-# Nets behind clock gates get a tree only if they are named.
-set tree_nets {}
-set pending [list $tap_net]
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    if {[get_full_name $source] ne $clock_port} {
-      lappend pending [[$block findBTerm [get_full_name $source]] getNet]
-    }
-  }
-}
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  lappend tree_nets [$net getName]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    foreach pin [[$iterm getInst] getITerms] {
-      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"
-          && [sta::is_clock [sta::db_to_sta_pin $pin]]} {
-        lappend pending [$pin getNet]
-      }
-    }
-  }
-}
-puts "cts: [llength $tree_nets] nets for the tree builder"
-set_wire_rc -clock -layer $clock_wire_layer
-set cts_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -clk_nets $tree_nets]
-run_hook cts_options
-clock_tree_synthesis {*}$cts_options
-hang_memory_clocks $memory_clocks
-
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -138,9 +108,9 @@ estimate_parasitics -placement
 # TAP AND DELAY LINE
 # The slices' registers sit behind the H and the slice's own tree, whose
 # delay its timing view gives (midway between its shortest and longest
-# path). The tap is fed from the lowest trunk net that leaves the top's mean
-# register arrival no later than the slices', and buffers then go in front of
-# the tap until the two meet.
+# path). The top's tree is fed from the trunk net that brings its mean
+# register arrival nearest the slices', and a delay line on the early side
+# closes the rest.
 proc mid_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
   if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -195,10 +165,9 @@ proc hierarchy_gap {} {
   return [expr {$::slice_arrival - $::top_arrival}]
 }
 
-set tap_input [[[$tap_net getFirstOutput] getInst] findITerm A]
 set best ""
 foreach net [lreverse $trunk_nets] {
-  feed [list $tap_input] $net
+  feed $tap_inputs $net
   set gap [hierarchy_gap]
   puts [format "cts: tap on %s, the top's registers at %.1f ps, the slices' at %.1f ps" [$net getName] $top_arrival $slice_arrival]
   if {$best eq "" || abs($gap) < abs($best_gap)} {
@@ -206,24 +175,38 @@ foreach net [lreverse $trunk_nets] {
     set best_gap $gap
   }
 }
-feed [list $tap_input] $best
+feed $tap_inputs $best
 set gap [hierarchy_gap]
 
-# Whichever side is early gets the delay line: the tap, or the H as a whole
-# so that the four slices stay even.
+# The H takes its delay line as a whole, so that the four slices stay even.
 set h_inputs {}
 foreach buffer $clock_structure {
   if {[string match clock_h_west [$buffer getName]] || [string match clock_h_east [$buffer getName]]} {
     lappend h_inputs [$buffer findITerm A]
   }
 }
+# Buffers go on the early side only, and the last one comes out again if it
+# overshoots by more than it closed.
+set top_early [expr {$gap > 0}]
+set inputs [expr {$top_early ? $tap_inputs : $h_inputs}]
+set line_master [expr {$top_early ? $clock_delay_buffer : $trunk_buffer}]
 set line_index 0
-while {abs($gap) > $hierarchy_skew_aim && $line_index < 40} {
-  set inputs [expr {$gap > 0 ? [list $tap_input] : $h_inputs}]
+while {abs($gap) > $hierarchy_skew_aim && ($gap > 0) == $top_early && $line_index < 40} {
   set line_input [[lindex $inputs 0] getNet]
-  set net [clock_buffer clock_delay_$line_index $clock_delay_buffer $centre_x [expr {$centre_y - 2.0}] $line_input]
+  lassign [pin_location [lindex $inputs 0]] x y
+  set net [clock_buffer clock_delay_$line_index $line_master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $line_input]
   feed $inputs $net
+  set last_gap $gap
   set gap [hierarchy_gap]
+  if {abs($gap) > abs($last_gap)} {
+    feed $inputs $line_input
+    set buffer [lindex $clock_structure end]
+    set clock_structure [lrange $clock_structure 0 end-1]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set gap [hierarchy_gap]
+    break
+  }
   incr line_index
 }
 puts [format "cts: %d buffers in the delay line, the top's registers at %.1f ps, the slices' at %.1f ps" \
@@ -238,6 +221,54 @@ global_connect
 # REPAIR
 repair_with_scan_enable
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+# PORT BUFFERS
+# Repair can take a port's buffer out and hang logic on the port net itself
+# (the reset synchronizer on core_rst_n). Such a port gets its buffer back,
+# and every port buffer is kept from later repair.
+proc is_buffer {inst} {
+  return [get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]
+}
+
+set port_master [$db findMaster $port_buffer_cell]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
+      || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare {}
+  foreach iterm [$net getITerms] {
+    if {[is_buffer [$iterm getInst]]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    } else {
+      lappend bare $iterm
+    }
+  }
+  if {![llength $bare]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_master port_buffer_[$bterm getName]]
+  set output [odb::dbNet_create $block [$bterm getName]_buffered]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $bare {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr {min([$box yMin], [[$block getCoreArea] yMax] - [$port_master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells [$buffer getName]]
+  puts "cts: [$bterm getName] buffered again, for [llength $bare] loads"
+}
+global_connect
 detailed_placement
 optimize_mirroring
 
