@@ -5,15 +5,15 @@ msa_slice,bench_idle_start_ns,6173
 msa_slice,bench_latency_cycles,10
 msa_slice,bench_load_end_ns,58798
 msa_slice,bench_load_start_ns,8048
-msa_slice,cell_area_um2,2024.35
+msa_slice,cell_area_um2,2028.92
 msa_slice,core_area_um2,7543.34
 msa_slice,die_area_um2,7883
 msa_slice,excepted_endpoints,0
 msa_slice,exceptions,2
-msa_slice,hold_slack_ns,0.012341
+msa_slice,hold_slack_ns,0.011366
 msa_slice,period_ns,1.25
-msa_slice,power_mw,38.731
-msa_slice,setup_slack_ns,0.084474
+msa_slice,power_mw,38.7239
+msa_slice,setup_slack_ns,0.108136
 msa_slice,synth_cells,11119
 msa_slice,timed_endpoints,12648
-msa_slice,wire_length_um,118444
+msa_slice,wire_length_um,117794
