@@ -21,3 +21,15 @@ cts-slice-3,2026-12-24,msa_slice,4_cts,74.5,0.0,14.9,,,2001,14177,a clock buffer
 grt-slice-3,2026-12-24,msa_slice,5_1_grt,61.3,0.0,15.1,0,,2024,14581,global route estimates
 final-slice-3,2026-12-24,msa_slice,6_final,72.9,0.0,14.7,,0,2024,14581,extracted; filled; GDS with pin shapes drawn on metal
 signoff-slice-01,2026-12-24,msa_slice,signoff,84.5,0.0,12.3,,0,2024,14581,SIGNOFF OPEN; open: gatesim (RTL assertion), structure (unread inputs), ir (0.79% at the register files)
+route-slice-4,2026-12-24,msa_slice,5_2_route,,,,0,623,,,register files stepped 0.162 um under a second VDD strap; its via at the bar end left markers
+final-slice-5,2026-12-24,msa_slice,6_final,96.3,0.0,14.3,,0,2029,14610,register files stepped 0.270 um; two VDD straps over each
+signoff-slice-02,2026-12-24,msa_slice,signoff,108.1,0.0,11.4,,0,2029,14610,SIGNOFF PASS; IR drop 0.50%
+cts-top-1,2026-12-24,msa_top,4_cts,38.1,0.0,13.3,,,5854,40791,trunk and H to the slices; the top's tree built on named nets; 2 delay buffers ahead of the H
+grt-top-1,2026-12-24,msa_top,5_1_grt,69.7,0.0,15.1,20,,,,adjustment 0.25; edges over adjusted capacity at the bank pins
+grt-top-2,2026-12-24,msa_top,5_1_grt,78.4,0.0,15.1,7,,6654,52314,adjustment 0.15
+final-top-2,2026-12-24,msa_top,6_final,77.2,0.0,13.4,,0,6654,52314,extracted; sign-off run failed port register skew (free registers 186 ps early) and core_rst_n's port buffer
+signoff-top-01,2026-12-24,msa_top,signoff,90.2,0.0,11.4,,0,6654,52314,SIGNOFF FAIL; rtl (stale netlist) structure (lockup latch) power and ir (locked macro power) clocks electrical record
+place-top-7,2026-12-24,msa_top,3_place,151.7,0.0,30.2,,,5671,38177,re-placed against the routed slice's views
+cts-top-2,2026-12-24,msa_top,4_cts,108.1,0.0,13.3,,,5827,39778,the top's own tree from the stock builder; tap on the clock port; 1 delay buffer ahead of the H; port buffers restored
+grt-top-3,2026-12-24,msa_top,5_1_grt,105.5,0.0,15.3,1,,6471,48526,one edge one track over adjusted capacity with free tracks
+final-top-3,2026-12-24,msa_top,6_final,114.1,0.0,10.2,,0,6471,48526,extracted; filled; GDS with the four routed slices
