@@ -60,6 +60,11 @@ lef = "build/msa_slice/views/msa_slice.lef"
 gds = "build/msa_slice/layout/6_final.gds"
 lib = { slow = "build/msa_slice/views/msa_slice_SS.lib", typical = "build/msa_slice/views/msa_slice_TT.lib", fast = "build/msa_slice/views/msa_slice_FF.lib" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch ahead of the reg_clk segment at the end of scan chain 7, which the scan plan places between the two clock domains"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
