@@ -986,6 +986,7 @@ module msa_tb;
     int          total;
     logic [15:0] unmapped [$];
     int          sessions [$];
+    int          aliases [$];
 
     start_run();
     host_gap_max = 3;
@@ -1056,6 +1057,26 @@ module msa_tb;
     drain();
     reg_check(desc_lo_addr(301));
     reg_check(desc_hi_addr(301));
+
+    // Every descriptor address bit, in every replica
+    // Sessions one bit away from a base are written after it, so an address bit
+    // that is stuck or ignored leaves the base holding a later descriptor.
+    for (int memory = 0; memory < 4; memory++) begin
+      aliases.push_back(256 * memory);
+      for (int b = 0; b < 8; b++)
+        aliases.push_back(256 * memory + (1 << b));
+    end
+    foreach (aliases[n])
+      configure(aliases[n], descriptor(1, 1, 0, {2'(n % 4), 10'(aliases[n])}), 65535, 4095);
+    host_wait();
+    foreach (aliases[n]) begin
+      reg_check(desc_lo_addr(aliases[n]));
+      reg_check(desc_hi_addr(aliases[n]));
+    end
+    for (int p = 0; p < 4; p++)
+      foreach (aliases[n])
+        send(p, n % 2, aliases[n], 64 + n);
+    drain();
 
     // Descriptor commit in mid-traffic: each pipe switches once and never
     // shows a half-written descriptor
