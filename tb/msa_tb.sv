@@ -1169,6 +1169,15 @@ module msa_tb;
       send(2, 0, 410, 100 + n);
     drain();
 
+    // The same intervals in the second counter file, with sessions taking turns
+    for (int j = 0; j < 6; j++)
+      configure(900 + 8 * j, descriptor(1, intervals[j], 0, (j % 4) << 10 | (48 + j)), 65535, 4095);
+    host_wait();
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < 96; n++)
+        send(p, (n % 6) % 2, 900 + 8 * (n % 6), 200 + n);
+    drain();
+
     // Same session on both lanes of one slice: the merge order picks which are sampled
     sampling_pool[411] = 1;
     base = accepted_session[411];
@@ -1214,6 +1223,13 @@ module msa_tb;
     if (accepted_session[412] - base != 3)
       fail($sformatf("session 412 gave %0d copies after the interval fell to 10, expected 3",
                      accepted_session[412] - base));
+
+    // A count past bit 14, each step taken from the forward path
+    configure(601, descriptor(1, 16390, 0, 12'h40D), 65535, 4095);
+    host_wait();
+    for (int n = 0; n < 16390; n++)
+      send(2, 0, 601, 64);
+    drain(40000);
     check_counters();
   endtask
 
