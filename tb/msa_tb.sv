@@ -205,6 +205,8 @@ module msa_tb;
   int  latency_worst = 0;
   bit  latency_track = 0;
   int  unsure_count = 0;          // verdicts that the model could not predict
+  int  watch_session = -1;        // session whose pipe order is recorded
+  int  watch_pipes [$];
   bit  unsure_allowed = 0;
 
   function automatic int stream_key(int port, logic [63:0] word);
@@ -271,6 +273,8 @@ module msa_tb;
     key = stream_key(port, word);
     accepted_total++;
     accepted_session[word[61:52]]++;
+    if (int'(word[61:52]) == watch_session)
+      watch_pipes.push_back(int'(word[63:62]));
     if (sampling_pool[word[61:52]]) begin
       model.lane_count[word[63:62]][word[0]][1]++;
       if (word[1])
@@ -1597,6 +1601,38 @@ module msa_tb;
     drain();
     check_drops(7);
     reg_check(budget_addr(7));
+
+    // Round robin between the pipes at every bank
+    // All four pipes hold copies of one session while the ports are blocked, so
+    // once they open, any four copies in a row come from four different pipes.
+    for (int bank = 0; bank < 8; bank++) begin
+      session = 720 + bank;
+      configure(session, descriptor(1, 1, 0, (bank % 4) << 10 | (32 + bank)), 65535, 4095);
+      host_wait();
+      watch_session = session;
+      watch_pipes.delete();
+      enq_mode = 2;
+      for (int p = 0; p < 4; p++)
+        for (int n = 0; n < 8; n++)
+          send(p, 0, session, 64 + n, cycle + 10);
+      core_wait(200);
+      enq_mode = 0;
+      drain();
+      if (watch_pipes.size() != 32)
+        fail($sformatf("bank %0d passed %0d of 32 copies", bank, watch_pipes.size()));
+      for (int n = 1; n < watch_pipes.size(); n++) begin
+        bit repeated;
+        repeated = 0;
+        for (int m = (n > 3) ? n - 3 : 0; m < n; m++)
+          repeated |= watch_pipes[m] == watch_pipes[n];
+        if (repeated) begin
+          fail($sformatf("bank %0d took pipe %0d twice in four copies, at copy %0d",
+                         bank, watch_pipes[n], n));
+          break;
+        end
+      end
+    end
+    watch_session = -1;
 
     // Drop count saturates
     configure(45, descriptor(1, 1, 0, 12'h02D), 0, 0);
