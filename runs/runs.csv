@@ -33,3 +33,4 @@ place-top-7,2026-12-24,msa_top,3_place,151.7,0.0,30.2,,,5671,38177,re-placed aga
 cts-top-2,2026-12-24,msa_top,4_cts,108.1,0.0,13.3,,,5827,39778,the top's own tree from the stock builder; tap on the clock port; 1 delay buffer ahead of the H; port buffers restored
 grt-top-3,2026-12-24,msa_top,5_1_grt,105.5,0.0,15.3,1,,6471,48526,one edge one track over adjusted capacity with free tracks
 final-top-3,2026-12-24,msa_top,6_final,114.1,0.0,10.2,,0,6471,48526,extracted; filled; GDS with the four routed slices
+signoff-top-02,2026-12-24,msa_top,signoff,127.5,0.0,7.9,,0,6471,48526,SIGNOFF OPEN; open: rtl (netlist older than the RTL) structure (lockup latch) power and ir (locked fakeram macro power) mutants
