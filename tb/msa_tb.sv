@@ -1655,6 +1655,7 @@ module msa_tb;
     int placed_min;
     int placed_max;
     int id;
+    int next_visit;
 
     reg_locked = 1;
     start_run();
@@ -1711,6 +1712,23 @@ module msa_tb;
       check_drops(8 * words[i] + 5);
     $display("budget writes placed %0d to %0d cycles before the refill visit, %0d trials",
              placed_min, placed_max, trials);
+
+    // Every bank stops the refill at the burst limit
+    for (int bank = 0; bank < 8; bank++)
+      configure(480 + bank, descriptor(1, 1, 0, (bank % 4) << 10 | (16 + bank)), 100, 100);
+    host_wait();
+    next_visit = sweep_visit(60, cycle + 40);
+    while (cycle < next_visit + 20)
+      @(posedge core_clk);
+    for (int bank = 0; bank < 8; bank++) begin
+      model.refill(480 + bank);
+      model.hold_refill(480 + bank, 1);
+      send(bank % 4, bank / 4, 480 + bank, 1600, cycle + 2);
+      send(bank % 4, bank / 4, 480 + bank, 1600, cycle + 2);
+    end
+    drain();
+    for (int bank = 0; bank < 8; bank++)
+      check_drops(480 + bank);
   endtask
 
   task automatic run_test(string name);
