@@ -536,7 +536,7 @@ The specification's estimates are corrected to the measured sizes below. Nothing
      - 74,416 cells
      - 93,503 cells and 32 macros
 
-The corrected planned size is 14,000 cells for the slice, 38,000 of its own for the top and 94,000 for the whole design. The slice falls short of its estimate because its FIFO entries hold the 48 request bits that the MSA reads rather than all 96. The top exceeds its estimate mainly through the eight banks' pipeline registers (entry, payload and forward registers of four stages) and their four-entry output FIFOs. Clock tree and repair after placement will add more, as the run records show.
+After the clock tree and routing (runs signoff-slice-02 and final-top-3) the slice holds 14,610 cells and the top 48,526 of its own, of which about 5,500 are buffers that repair on global routes put on nets across the slices and about 3,400 are hold buffers. The whole design then holds 106,966 placed cells and 32 macros. The corrected planned size is 14,600 cells for the slice, 48,500 of its own for the top and 107,000 for the whole design. The slice falls short of its estimate because its FIFO entries hold the 48 request bits that the MSA reads rather than all 96. The top exceeds its estimate mainly through the eight banks' pipeline registers (entry, payload and forward registers of four stages) and their four-entry output FIFOs. Clock tree and repair after placement will add more, as the run records show.
 
 Targets
 -------
@@ -578,4 +578,19 @@ Targets
 RTL freeze
 ----------
 
-The freeze has not been declared yet. At the freeze we confirm ``LANE_FIFO_DEPTH`` from the first synthesis, fix the slice, spine and die outlines from the first placement and add the outline to the sign-off limits. Until then the figures in this note that are marked as estimates stand as such.
+The RTL is frozen at commit 41a0eaa. At the freeze the lane FIFO depth is 20, and the outlines are those of the first routed layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size
+     - Area
+   * - slice die
+     - 82.944 x 95.040 um (core 81.216 x 92.880 um)
+     - 7,883 um²
+   * - top die
+     - 247.968 x 205.200 um (1.21:1)
+     - 50,883 um²
+
+The slice's utilization by the plan's definition is 52.5% at the floorplan. A later RTL change needs a reason from a report, a review or a failing test, and gets the same review as the plan.
