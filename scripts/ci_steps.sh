@@ -5,8 +5,8 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
 steps=(
-  "lock-bench-slice|signoff run signoff/msa_slice.toml --only lock,design,bench,mutants --out build/ci/signoff_slice"
-  "lock-bench-top|signoff run signoff/msa_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top"
+  "lock-bench-slice|signoff run signoff/msa_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_slice"
+  "lock-bench-top|signoff run signoff/msa_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top"
   "bench-with-assertions|make sim"
   "four-state-bench|make sim-poppy"
   "random-start-resets|make sim-random"
