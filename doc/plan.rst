@@ -348,7 +348,7 @@ The lane FIFO's clock gate takes its enable from the lane's ``valid`` in the sam
 Floorplan
 ---------
 
-The die is a wide rectangle of about 1.2:1. The first estimate was 265 x 220 um. The first placement (place-top-6) gives 247.968 x 205.200 um (1.21:1) with slices of 82.944 x 95.040 um, and this outline is fixed at RTL freeze. Slices sit 2 x 2, slices 0 (north) and 1 in the west column and slices 2 (north) and 3 in the east column, each slice next to its pipe's pins. Slices 2 and 3 are mirrored about the y axis, so that their lane pins face the east die edge and their copy and configuration pins face the spine, as those of slices 0 and 1 do. The channel between the north and south slice of a column is at most 12 um, and the first floorplan sets it to 10.8 um to keep the slices on the row grid. A strip 6 um wide along the west and east die edges holds the top's port buffers for the lanes.
+The die is a wide rectangle of about 1.2:1. The first estimate was 265 x 220 um. The layout of the frozen RTL gives 247.104 x 205.200 um (1.20:1) with slices of 82.944 x 95.040 um, and this outline is fixed at RTL freeze. Slices sit 2 x 2, slices 0 (north) and 1 in the west column and slices 2 (north) and 3 in the east column, each slice next to its pipe's pins. Slices 2 and 3 are mirrored about the y axis, so that their lane pins face the east die edge and their copy and configuration pins face the spine, as those of slices 0 and 1 do. The channel between the north and south slice of a column is at most 12 um, and the first floorplan sets it to 10.8 um to keep the slices on the row grid. A strip 6 um wide along the west and east die edges holds the top's port buffers for the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -590,7 +590,7 @@ The RTL is frozen at commit 41a0eaa. At the freeze the lane FIFO depth is 20, an
      - 82.944 x 95.040 um (core 81.216 x 92.880 um)
      - 7,883 um²
    * - top die
-     - 247.968 x 205.200 um (1.21:1)
-     - 50,883 um²
+     - 247.104 x 205.200 um (1.20:1)
+     - 50,706 um²
 
 The slice's utilization by the plan's definition is 52.5% at the floorplan. A later RTL change needs a reason from a report, a review or a failing test, and gets the same review as the plan.
