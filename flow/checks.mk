@@ -4,13 +4,12 @@ CHECK_ENV   := SIMULATE='$(SIMULATE)' SIM_THREADS='$(SIM_THREADS)' SIM_NETLIST='
 STA         ?= sta
 
 # FINAL NETLISTS AND PARASITICS
-# Netlists from the layout's final stage, parasitics as sign-off extracts them
-# for each level and corner.
+# As sign-off writes them for each level.
 SIGNOFF_OUT   ?= $(BUILD)/signoff
 SLICE_FINAL   ?= $(SIGNOFF_OUT)/msa_slice
 TOP_FINAL     ?= $(SIGNOFF_OUT)/msa_top
-SLICE_FINAL_V ?= $(BUILD)/msa_slice/layout/6_final.v
-TOP_FINAL_V   ?= $(BUILD)/msa_top/layout/6_final.v
+SLICE_FINAL_V ?= $(SLICE_FINAL)/layout/final.v
+TOP_FINAL_V   ?= $(TOP_FINAL)/layout/final.v
 SLICES        := u_slice0 u_slice1 u_slice2 u_slice3
 
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
@@ -70,7 +69,7 @@ check-power-ratio: $(CELL_MODELS) $(KIT)/cells.txt
 	  POWER_TB=msa_tb POWER_PLUSARGS="+test=workload +period_ns=1.25" POWER_SCOPE=msa_tb/dut \
 	  POWER_SIM_OPTIONS="$(call sim_random_start,1,msa_top)" \
 	  POWER_LIBS=$(KIT)/lib_TT.list POWER_TOP=msa_top POWER_NETLISTS="$(TOP_FINAL_V) $(SLICE_FINAL_V)" \
-	  POWER_SPEF=$(TOP_FINAL)/layout/TT.spef POWER_BLOCKS="$(SLICES)" POWER_BLOCK_SPEF=$(SLICE_FINAL)/layout/TT.spef \
+	  POWER_SPEF=$(TOP_FINAL)/parasitics/TT.spef POWER_BLOCKS="$(SLICES)" POWER_BLOCK_SPEF=$(SLICE_FINAL)/parasitics/TT.spef \
 	  POWER_SDC=constraints/msa_top_func.sdc bash scripts/check_power_ratio.sh $(CHECKS)/power
 
 # The synthesized netlists give an early estimate without wires.
@@ -101,7 +100,7 @@ mode_of   = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 
 flat-%: checks-force $(KIT)/cells.txt
-	@$(call flat_session,$(CHECKS)/flat/$*,$(call mode_of,$*),$(call corner_of,$*),$(KIT)/lib_$(call corner_of,$*).list,msa_top,$(TOP_FINAL_V) $(SLICE_FINAL_V),$(TOP_FINAL)/layout/$(call corner_of,$*).spef,$(SLICES),$(SLICE_FINAL)/layout/$(call corner_of,$*).spef,constraints/msa_top_$(call mode_of,$*).sdc,$(if $(filter func,$(call mode_of,$*)),core_clk,none))
+	@$(call flat_session,$(CHECKS)/flat/$*,$(call mode_of,$*),$(call corner_of,$*),$(KIT)/lib_$(call corner_of,$*).list,msa_top,$(TOP_FINAL_V) $(SLICE_FINAL_V),$(TOP_FINAL)/parasitics/$(call corner_of,$*).spef,$(SLICES),$(SLICE_FINAL)/parasitics/$(call corner_of,$*).spef,constraints/msa_top_$(call mode_of,$*).sdc,$(if $(filter func,$(call mode_of,$*)),core_clk,none))
 
 .PHONY: check-skew check-flat-timing
 check-skew: flat-func_SS flat-func_FF

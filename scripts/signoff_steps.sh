@@ -10,7 +10,7 @@ steps=(
   "signoff-slice|signoff run signoff/msa_slice.toml"
   "layout-top|make finish-top"
   "signoff-top|signoff run signoff/msa_top.toml"
-  "slvt-final|tclsh scripts/slvt_count.tcl build/msa_slice/layout/6_final.v build/msa_top/layout/6_final.v"
+  "slvt-final|tclsh scripts/slvt_count.tcl build/signoff/msa_slice/layout/final.v build/signoff/msa_top/layout/final.v"
   "floorplan-top|make check-floorplan-top"
   "four-state-reset-final|make check-xprop-final"
   "scan-shift|make check-scan"
