@@ -34,3 +34,4 @@ cts-top-2,2026-12-24,msa_top,4_cts,108.1,0.0,13.3,,,5827,39778,the top's own tre
 grt-top-3,2026-12-24,msa_top,5_1_grt,105.5,0.0,15.3,1,,6471,48526,one edge one track over adjusted capacity with free tracks
 final-top-3,2026-12-24,msa_top,6_final,114.1,0.0,10.2,,0,6471,48526,extracted; filled; GDS with the four routed slices
 signoff-top-02,2026-12-24,msa_top,signoff,127.5,0.0,7.9,,0,6471,48526,SIGNOFF OPEN; open: rtl (netlist older than the RTL) structure (lockup latch) power and ir (locked fakeram macro power) mutants
+ir-top-01,2026-12-24,msa_top,ir,,,,,,,,own IR check of the top fails; the analysis collapsed (VDD 751 mV; VSS 764 mV; 735 mV at 1% power) and gives no drop against 1.9%
