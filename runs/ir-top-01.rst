@@ -63,7 +63,12 @@ places lie in the spine between the slices, around the register files.
 As a cross-check outside the check, the analysis's own VDD netlist was solved
 by hand as a linear grid, each sink drawing P/0.7 V from the power table (all
 49,121 sinks matched, 0.308 A in all). With the analysis's own collapsed
-sinks, that solver reproduced its worst node within 3 mV.
+sinks, that solver reproduced its worst node within 3 mV. With the linear
+sinks, its lowest VDD node settled at 0.666 V after 20,000 iterations, about
+34 mV or 4.8% of the supply, and moved by less than 0.2 mV over the last
+10,000. The place of that node was not printed, VSS was not solved, and the
+solve is no part of the check. It still puts the top's VDD drop at about
+2.5 times its share.
 
 Failing inputs
 --------------
