@@ -120,5 +120,26 @@ proc load_flat_design {libs copy_dir netlists top top_spef blocks block_spef rep
   if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
     error "no annotation count in $report"
   }
-  return $unannotated
+
+  # A driver whose net reaches no load (a full adder's unused carry, say) has
+  # no wire to extract, so only loaded drivers count as missing parasitics.
+  set loaded 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      incr loaded
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    set ports [get_ports -quiet -of_objects [get_nets -of_objects $pin]]
+    if {[llength $loads] || [llength $ports]} {
+      incr loaded
+    }
+  }
+  set channel [open $report a]
+  puts $channel "Of these, $loaded drive a load."
+  close $channel
+  return $loaded
 }

@@ -6,24 +6,30 @@ The pipe slice (`msa_slice`, four 256x64 SRAMs and two 128x64 register files) is
 
 ![Placed top: four slices 2 x 2, the spine with the eight bank register files](doc/images/msa_top_placed.png)
 
-**The design is not signed off.** Both levels are placed; clock trees, routing and the sign-off runs are in progress, and every open item stands in `signoff/pending`.
+**The design is not signed off.** The slice passes the sign-off command (SIGNOFF PASS, run signoff-slice-02). The top is routed and passes every timing, layout, deck and equivalence check, but stays open: its mutant score is 83% against 85%, and the command's power and IR checks cannot run at the top (see `signoff/pending`, where each open item stands with its figure and cause). The RTL is frozen at commit 41a0eaa.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Setup at SS, func, 5% OCV, 35 ps uncertainty | >= 0 ps | slice +120.6 ps, top +118.5 ps, placed with ideal clocks | place-slice-3, place-top-6, 0e256cb |
-| Hold at SS and FF | >= 0 ps | not yet measured with a clock tree | |
-| SLVT instances | 0 | 0 in both synthesized netlists and the placed slice | synth-01, 0e256cb |
-| Copies per 1,000 cycles at full load | >= 2,000 | 2,000 | bench test=workload, 803a9f3 |
-| Request to enqueue, uncontended | <= 12 cycles | 10 | bench test=latency, 803a9f3 |
-| Idle standard-cell power against full load | <= 15% | 9.9%, an estimate on the synthesized netlist without tree or parasitics | check-power-ratio-synth |
-| core_clk skew across the hierarchy | <= 100 ps | not yet measured | |
-| Static IR drop | 0.6% slice, 1.9% top | not yet measured | |
-| Slice utilization at the floorplan | 52% | 52.5% (52.4% placed) | place-slice-3 |
-| Cells, slice / whole design | 24,000 / 112,000 planned | 13,918 / 93,503 placed (corrected plan, see `runs/synth-01.rst`) | place-slice-3, place-top-6 |
+Figures at SS are from the sign-off command's runs signoff-slice-02 (slice) and signoff-top-03 (top, on the frozen RTL of commit 41a0eaa), unless a project check is named.
 
-Figures come from the runs in `runs/runs.csv`, whose records in `runs/` give the reports' lines.
+| Target | Limit | Slice | Top |
+|---|---|---|---|
+| Setup at SS, func and shift, 5% OCV, 35 ps uncertainty | >= 0 ps | +108.1 ps | +146.7 ps |
+| Hold at SS, TT and FF | >= 0 ps | +11.4 ps (FF) | +3.0 ps |
+| Setup and hold flat across the hierarchy | >= 0 ps | | see `runs/signoff-top-03.rst` (check-flat-timing) |
+| SLVT instances | 0 | 0 | 0 |
+| core_clk skew across the hierarchy | <= 100 ps | 18.6 ps within the slice | 67.5 ps at SS, 43.2 ps at FF over all 19,373 flops (check-skew) |
+| Static IR drop | 0.6% slice, 1.9% top | 0.50% | not measured by the command (tool fault); project check check-ir-top, see `runs/ir-top-01.rst` |
+| Idle standard-cell power against full load | <= 15% | | 9.9%, an estimate on the synthesized netlist (check-power-ratio-synth) |
+| Copies per 1,000 cycles at full load | >= 2,000 | | 2,000 (bench test=workload) |
+| Request to enqueue, uncontended | <= 12 cycles | | 10 (bench test=latency) |
+| DRC, LVS, router markers | 0 | 0, pass, 0 | 0, pass, 0 |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 99.4%, 98.5% |
+| Mutants caught, all and control | >= 85%, 70% | 87%, 100% | 83%, 85% |
+| Slice utilization at the floorplan | 52% | 52.5% | |
+| Placed cells | 24,000 slice, 112,000 in all, planned | 14,610 | 49,109 own, 107,549 in all with four slices |
+
+The run table is `runs/runs.csv`, and the records in `runs/` give the reports' lines behind each figure.
 
 ## Layout of the repository
 
