@@ -6,7 +6,7 @@ The pipe slice (`msa_slice`, four 256x64 SRAMs and two 128x64 register files) is
 
 ![Placed top: four slices 2 x 2, the spine with the eight bank register files](doc/images/msa_top_placed.png)
 
-**The design is not signed off.** The slice passes the sign-off command (SIGNOFF PASS, run signoff-slice-02). The top is routed and passes every timing, layout, deck and equivalence check, but stays open: its mutant score is 83% against 85%, and the command's power and IR checks cannot run at the top (see `signoff/pending`, where each open item stands with its figure and cause). The RTL is frozen at commit 41a0eaa.
+**The design is not signed off.** The slice passes the sign-off command (SIGNOFF PASS, run signoff-slice-02). The top is routed and passes every timing, layout, deck and equivalence check, but stays open: its mutant score is 83% against 85%, the command's power and IR checks cannot run at the top, and the project's own IR check of the top fails (see `signoff/pending`, where each open item stands with its figure and cause). The RTL is frozen at commit 41a0eaa.
 
 ## Targets and results
 
@@ -16,10 +16,10 @@ Figures at SS are from the sign-off command's runs signoff-slice-02 (slice) and 
 |---|---|---|---|
 | Setup at SS, func and shift, 5% OCV, 35 ps uncertainty | >= 0 ps | +108.1 ps | +146.7 ps |
 | Hold at SS, TT and FF | >= 0 ps | +11.4 ps (FF) | +3.0 ps |
-| Setup and hold flat across the hierarchy | >= 0 ps | | see `runs/signoff-top-03.rst` (check-flat-timing) |
+| Setup and hold flat across the hierarchy, func and shift, SS and FF | >= 0 ps | | setup +135.3 ps, hold +10.7 ps (check-flat-timing) |
 | SLVT instances | 0 | 0 | 0 |
 | core_clk skew across the hierarchy | <= 100 ps | 18.6 ps within the slice | 67.5 ps at SS, 43.2 ps at FF over all 19,373 flops (check-skew) |
-| Static IR drop | 0.6% slice, 1.9% top | 0.50% | not measured by the command (tool fault); project check check-ir-top, see `runs/ir-top-01.rst` |
+| Static IR drop | 0.6% slice, 1.9% top | 0.50% | missed: the command cannot run at the top (tool fault), and the project check check-ir-top fails; a fixed-current solve of the top grid gives about 4.8% (`runs/ir-top-01.rst`) |
 | Idle standard-cell power against full load | <= 15% | | 9.9%, an estimate on the synthesized netlist (check-power-ratio-synth) |
 | Copies per 1,000 cycles at full load | >= 2,000 | | 2,000 (bench test=workload) |
 | Request to enqueue, uncontended | <= 12 cycles | | 10 (bench test=latency) |
