@@ -36,3 +36,4 @@ final-top-3,2026-12-24,msa_top,6_final,114.1,0.0,10.2,,0,6471,48526,extracted; f
 signoff-top-02,2026-12-24,msa_top,signoff,127.5,0.0,7.9,,0,6471,48526,SIGNOFF OPEN; open: rtl (netlist older than the RTL) structure (lockup latch) power and ir (locked fakeram macro power) mutants
 ir-top-01,2026-12-24,msa_top,ir,,,,,,,,own IR check of the top fails; the analysis collapsed (VDD 751 mV; VSS 764 mV; 735 mV at 1% power) and gives no drop against 1.9%
 signoff-top-03,2026-12-24,msa_top,signoff,146.7,0.0,3.0,,0,6509.7,49109,SIGNOFF FAIL on a stale pending row only; open: mutants (83%), power and ir (the command stops on the locked fakeram power)
+release-01,2026-12-24,both,signoff,146.7,0.0,3.0,,0,,107549,clean rebuild of ac3f030: slice SIGNOFF PASS; top SIGNOFF OPEN on mutants, power and ir
