@@ -6,6 +6,7 @@ SYNTH_SCRIPT    := tools/synth.tcl
 # EQUIVALENCE
 EQUIV           := eqcheck
 EQUIV_TEMPLATE  := tools/eqcheck/job.yaml
+EQUIV_PLACED_TEMPLATE := tools/eqcheck/placed.yaml
 EQUIV_WALL_S    := 3600
 
 # PLACE AND ROUTE
@@ -29,3 +30,20 @@ SIM_ONE_THREAD  := --threads 1
 # Random two-state start of one module; its own assertions hold only after
 # reset, so they are dropped in these trials and the bench's checks remain.
 sim_random_start_no_assert = $(call sim_random_start,$(1),$(2)) --two-state-no-assert
+
+# EQUIVALENCE JOB
+# The checker runs in the real folder, with its inputs one folder below.
+# Where the reference holds an x (a lane FIFO read past its last entry, for
+# one), the netlist may take any value there. With two clocks the guard
+# against new pulses on clocks and resets is off, so the crossings rest on the
+# sign-off crossing check alone.
+# $(call equivalence_job,top,folder holding in/,clocks,control rule,template,findings)
+define equivalence_job
+	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(3)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" -e "s|@CONTROL_RULE@|$(4)|" \
+	  -e "s|@IGNORED@|$(subst $(space),$(comma) ,$(foreach cell,$(TAP_CELLS),'$(cell)'))|" \
+	  -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(6) && echo dont_care || echo free)|" \
+	  -e "s|@LIBERTY@|$$(while read -r file; do printf "'%s', " "$$(realpath $$file)"; done < $(KIT)/lib_SS.list | sed 's/, $$//')|" \
+	  $(5) > $(2)/job.yaml
+	cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; \
+	  tail -n 3 equiv.out; echo "equivalence of $(1): exit $$status"; exit $$status
+endef
