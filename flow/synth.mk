@@ -57,25 +57,9 @@ synth-depths: $(foreach depth,$(SLICE_DEPTHS),$(SLICE_SYNTH)/depth_$(depth)/synt
 	done
 
 # EQUIVALENCE
-# The checker runs in the real folder, with its inputs one folder below.
-# Where the reference holds an x (a lane FIFO read past its last entry, for
-# one), the netlist may take any value there. With two clocks the guard
-# against new pulses on clocks and resets is off, so the crossings rest on the
-# sign-off crossing check alone.
-# $(call equivalence_job,top,folder holding in/,clocks,control rule,template,findings)
 comma := ,
 space := $(subst ,, )
 TAP_CELLS := $(foreach flavour,L R SRAM,TAPCELL_ASAP7_75t_$(flavour) TAPCELL_WITH_FILLER_ASAP7_75t_$(flavour))
-
-define equivalence_job
-	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(3)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" -e "s|@CONTROL_RULE@|$(4)|" \
-	  -e "s|@IGNORED@|$(subst $(space),$(comma) ,$(foreach cell,$(TAP_CELLS),'$(cell)'))|" \
-	  -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(6) && echo dont_care || echo free)|" \
-	  -e "s|@LIBERTY@|$$(while read -r file; do printf "'%s', " "$$(realpath $$file)"; done < $(KIT)/lib_SS.list | sed 's/, $$//')|" \
-	  $(5) > $(2)/job.yaml
-	cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; \
-	  tail -n 3 equiv.out; echo "equivalence of $(1): exit $$status"; exit $$status
-endef
 
 # $(call equivalence,top,synthesis folder,clocks,control rule)
 define equivalence
@@ -127,7 +111,7 @@ equiv-slice-placed: $(SLICE_PLACED).odb $(SLICE_SYNTH)/synth.v
 	  > $(PLACED_EQUIV)/reference.log 2>&1 || { tail -n 20 $(PLACED_EQUIV)/reference.log; exit 1; }
 	tclsh scripts/drop_outputs.tcl $(SLICE_PLACED).v $(PLACED_EQUIV)/in/netlist.v scan_out
 	cp -r $(SLICE_SYNTH)/stages $(PLACED_EQUIV)/in/
-	$(call equivalence_job,msa_slice,$(PLACED_EQUIV),'core_clk',on,tools/eqcheck/placed.yaml,$(PLACED_EQUIV)/in/reference.v.findings)
+	$(call equivalence_job,msa_slice,$(PLACED_EQUIV),'core_clk',on,$(EQUIV_PLACED_TEMPLATE),$(PLACED_EQUIV)/in/reference.v.findings)
 
 # SLVT COUNT
 .PHONY: slvt
