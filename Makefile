@@ -18,11 +18,11 @@ include flow/ir.mk
 BENCH_FILES := $(filter-out +%,$(shell sed -e 's/\#.*//' tb/msa_tb.f 2>/dev/null))
 BENCH_TESTS := $(shell sed -n 's/.*"+test=\([a-z_0-9]*\).*/\1/p' designs/msa_top.json)
 
-.PHONY: help sim sim-poppy sim-random lint ci signoff early clean-build
+.PHONY: help sim sim-four-state sim-random lint ci signoff early clean-build
 
 help:
 	@echo "make sim          every bench run in Verilator"
-	@echo "make sim-poppy    every bench run in the four-state simulator"
+	@echo "make sim-four-state    every bench run in the four-state simulator"
 	@echo "make synth        synthesis of both levels"
 	@echo "make place        layout of both levels through placement"
 	@echo "make ci           what CI runs"
@@ -39,10 +39,10 @@ sim: $(BUILD)/tb/verilator/Vmsa_tb
 	  status=$$?; if [ $$status -eq 0 ] && grep -v '^- ' $(BUILD)/tb/verilator/$$t.log | tail -n 1 | grep -qx 'BENCH PASS'; then echo "pass $$t"; else echo "FAIL $$t"; fail=1; fi; \
 	done; exit $$fail
 
-sim-poppy:
-	@mkdir -p $(BUILD)/tb/poppy; fail=0; for t in $(BENCH_TESTS); do \
-	  $(SIMULATE) -f tb/msa_tb.f --top msa_tb --seed 1 $(SIM_THREADS) +test=$$t +period_ns=1.25 > $(BUILD)/tb/poppy/$$t.log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ] && tail -n 1 $(BUILD)/tb/poppy/$$t.log | grep -qx 'BENCH PASS'; then echo "pass $$t"; else echo "FAIL $$t"; fail=1; fi; \
+sim-four-state:
+	@mkdir -p $(BUILD)/tb/four_state; fail=0; for t in $(BENCH_TESTS); do \
+	  $(SIMULATE) -f tb/msa_tb.f --top msa_tb --seed 1 $(SIM_THREADS) +test=$$t +period_ns=1.25 > $(BUILD)/tb/four_state/$$t.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -n 1 $(BUILD)/tb/four_state/$$t.log | grep -qx 'BENCH PASS'; then echo "pass $$t"; else echo "FAIL $$t"; fail=1; fi; \
 	done; exit $$fail
 
 # Reset runs from random start states of the whole design. The RTL's own

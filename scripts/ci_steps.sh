@@ -8,7 +8,7 @@ steps=(
   "lock-bench-slice|signoff run signoff/msa_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_slice"
   "lock-bench-top|signoff run signoff/msa_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top"
   "bench-with-assertions|make sim"
-  "four-state-bench|make sim-poppy"
+  "four-state-bench|make sim-four-state"
   "random-start-resets|make sim-random"
   "four-state-reset|make check-xprop"
   "place-slice|make ci-place-slice"
