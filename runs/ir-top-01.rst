@@ -95,3 +95,14 @@ figures can be compared. Compared with it, this check:
   at its nearest grid node, with no bump or package resistance;
 * judges neither current density nor the M8 and M9 via arrays beyond their
   cut resistance.
+
+Withdrawn
+---------
+
+Once the top's limits named only the macros placed at the top, the sign-off
+command ran its own power and IR checks there, so the project's stand-in
+(``check-ir-top``, ``flow/ir.mk``, ``scripts/check_ir_top.tcl`` and the bad
+inputs in ``tests/cases/ir/``) was withdrawn, because the project writes no
+copy of a check that the command makes. On the same layout the command gave
+5.12% on VDD (35.8 mV) and 4.61% on VSS (32.2 mV), both at the centre of
+u_slice0, which agrees with the fixed-current solve above (run ir-top-02).

@@ -17,7 +17,6 @@ steps=(
   "power-ratio|make check-power-ratio"
   "skew|make check-skew"
   "flat-timing|make check-flat-timing"
-  "ir-top|make check-ir-top"
   "handoff|make handoff"
 )
 

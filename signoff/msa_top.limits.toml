@@ -52,7 +52,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [power]
-macro_mw = { fakeram_256x64 = 3.0, fakeregfile_128x64 = 2.0 }
+macro_mw = { fakeregfile_128x64 = 2.0 }
 
 [[goal]]
 figure = "bench_copies_per_kcycle"
@@ -61,3 +61,7 @@ min = 2000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 50706
