@@ -39,10 +39,13 @@ set rail_layers        {M1 M2}
 set strap_m5           {0.12 0.072 5.4 0.300}    ;# width spacing pitch offset
 set strap_m6           {0.288 0.096 5.4 0.513}
 set strap_m7           {0.544 0.544 10.8 2.0}
-set strap_m8           {1.6 10.9 25.0 4.0}
-set strap_m9           {1.6 10.9 25.0 4.0}
-set bump_pitch         50.0             ;# feed points of one rail on M9, um
-set bump_spread        16.0             ;# pad width over which each feed point is spread, um
+set strap_m8           {1.6 1.1 5.4 1.0}
+set strap_m9           {1.8 1.2 6.0 6.102}    ;# VDD 1.8 um east of the west slices' centre line
+set slice_strap_m7_centre {0.544 0.656 2.4 39.672 2}   ;# VSS, VDD, VSS, VDD 1.2 um apart about the centre
+set slice_strap_m7     {0.544 0.656 10.8 3.072}
+set slice_strap_m8     {1.6 1.0 5.4 0.485}     ;# a pair over each pair of M6 pins
+set bump_pitch         50.0             ;# largest step between bumps of one rail, um
+set bump_spread        16.0             ;# pad width, um
 
 # ROUTING
 set routing_layers     M1-M7
