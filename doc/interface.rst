@@ -253,6 +253,13 @@ Each session has one bank entry in bank session[2:0], word session[9:3]. The ent
 
 Copies of one session from different pipes meet in one bank and are judged in the order in which they win the bank's round-robin input arbiter. Copies that pass leave through one enqueue port in that order. Copies of different sessions, or of one session whose requests came from different lanes, have no order at the enqueue port beyond this rule.
 
+Refill sweep timing
+~~~~~~~~~~~~~~~~~~~
+
+The sweep follows a fixed schedule from the end of init, which the lanes show. Let r be the first cycle after a core reset in which lane ``ready`` is high. All eight lanes rise in that cycle. Word k of every bank is visited in cycle r + 2 + 8 x k, and each visit repeats every 1,024 cycles. The sweep keeps its cycle, so a copy that would reach its bank in a visit cycle waits one cycle and is judged after the refill.
+
+A request taken in cycle h reaches its bank in cycle h + 5, or in cycle h + 6 when h + 5 is a visit cycle, provided that nothing else delays it. That holds when its slice has no earlier request still waiting to issue, takes no other request in cycle h - 1 or h, and holds a copy credit, and when its bank has no register operation pending and no other copy arriving in the same cycle. The copy of such a request is judged after the visit in cycle v when h + 5 >= v, and before it otherwise.
+
 Enqueue handshake
 -----------------
 
