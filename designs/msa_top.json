@@ -57,7 +57,8 @@
       "+test=reg_reset",
       "+test=both_reset",
       "+test=bank",
-      "+test=budget_refill"
+      "+test=budget_refill",
+      "+test=sweep"
     ]
   },
   "spec": "doc/plan.rst",

@@ -92,12 +92,17 @@ package msa_model_pkg;
     bit          credit_unknown [SESSIONS];
     bit          refill_held [SESSIONS];   // bench guarantees no sweep visit
 
+    // SWEEP SCHEDULE
+    int          sweep_start;                  // word 0's first visit after init
+    int          refilled_until [SESSIONS];    // visits up to this cycle applied
+
     // FRONT END
     logic [31:0] staging;
 
     function new();
       staging = '0;
       reset_core();
+      start_sweep(0);
     endfunction
 
     // RESETS
@@ -231,6 +236,44 @@ package msa_model_pkg;
 
     function void hold_refill(int session, bit hold);
       refill_held[session] = hold;
+    endfunction
+
+    // Word 0 is visited two cycles after lane ready first rises, word k eight
+    // cycles later per word, and the whole sweep again every 1,024 cycles.
+    function void start_sweep(int ready_cycle);
+      sweep_start = ready_cycle + 2;
+      for (int s = 0; s < SESSIONS; s++)
+        refilled_until[s] = sweep_start - 1;
+    endfunction
+
+    function int visit_cycle(int word, int after);
+      int visit;
+      visit = sweep_start + 8 * word;
+      if (after > visit)
+        visit += 1024 * ((after - visit + 1023) / 1024);
+      return visit;
+    endfunction
+
+    function bit is_visit(int cycle);
+      return cycle >= sweep_start && (cycle - sweep_start) % 8 == 0;
+    endfunction
+
+    // Bank cycle of a copy whose request was taken in the given cycle, with its
+    // slice and bank otherwise idle. The sweep keeps its own cycle.
+    function int bank_cycle(int handshake);
+      return is_visit(handshake + 5) ? handshake + 6 : handshake + 5;
+    endfunction
+
+    // Every visit of the session's word before the given cycle
+    function void refill_until(int session, int cycle);
+      int visit;
+      visit = visit_cycle(session / 8, refilled_until[session] + 1);
+      while (visit < cycle) begin
+        refill(session);
+        visit += 1024;
+      end
+      if (cycle - 1 > refilled_until[session])
+        refilled_until[session] = cycle - 1;
     endfunction
 
     function bit drops_known(int session);

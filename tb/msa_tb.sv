@@ -168,6 +168,7 @@ module msa_tb;
   int  feed_length_min = 64;
   int  feed_length_max = 1500;
   bit  sampling_pool [SESSIONS];  // session whose sampled requests depend on merge order
+  bit  sweep_tracked [SESSIONS];  // copies judged against the model's sweep schedule
   bit  commit_window [SESSIONS];  // lookups may see either descriptor
   logic [63:0] commit_old [SESSIONS];
   logic [63:0] commit_new [SESSIONS];
@@ -239,6 +240,8 @@ module msa_tb;
     session = int'(word[95:86]);
     handshakes[index]++;
     last_handshake[index] = cycle;
+    if (sweep_tracked[session])
+      model.refill_until(session, model.bank_cycle(cycle));
     if (sampling_pool[session]) begin
       outcome = model.copy_of(pipe, lane, word);
       model.lane_count[pipe][lane][0]++;
@@ -363,6 +366,7 @@ module msa_tb;
     for (int s = 0; s < SESSIONS; s++) begin
       accepted_session[s] = 0;
       sampling_pool[s] = 0;
+      sweep_tracked[s] = 0;
     end
   end
 
@@ -402,6 +406,7 @@ module msa_tb;
     if (ready_pending && cycle > core_rise && lane_ready[0] === 1'b1) begin
       ready_rise = cycle;
       ready_pending = 0;
+      model.start_sweep(cycle);
     end
 
     // LANES
@@ -838,9 +843,8 @@ module msa_tb;
     return ((value + step - 1) / step) * step;
   endfunction
 
-  // Sweep visit of a word, counted from the end of init as the lanes show it.
-  // The exact slot is not visible at the ports, so the cases that need it
-  // scan a window of cycles around this estimate.
+  // One cycle ahead of the model's visit of a word. The cases that use it
+  // scan a window of cycles around it.
   function automatic int sweep_visit(int word, int after);
     int visit;
     visit = ready_rise + 1 + 8 * word;
@@ -1731,6 +1735,45 @@ module msa_tb;
       check_drops(480 + bank);
   endtask
 
+  // REFILL SWEEP SCHEDULE
+  // Burst equal to rate lets every visit fill the bucket, whatever the credit
+  // before it. With the credit spent, each pipe sends one copy that reaches
+  // the bank a few cycles before or after the visit of the session's word.
+  task automatic test_sweep();
+    int sessions [16];
+    int offsets [3][4];
+    int first;
+
+    start_run();
+    offsets = '{'{-3, -1, 0, 2}, '{-2, -1, 1, 3}, '{-4, -3, 1, 2}};
+    for (int j = 0; j < 16; j++) begin
+      sessions[j] = 8 * (20 + j) + j % 8;
+      configure(sessions[j], descriptor(1, 1, 0, ((j % 4) << 10) | j), 64, 64);
+      sweep_tracked[sessions[j]] = 1;
+      model.hold_refill(sessions[j], 1);
+    end
+    host_wait();
+
+    // Offsets are bank cycles from the visit: 0 meets the sweep slot and
+    // waits one cycle, so it sees the refill
+    for (int round = 0; round < 3; round++) begin
+      int passed;
+      passed = accepted_total;
+      first = model.visit_cycle(20, cycle + 400);
+      for (int j = 0; j < 16; j++)
+        send(j % 4, 0, sessions[j], 1024, first + 8 * j - 300);
+      for (int j = 0; j < 16; j++)
+        for (int p = 0; p < 4; p++)
+          send(p, 1, sessions[j], 1024, first + 8 * j - 5 + offsets[round][(p + j) % 4]);
+      drain();
+      $display("sweep round %0d: visits from cycle %0d, %0d of 80 copies passed", round, first,
+               accepted_total - passed);
+    end
+    for (int j = 0; j < 16; j++)
+      check_drops(sessions[j]);
+    check_counters();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":      test_workload();
@@ -1743,6 +1786,7 @@ module msa_tb;
       "both_reset":    test_both_reset();
       "bank":          test_bank();
       "budget_refill": test_budget_refill();
+      "sweep":         test_sweep();
       default:         fail({"unknown test ", name});
     endcase
   endtask
