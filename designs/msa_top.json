@@ -58,6 +58,7 @@
       "+test=both_reset",
       "+test=bank",
       "+test=budget_refill",
+      "+test=reset_clear",
       "+test=sweep"
     ]
   },

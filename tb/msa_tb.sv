@@ -1735,6 +1735,75 @@ module msa_tb;
       check_drops(480 + bank);
   endtask
 
+  // WHAT A CORE RESET CLEARS
+  task automatic test_reset_clear();
+    logic [63:0] word;
+    int waited;
+    int visit;
+
+    start_run();
+    configure(530, descriptor(1, 1, 0, 'hC12), 65535, 4095);
+    word = descriptor(1, 1, 0, 'h813);
+    void'(post(1, budget_addr(540), budget_word(65535, 4095)));
+    void'(post(1, desc_lo_addr(540), word[31:0]));
+    void'(post(1, desc_hi_addr(540), word[63:32]));
+    host_wait();
+    for (int i = 0; i < 8; i++)
+      send(i / 2, i % 2, 540, 100 + i);
+    drain();
+
+    // Commit as the last command before the reset, and a copy stalled on port 3
+    // No replica may replay the commit after init, and the stalled copy is lost.
+    enq_mode = 2;
+    send(1, 0, 530, 200);
+    waited = 0;
+    while (enq_valid[3] !== 1'b1 && waited < 100) begin
+      core_wait(1);
+      waited++;
+    end
+    if (enq_valid[3] !== 1'b1)
+      fail("enq3 never offered its copy");
+    core_wait(20);
+    core_reset(16);
+    wait_ready();
+    enq_mode = 0;
+    core_wait(50);
+
+    // Session 540 is disabled in every replica after init
+    reg_check(desc_lo_addr(540));
+    reg_check(desc_hi_addr(540));
+    reg_write_word(budget_addr(540), budget_word(65535, 4095));
+    for (int i = 0; i < 8; i++)
+      send(i / 2, i % 2, 540, 200 + i);
+    drain();
+    check_counters();
+
+    // Budget write that waits through a reset and init
+    // Its word is visited a few cycles after the write takes effect, and the
+    // copies then spend the credit that both left.
+    release_command.push_back('{id: host_next_id++, write: 1, address: budget_addr(9),
+                                data: budget_word(100, 10), check: 1});
+    core_reset(16);
+    wait_ready();
+    host_wait();
+    reg_check(budget_addr(9));
+    word = descriptor(1, 1, 0, 'h809);
+    reg_write_word(desc_lo_addr(9), word[31:0]);
+    reg_write_word(desc_hi_addr(9), word[63:32]);
+    sweep_tracked[9] = 1;
+    model.hold_refill(9, 1);
+    visit = model.visit_cycle(1, cycle + 20);
+    send(0, 0, 9, 800, visit + 10);
+    send(1, 0, 9, 800, visit + 20);
+    send(2, 0, 9, 160, visit + 30);
+    send(3, 1, 9, 160, visit + 1050);
+    send(0, 1, 9, 1, visit + 1060);
+    drain();
+    check_drops(9);
+    reg_check(budget_addr(9));
+    check_counters();
+  endtask
+
   // REFILL SWEEP SCHEDULE
   // Burst equal to rate lets every visit fill the bucket, whatever the credit
   // before it. With the credit spent, each pipe sends one copy that reaches
@@ -1786,6 +1855,7 @@ module msa_tb;
       "both_reset":    test_both_reset();
       "bank":          test_bank();
       "budget_refill": test_budget_refill();
+      "reset_clear":   test_reset_clear();
       "sweep":         test_sweep();
       default:         fail({"unknown test ", name});
     endcase
