@@ -447,11 +447,34 @@ Routing and power
 
 Slices route on M1 to M6, and the top on M1 to M7. M8 and M9 carry only power.
 
-The slice grid has row rails on M1 and M2, vertical straps on M5 and horizontal straps on M6. The M5 straps also join the macros' supply pins, which are on M4. The M6 straps are the slice's supply pins. The top has the same rails and M5 and M6 straps in the spine and strips, and vertical M7 straps over the whole die that join the slices' M6 straps. An M8 and M9 mesh lies over the M7 straps.
+The slice grid has row rails on M1 and M2, vertical straps on M5 and horizontal straps on M6. The M5 straps also join the macros' supply pins, which are on M4. The M6 straps are the slice's supply pins, 18 pairs 5.4 um apart. The top has the same rails and M5 and M6 straps in the spine and strips, vertical M7 straps (0.544 um every 10.8 um) over the spine and strips, and an M8 and M9 mesh over the whole die (1.6 um every 5.4 um on M8, 1.8 um every 6.0 um on M9, for each rail). Over each slice its own grid replaces the top's M7 and M8. It has two M7 straps of each rail within 1.8 um of the slice's centre line, the 10.8 um straps elsewhere, and an M8 pair over each pair of supply pins. The M9 lattice puts a VDD strap 1.8 um east of the west slices' centre line, which leaves a strap of each rail within 1.8 um of every slice's centre line.
 
-The mesh is fed at modelled bump sites on M9, at most 50 um apart for each rail. The sites of each rail lie on a 50 um pitch in x and y, with VDD and VSS sites offset from each other. Each site is spread over 16 um of the M9 strap under its bump, because a point source would show a drop at the feed that the real bump does not have.
+The mesh is fed at modelled bump sites on M9. VDD and VSS bumps alternate on a checkerboard of 24.71 x 22.80 um over the whole die, 45 for each rail, so that bumps of one rail are at most 49.4 um apart in x and 45.6 um in y. Each bump is fed on every M9 strap of its rail under its 16 um pad, at five points along each strap, because a point source would show a drop at the feed that the real bump does not have.
 
-The static IR budget is 2.5% per rail, 15.75 mV at 0.63 V. It is shared as 0.6% (3.8 mV) in the slice and 1.9% (12.0 mV) at the top, because the two drops add on the way from a bump to a slice cell, and the top carries the whole die's current through M9 while the drop inside a slice is small. For the IR analysis each 256x64 SRAM draws 3.0 mW and each 128x64 register file 2.0 mW at full rate. That is 16 mW in each slice and 16 mW in the banks, 80 mW in all, about 127 mA at 0.63 V. The standard cells' power comes from the activity of the sustained workload run.
+IR budget
+~~~~~~~~~
+
+The static IR budget is 2.5% per rail. It is shared as 0.6% in the slice and 1.9% at the top, because the two drops add on the way from a bump to a slice cell, and the top carries the whole die's current through M9 while the drop inside a slice is small. The analysis runs at the typical corner (0.7 V), where 1.9% is 13.3 mV. For it each 256x64 SRAM draws 3.0 mW and each 128x64 register file 2.0 mW at full rate, on top of Liberty's figures. The standard cells' power comes from the activity of the sustained workload run. The top then draws 215.5 mW, 0.31 A, of which each slice takes 55.3 mA (run ir-top-03).
+
+The analysis draws a slice's current at the middle of each of its M6 supply pins, and the pin is 0.288 um wide, 1.32 ohm/um at 0.38 ohm/sq. In the grid of the first full pass the nearest M7 strap stood 3.0 um from that point, and that segment alone took about 11 mV. We share the 13.3 mV as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Share
+     - Derivation
+   * - bumps and the M8 and M9 mesh
+     - 3 mV
+     - 6.8 mA a bump into a cell of 1,127 um² (radius 18.9 um) from a pad of radius 8 um. The mesh sheet is 0.401 x 5.4 / 1.6 = 1.35 ohm/sq on M8 and 1.34 on M9, so the drop is 6.8 mA x 1.35 / 2 pi x (ln(18.9 / 8) - 0.41) = 0.7 mV. The 25 um mesh of 1.6 um straps (6.27 ohm/sq, 15.4 mA a bump) gave 12.3 mV by the same sum.
+   * - M8 and M7 over a slice, into its pins
+     - 6 mV
+     - 3.1 mA into each pin, fed at 0.6 and 1.8 um from its middle, then every 10.8 um. With about 0.5 ohm for each V6 array, the pin's paths sum to about 1.5 S, and the M7 from the M8 pair to the pin adds about 0.4 ohm. That is about 1.1 ohm, 3.4 mV, with about 0.5 mV in the slice's M8.
+   * - spine cells, M7 down to the rails
+     - 6 mV
+     - The slice's own run gives 0.50% for the same M1 to M6 grid fed at its M6 straps. M7 straps every 10.8 um meet M8 every 5.4 um, which adds under 1 mV.
+
+The two paths do not add, so each of them stays within 13.3 mV with about 4 mV to spare. The strap widths are near the deck's limits: M7 at most 0.64 um wide, and M8 and M9 under 2 um with 1 um of spacing. The measured drop is in runs ir-top-02 (before) and ir-top-03 (after).
 
 Clock tree
 ----------
