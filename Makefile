@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # SIMULATION
 BENCH_FILES := $(filter-out +%,$(shell sed -e 's/\#.*//' tb/msa_tb.f 2>/dev/null))

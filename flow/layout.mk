@@ -199,37 +199,3 @@ $(BUILD)/%/layout/6_final.gds: $(BUILD)/%/layout/6_final.def $(BUILD)/%/layout/k
 	$(if $(filter msa_slice,$*),klayout -zz -rd gds=$@ -r flow/gds_pins.py >> $(BUILD)/$*/layout/logs/6_final_gds.log 2>&1 || { rm -f $@; exit 1; })
 
 $(BUILD)/msa_top/layout/6_final.gds: $(BUILD)/msa_slice/layout/6_final.gds
-
-# HAND-OFF
-# Both levels' GDS, netlist, parasitics and constraints, the slice views, and
-# views of the top written like the slice's: one corner per session, from
-# constraints without the driving cell.
-HANDOFF      := $(BUILD)/handoff
-TOP_VIEWS    := $(HANDOFF)/msa_top/views
-HANDOFF_LEVEL_FILES := 6_final.gds 6_final.v 6_final.spef 6_final.def
-
-.PHONY: handoff
-
-$(TOP_VIEWS)/msa_top_func.sdc: constraints/msa_top_func.sdc constraints/msa_top_common.sdc
-	@mkdir -p $(TOP_VIEWS)
-	for file in $^; do grep -v '^[[:space:]]*set_driving_cell' $$file > $(TOP_VIEWS)/$$(basename $$file); done
-
-$(TOP_VIEWS)/msa_top_%.lib: $(BUILD)/msa_top/layout/6_final.odb $(BUILD)/msa_top/layout/6_final.spef \
-    $(TOP_VIEWS)/msa_top_func.sdc flow/views_routed.tcl flow/load.tcl
-	@mkdir -p $(TOP_VIEWS)/logs
-	@echo "views msa_top $*"
-	@$(call layout_env,msa_top,$*,$<) SDC_FILE=$(TOP_VIEWS)/msa_top_func.sdc VIEW_CORNER=$* VIEWS_DIR=$(TOP_VIEWS) \
-	  SPEF_FILE=$(BUILD)/msa_top/layout/6_final.spef \
-	  REPORTS_DIR=$(TOP_VIEWS)/reports_$* $(PNR) flow/views_routed.tcl > $(TOP_VIEWS)/logs/$*.log 2>&1 \
-	  || { tail -n 20 $(TOP_VIEWS)/logs/$*.log; rm -f $@; exit 1; }
-
-handoff: views-slice $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/msa_top_$(corner).lib) \
-    $(foreach level,msa_slice msa_top,$(foreach file,$(HANDOFF_LEVEL_FILES),$(BUILD)/$(level)/layout/$(file)))
-	@mkdir -p $(HANDOFF)/msa_slice $(HANDOFF)/msa_top
-	for level in msa_slice msa_top; do \
-	  for file in $(HANDOFF_LEVEL_FILES); do cp $(BUILD)/$$level/layout/$$file $(HANDOFF)/$$level/$${file/6_final/$$level}; done; \
-	  cp constraints/$${level}_*.sdc $(HANDOFF)/$$level/; \
-	done
-	cp $(SLICE_VIEWS)/msa_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/msa_slice_$(corner).lib) $(HANDOFF)/msa_slice/
-	cp $(TOP_VIEWS)/msa_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/msa_top_$(corner).lib) $(HANDOFF)/msa_top/
-	cd $(HANDOFF) && find msa_slice msa_top -maxdepth 1 -type f | sort | xargs sha256sum > SHA256SUMS
