@@ -1,7 +1,123 @@
 MSA integration notes
 =====================
 
-The MSA is delivered as one hard block, ``msa_top``, which contains the four placed pipe slices. It connects to the four packet pipes on its west and east edges, to the queue manager on its south edge and to the register host on its north edge. These notes give what the chip team needs to drive it. Port lists, the register map and the outcomes where requests meet are in *MSA interface*, and the implementation is in *MSA plan*.
+The MSA is delivered as one hard block, ``msa_top``, which contains four placed copies of the pipe slice ``msa_slice``. It connects to the four packet pipes on its west and east edges, to the queue manager on its south edge and to the register host on its north edge. These notes give what the chip team needs to place and drive it. Port lists, the register map and the outcomes where requests meet are in *MSA interface*, and the implementation is in *MSA plan*.
+
+The block is not yet signed off. The slice passes the sign-off command in run signoff-slice-02. The top's run signoff-top-03 passes every timing, layout, deck and equivalence check, but it stays open on its mutant score and on its power and IR checks, and the open items stand in the sign-off configuration's pending list.
+
+The figures come from those two runs unless the text names another source, such as a report of the hand-off. Each figure is given once. A figure marked *(estimate)* rests on the typical corner alone, or on the single Liberty view of the memories (``fakeram_256x64`` in the slices and ``fakeregfile_128x64`` in the banks have one view for every corner, which the constraints derate by 10% each way).
+
+Outline and pins
+----------------
+
+The block is a rectangle of 247.104 x 205.200 um (50,706 um²) with its origin at the south-west corner. The four slices of 82.944 x 95.040 um sit 2 x 2, slices 0 (north) and 1 in the west column and slices 2 (north) and 3 in the east column. Slices 2 and 3 are mirrored about the y axis. The spine between the columns holds the eight bank register files.
+
+Signal pins lie on all four edges. Positions count from the south end of the west and east edges and from the west end of the north and south edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span, um
+     - Order
+   * - west
+     - M4
+     - 392
+     - 4.140 to 201.036
+     - pipe 1 lane 1, pipe 1 lane 0, pipe 0 lane 1, pipe 0 lane 0, from the south
+   * - east
+     - M4
+     - 392
+     - 4.140 to 201.036
+     - pipe 3 lane 1, pipe 3 lane 0, pipe 2 lane 1, pipe 2 lane 0, from the south
+   * - south
+     - M5
+     - 264
+     - 105.324 to 146.412
+     - the four enqueue ports interleaved, with every ``enq<q>_valid`` and ``enq<q>_ready`` in the east 4 um
+   * - north
+     - M5
+     - 104
+     - 93.516 to 146.124
+     - ``scan_in`` at the west end, then the register port interleaved with ``reg_clk`` (115.884), ``scan_out``, ``core_clk`` (123.564), ``scan_en`` and ``reg_rst_n``, and ``core_rst_n`` at the east end
+
+Each lane takes one unbroken run of 98 pins, its ``ready`` and ``valid`` side by side inside the run. The data bits of a lane, and the bits of the north and south interfaces, are not in bit order, because the pin placer ordered them by their wiring within each edge's region. The least pin pitch is 0.096 um on every edge. The pin list of the hand-off gives every pin with its layer, edge and position.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use in the block
+   * - M1
+     - cell rails and the cells' own pins
+   * - M2
+     - cell rails and signal wires
+   * - M3 to M7
+     - signal and clock wires (clock on M4 to M7), supply straps on M5 to M7
+   * - M4, M5
+     - also the signal pins (M4 west and east, M5 north and south)
+   * - M8, M9
+     - supply mesh only, with the supply pins on M9
+   * - Pad
+     - not used
+
+No signal is routed above M7. The abstract obstructs M1 to M9 over the whole outline, so the parent routes nothing across the block. The parent reaches the block only at its signal pins and feeds the supplies from the bump layer onto the M9 supply pins.
+
+Power grid
+----------
+
+The top's grid was reworked after run signoff-top-03 (commit 54f20bb), and the block is delivered with the new grid. At the block edge it has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Strap width, um
+     - Pitch of each rail, um
+     - Notes
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - over the spine and the strips. Over each slice, two straps of each rail lie within 1.8 um of the slice's centre line, with straps every 10.8 um elsewhere, and join its M6 supply pins.
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - VDD and VSS alternate, 1.1 um apart. Over each slice, a pair lies over each pair of its M6 supply pins.
+   * - M9
+     - vertical
+     - 1.8
+     - 6.0
+     - VDD and VSS alternate, 1.2 um apart, over the full height (2.151 to 203.049 um). These 41 VDD and 40 VSS straps are the block's supply pins. The first VDD strap starts at x = 2.096 um and the first VSS strap at x = 6.066 um.
+
+The IR analysis assumed VDD and VSS bumps alternating on a checkerboard of 24.71 x 22.80 um over the whole die, 45 for each rail, so that bumps of one rail are at most 49.4 um apart in x and 45.6 um in y. Each bump feeds every M9 strap of its rail under its 16 um pad. The drops below hold only for bumps at least as dense.
+
+The static drop is held to 2.5% of the supply on each rail, shared between the slice and the top because the two drops add on the way from a bump to a slice cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the supply
+     - Measured drop, worst rail
+     - Run
+   * - slice
+     - 0.6%
+     - 0.50%, 3.5 mV at TT (estimate)
+     - signoff-slice-02
+   * - top
+     - 1.9%
+     - **to be filled: the drop on the reworked grid**
+     -
+
+Each drop is taken at the workload's power at TT, with 3.0 mW added to each 256x64 SRAM and 2.0 mW to each 128x64 register file over its Liberty power. The power figures are in the power report of the hand-off.
 
 Clocks
 ------
@@ -19,12 +135,157 @@ Clocks
      - 100 MHz (10 ns), asynchronous to ``core_clk``
      - 100 MHz from the same tester clock as ``core_clk``
 
-Both clock pins are on the north edge, ``core_clk`` at its centre. The block's constraints carry 35 ps of setup and 10 ps of hold uncertainty on both clocks. The insertion delay from each clock pin to the registers is in the Liberty views, and the chip's tree should balance ``core_clk`` against it. Both clocks must run while a reset is applied, because both resets are synchronous.
+``core_clk`` runs down the spine from its pin and reaches the four slice clock pins through an H, and the top's own registers through a tree tapped from the trunk. ``reg_clk`` has a small tree of its own in the register front end. The insertion delay from each clock pin to the register clock pins was measured on the final netlists of the top and the four slices with their extracted parasitics, as runs signoff-top-03 and signoff-slice-02 wrote them, with the sign-off derates removed (hand-off clock report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Clock pins
+     - Min, ps
+     - Mean, ps
+     - Max, ps
+   * - ``core_clk``
+     - SS
+     - 7,889 flops of the top
+     - 371.8
+     - 397.8
+     - 419.2
+   * - ``core_clk``
+     - SS
+     - 11,452 flops of the slices
+     - 398.3
+     - 418.0
+     - 448.2
+   * - ``core_clk``
+     - SS
+     - 32 memory clock pins (estimate)
+     - 415.0
+     - 436.9
+     - 459.2
+   * - ``core_clk``
+     - FF
+     - 7,889 flops of the top
+     - 196.3
+     - 211.2
+     - 223.8
+   * - ``core_clk``
+     - FF
+     - 11,452 flops of the slices
+     - 212.3
+     - 225.0
+     - 239.2
+   * - ``core_clk``
+     - FF
+     - 32 memory clock pins (estimate)
+     - 217.3
+     - 232.8
+     - 246.5
+   * - ``reg_clk``
+     - SS
+     - 138 flops of the register front end
+     - 77.8
+     - 82.2
+     - 86.8
+   * - ``reg_clk``
+     - FF
+     - 138 flops of the register front end
+     - 41.4
+     - 43.7
+     - 45.9
+
+Min is the least early arrival over the registers of a row, mean the mean of each register's early and late arrival, and max the largest late arrival. The late arrivals of ``core_clk`` at all flops of the hierarchy spread over 53.3 ps at SS and 33.9 ps at FF. The project's skew check, which counts the 5% derates as well, finds 67.5 ps at SS and 43.2 ps at FF over all 19,373 clock pins of ``core_clk`` on the layout of signoff-top-03, against the limit of 100 ps.
+
+The Liberty views carry the insertion delay as clock tree path arcs of each clock pin. The parent must provide at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``core_clk``
+     - ``reg_clk``
+   * - Period
+     - 1.25 ns in ``func``, 10 ns in ``shift``
+     - 10 ns in both modes
+   * - Waveform
+     - rising edge at 0, 50% duty cycle
+     - rising edge at 0, 50% duty cycle
+   * - Drive assumed in sign-off
+     - ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_R``
+   * - Pin capacitance, SS view
+     - 10.9 fF
+     - 2.7 fF
+   * - Jitter and skew that the block's own paths allow for
+     - 35 ps setup, 10 ps hold
+     - 35 ps setup, 10 ps hold
+   * - Relation to the other clock
+     - asynchronous in ``func``, from the same tester clock in ``shift``
+     - asynchronous in ``func``, from the same tester clock in ``shift``
+
+The chip's tree should balance ``core_clk`` at the pin against the block's insertion delay, so that the block's registers and those of the pipes and the queue manager see the same edge. Both clocks must run while a reset is applied, because both resets are synchronous.
+
+Port timing
+-----------
+
+Every budget is an external delay counted from the mean arrival of its clock at the top's own registers, not from the clock edge at the pin. Sign-off measures that mean arrival as 398.4 ps at SS, 278.9 ps at TT and 211.4 ps at FF for ``core_clk``, and as 82.4 ps, 57.8 ps and 43.8 ps for ``reg_clk`` (signoff-top-03). An input with a budget of 625 ps must therefore be stable at its pin 398.4 + 625 = 1,023 ps after the ``core_clk`` edge at the pin at SS. An output with a budget of 500 ps is settled at its pin 500 ps before the next mean arrival, which leaves those 500 ps to the parent. Every minimum delay is 0, so an input may change from the mean arrival on and an output changes no earlier than the mean arrival. The hand-off constraints name the register that stands for the mean arrival of each clock, within 0.2 ps of the mean at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``pipe<p>_lane<l>_valid``, ``pipe<p>_lane<l>_data``
+     - input
+     - ``core_clk``
+     - 625 ps
+     - 625 ps
+   * - ``pipe<p>_lane<l>_ready``
+     - output
+     - ``core_clk``
+     - 625 ps
+     - 625 ps
+   * - ``enq<q>_valid``, ``enq<q>_data``
+     - output
+     - ``core_clk``
+     - 500 ps
+     - 500 ps
+   * - ``enq<q>_ready``
+     - input
+     - ``core_clk``
+     - 500 ps
+     - 500 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - input
+     - ``reg_clk``
+     - 4 ns
+     - 4 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - output
+     - ``reg_clk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_in``, ``scan_out``
+     - input, output
+     - ``core_clk``, ``scan_out[7]`` on ``reg_clk``
+     - 625 ps
+     - 1 ns
+   * - ``core_rst_n``, ``reg_rst_n``
+     - input
+     - none
+     - at most 1.25 ns from the pin to the first synchronizer stage
+     - at most 1.25 ns from the pin to the first synchronizer stage
+
+Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every output to drive 5 fF, in both modes. The Liberty views are written without the driving cell, so the parent's own drivers and loads count in its timing. All outputs come from flops. Each input passes one buffer before it reaches a slice or a flop. Note that ``enq<q>_ready`` advances the enqueue port's output register in the same cycle and must be settled within its budget. Lane ``ready`` does not depend on lane ``valid``. In ``func`` nothing samples the scan ports, and their budget only keeps the chain ends timed.
 
 Resets
 ------
 
-``core_rst_n`` and ``reg_rst_n`` are active low. Each passes through a two-flop synchronizer in its domain, and the chip may assert and release them without regard to the clock edge. Each must be held low for at least its minimum length with its clock running:
+``core_rst_n`` and ``reg_rst_n`` are active low. Each passes through a two-flop synchronizer in its own domain, so the parent may assert and release them without regard to the clock edge. Either reset may be applied alone, and at power-up they may be released in either order.
 
 .. list-table::
    :header-rows: 1
@@ -32,21 +293,24 @@ Resets
    * - Reset
      - Minimum length
      - What it clears
+     - Seen at the ports when applied alone
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - everything on ``core_clk``, after which all SRAM words are cleared by init
+     - everything on ``core_clk``, after which init clears every SRAM word
+     - Lane ``ready`` and ``enq<q>_valid`` are low from the reset until init is done. ``reg_ack`` stays low, except that a request whose operation had already completed may be acknowledged in the first ``reg_clk`` cycles of the reset with its result from before it. A request raised meanwhile waits and is performed after init. The descriptor staging register keeps its value.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - the register front end only, with the descriptor staging register
+     - the register front end, with the descriptor staging register
+     - ``reg_ack`` stays low. A request cut off by the reset may or may not take effect and never acknowledges a later request, so the host repeats it and restarts a descriptor from its low half. The lanes and the enqueue ports carry on undisturbed.
 
-Either reset may be applied alone, and at power-up they may be released in either order. A ``reg_rst_n`` alone does not disturb traffic. A request that it cuts off may or may not have taken effect, and the host should repeat it. A descriptor should be restarted from its low half, because the staging register is cleared. A ``core_rst_n`` alone leaves the staging register as it was.
+Each minimum length counts with the reset's own clock running.
 
 Reset and init sequence
 -----------------------
 
-After ``core_rst_n`` rises, the top leaves reset two cycles later and the slices four cycles later. The slices then clear their descriptor replicas and sampling counters, which takes 256 cycles, and the banks clear their entries meanwhile. About 265 ``core_clk`` cycles (330 ns) after ``core_rst_n`` rises, the lanes raise ``ready`` and the register port starts to serve requests. Until then lane ``ready`` and ``enq<q>_valid`` are low.
+After ``core_rst_n`` rises, the top leaves reset two cycles later and the slices four cycles later. The slices then clear their descriptor replicas and sampling counters, which takes 256 cycles, and the banks clear their entries meanwhile. About 265 ``core_clk`` cycles (330 ns) after ``core_rst_n`` rises, the lanes raise ``ready`` and the register port starts to serve requests.
 
-The host does not have to poll for the end of init. A register request raised during reset or init waits and is performed after init. The first acknowledgement therefore marks the end of init. A request whose operation had already completed when the core reset began may be acknowledged early in the reset with its result from before it.
+The host does not have to poll for the end of init. A register request raised during reset or init waits and is performed after init. The first acknowledgement after the reset's early one, if any, therefore marks the end of init.
 
 After a core reset all sessions are disabled and all budgets, counters and drop counts are zero. The host then programs the sessions again.
 
@@ -85,79 +349,107 @@ Each entry is refilled once every 1,024 ``core_clk`` cycles (1.28 us), so a rate
 
 ``LANE_COUNT[p][l][c]`` are 32-bit wrapping counters. A lane takes at most one request per cycle, and a counter can wrap after 2^32 cycles (5.4 s). The host reads them at least once in 5 s and takes differences modulo 2^32.
 
-Port timing
------------
-
-Budgets at the top pins, in ``func`` and kept in ``shift``, with the scan ports in ``shift`` only:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Direction
-     - Budget
-   * - ``pipe<p>_lane<l>_valid``, ``pipe<p>_lane<l>_data``
-     - input
-     - 625 ps input delay on ``core_clk``
-   * - ``pipe<p>_lane<l>_ready``
-     - output
-     - 625 ps output delay on ``core_clk``
-   * - ``enq<q>_valid``, ``enq<q>_data``
-     - output
-     - 500 ps output delay on ``core_clk``
-   * - ``enq<q>_ready``
-     - input
-     - 500 ps input delay on ``core_clk``
-   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - input
-     - 4 ns input delay on ``reg_clk``
-   * - ``reg_ack``, ``reg_rdata``
-     - output
-     - 4 ns output delay on ``reg_clk``
-   * - ``scan_in``, ``scan_out`` (``shift``)
-     - input, output
-     - 1 ns input and output delay, ``scan_out[7]`` on ``reg_clk`` and the others on ``core_clk``
-
-All ports are assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and to drive a load of 5 fF, in both modes. All outputs come from flops. Each input passes one buffer before it reaches a slice or a flop. Note that ``enq<q>_ready`` advances the enqueue port's output register in the same cycle and must be settled within its budget. Lane ``ready`` does not depend on lane ``valid``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-   * - west
-     - pipes 0 and 1
-   * - east
-     - pipes 2 and 3
-   * - south
-     - enqueue ports 0 to 3, west to east
-   * - north
-     - register port, clocks, resets, scan
-
 Scan
 ----
 
-The block has full mux-D scan with eight chains, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is 1 in shift and must be held at 0 in functional operation. It also forces all clock gates open. Both clocks are driven at 100 MHz from the same tester clock while shifting. Chain 7 ends with the ``reg_clk`` flops behind a lockup latch. The kit's scan flop has only an inverted output, and a chain delivers its input stream delayed by its length and inverted when it holds an odd number of scan flops. The length of each chain follows from the delivered netlist. The resets need not be held during shift.
+The block has full mux-D scan with eight chains, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is 1 in ``shift`` and must be held at 0 in functional operation. It also forces every clock gate open. Both clocks are driven at 100 MHz from the same tester clock while shifting, and the scan ports then have the 1 ns budgets of the port timing table. The resets need not be held during shift.
+
+Every chain runs from its ``scan_in`` pin through slices 0, 1, 3 and 2 and then through the top's own flops to its ``scan_out`` pin. The lengths below are traced on the final netlists by the project's scan shift check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops in each slice
+     - Flops of the top
+     - Scan flops in all
+     - Output
+   * - 0
+     - 358
+     - 1,003
+     - 2,435
+     - inverted
+   * - 1
+     - 358
+     - 1,004
+     - 2,436
+     - not inverted
+   * - 2
+     - 358
+     - 1,003
+     - 2,435
+     - inverted
+   * - 3
+     - 358
+     - 1,004
+     - 2,436
+     - not inverted
+   * - 4
+     - 357
+     - 1,003
+     - 2,431
+     - inverted
+   * - 5
+     - 358
+     - 1,003
+     - 2,435
+     - inverted
+   * - 6
+     - 358
+     - 1,004
+     - 2,436
+     - not inverted
+   * - 7
+     - 358
+     - 865 on ``core_clk``, then 138 on ``reg_clk``
+     - 2,435
+     - inverted
+
+The kit's scan flop has only an inverted output, so a chain delivers its input stream delayed by its length and inverted when it holds an odd number of scan flops. Chain 7 ends with the 138 ``reg_clk`` flops of the register front end. They sit behind a lockup latch (``scan_lockup_latch``, a ``DLLx1_ASAP7_75t_R`` on ``core_clk``), which is transparent while ``core_clk`` is low and holds the last ``core_clk`` flop's bit for half a cycle. The latch adds no shift cycle. No chain ends on the first stage of a synchronizer.
 
 Hand-off views
 --------------
+
+``make handoff`` writes the views of each level into its own folder, ``build/handoff/msa_top`` and ``build/handoff/msa_slice``, from the final routed databases and from what the sign-off runs wrote for them. It never reruns the layout. Its inputs check stops the hand-off when a layout, view or constraint file differs from the one that the sign-off run read, so a level that was rebuilt after its run cannot be shipped. The layout is not signed off until both runs pass, and the views carry the status given at the top of these notes.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
+     - Files
+     - Target
+   * - routed database
+     - ``LEVEL.odb``, ``LEVEL.def``
+     - ``handoff-layout``
    * - GDS
-     - the merged layout of ``msa_top`` with the four slices
+     - ``LEVEL.gds``. The top's GDS holds the four routed slices, and the GDS report confirms that its slice cell equals the slice's own GDS. The memories have no layout in the kit and stay empty cells, which the chip's own memory layout must fill.
+     - ``handoff-layout``
+   * - pin list
+     - ``msa_top_pins.txt``, every pin of the top with its layer, edge and position, and the supply straps
+     - ``handoff-layout``
    * - LEF
-     - the abstract of ``msa_top``: outline, pins with their layers, routing obstructions on M1 to M7, supply pins on M9
+     - ``LEVEL.lef``, the abstract with its pins, obstructions over the whole outline (M1 to M9 at the top, M1 to M6 in the slice) and supply pins (M9 at the top, M6 in the slice)
+     - ``views-slice`` for the slice, ``handoff-abstracts`` for the top
    * - Liberty
-     - one file per corner (slow SS at 0.63 V and 100 C, typical TT and fast FF), with each port's timing against its clock
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``, written from the routed layout with its parasitics, one corner in each session, from constraints without the driving cell. The slice's views are those that the top was built and signed off with.
+     - ``views-slice`` for the slice, ``handoff-abstracts`` for the top
    * - netlist
-     - the routed netlists of ``msa_top`` and ``msa_slice``, with scan
+     - ``LEVEL.v`` and ``LEVEL.pg.v`` with supply pins, as sign-off wrote them
+     - ``handoff-netlists``
    * - SPEF
-     - parasitics of both levels, per corner
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``, as sign-off extracted them
+     - ``handoff-netlists``
    * - SDC
-     - the constraints of the ``func`` and ``shift`` modes used for sign-off
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, each in one file, with the clocks propagated and the budgets counted from a named register. A second timer session must find every port's slack as the source constraints give it.
+     - ``handoff-constraints``
+   * - cell list
+     - ``cells.txt`` in ``build/handoff``, the trimmed cell list of the kit
+     - ``handoff-reports``
+   * - reports
+     - in ``build/handoff/reports``: the inputs check, the GDS merge, the SLVT count of every netlist, the constraints check, the clock insertion delays, the power report with the idle and full-load power and the figures of the sign-off power checks, and the build time of each view
+     - ``handoff-reports``, ``handoff``
+   * - manifest
+     - ``SHA256SUMS`` in ``build/handoff``, written last
+     - ``handoff``
 
-The Makefile builds all views from a clean checkout. The design is not signed off until the sign-off command passes at both levels, ``msa_slice`` and ``msa_top``, in one run, together with the project's own checks. Until then the open items stand in the sign-off configuration's pending list, and views built from the best routed database carry that status.
+``LEVEL`` is ``msa_top`` or ``msa_slice``. The slice's Liberty and LEF are written before the top's layout, and ``handoff-abstracts`` copies them. The power report takes the idle and full-load power from ``make check-power-ratio``, which simulates the whole workload on the final netlists, and the hand-off fails while that report is missing. ``make check-handoff-cases`` runs each check of the hand-off on a bad input, where it must fail.
