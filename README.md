@@ -62,3 +62,5 @@ Tools needed: the synthesis, layout, simulation and equivalence tools named in `
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's checks |
 
 The sign-off command is run as `signoff run signoff/msa_slice.toml`, then `signoff run signoff/msa_top.toml`. Only SIGNOFF PASS at both levels, with the project's own checks passing, signs the design off.
+
+`make handoff` builds the views that chip integration takes into `build/handoff`, from the final layouts and what the sign-off runs wrote for them, once `make check-power-ratio` has written its report. *MSA integration notes* (section Hand-off views) lists each view with its target. The hand-off never reruns the layout, and it stops when a layout differs from the one its sign-off run read. On the last run each corner of the top's Liberty, with its LEF at SS, took 6 to 7 s, each constraint file with its check 5 to 6 s for the slice and 16 to 19 s for the top, the clock insertion delays 98 s at SS and 101 s at FF, the GDS merge check 6 s, the SLVT count of the four netlists 6 s and the pin list 0.3 s. Each copied database, GDS, netlist and parasitics file took under 0.3 s, and the whole hand-off about 5 minutes on two threads. The slice's Liberty, which the hand-off copies from the slice's views, takes 3 to 4 s a corner to rebuild.
