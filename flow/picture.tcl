@@ -5,7 +5,8 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(DEF_FILE)
 
+set wires [info exists ::env(PICTURE_WIRES)]
 save_image -resolution $::env(IMAGE_RESOLUTION) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option [list Nets/Signal $wires] -display_option [list Nets/Clock $wires] \
   $::env(IMAGE_FILE)
