@@ -204,3 +204,13 @@ $(BUILD)/%/layout/6_final.gds: $(BUILD)/%/layout/6_final.def $(BUILD)/%/layout/k
 	$(if $(filter msa_slice,$*),klayout -zz -rd gds=$@ -r flow/gds_pins.py >> $(BUILD)/$*/layout/logs/6_final_gds.log 2>&1 || { rm -f $@; exit 1; })
 
 $(BUILD)/msa_top/layout/6_final.gds: $(BUILD)/msa_slice/layout/6_final.gds
+
+# BUMP SITES
+# The sign-off configuration carries the bump sites that the top's grid script
+# writes, and the two must agree.
+.PHONY: check-bump-sites check-bump-sites-bad
+check-bump-sites: $(BUILD)/msa_top/layout/1_1_floorplan.odb
+	python3 scripts/check_bump_sites.py $(BUILD)/msa_top/layout/power_sources.toml signoff/msa_top.toml
+
+check-bump-sites-bad: $(BUILD)/msa_top/layout/1_1_floorplan.odb
+	$(call expect_failure,bump-sites,python3 scripts/check_bump_sites.py $(BUILD)/msa_top/layout/power_sources.toml tests/cases/bumps/moved_site.toml,check-bump-sites VDD: FAIL)

@@ -9,6 +9,7 @@ steps=(
   "layout-slice|make finish-slice views-slice"
   "signoff-slice|signoff run signoff/msa_slice.toml"
   "layout-top|make finish-top"
+  "bump-sites|make check-bump-sites check-bump-sites-bad"
   "signoff-top|signoff run signoff/msa_top.toml"
   "slvt-final|tclsh scripts/slvt_count.tcl build/signoff/msa_slice/layout/final.v build/signoff/msa_top/layout/final.v"
   "floorplan-top|make check-floorplan-top"
