@@ -21,12 +21,12 @@ We harden the pipe slice once and place it four times, one for each pipe. The to
    * - slice
      - ``msa_slice``
      - 4
-     - 24,000 estimated, 11,000 to 12,500 counted bottom-up
+     - 24,000 estimated, 14,610 routed (run signoff-slice-02)
      - 4 x ``fakeram_256x64`` (descriptor replica), 2 x ``fakeregfile_128x64`` (sampling counters)
    * - top
      - ``msa_top``
      - 1
-     - 16,000 of its own, plus about 3,200 hold buffers and 1,152 port buffers
+     - 16,000 of its own estimated, 51,017 routed (run signoff-top-04)
      - 8 x ``fakeregfile_128x64`` (budget banks)
 
 A request takes this path:
@@ -559,7 +559,7 @@ The specification's estimates are corrected to the measured sizes below. Nothing
      - 74,416 cells
      - 93,503 cells and 32 macros
 
-After the clock tree and routing (runs signoff-slice-02 and final-top-3) the slice holds 14,610 cells and the top 48,526 of its own, of which about 5,500 are buffers that repair on global routes put on nets across the slices and about 3,400 are hold buffers. The whole design then holds 106,966 placed cells and 32 macros. The corrected planned size is 14,600 cells for the slice, 48,500 of its own for the top and 107,000 for the whole design. The slice falls short of its estimate because its FIFO entries hold the 48 request bits that the MSA reads rather than all 96. The top exceeds its estimate mainly through the eight banks' pipeline registers (entry, payload and forward registers of four stages) and their four-entry output FIFOs. Clock tree and repair after placement will add more, as the run records show.
+After the clock tree and routing (runs signoff-slice-02 and signoff-top-04) the slice holds 14,610 cells and the top 51,017 of its own. Repair on global routes adds most of the top's growth: about 6,000 buffers that the router puts on long spine nets as cures against crosstalk, and about 3,500 hold buffers, two thirds of them on scan shift paths (run top-repair-buffers). The whole design then holds 109,457 placed cells and 32 macros. The corrected planned size is 14,600 cells for the slice, 51,000 of its own for the top and 109,500 for the whole design. The slice falls short of its estimate because its FIFO entries hold the 48 request bits that the MSA reads rather than all 96. The top exceeds its estimate mainly through the eight banks' pipeline registers (entry, payload and forward registers of four stages), their four-entry output FIFOs and the repair buffers above. The locked limits give each level a cell ceiling of twice its estimate (48,000 and 32,000), which synthesized cells may exceed by half. It is a ceiling, not a planned size.
 
 Targets
 -------

@@ -22,9 +22,10 @@ free tracks, and the detailed router closed with no violation.
 The overflow column counts the gcell edges over their adjusted capacity
 after the repair on global routes.
 
-Repair on global route estimates adds about 5,500 buffers on nets that run
-over the slices and about 3,400 hold buffers, most of them on bank register
-file inputs, which need 50 ps of hold at every corner.
+Repair on global route estimates adds about 6,000 buffers and about 3,500
+hold buffers. The first are the router's cures against crosstalk on long
+nets in the spine, and the second mostly pad scan shift paths. Neither kind
+lies on nets that cross the slices (run top-repair-buffers).
 
 ======================  ==========  ==========  ==========  ==========  ==========  ============  ==========
 run                     WNS (ps)    TNS (ps)    hold (ps)   overflow    DRC         area (um2)    cells
