@@ -37,3 +37,9 @@ signoff-top-02,2026-12-24,msa_top,signoff,127.5,0.0,7.9,,0,6471,48526,SIGNOFF OP
 ir-top-01,2026-12-24,msa_top,ir,,,,,,,,own IR check of the top fails; the analysis collapsed (VDD 751 mV; VSS 764 mV; 735 mV at 1% power) and gives no drop against 1.9%
 signoff-top-03,2026-12-24,msa_top,signoff,146.7,0.0,3.0,,0,6509.7,49109,SIGNOFF FAIL on a stale pending row only; open: mutants (83%), power and ir (the command stops on the locked fakeram power)
 release-01,2026-12-24,both,signoff,146.7,0.0,3.0,,0,,107549,clean rebuild of ac3f030: slice SIGNOFF PASS; top SIGNOFF OPEN on mutants, power and ir
+ir-top-02,2026-12-24,msa_top,ir,,,,,,,,sign-off IR on the first grid: VDD 5.12% (35.8 mV) and VSS 4.61% at the slice centres against 1.9%
+ir-top-03,2026-12-24,msa_top,ir,,,,,,,,sign-off IR on the reworked grid: VDD 1.09% (7.66 mV) and VSS 1.02% at a bank register file
+top-repair-buffers,2026-12-24,msa_top,5_1_grt,118.8,0.0,15.1,,,,49109,repair on global routes: 5963 crosstalk-cure buffers on long spine nets and 3492 hold buffers; none on nets over the slices
+signoff-top-04,2026-12-24,msa_top,signoff,117.5,0.0,9.6,,0,6542.8,51017,reworked grid; layout and timing checks only; every one passes
+mut-top-02,2026-12-24,msa_top,mutants,,,,,,,,26 of 30 caught (86.7%) with the sweep and reset_clear bench runs; four survivors no port or register can see
+signoff-top-05,2026-12-24,msa_top,signoff,117.5,0.0,9.6,,0,6542.8,51017,SIGNOFF PASS with --record

@@ -23,15 +23,16 @@ msa_top,bench_idle_start_ns,6173
 msa_top,bench_latency_cycles,10
 msa_top,bench_load_end_ns,58798
 msa_top,bench_load_start_ns,8048
-msa_top,cell_area_um2,6509.74
+msa_top,cell_area_um2,6542.76
 msa_top,core_area_um2,49291.1
 msa_top,die_area_um2,50705.7
 msa_top,excepted_endpoints,548
 msa_top,exceptions,8
-msa_top,hold_slack_ns,0.003014
+msa_top,hold_slack_ns,0.009647
 msa_top,max_delays_ns,1.25
 msa_top,period_ns,1.25
-msa_top,setup_slack_ns,0.146699
+msa_top,power_mw,215.464
+msa_top,setup_slack_ns,0.117515
 msa_top,synth_cells,29434
 msa_top,timed_endpoints,35602
-msa_top,wire_length_um,383648
+msa_top,wire_length_um,383814
