@@ -30,6 +30,10 @@ SIM_ONE_THREAD  := --threads 1
 # Random two-state start of one module; its own assertions hold only after
 # reset, so they are dropped in these trials and the bench's checks remain.
 sim_random_start_no_assert = $(call sim_random_start,$(1),$(2)) --two-state-no-assert
+# Random two-state start in the fast form, with the module's delays and specify
+# blocks dropped. A whole workload on the final netlists then takes under a
+# minute, against about half an hour in the plain form.
+sim_random_start_untimed = $(call sim_random_start,$(1),$(2)) --two-state-fast --two-state-untimed
 
 # EQUIVALENCE JOB
 # The checker runs in the real folder, with its inputs one folder below.
