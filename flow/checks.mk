@@ -53,35 +53,35 @@ check-scan-placed: $(CELL_MODELS)
 	  $(BUILD)/msa_top/layout/3_place.v $(BUILD)/msa_slice/layout/3_place.v
 
 # IDLE AGAINST FULL-LOAD POWER
-# The workload runs on the final netlists from a random two-state start, as in
-# sign-off's own netlist runs, and power is taken at the typical corner, as
-# there. A four-state start is the reset check's concern.
+# The bench's RTL gives the idle and load windows. The workload then runs once
+# on the final netlists from a random two-state start, as in sign-off's own
+# netlist runs, and power is taken at the typical corner, as there. A
+# four-state start is the reset check's concern.
+# The netlist run drops the cell models' output delays. With them, the clock
+# crossings land otherwise and the windows come 10 ns later than the RTL's.
 POWER_BENCH     ?= rtl/common/msa_pkg.sv tb/msa_model.sv tb/msa_tb.sv
 POWER_LIMIT_PCT := 15
 
-# The simulator takes one thread, as the VCD cutter runs beside it.
+# The simulator takes one thread, as the VCD reader runs beside it.
 POWER_ENV = $(CHECK_ENV) SIM_THREADS='$(SIM_ONE_THREAD)' STA=$(STA) POWER_LIMIT_PCT=$(POWER_LIMIT_PCT)
+
+# $(call power_ratio,out folder,top netlist,slice netlist,top spef,slice spef)
+power_ratio = $(POWER_ENV) POWER_RTL_FILES="$(BENCH_FILES)" \
+  POWER_SIM_FILES="$(CELL_MODELS) tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv $(3) $(2) $(POWER_BENCH)" \
+  POWER_TB=msa_tb POWER_PLUSARGS="+test=workload +period_ns=1.25" POWER_SCOPE=msa_tb/dut \
+  POWER_SIM_OPTIONS="$(call sim_random_start_untimed,1,msa_top)" \
+  POWER_LIBS=$(KIT)/lib_TT.list POWER_TOP=msa_top POWER_NETLISTS="$(2) $(3)" \
+  POWER_SPEF=$(4) POWER_BLOCKS="$(SLICES)" POWER_BLOCK_SPEF=$(5) \
+  POWER_SDC=constraints/msa_top_func.sdc bash scripts/check_power_ratio.sh $(1)
 
 .PHONY: check-power-ratio
 check-power-ratio: $(CELL_MODELS) $(KIT)/cells.txt
-	$(POWER_ENV) \
-	  POWER_SIM_FILES="$(CELL_MODELS) tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv $(SLICE_FINAL_V) $(TOP_FINAL_V) $(POWER_BENCH)" \
-	  POWER_TB=msa_tb POWER_PLUSARGS="+test=workload +period_ns=1.25" POWER_SCOPE=msa_tb/dut \
-	  POWER_SIM_OPTIONS="$(call sim_random_start,1,msa_top)" \
-	  POWER_LIBS=$(KIT)/lib_TT.list POWER_TOP=msa_top POWER_NETLISTS="$(TOP_FINAL_V) $(SLICE_FINAL_V)" \
-	  POWER_SPEF=$(TOP_FINAL)/parasitics/TT.spef POWER_BLOCKS="$(SLICES)" POWER_BLOCK_SPEF=$(SLICE_FINAL)/parasitics/TT.spef \
-	  POWER_SDC=constraints/msa_top_func.sdc bash scripts/check_power_ratio.sh $(CHECKS)/power
+	$(call power_ratio,$(CHECKS)/power,$(TOP_FINAL_V),$(SLICE_FINAL_V),$(TOP_FINAL)/parasitics/TT.spef,$(SLICE_FINAL)/parasitics/TT.spef)
 
 # The synthesized netlists give an early estimate without wires.
 .PHONY: check-power-ratio-synth
 check-power-ratio-synth: $(CELL_MODELS) $(KIT)/cells.txt
-	$(POWER_ENV) \
-	  POWER_SIM_FILES="$(CELL_MODELS) tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv $(BUILD)/msa_slice/synth/synth.v $(BUILD)/msa_top/synth/synth.v $(POWER_BENCH)" \
-	  POWER_TB=msa_tb POWER_PLUSARGS="+test=workload +period_ns=1.25" POWER_SCOPE=msa_tb/dut \
-	  POWER_SIM_OPTIONS="$(call sim_random_start,1,msa_top)" \
-	  POWER_LIBS=$(KIT)/lib_TT.list POWER_TOP=msa_top POWER_NETLISTS="$(BUILD)/msa_top/synth/synth.v $(BUILD)/msa_slice/synth/synth.v" \
-	  POWER_SPEF=none POWER_BLOCKS="$(SLICES)" POWER_SDC=constraints/msa_top_func.sdc \
-	  bash scripts/check_power_ratio.sh $(CHECKS)/power-synth
+	$(call power_ratio,$(CHECKS)/power-synth,$(BUILD)/msa_top/synth/synth.v,$(BUILD)/msa_slice/synth/synth.v,none,none)
 
 # FLAT TIMING AND SKEW
 # One timer session for each mode and corner. The func sessions also measure
@@ -116,9 +116,10 @@ check-flat-timing: $(addprefix flat-,$(FLAT_SESSIONS))
 TINY_FLAT = $(call flat_session,$(CHECKS)/cases/flat-$(1),func,SS,$(KIT)/lib_SS.list,tiny_top,tests/cases/flat/tiny_top.v tests/cases/flat/tiny_part.v,tests/cases/flat/tiny_top.spef,u_part0 u_part1,tests/cases/flat/$(2),tests/cases/flat/tiny_func.sdc,clk)
 
 SMALL_POWER = $(POWER_ENV) \
+  POWER_RTL_FILES="$(CELL_MODELS) tests/cases/power/power_small.v tests/cases/power/power_small_tb.sv" \
   POWER_SIM_FILES="$(CELL_MODELS) tests/cases/power/power_small.v tests/cases/power/power_small_tb.sv" \
   POWER_TB=power_small_tb POWER_PLUSARGS="$(2)" POWER_SCOPE=power_small_tb/dut \
-  POWER_SIM_OPTIONS="$(call sim_random_start,1,power_small)" \
+  POWER_SIM_OPTIONS="$(call sim_random_start_untimed,1,power_small)" \
   POWER_LIBS=$(KIT)/lib_TT.list POWER_TOP=power_small POWER_NETLISTS=tests/cases/power/power_small.v \
   POWER_SPEF=tests/cases/power/power_small.spef POWER_BLOCKS=none POWER_SDC=tests/cases/power/power_small.sdc \
   bash scripts/check_power_ratio.sh $(CHECKS)/cases/power-$(1)

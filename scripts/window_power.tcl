@@ -7,8 +7,8 @@
 #   POWER_BLOCKS      instances of the hardened block, or none
 #   POWER_BLOCK_SPEF  parasitics of that block
 #   POWER_SDC         the top's constraints for the mode
-#   POWER_VCD         activity of one window
-#   POWER_SCOPE       scope of the top in the VCD
+#   POWER_SAIF        activity of one window
+#   POWER_SCOPE       scope of the top in the SAIF file
 # Writes power.txt with the standard-cell and macro power in mW, or exits 1.
 
 source [file join [file dirname [info script]] load_design.tcl]
@@ -29,7 +29,7 @@ set out      [setting POWER_OUT]
 set netlists [setting POWER_NETLISTS]
 set top_spef [setting POWER_SPEF]
 set sdc      [setting POWER_SDC]
-set vcd      [setting POWER_VCD]
+set saif     [setting POWER_SAIF]
 set blocks   [setting POWER_BLOCKS]
 set block_spef ""
 if {$blocks eq "none"} {
@@ -37,7 +37,7 @@ if {$blocks eq "none"} {
 } elseif {$top_spef ne "none"} {
   set block_spef [setting POWER_BLOCK_SPEF]
 }
-set inputs [concat $netlists [list $sdc $vcd] $block_spef]
+set inputs [concat $netlists [list $sdc $saif] $block_spef]
 if {$top_spef ne "none"} {
   lappend inputs $top_spef
 }
@@ -64,19 +64,19 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # ACTIVITY
-# Pins that the VCD leaves out would take a default activity, so nearly all
-# must be annotated.
-read_vcd -scope [setting POWER_SCOPE] $vcd
+# Pins that the SAIF file leaves out would take a default activity, so nearly
+# all must be annotated.
+read_saif -scope [setting POWER_SCOPE] $saif
 report_activity_annotation > $out/activity.txt
 set channel [open $out/activity.txt]
 set text [read $channel]
 close $channel
-if {![regexp {vcd\s+(\d+)} $text -> annotated] || ![regexp {unannotated\s+(\d+)} $text -> missing]} {
+if {![regexp {saif\s+(\d+)} $text -> annotated] || ![regexp {unannotated\s+(\d+)} $text -> missing]} {
   fail_run "no annotation counts in $out/activity.txt"
 }
 set annotated_pct [expr {100.0 * $annotated / max(1, $annotated + $missing)}]
 if {$annotated_pct < 95.0} {
-  fail_run "only [format %.1f $annotated_pct]% of the pins have activity from $vcd"
+  fail_run "only [format %.1f $annotated_pct]% of the pins have activity from $saif"
 }
 
 # POWER
@@ -107,4 +107,4 @@ puts $channel "total_mw [format %.6f [expr {[dict get $groups Total] * 1e3}]]"
 puts $channel "annotated_pct [format %.2f $annotated_pct]"
 puts $channel "parasitics [expr {$unannotated < 0 ? "none" : "extracted"}]"
 close $channel
-puts "window power: [format %.4f [expr {$cells_w * 1e3}]] mW in standard cells from $vcd"
+puts "window power: [format %.4f [expr {$cells_w * 1e3}]] mW in standard cells from $saif"
