@@ -114,8 +114,8 @@ The static drop is held to 2.5% of the supply on each rail, shared between the s
      - signoff-slice-02
    * - top
      - 1.9%
-     - **to be filled: the drop on the reworked grid**
-     -
+     - 1.09%, 7.7 mV at TT (estimate)
+     - signoff-top-05
 
 Each drop is taken at the workload's power at TT, with 3.0 mW added to each 256x64 SRAM and 2.0 mW to each 128x64 register file over its Liberty power. The power figures are in the power report of the hand-off.
 

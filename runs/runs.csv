@@ -44,3 +44,4 @@ signoff-top-04,2026-12-24,msa_top,signoff,117.5,0.0,9.6,,0,6542.8,51017,reworked
 mut-top-02,2026-12-24,msa_top,mutants,,,,,,,,26 of 30 caught (86.7%) with the sweep and reset_clear bench runs; four survivors no port or register can see
 signoff-top-05,2026-12-24,msa_top,signoff,117.5,0.0,9.6,,0,6542.8,51017,SIGNOFF PASS with --record
 signoff-slice-03,2026-12-24,msa_slice,signoff,108.1,0.0,11.4,,0,2028.9,14610,SIGNOFF PASS with --record on the 12-run bench; figures unchanged
+power-ratio-01,2026-12-24,both,power,,,,,,,,idle 2.46 mW against full load 30.54 mW of standard cells on the final netlists: 8.1% against 15%
