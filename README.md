@@ -4,32 +4,47 @@ The MSA is the egress mirror block of a 25.6 Tb/s switch. It takes mirror reques
 
 The pipe slice (`msa_slice`, four 256x64 SRAMs and two 128x64 register files) is hardened once and placed four times. The top (`msa_top`) holds eight budget banks on 128x64 register files, the input and output crossbars and the register port.
 
-![Placed top: four slices 2 x 2, the spine with the eight bank register files](doc/images/msa_top_placed.png)
+![Routed top: four slices 2 x 2 and the routed spine with the eight bank register files](doc/images/msa_top_routed.png)
 
-**The design is not signed off.** The slice passes the sign-off command (SIGNOFF PASS, run signoff-slice-02). The top is routed and passes every timing, layout, deck and equivalence check, but stays open: its mutant score is 83% against 85%, the command's power and IR checks cannot run at the top, and the project's own IR check of the top fails (see `signoff/pending`, where each open item stands with its figure and cause). The RTL is frozen at commit 41a0eaa.
+Release 1.0 is signed off at both levels. In the clean rebuild of commit f5113c5 (run release-02) the sign-off command gave SIGNOFF PASS for `msa_slice` and for `msa_top`, and every project check passed. `signoff/pending` is empty. The RTL is frozen at commit 41a0eaa and the die outline at 247.104 x 205.200 um.
+
+The project's sign-off is the installed `signoff` command (`signoff run signoff/msa_slice.toml`, then `signoff run signoff/msa_top.toml`). Only SIGNOFF PASS at both levels, with every project check below passing, signs the design off.
 
 ## Targets and results
 
-Figures at SS are from the sign-off command's runs signoff-slice-02 (slice) and signoff-top-03 (top, on the frozen RTL of commit 41a0eaa), unless a project check is named.
+Figures are from run release-02 (commit f5113c5): the sign-off command's runs of both levels and the project checks that `make signoff` runs after them. Timing is at 800 MHz with 5% OCV and 35 ps of setup uncertainty.
 
 | Target | Limit | Slice | Top |
 |---|---|---|---|
-| Setup at SS, func and shift, 5% OCV, 35 ps uncertainty | >= 0 ps | +108.1 ps | +146.7 ps |
-| Hold at SS, TT and FF | >= 0 ps | +11.4 ps (FF) | +3.0 ps |
-| Setup and hold flat across the hierarchy, func and shift, SS and FF | >= 0 ps | | setup +135.3 ps, hold +10.7 ps (check-flat-timing) |
-| SLVT instances | 0 | 0 | 0 |
-| core_clk skew across the hierarchy | <= 100 ps | 18.6 ps within the slice | 67.5 ps at SS, 43.2 ps at FF over all 19,373 flops (check-skew) |
-| Static IR drop | 0.6% slice, 1.9% top | 0.50% | missed: the command cannot run at the top (tool fault), and the project check check-ir-top fails; a fixed-current solve of the top grid gives about 4.8% (`runs/ir-top-01.rst`) |
-| Idle standard-cell power against full load | <= 15% | | 9.9%, an estimate on the synthesized netlist (check-power-ratio-synth) |
+| Setup at SS, func and shift | >= 0 ps | +108.1 ps | +117.5 ps |
+| Hold at SS, TT and FF | >= 0 ps | +11.4 ps (FF) | +9.6 ps (FF) |
+| Setup and hold flat across the hierarchy, func and shift, SS and FF | >= 0 ps | | setup +119.9 ps, hold +12.8 ps (check-flat-timing) |
+| SLVT instances in the final netlists | 0 | 0 | 0 |
+| core_clk skew across the hierarchy | <= 100 ps | | 68.7 ps at SS, 39.7 ps at FF over all 19,373 clock pins (check-skew) |
+| Static IR drop at TT | 0.6% slice, 1.9% top | 0.50% | 1.09% (VDD), 1.02% (VSS) |
+| Idle standard-cell power against full load, final netlists | <= 15% | | 8.1%: 2.46 mW against 30.54 mW (check-power-ratio) |
+| Total power on the workload, SRAM allowances included | | 38.72 mW | 215.46 mW |
 | Copies per 1,000 cycles at full load | >= 2,000 | | 2,000 (bench test=workload) |
 | Request to enqueue, uncontended | <= 12 cycles | | 10 (bench test=latency) |
 | DRC, LVS, router markers | 0 | 0, pass, 0 | 0, pass, 0 |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 99.4%, 98.5% |
-| Mutants caught, all and control | >= 85%, 70% | 87%, 100% | 83%, 85% |
-| Slice utilization at the floorplan | 52% | 52.5% | |
-| Placed cells | 24,000 slice, 112,000 in all, planned | 14,610 | 49,109 own, 107,549 in all with four slices |
+| Mutants caught, all and control | >= 85%, 70% | 96.7%, 100% | 86.7%, 85% |
+| Scan shift through every chain | pass | 8 chains | 8 chains of about 2,435 flops (check-scan) |
+| Placed cells | 24,000 slice, 112,000 in all, estimated | 14,610 | 51,017 own, 109,457 in all |
 
 The run table is `runs/runs.csv`, and the records in `runs/` give the reports' lines behind each figure.
+
+## Release notes
+
+Version 1.0, with figures from commit f5113c5 (run release-02, `runs/release-02.rst`).
+
+- Both levels pass the sign-off command, with no pending item, and every project check passes.
+- The hand-off views are built by `make handoff` (see below and *MSA integration notes*).
+- Known limits of the figures, none of them a missed target:
+  - Four of the top's 30 mutants survive. No port or register can see them (`runs/mut-top-02.rst`).
+  - The register files and SRAMs have one timing view for all corners, so paths through them and their clock pins are estimates.
+  - Power and IR drop rest on the SRAM and register file allowances and on modelled bump sites, and glitch power is not counted.
+  - Crosstalk is not analysed by the sign-off command. The router's own cures put about 6,000 buffers on long spine nets (`runs/top-repair-buffers.rst`).
 
 ## Layout of the repository
 
@@ -59,8 +74,10 @@ Tools needed: the synthesis, layout, simulation and equivalence tools named in `
 | `make sim`, `make sim-four-state` | Every bench run in Verilator or in the four-state simulator |
 | `make synth`, `make place` | Synthesis and layout through placement of both levels |
 | `make check-xprop`, `make check-scan-placed` | Four-state reset check, scan shift check |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's checks |
+| `make check-skew`, `make check-flat-timing` | core_clk skew and timing across the hierarchy on the final netlists of both levels |
+| `make check-power-ratio` | Idle against full-load standard-cell power on the final netlists with their parasitics |
+| `make check-bump-sites`, `make check-bad-inputs` | The top's bump sites against its sign-off configuration, and every project check on its bad input |
+| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's checks (`scripts/signoff_steps.sh`) |
+| `make handoff`, `make pictures` | The views for chip integration, and pictures of the placed and routed layouts |
 
-The sign-off command is run as `signoff run signoff/msa_slice.toml`, then `signoff run signoff/msa_top.toml`. Only SIGNOFF PASS at both levels, with the project's own checks passing, signs the design off.
-
-`make handoff` builds the views that chip integration takes into `build/handoff`, from the final layouts and what the sign-off runs wrote for them, once `make check-power-ratio` has written its report. *MSA integration notes* (section Hand-off views) lists each view with its target. The hand-off never reruns the layout, and it stops when a layout differs from the one its sign-off run read. On the last run each corner of the top's Liberty, with its LEF at SS, took 6 to 7 s, each constraint file with its check 5 to 6 s for the slice and 16 to 19 s for the top, the clock insertion delays 98 s at SS and 101 s at FF, the GDS merge check 6 s, the SLVT count of the four netlists 6 s and the pin list 0.3 s. Each copied database, GDS, netlist and parasitics file took under 0.3 s, and the whole hand-off about 5 minutes on two threads. The slice's Liberty, which the hand-off copies from the slice's views, takes 3 to 4 s a corner to rebuild.
+`make handoff` builds the views that chip integration takes into `build/handoff`, from the final layouts and what the sign-off runs wrote for them, once `make check-power-ratio` has written its report. *MSA integration notes* (section Hand-off views) lists each view with its target. The hand-off never reruns the layout, and it stops when a layout differs from the one its sign-off run read. In run release-02 it took 296 s in all: each corner of the top's Liberty, with its LEF at SS, 5 to 6 s, each constraint file with its check 5 s for the slice and 15 s for the top, the clock insertion delays 107 s at SS and 115 s at FF, the GDS merge check 7 s, the SLVT count of the four netlists 6 s and the pin list 0.3 s. Each copied database, GDS, netlist and parasitics file took under 0.2 s. The whole `make signoff` took 57 minutes of step time (layout of both levels 3 minutes, the slice's sign-off 5.5, the top's 21.4, the power ratio 7.4, skew and flat timing 14.4).
