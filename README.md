@@ -76,7 +76,7 @@ Tools needed: the synthesis, layout, simulation and equivalence tools named in `
 | `make check-xprop`, `make check-scan-placed` | Four-state reset check, scan shift check |
 | `make check-skew`, `make check-flat-timing` | core_clk skew and timing across the hierarchy on the final netlists of both levels |
 | `make check-power-ratio` | Idle against full-load standard-cell power on the final netlists with their parasitics |
-| `make check-bump-sites`, `make check-bad-inputs` | The top's bump sites against its sign-off configuration, and every project check on its bad input |
+| `make check-bump-sites`, `make check-bad-inputs` | The top's bump sites against its sign-off configuration, and the project checks on their bad inputs (the bump-site and hand-off checks have theirs in `check-bump-sites-bad` and `check-handoff-cases`) |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's checks (`scripts/signoff_steps.sh`) |
 | `make handoff`, `make pictures` | The views for chip integration, and pictures of the placed and routed layouts |
 
