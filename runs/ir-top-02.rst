@@ -26,9 +26,10 @@ for u_slice2 and u_slice3), and the nearest M7 strap of each rail stood 3.0 um
 about 2.7 mA, and at 1.32 ohm/um it alone takes about 11 mV. The rest is the
 M8 and M9 mesh: standard cells in the spine, which have no such segment, see
 15 to 25 mV, and cells in the port strips along the west and east edges, next
-to the bump columns, 5 to 10 mV. The drop scaled with the current, so the
-grid is connected throughout, and nothing pointed to followpin segments cut
-off from the straps.
+to the bump columns, 5 to 10 mV. The figure agrees with the linear solve of
+ir-top-01 (about 4.8%), and the layout's grid check finds every supply shape
+connected, so nothing pointed to followpin segments cut off from the straps.
+The command's analysis was not repeated at a scaled power.
 
 =====================  ============  ============
 place                  VDD, mV       VSS, mV
