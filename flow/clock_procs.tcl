@@ -293,12 +293,19 @@ proc hang_memory_clocks {detached} {
         set parent [$pin getNet]
       }
     }
+    set anchor [$leaf_driver findITerm A]
+    # Where the tree builder put no buffer below a clock gate, the registers
+    # hang on the gate's output, and so does the memory's buffer.
+    if {[$best getName] eq [$net getName]} {
+      set parent $net
+      set anchor [$best getFirstOutput]
+    }
     set buffer [odb::dbInst_create $::block $master clkbuf_memory_$index]
     set output [odb::dbNet_create $::block clknet_memory_$index]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $output
-    lassign [pin_location [$leaf_driver findITerm A]] x y
+    lassign [pin_location $anchor] x y
     $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
     $buffer setPlacementStatus PLACED
     foreach entry $entries {
