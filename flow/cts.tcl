@@ -29,7 +29,9 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_with_scan_enable
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+set repair_options {}
+run_hook repair_options
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_options
 detailed_placement
 optimize_mirroring
 

@@ -218,9 +218,19 @@ foreach buffer $clock_structure {
 }
 global_connect
 
+# SCAN ORDER
+if {[info exists scan_order_by_tree] && $scan_order_by_tree} {
+  source $flow_dir/scan_procs.tcl
+  source $flow_dir/scan_order.tcl
+  order_scan_chains
+  estimate_parasitics -placement
+}
+
 # REPAIR
 repair_with_scan_enable
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+set repair_options {}
+run_hook repair_options
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_options
 
 # PORT BUFFERS
 # Repair can take a port's buffer out and hang logic on the port net itself

@@ -13,7 +13,9 @@ global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_with_scan_enable
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+set repair_options {}
+run_hook repair_options
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repaired.rpt
 

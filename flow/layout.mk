@@ -66,7 +66,7 @@ $(BUILD)/%/layout/1_2_scan.odb: $(BUILD)/%/layout/1_1_floorplan.odb flow/scan_sw
 $(BUILD)/%/layout/2_1_gplace.odb: $(BUILD)/%/layout/1_2_scan.odb flow/global_place.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,$*,global_place,1_2_scan,2_1_gplace)
 
-$(BUILD)/%/layout/2_2_stitch.odb: $(BUILD)/%/layout/2_1_gplace.odb flow/scan_stitch.tcl $(LAYOUT_COMMON)
+$(BUILD)/%/layout/2_2_stitch.odb: $(BUILD)/%/layout/2_1_gplace.odb flow/scan_stitch.tcl flow/scan_procs.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,$*,scan_stitch,2_1_gplace,2_2_stitch)
 
 $(BUILD)/%/layout/3_place.odb: $(BUILD)/%/layout/2_2_stitch.odb flow/place.tcl flow/report.tcl $(LAYOUT_COMMON)
@@ -113,9 +113,13 @@ check-stage-cases: $(BUILD)/msa_slice/synth/synth.v $(KIT_DIR)/cells.txt
 	  echo "pass stage_checks unmatched_port: refused as expected"; \
 	else echo "FAIL stage_checks unmatched_port: not refused"; exit 1; fi
 
-check-floorplan-top: $(BUILD)/msa_top/layout/3_place.def
+# The top's chains are ordered again after the tree, so the routed layout is
+# held to the scan rules too.
+check-floorplan-top: $(BUILD)/msa_top/layout/3_place.def $(BUILD)/msa_top/layout/6_final.def
 	tclsh scripts/check_floorplan.tcl --level msa_top --def $< --settings flow/settings/msa_top.tcl \
 	  --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_LEFS_msa_top)"
+	tclsh scripts/check_floorplan.tcl --rules scan --level msa_top --def $(BUILD)/msa_top/layout/6_final.def \
+	  --settings flow/settings/msa_top.tcl --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_LEFS_msa_top)"
 
 # PICTURES
 pictures: $(BUILD)/msa_slice/layout/3_place.png $(BUILD)/msa_top/layout/3_place.png $(BUILD)/msa_top/layout/6_final.png
@@ -133,7 +137,7 @@ LAYOUT_STAGES := 1_1_floorplan 1_2_scan 2_1_gplace 2_2_stitch 3_place
 .SECONDARY: $(foreach level,msa_slice msa_top,$(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(level)/layout/$(stage).odb))
 
 # LAYOUT FROM THE CLOCK TREE ON
-# Stages 4_cts, 5_1_grt, 5_2_route and 6_final read the slow and fast
+# Stages 4_cts, 5_1_grt, 5_2_route, 5_3_eco and 6_final read the slow and fast
 # libraries side by side (flow/corners.tcl), so repair sees both corners.
 layout_corner_env = $(call layout_env,$(1),SS,$(2)) LIB_FILES= \
   SLOW_LIB_FILES="$(LAYOUT_LIBS_$(1)_SS)" FAST_LIB_FILES="$(LAYOUT_LIBS_$(1)_FF)"
@@ -159,30 +163,36 @@ route-top: $(BUILD)/msa_top/layout/5_2_route.odb
 finish-top: $(BUILD)/msa_top/layout/6_final.gds
 
 # CLOCK TREE
-$(BUILD)/msa_slice/layout/4_cts.odb: $(BUILD)/msa_slice/layout/3_place.odb flow/cts.tcl tools/hooks/cts_options.tcl \
+$(BUILD)/msa_slice/layout/4_cts.odb: $(BUILD)/msa_slice/layout/3_place.odb flow/cts.tcl tools/hooks/cts_options.tcl tools/hooks/repair_options.tcl \
     flow/clock_procs.tcl flow/corners.tcl flow/report_stage.tcl flow/load.tcl flow/checks.tcl flow/settings/msa_slice.tcl
 	$(call layout_corner_stage,msa_slice,cts,3_place,4_cts)
 
-$(BUILD)/msa_top/layout/4_cts.odb: $(BUILD)/msa_top/layout/3_place.odb flow/cts_top.tcl tools/hooks/cts_options.tcl \
+$(BUILD)/msa_top/layout/4_cts.odb: $(BUILD)/msa_top/layout/3_place.odb flow/cts_top.tcl tools/hooks/cts_options.tcl tools/hooks/repair_options.tcl \
+    flow/scan_order.tcl flow/scan_procs.tcl \
     flow/clock_procs.tcl flow/corners.tcl flow/report_stage.tcl flow/load.tcl flow/checks.tcl flow/settings/msa_top.tcl \
     $(SLICE_VIEWS)/msa_slice_SS.lib $(SLICE_VIEWS)/msa_slice_FF.lib
 	$(call layout_corner_stage,msa_top,cts_top,3_place,4_cts)
 
 # ROUTING
-$(BUILD)/%/layout/5_1_grt.odb: $(BUILD)/%/layout/4_cts.odb flow/global_route.tcl $(LAYOUT_LATE)
+$(BUILD)/%/layout/5_1_grt.odb: $(BUILD)/%/layout/4_cts.odb flow/global_route.tcl tools/hooks/repair_options.tcl \
+    tools/hooks/global_route_begin.tcl $(LAYOUT_LATE)
 	$(call layout_corner_stage,$*,global_route,4_cts,5_1_grt)
 
 $(BUILD)/%/layout/5_2_route.odb: $(BUILD)/%/layout/5_1_grt.odb flow/route.tcl $(LAYOUT_LATE)
 	$(call layout_corner_stage,$*,route,5_1_grt,5_2_route)
 
+# ECO AT THE CROSSTALK BOUNDS
+$(BUILD)/%/layout/5_3_eco.odb: $(BUILD)/%/layout/5_2_route.odb flow/eco.tcl tools/hooks/repair_options.tcl $(LAYOUT_LATE)
+	$(call layout_corner_stage,$*,eco,5_2_route,5_3_eco)
+
 # FINISH
-$(BUILD)/%/layout/6_final.odb: $(BUILD)/%/layout/5_2_route.odb flow/finish.tcl $(LAYOUT_LATE)
-	$(call layout_corner_stage,$*,finish,5_2_route,6_final)
+$(BUILD)/%/layout/6_final.odb: $(BUILD)/%/layout/5_3_eco.odb flow/finish.tcl $(LAYOUT_LATE)
+	$(call layout_corner_stage,$*,finish,5_3_eco,6_final)
 
 $(BUILD)/%/layout/6_final.def $(BUILD)/%/layout/6_final.v $(BUILD)/%/layout/6_final.spef: $(BUILD)/%/layout/6_final.odb
 	@test -f $@
 
-.SECONDARY: $(foreach level,msa_slice msa_top,$(foreach stage,4_cts 5_1_grt 5_2_route 6_final,$(BUILD)/$(level)/layout/$(stage).odb) \
+.SECONDARY: $(foreach level,msa_slice msa_top,$(foreach stage,4_cts 5_1_grt 5_2_route 5_3_eco 6_final,$(BUILD)/$(level)/layout/$(stage).odb) \
   $(foreach file,6_final.def 6_final.v 6_final.spef klayout.lyt,$(BUILD)/$(level)/layout/$(file)))
 
 # GDS

@@ -3,7 +3,7 @@
 # Exits 1 on any fault, or when a file or section it needs is missing.
 
 proc usage {} {
-  puts stderr "usage: check_floorplan.tcl --level LEVEL --def FILE --settings FILE --lef FILES \[--limits FILE\] \[--override FILE\]"
+  puts stderr "usage: check_floorplan.tcl --level LEVEL --def FILE --settings FILE --lef FILES \[--limits FILE\] \[--override FILE\] \[--rules all|scan\]"
   puts stderr "       check_floorplan.tcl --expect-fail DIR \[OPTIONS\]"
   exit 2
 }
@@ -376,6 +376,13 @@ proc check_layout {level def_file settings_file overrides lef_files} {
     }
   }
 
+  # A routed layout is held to the scan rules alone, since the chains are
+  # ordered again once the clock tree stands.
+  if {$::rules eq "scan"} {
+    check_chains
+    return
+  }
+
   # Core from the rows, which span it even where macros cut them.
   set rows [dict get $def rows]
   if {![llength $rows]} {
@@ -554,7 +561,7 @@ proc scan_load {net chain latch} {
   global def masters loads
   foreach connection [dict get $loads $net] {
     lassign $connection instance pin
-    if {$instance eq "PIN"} {
+    if {$instance in {PIN *}} {
       continue
     }
     set master [lindex [dict get $def components $instance] 0]
@@ -611,7 +618,8 @@ proc check_chains {} {
         fault scan "chain $i does not end"
         break
       }
-      # The next scan element on this net, or behind buffers that repair added.
+      # The next scan element on this net, or behind buffers and inverter pairs
+      # that repair added.
       set next ""
       set frontier [list $net]
       for {set depth 0} {$depth < 6 && $next eq "" && [llength $frontier]} {incr depth} {
@@ -627,7 +635,7 @@ proc check_chains {} {
           }
           foreach connection [dict get $loads $candidate] {
             lassign $connection instance pin
-            if {$instance ne "PIN" && $pin eq "A" && [regexp {^(BUF|HB)} [lindex [dict get $def components $instance] 0]]
+            if {$instance ne "PIN" && $pin eq "A" && [regexp {^(BUF|HB|INV)} [lindex [dict get $def components $instance] 0]]
                 && [dict exists $net_of $instance/Y]} {
               lappend buffers [dict get $net_of $instance/Y]
             }
@@ -697,6 +705,7 @@ proc run_check {arguments} {
   set lef_files {}
   set limits_file ""
   set overrides {}
+  set ::rules all
   foreach {option value} $arguments {
     switch -- $option {
       --level    { set level $value }
@@ -705,10 +714,11 @@ proc run_check {arguments} {
       --lef      { lappend lef_files {*}$value }
       --limits   { set limits_file $value }
       --override { lappend overrides $value }
+      --rules    { set ::rules $value }
       default    { usage }
     }
   }
-  if {$level eq "" || $def_file eq "" || $settings_file eq "" || ![llength $lef_files]} {
+  if {$level eq "" || $def_file eq "" || $settings_file eq "" || ![llength $lef_files] || $::rules ni {all scan}} {
     usage
   }
   if {$limits_file eq ""} {

@@ -77,12 +77,20 @@ set clock_slew_aim     45              ;# ps at SS; sign-off allows 60 at TT
 # REPAIR AFTER THE TREE
 set setup_margin       10              ;# ps
 set hold_margin        15              ;# ps, on top of the macros' own 50 ps hold
+set hold_pad_met_ends  1
 
 # GLOBAL ROUTE
 set route_adjustment   0.25
+set crosstalk_cures    1
 
 # DETAILED ROUTE
 set route_end_iteration 64
+
+# ECO AT THE CROSSTALK BOUNDS
+set eco_setup_coupling 2               ;# coupling capacitance doubled at the slow corner
+set eco_hold_coupling  0               ;# and removed at the fast one
+set eco_setup_margin   20              ;# ps
+set eco_hold_margin    5               ;# ps
 
 # FINISH
 set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# one filler set per threshold implant

@@ -91,16 +91,25 @@ set trunk_step         34.0            ;# um between trunk buffers
 set h_arm_inset        2.0             ;# um from the slice pins into the spine
 set clock_delay_buffer BUFx4f_ASAP7_75t_R
 set hierarchy_skew_aim 10              ;# ps between the top's and the slices' mean register arrival
+set scan_order_by_tree 1               ;# chains are taken again down the tree once it stands
 
 # REPAIR AFTER THE TREE
-set setup_margin       10              ;# ps
+set setup_margin       100             ;# ps; the top is to keep +100 ps at SS in sign-off
 set hold_margin        15              ;# ps
+set hold_pad_met_ends  0
 
 # GLOBAL ROUTE
 set route_adjustment   0.15             ;# 0.25 left a track short at the bank pins, where real tracks were free
+set crosstalk_cures    0                ;# long nets get no cures by length; the ECO stage repairs at the bounds
 
 # DETAILED ROUTE
 set route_end_iteration 64
+
+# ECO AT THE CROSSTALK BOUNDS
+set eco_setup_coupling 2               ;# coupling capacitance doubled at the slow corner
+set eco_hold_coupling  0               ;# and removed at the fast one
+set eco_setup_margin   20              ;# ps
+set eco_hold_margin    5               ;# ps
 
 # FINISH
 set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# one filler set per threshold implant

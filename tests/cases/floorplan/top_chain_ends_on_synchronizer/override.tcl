@@ -1,0 +1,1 @@
+set scan_chains        1
