@@ -90,10 +90,11 @@ check-power-ratio-synth: $(CELL_MODELS) $(KIT)/cells.txt
 SKEW_LIMIT_PS := 100
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 
-# $(call flat_session,out folder,mode,corner,libs,top,netlists,top spef,blocks,block spef,sdc,skew clock)
+# $(call flat_session,out folder,mode,corner,libs,top,netlists,top spef,blocks,block spef,sdc,skew clock[,coupling factor])
 flat_session = mkdir -p $(1) && FLAT_OUT=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS=$(4) FLAT_TOP=$(5) \
   FLAT_NETLISTS="$(6)" FLAT_SPEF=$(7) FLAT_BLOCKS="$(8)" FLAT_BLOCK_SPEF=$(9) FLAT_SDC=$(10) \
-  FLAT_SKEW_CLOCK=$(11) FLAT_SKEW_PS=$(SKEW_LIMIT_PS) $(STA) -no_init -exit scripts/flat_timing.tcl > $(1).log 2>&1 \
+  FLAT_SKEW_CLOCK=$(11) FLAT_SKEW_PS=$(SKEW_LIMIT_PS) FLAT_COUPLING=$(12) \
+  $(STA) -no_init -exit scripts/flat_timing.tcl > $(1).log 2>&1 \
   || { tail -n 3 $(1).log; exit 1; }
 
 mode_of   = $(word 1,$(subst _, ,$(1)))
@@ -111,9 +112,30 @@ check-flat-timing: $(addprefix flat-,$(FLAT_SESSIONS))
 	@cat $(foreach session,$(FLAT_SESSIONS),$(CHECKS)/flat/$(session)/timing.txt)
 	@! grep -q 'check-flat-timing.*FAIL' $(foreach session,$(FLAT_SESSIONS),$(CHECKS)/flat/$(session)/timing.txt)
 
+# CROSSTALK BOUND
+# The flat sessions again, with every coupling capacitance of both levels
+# doubled at SS and removed at FF. Each neighbour is taken to switch against
+# the path at SS and with it at FF, so only setup counts at SS and only hold
+# at FF. Glitch noise and timing windows are not analysed.
+CROSSTALK_SESSIONS := func_SS shift_SS func_FF shift_FF
+CROSSTALK_REPORTS  := $(foreach session,$(CROSSTALK_SESSIONS),$(CHECKS)/crosstalk/$(session)/timing.txt)
+coupling_of = $(if $(filter SS,$(1)),2,0)
+
+crosstalk-%: checks-force $(KIT)/cells.txt
+	@$(call flat_session,$(CHECKS)/crosstalk/$*,$(call mode_of,$*),$(call corner_of,$*),$(KIT)/lib_$(call corner_of,$*).list,msa_top,$(TOP_FINAL_V) $(SLICE_FINAL_V),$(TOP_FINAL)/parasitics/$(call corner_of,$*).spef,$(SLICES),$(SLICE_FINAL)/parasitics/$(call corner_of,$*).spef,constraints/msa_top_$(call mode_of,$*).sdc,none,$(call coupling_of,$(call corner_of,$*)))
+
+.PHONY: check-crosstalk
+check-crosstalk: $(addprefix crosstalk-,$(CROSSTALK_SESSIONS))
+	@cat $(CROSSTALK_REPORTS)
+	@! grep -q 'check-crosstalk.*FAIL' $(CROSSTALK_REPORTS)
+	@test $$(grep -l '^check-crosstalk .*: PASS$$' $(CROSSTALK_REPORTS) | wc -l) -eq $(words $(CROSSTALK_REPORTS))
+
 # SMALL DESIGNS
 # The small inputs in tests/cases/ that the bad inputs are made from must pass.
 TINY_FLAT = $(call flat_session,$(CHECKS)/cases/flat-$(1),func,SS,$(KIT)/lib_SS.list,tiny_top,tests/cases/flat/tiny_top.v tests/cases/flat/tiny_part.v,tests/cases/flat/tiny_top.spef,u_part0 u_part1,tests/cases/flat/$(2),tests/cases/flat/tiny_func.sdc,clk)
+
+# $(call TINY_CROSSTALK,name,block spef,corner,coupling factor)
+TINY_CROSSTALK = $(call flat_session,$(CHECKS)/cases/crosstalk-$(1),func,$(3),$(KIT)/lib_$(3).list,tiny_top,tests/cases/flat/tiny_top.v tests/cases/flat/tiny_part.v,tests/cases/flat/tiny_top.spef,u_part0 u_part1,tests/cases/flat/$(2),tests/cases/flat/tiny_func.sdc,none,$(4))
 
 SMALL_POWER = $(POWER_ENV) \
   POWER_RTL_FILES="$(CELL_MODELS) tests/cases/power/power_small.v tests/cases/power/power_small_tb.sv" \
@@ -130,6 +152,10 @@ check-small: $(CELL_MODELS) $(KIT)/cells.txt
 	@$(call TINY_FLAT,good,tiny_part.spef)
 	@cat $(CHECKS)/cases/flat-good/skew.txt $(CHECKS)/cases/flat-good/timing.txt
 	@! grep -q FAIL $(CHECKS)/cases/flat-good/skew.txt $(CHECKS)/cases/flat-good/timing.txt
+	@$(call TINY_CROSSTALK,good_SS,tiny_part.spef,SS,2)
+	@$(call TINY_CROSSTALK,good_FF,tiny_part.spef,FF,0)
+	@cat $(CHECKS)/cases/crosstalk-good_SS/timing.txt $(CHECKS)/cases/crosstalk-good_FF/timing.txt
+	@! grep -q FAIL $(CHECKS)/cases/crosstalk-good_SS/timing.txt $(CHECKS)/cases/crosstalk-good_FF/timing.txt
 	$(call SMALL_POWER,good,)
 
 # BAD INPUTS
@@ -156,3 +182,4 @@ check-bad-inputs: $(CELL_MODELS) $(KIT)/cells.txt
 	$(call expect_failure,skew,$(call TINY_FLAT,skew,tiny_part_late_clock.spef) && ! grep FAIL $(CHECKS)/cases/flat-skew/skew.txt,check-skew func SS: FAIL)
 	$(call expect_failure,flat-timing,$(call TINY_FLAT,timing,tiny_part_slow_data.spef) && ! grep FAIL $(CHECKS)/cases/flat-timing/timing.txt,check-flat-timing func SS: FAIL)
 	$(call expect_failure,flat-missing,$(call TINY_FLAT,missing,no_such.spef),cannot run. missing tests/cases/flat/no_such.spef)
+	$(call expect_failure,crosstalk,$(call TINY_FLAT,coupled,tiny_part_coupled.spef) && ! grep FAIL $(CHECKS)/cases/flat-coupled/timing.txt && $(call TINY_CROSSTALK,coupled,tiny_part_coupled.spef,SS,2) && ! grep FAIL $(CHECKS)/cases/crosstalk-coupled/timing.txt,check-crosstalk func SS: FAIL)

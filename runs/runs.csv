@@ -46,3 +46,4 @@ signoff-top-05,2026-12-24,msa_top,signoff,117.5,0.0,9.6,,0,6542.8,51017,SIGNOFF 
 signoff-slice-03,2026-12-24,msa_slice,signoff,108.1,0.0,11.4,,0,2028.9,14610,SIGNOFF PASS with --record on the 12-run bench; figures unchanged
 power-ratio-01,2026-12-24,both,power,,,,,,,,idle 2.46 mW against full load 30.54 mW of standard cells on the final netlists: 8.1% against 15%
 release-02,2026-12-24,both,signoff,117.5,0.0,9.6,,0,,109457,clean rebuild of f5113c5: slice and top SIGNOFF PASS in make signoff and with --release; every project check passes
+crosstalk-01,2026-12-24,both,crosstalk,-57.9,-444.0,7.4,,,,,flat bound on the release-02 layout: coupling x2 at SS fails setup in func (16 endpoints in the slices' lookup; flat +119.9 ps); x0 at FF holds +7.4 ps in both modes

@@ -11,9 +11,11 @@
 #   FLAT_SDC         the top's constraints for the mode
 #   FLAT_SKEW_CLOCK  clock whose arrival spread is measured, or empty
 #   FLAT_SKEW_PS     limit on that spread
+#   FLAT_COUPLING    factor on every coupling capacitance, or empty
 # Writes timing.txt, and skew.txt when a clock is named, each ending in one
 # PASS or FAIL line. A run that cannot finish exits 1. The bad inputs in
-# tests/cases/flat/ are run by make check-bad-inputs, where both must fail.
+# tests/cases/flat/ are run by make check-bad-inputs, where all must fail.
+# With FLAT_COUPLING, timing.txt ends in a check-crosstalk line instead.
 
 source [file join [file dirname [info script]] load_design.tcl]
 
@@ -41,16 +43,38 @@ set top_spef  [setting FLAT_SPEF]
 set sdc       [setting FLAT_SDC]
 set blocks    [setting FLAT_BLOCKS none]
 set skew_clock [setting FLAT_SKEW_CLOCK none]
+set coupling  [setting FLAT_COUPLING none]
 if {$blocks eq "none"} {
   set blocks {}
 }
 if {$skew_clock eq "none"} {
   set skew_clock ""
 }
+if {$coupling eq "none"} {
+  set coupling ""
+} elseif {![string is double -strict $coupling] || $coupling < 0} {
+  fail_run "FLAT_COUPLING $coupling is not a factor"
+}
 
 file delete -force $out
 file mkdir $out
 set label "$mode $corner"
+
+# CROSSTALK BOUND
+# More coupling than extracted only slows paths and less only speeds them, so
+# a factor above 1 is judged on setup alone and one below 1 on hold alone.
+set check_name check-flat-timing
+set judged {setup hold}
+set detail $label
+if {$coupling ne ""} {
+  set check_name check-crosstalk
+  if {$coupling > 1} {
+    set judged setup
+  } elseif {$coupling < 1} {
+    set judged hold
+  }
+  append detail ", coupling x$coupling"
+}
 
 # INPUTS
 set inputs [concat $netlists [list $top_spef $sdc]]
@@ -65,6 +89,81 @@ foreach file $inputs {
   }
 }
 
+# COUPLING SCALED
+# The timer takes every -coupling_reduction_factor but 0 as 1 (OpenSTA 3.1.0),
+# so the coupling capacitances are scaled in run-time copies of the SPEF files
+# instead and read as usual. Each net lists its own side of a coupling
+# capacitance, which the timer then grounds on that net.
+proc scale_coupling {file factor copy} {
+  set input [open $file]
+  set output [open $copy w]
+  fconfigure $input -buffersize 1000000
+  fconfigure $output -buffersize 1000000
+  set scaled 0
+  set in_net 0
+  set in_cap 0
+  while {[gets $input line] >= 0} {
+    if {!$in_net} {
+      if {[regexp {^\*D_NET\s+(\S+)\s+(\S+)} $line -> net total]} {
+        if {![string is double -strict $total]} {
+          close $input
+          close $output
+          error "unparsed net header in $file: $line"
+        }
+        set in_net 1
+        set added 0.0
+        set body {}
+        continue
+      }
+      puts $output $line
+      continue
+    }
+    if {[string index $line 0] eq "*"} {
+      set in_cap [expr {[string trim $line] eq "*CAP"}]
+    } elseif {$in_cap} {
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] == 4} {
+        lassign $fields id first second value
+        if {![string is double -strict $value]} {
+          close $input
+          close $output
+          error "unparsed coupling capacitance in $file: $line"
+        }
+        set added [expr {$added + $value * ($factor - 1)}]
+        set line "$id $first $second [format %g [expr {$value * $factor}]]"
+        incr scaled
+      }
+    }
+    lappend body $line
+    if {[string trim $line] eq "*END"} {
+      puts $output "*D_NET $net [format %g [expr {$total + $added}]]"
+      puts $output [join $body \n]
+      set in_net 0
+    }
+  }
+  close $input
+  close $output
+  if {$in_net} {
+    error "$file ends inside net $net"
+  }
+  return $scaled
+}
+
+set coupling_lines {}
+if {$coupling ne "" && $coupling != 1} {
+  file mkdir $out/scaled
+  foreach level {top block} {
+    set file [set ${level}_spef]
+    if {$file eq ""} continue
+    set copy [file join $out scaled $level.spef]
+    if {[catch {scale_coupling $file $coupling $copy} scaled]} {
+      fail_run $scaled
+    }
+    lappend coupling_lines "$detail: $scaled coupling capacitances of $file scaled"
+    set ${level}_spef $copy
+  }
+}
+
 # DESIGN
 suppress_msg 1212
 sta::set_thread_count 2
@@ -72,6 +171,7 @@ if {[catch {load_flat_design [setting FLAT_LIBS] [file join $out liberty] $netli
       $top_spef $blocks $block_spef $out/parasitics.txt} unannotated]} {
   fail_run $unannotated
 }
+file delete -force $out/scaled
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -83,25 +183,29 @@ proc picoseconds {seconds} {
   format %.1f [expr {$seconds * 1e12}]
 }
 
-set timing_lines {}
+set timing_lines $coupling_lines
 set timing_failed 0
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack_cmd $side]
   report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded -digits 1 > $out/$check.rpt
+  set counted [expr {$check in $judged}]
+  set verdict [expr {$counted ? "" : ", not judged"}]
   if {$worst > 1e20} {
-    lappend timing_lines "$check $label: no constrained path"
-    set timing_failed 1
+    lappend timing_lines "$check $detail: no constrained path$verdict"
+    if {$counted} {
+      set timing_failed 1
+    }
     continue
   }
   set violations [sta::endpoint_violation_count $side]
   set total [sta::total_negative_slack_cmd $side]
-  lappend timing_lines "$check $label: worst slack [picoseconds $worst] ps, total [picoseconds $total] ps, $violations endpoints below zero"
-  if {$worst < 0} {
+  lappend timing_lines "$check $detail: worst slack [picoseconds $worst] ps, total [picoseconds $total] ps, $violations endpoints below zero$verdict"
+  if {$counted && $worst < 0} {
     set timing_failed 1
   }
 }
 if {$unannotated > 0} {
-  lappend timing_lines "$label: $unannotated drivers have no parasitics, see $out/parasitics.txt"
+  lappend timing_lines "$detail: $unannotated drivers have no parasitics, see $out/parasitics.txt"
   set timing_failed 1
 }
 
@@ -109,7 +213,7 @@ set channel [open $out/timing.txt w]
 foreach line $timing_lines {
   puts $channel $line
 }
-puts $channel "check-flat-timing $label: [expr {$timing_failed ? "FAIL" : "PASS"}]"
+puts $channel "$check_name $label: [expr {$timing_failed ? "FAIL" : "PASS"}]"
 close $channel
 
 # CLOCK ARRIVAL SPREAD

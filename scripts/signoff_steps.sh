@@ -18,6 +18,7 @@ steps=(
   "power-ratio|make check-power-ratio"
   "skew|make check-skew"
   "flat-timing|make check-flat-timing"
+  "crosstalk|make check-crosstalk"
   "handoff|make handoff"
 )
 
