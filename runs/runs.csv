@@ -47,3 +47,8 @@ signoff-slice-03,2026-12-24,msa_slice,signoff,108.1,0.0,11.4,,0,2028.9,14610,SIG
 power-ratio-01,2026-12-24,both,power,,,,,,,,idle 2.46 mW against full load 30.54 mW of standard cells on the final netlists: 8.1% against 15%
 release-02,2026-12-24,both,signoff,117.5,0.0,9.6,,0,,109457,clean rebuild of f5113c5: slice and top SIGNOFF PASS in make signoff and with --release; every project check passes
 crosstalk-01,2026-12-24,both,crosstalk,-57.9,-444.0,7.4,,,,,flat bound on the release-02 layout: coupling x2 at SS fails setup in func (16 endpoints in the slices' lookup; flat +119.9 ps); x0 at FF holds +7.4 ps in both modes
+region-01,2026-12-24,msa_top,5_1_grt,100.6,0.0,15.5,8,,6542.8,51017,bank regions trial baseline from 5308ebd: 7023 repair and 4150 hold buffers; bank nets 173915 um
+region-02,2026-12-24,msa_top,5_1_grt,43.8,0.0,15.1,0,,6457.5,48436,every bank cell in a box beside its register file at density 0.70: 7978 repair and 1523 hold buffers; bank nets 126069 um; not adopted
+region-03,2026-12-24,msa_top,5_1_grt,87.1,0.0,15.5,0,,6748.9,52699,bank registers within two stages of the file in boxes at density 0.60: 7142 repair and 5033 hold buffers; bank nets 143194 um; not adopted
+region-05,2026-12-24,msa_top,5_1_grt,135.4,0.0,15.1,2,,5756.1,39417,1.1 flow with bank registers within two stages of the file in boxes at density 0.60: 1018 hold buffers; not adopted
+region-06,2026-12-24,msa_top,5_1_grt,114.6,0.0,15.1,1,,5671.4,38584,1.1 flow with every bank cell in a box at density 0.70: 613 hold buffers; not adopted
