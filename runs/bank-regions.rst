@@ -139,7 +139,7 @@ On the 1.1 flow
 ---------------
 
 The same two variants ran on the 1.1 flow, against its own baseline (the
-trial T5 of the run record *Scan order and hold repair at the top*, before
+trial T5 of the run record *Scan order down the clock tree at the top*, before
 the ECO stage). The slice views were those of release 1.0 in all three.
 
 ======================================  ==========  ==========  ==========
