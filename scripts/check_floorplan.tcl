@@ -557,6 +557,13 @@ proc check_layout {level def_file settings_file overrides lef_files} {
 }
 
 # SCAN CHAINS
+# Repair may give the lockup latch another drive strength or threshold
+# flavour, so a latch is known by its cell name up to the drive strength.
+proc cell_kind {master} {
+  regsub {x[0-9p]+_.*$} $master {} kind
+  return $kind
+}
+
 proc scan_load {net chain latch} {
   global def masters loads
   foreach connection [dict get $loads $net] {
@@ -569,7 +576,7 @@ proc scan_load {net chain latch} {
       return [list flop $instance]
     } elseif {[string match BLOCK* [dict get $masters $master class]] && $pin eq "scan_in\[$chain\]"} {
       return [list block $instance]
-    } elseif {$master eq $latch && $pin eq "D"} {
+    } elseif {$latch ne "" && [cell_kind $master] eq [cell_kind $latch] && $pin eq "D"} {
       return [list latch $instance]
     }
   }
