@@ -21,12 +21,12 @@ We harden the pipe slice once and place it four times, one for each pipe. The to
    * - slice
      - ``msa_slice``
      - 4
-     - 24,000 estimated, 14,610 routed (run signoff-slice-02)
+     - 24,000 estimated, 14,656 routed (run signoff-slice-04)
      - 4 x ``fakeram_256x64`` (descriptor replica), 2 x ``fakeregfile_128x64`` (sampling counters)
    * - top
      - ``msa_top``
      - 1
-     - 16,000 of its own estimated, 51,017 routed (run signoff-top-04)
+     - 16,000 of its own estimated, 38,171 routed (run signoff-top-07)
      - 8 x ``fakeregfile_128x64`` (budget banks)
 
 A request takes this path:
@@ -521,6 +521,8 @@ Scan
 
 Scan is full and mux-D, with ``SDFH`` cells and synchronous resets. Eight chains run from ``scan_in[i]`` through slices 0, 1, 3 and 2 and then the top's own flops to ``scan_out[i]``. The ``reg_clk`` flops form their own segment at the end of chain 7, behind a lockup latch that is transparent while ``core_clk`` is low. No chain ends on a synchronizer's first stage. The top's segments are balanced so that chain 7, with its ``reg_clk`` segment, is no longer than the others. With about 2,400 flops in each slice and 8,000 in the top (estimate), a chain holds about 2,200 flops.
 
+Each level's flops are stitched by place after the first global placement. At the top, where a chain crosses the trees of many clock gates, each chain keeps its flops and is ordered again once the clock tree stands. It runs depth first down the tree, nearest branch first, so that neighbouring flops share the tree down to their last buffers and the derates of the tree do not cost the shift path a hold buffer (run scan-order).
+
 The kit's scan flop has only an inverted output, and a chain inverts where it passes one. The scan shift simulation expects at ``scan_out[i]`` the stream at ``scan_in[i]`` delayed by the chain's length and inverted when the number of scan flops in the chain is odd.
 
 Power
@@ -533,6 +535,11 @@ Standard-cell power in idle, with both clocks running and no copies offered, mus
 * the register front end on ``reg_clk``.
 
 The design review estimated idle at about 10% of full load. Both figures are taken from the same corner and clocks, with activity from the testbench.
+
+Crosstalk
+---------
+
+The sign-off command does not analyse crosstalk, so we bound its delay on the final layout. The whole design is timed flat in both modes with every extracted coupling capacitance doubled at SS, judged on setup, and removed at FF, judged on hold, with the same OCV and uncertainty, and no slack may be negative (``make check-crosstalk``). The router's repair buffers no net against crosstalk for its length alone at the top. A stage after detailed routing instead reads the extracted wires of its level at the same two bounds and repairs the ends that miss there, at both levels (runs crosstalk-01 and crosstalk-02). Glitch noise, where a quiet net is disturbed by a switching neighbour, is not analysed.
 
 Sizes
 -----
@@ -559,7 +566,7 @@ The specification's estimates are corrected to the measured sizes below. Nothing
      - 74,416 cells
      - 93,503 cells and 32 macros
 
-After the clock tree and routing (runs signoff-slice-02 and signoff-top-04) the slice holds 14,610 cells and the top 51,017 of its own. Repair on global routes adds most of the top's growth: about 6,000 buffers that the router puts on long spine nets as cures against crosstalk, and about 3,500 hold buffers, two thirds of them on scan shift paths (run top-repair-buffers). The whole design then holds 109,457 placed cells and 32 macros. The corrected planned size is 14,600 cells for the slice, 51,000 of its own for the top and 109,500 for the whole design. The slice falls short of its estimate because its FIFO entries hold the 48 request bits that the MSA reads rather than all 96. The top exceeds its estimate mainly through the eight banks' pipeline registers (entry, payload and forward registers of four stages), their four-entry output FIFOs and the repair buffers above. The locked limits give each level a cell ceiling of twice its estimate (48,000 and 32,000), which synthesized cells may exceed by half. It is a ceiling, not a planned size.
+After the clock tree and routing (runs signoff-slice-04 and signoff-top-07) the slice holds 14,656 cells and the top 38,171 of its own, with 5,663.5 um² of standard cells. The top's scan chains are ordered down the clock tree, so that shift paths need few hold buffers, hold repair pads only ends that miss its margin, and long spine nets get no buffers against crosstalk by their length (runs scan-order, hold-repair and crosstalk-02). Release 1.0 held 51,017 of the top's own cells, with 7,023 buffers of the repair on global routes, most of them such cures, and 6,470 hold buffers (run scan-order, trial T0). The whole design holds 96,795 placed cells and 32 macros. The corrected planned size is 14,700 cells for the slice, 38,200 of its own for the top and 96,800 for the whole design. The slice falls short of its estimate because its FIFO entries hold the 48 request bits that the MSA reads rather than all 96. The top exceeds its estimate mainly through the eight banks' pipeline registers (entry, payload and forward registers of four stages) and their four-entry output FIFOs. The locked limits give each level a cell ceiling of twice its estimate (48,000 and 32,000), which synthesized cells may exceed by half. It is a ceiling, not a planned size.
 
 Targets
 -------

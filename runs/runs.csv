@@ -52,3 +52,6 @@ region-02,2026-12-24,msa_top,5_1_grt,43.8,0.0,15.1,0,,6457.5,48436,every bank ce
 region-03,2026-12-24,msa_top,5_1_grt,87.1,0.0,15.5,0,,6748.9,52699,bank registers within two stages of the file in boxes at density 0.60: 7142 repair and 5033 hold buffers; bank nets 143194 um; not adopted
 region-05,2026-12-24,msa_top,5_1_grt,135.4,0.0,15.1,2,,5756.1,39417,1.1 flow with bank registers within two stages of the file in boxes at density 0.60: 1018 hold buffers; not adopted
 region-06,2026-12-24,msa_top,5_1_grt,114.6,0.0,15.1,1,,5671.4,38584,1.1 flow with every bank cell in a box at density 0.70: 613 hold buffers; not adopted
+signoff-slice-04,2026-12-24,msa_slice,signoff,110.2,0.0,14.8,,0,2031.5,14656,SIGNOFF PASS with --record; the ECO stage at the crosstalk bounds mended four lookup ends and added 46 hold buffers
+signoff-top-06,2026-12-24,msa_top,signoff,146.3,0.0,11.4,,0,5660.8,38124,SIGNOFF PASS with --record; scan order down the tree, hold padding at missed ends, no cures by length; crosstalk bound failed hold at FF by 1.9 ps
+signoff-top-07,2026-12-24,msa_top,signoff,144.5,0.0,13.1,,0,5663.5,38171,SIGNOFF PASS with --record; the ECO stage at the bounds with a 15 ps hold margin added 47 hold buffers

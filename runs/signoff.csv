@@ -5,34 +5,34 @@ msa_slice,bench_idle_start_ns,6173
 msa_slice,bench_latency_cycles,10
 msa_slice,bench_load_end_ns,58798
 msa_slice,bench_load_start_ns,8048
-msa_slice,cell_area_um2,2028.92
+msa_slice,cell_area_um2,2031.53
 msa_slice,core_area_um2,7543.34
 msa_slice,die_area_um2,7883
 msa_slice,excepted_endpoints,0
 msa_slice,exceptions,2
-msa_slice,hold_slack_ns,0.011366
+msa_slice,hold_slack_ns,0.014832
 msa_slice,period_ns,1.25
-msa_slice,power_mw,38.7239
-msa_slice,setup_slack_ns,0.108136
+msa_slice,power_mw,38.7237
+msa_slice,setup_slack_ns,0.110183
 msa_slice,synth_cells,11119
 msa_slice,timed_endpoints,12648
-msa_slice,wire_length_um,117794
+msa_slice,wire_length_um,117854
 msa_top,bench_copies_per_kcycle,2000
 msa_top,bench_idle_end_ns,8048
 msa_top,bench_idle_start_ns,6173
 msa_top,bench_latency_cycles,10
 msa_top,bench_load_end_ns,58798
 msa_top,bench_load_start_ns,8048
-msa_top,cell_area_um2,6542.76
+msa_top,cell_area_um2,5663.53
 msa_top,core_area_um2,49291.1
 msa_top,die_area_um2,50705.7
 msa_top,excepted_endpoints,548
 msa_top,exceptions,8
-msa_top,hold_slack_ns,0.009647
+msa_top,hold_slack_ns,0.013115
 msa_top,max_delays_ns,1.25
 msa_top,period_ns,1.25
-msa_top,power_mw,215.464
-msa_top,setup_slack_ns,0.117515
+msa_top,power_mw,214.698
+msa_top,setup_slack_ns,0.144479
 msa_top,synth_cells,29434
 msa_top,timed_endpoints,35602
-msa_top,wire_length_um,383814
+msa_top,wire_length_um,370717
