@@ -109,7 +109,7 @@ set route_end_iteration 64
 set eco_setup_coupling 2               ;# coupling capacitance doubled at the slow corner
 set eco_hold_coupling  0               ;# and removed at the fast one
 set eco_setup_margin   20              ;# ps
-set eco_hold_margin    5               ;# ps
+set eco_hold_margin    15              ;# ps; the flat bound read up to 11 ps less at the register file inputs than this stage
 
 # FINISH
 set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# one filler set per threshold implant
