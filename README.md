@@ -6,13 +6,13 @@ The pipe slice (`msa_slice`, four 256x64 SRAMs and two 128x64 register files) is
 
 ![Routed top: four slices 2 x 2 and the routed spine with the eight bank register files](doc/images/msa_top_routed.png)
 
-Release 1.1 is signed off at both levels. In the clean rebuild of the release commit (run release-03, `runs/release-03.rst`) the sign-off command gave SIGNOFF PASS for `msa_slice` and for `msa_top`, and every project check passed. `signoff/pending` is empty. Release 1.0 is commit f5113c5. The RTL is frozen at commit 41a0eaa and the die outline at 247.104 x 205.200 um.
+Release 1.1 is signed off at both levels. In the clean rebuild of commit 72c5ee0 (run release-03, `runs/release-03.rst`) the sign-off command gave SIGNOFF PASS for `msa_slice` and for `msa_top`, and every project check passed. `signoff/pending` is empty. Release 1.0 is commit f5113c5. The RTL is frozen at commit 41a0eaa and the die outline at 247.104 x 205.200 um.
 
 The project's sign-off is the installed `signoff` command (`signoff run signoff/msa_slice.toml`, then `signoff run signoff/msa_top.toml`). Only SIGNOFF PASS at both levels, with every project check below passing, signs the design off.
 
 ## Targets and results
 
-Figures are from run release-03, the clean rebuild of the release commit: the sign-off command's runs of both levels and the project checks that `make signoff` runs after them. Timing is at 800 MHz with 5% OCV and 35 ps of setup uncertainty.
+Figures are from run release-03, the clean rebuild of commit 72c5ee0: the sign-off command's runs of both levels and the project checks that `make signoff` runs after them. Timing is at 800 MHz with 5% OCV and 35 ps of setup uncertainty.
 
 | Target | Limit | Slice | Top |
 |---|---|---|---|
@@ -38,14 +38,14 @@ The run table is `runs/runs.csv`, and the records in `runs/` give the reports' l
 
 ## Release notes
 
-Version 1.1, with figures from run release-03 (`runs/release-03.rst`). It keeps the RTL, outline, pins, slice and register file positions and power grid of 1.0 and takes the repair cells out of the top at their causes.
+Version 1.1, with figures from commit 72c5ee0 (run release-03, `runs/release-03.rst`). It keeps the RTL, outline, pins, slice and register file positions and power grid of 1.0 and takes the repair cells out of the top at their causes.
 
 - The top's scan chains are ordered down the clock tree once it stands, so that neighbouring flops share it (`runs/scan-order.rst`).
 - Hold repair at the top pads only the ends that miss the 15 ps margin (`runs/hold-repair.rst`).
 - The router no longer buffers long nets against crosstalk by their length. `make check-crosstalk` bounds crosstalk delay on the final layout instead, and a new layout stage after detailed routing repairs the ends that miss at that bound, at both levels. It mended four lookup ends of the slice that the bound failed by up to 57.9 ps in 1.0 (`runs/crosstalk-01.rst`, `runs/crosstalk-02.rst`). Glitch noise is not analysed.
 - Place regions that keep each bank's logic beside its register file were tried and not adopted (`runs/bank-regions.rst`).
 
-| Figure, top | 1.0 (f5113c5, release-02) | 1.1 (release-03) |
+| Figure, top | 1.0 (f5113c5, release-02) | 1.1 (72c5ee0, release-03) |
 |---|---|---|
 | Own routed cells | 51,017 | 38,171 |
 | Standard-cell area | 6,542.8 um2 | 5,663.5 um2 (-13.4%) |
@@ -102,4 +102,4 @@ Tools needed: the synthesis, layout, simulation and equivalence tools named in `
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's checks (`scripts/signoff_steps.sh`) |
 | `make handoff`, `make pictures` | The views for chip integration, and pictures of the placed and routed layouts |
 
-`make handoff` builds the views that chip integration takes into `build/handoff`, from the final layouts and what the sign-off runs wrote for them, once `make check-power-ratio` has written its report. *MSA integration notes* (section Hand-off views) lists each view with its target. The hand-off never reruns the layout, and it stops when a layout differs from the one its sign-off run read. In run release-02 it took 296 s in all: each corner of the top's Liberty, with its LEF at SS, 5 to 6 s, each constraint file with its check 5 s for the slice and 15 s for the top, the clock insertion delays 107 s at SS and 115 s at FF, the GDS merge check 7 s, the SLVT count of the four netlists 6 s and the pin list 0.3 s. Each copied database, GDS, netlist and parasitics file took under 0.2 s. The whole `make signoff` took 57 minutes of step time (layout of both levels 3 minutes, the slice's sign-off 5.5, the top's 21.4, the power ratio 7.4, skew and flat timing 14.4).
+`make handoff` builds the views that chip integration takes into `build/handoff`, from the final layouts and what the sign-off runs wrote for them, once `make check-power-ratio` has written its report. *MSA integration notes* (section Hand-off views) lists each view with its target. The hand-off never reruns the layout, and it stops when a layout differs from the one its sign-off run read. In run release-02 it took 296 s in all: each corner of the top's Liberty, with its LEF at SS, 5 to 6 s, each constraint file with its check 5 s for the slice and 15 s for the top, the clock insertion delays 107 s at SS and 115 s at FF, the GDS merge check 7 s, the SLVT count of the four netlists 6 s and the pin list 0.3 s. Each copied database, GDS, netlist and parasitics file took under 0.2 s. The whole `make signoff` took 61 minutes in run release-03 (layout of both levels 2.7 minutes, the slice's sign-off 5.4, the top's 23.0, the power ratio 6.0, skew, flat timing and the crosstalk bound 18.3, the hand-off 4.7).
