@@ -51,7 +51,10 @@ the top's floorplan and scan rules on the placed and routed layouts, and the
 bump sites. These equal the figures of signoff-slice-04 and signoff-top-07
 in the main build.
 
-Not run in this record: ``signoff run ... --release`` of both levels, which
-was started after the clone's ``make signoff`` and whose verdicts were not
-in when this record was written. Not run either: a second placement seed,
-and glitch noise analysis.
+Then, in the same clone, ``signoff run signoff/msa_slice.toml --release`` and
+``signoff run signoff/msa_top.toml --release``, each with its own ``--out``::
+
+  SIGNOFF PASS msa_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS msa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Not run: a second placement seed, and glitch noise analysis.

@@ -55,4 +55,4 @@ region-06,2026-12-24,msa_top,5_1_grt,114.6,0.0,15.1,1,,5671.4,38584,1.1 flow wit
 signoff-slice-04,2026-12-24,msa_slice,signoff,110.2,0.0,14.8,,0,2031.5,14656,SIGNOFF PASS with --record; the ECO stage at the crosstalk bounds mended four lookup ends and added 46 hold buffers
 signoff-top-06,2026-12-24,msa_top,signoff,146.3,0.0,11.4,,0,5660.8,38124,SIGNOFF PASS with --record; scan order down the tree, hold padding at missed ends, no cures by length; crosstalk bound failed hold at FF by 1.9 ps
 signoff-top-07,2026-12-24,msa_top,signoff,144.5,0.0,13.1,,0,5663.5,38171,SIGNOFF PASS with --record; the ECO stage at the bounds with a 15 ps hold margin added 47 hold buffers
-release-03,2026-12-24,both,signoff,144.5,0.0,13.1,,0,5663.5,96795,clean rebuild of 72c5ee0: slice and top SIGNOFF PASS in make signoff; every project check passes including the crosstalk bound
+release-03,2026-12-24,both,signoff,144.5,0.0,13.1,,0,5663.5,96795,clean rebuild of 72c5ee0: slice and top SIGNOFF PASS in make signoff and with --release; every project check passes including the crosstalk bound
