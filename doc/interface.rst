@@ -5,6 +5,8 @@ The MSA takes mirror requests from eight pipe lanes (two per packet pipe), sampl
 
 All times are in cycles of ``core_clk`` unless ``reg_clk`` is named. Every field is unsigned.
 
+This note describes release 1.2. Release 1.2 differs from 1.1 in one register bit: bit 15 of ``BUDGET[s]`` (KEEP), which lets a budget write keep the credit level. Release 1.1 ignores bit 15, so in 1.1 every budget write fills the credit to 16 x B, as a 1.2 write with KEEP = 0 does. Ports, timing and every other register are the same in both.
+
 Ports of msa_top
 ----------------
 
@@ -248,8 +250,12 @@ Each session has one bank entry in bank session[2:0], word session[9:3]. The ent
 
 * Copy of length L: if credit >= L the copy passes and credit becomes credit - L. Otherwise the copy is dropped and the drop count rises by 1, saturating at 65,535. A passing copy is enqueued on the port that its destination selects.
 * Refill: the bank visits its 128 words in turn in every eighth cycle, so each entry is refilled once every 1,024 cycles. Word 0 is visited in the first cycle after init of the whole block (the banks and all four slices) ends, within a few cycles of lane ``ready`` first rising, and word k in every eighth cycle after it, modulo 128. A visit sets credit to min(credit + 16 x R, 16 x B), with the sum formed in 21 bits.
-* Register write: sets B and R and sets credit to 16 x B. The drop count is unchanged.
-* Drop count read: returns the drop count and sets it to 0 in the same operation, so no drop is lost or counted twice.
+* Budget write with KEEP = 0: sets B and R and sets credit to 16 x B, with the new B. The drop count is unchanged.
+* Budget write with KEEP = 1: sets B and R and sets credit to min(credit, 16 x B), with the new B and the credit that every earlier operation of the entry left. A credit at or below 16 x B is kept; a larger one is cut to 16 x B. The drop count is unchanged. A budget write never raises the credit when KEEP = 1, so a retune of B or R grants no burst.
+* Drop count read: returns the drop count and sets it to 0 in the same operation, so no drop is lost or counted twice. The credit, B and R are unchanged.
+* Budget read: returns B and R. The credit and drop count are unchanged.
+
+Only a budget write changes the credit among register operations. A read of ``BUDGET[s]`` or ``DROPS[s]`` carries no write data and keeps the credit whatever its bit 15 would be.
 
 Copies of one session from different pipes meet in one bank and are judged in the order in which they win the bank's round-robin input arbiter. Copies that pass leave through one enqueue port in that order. Copies of different sessions, or of one session whose requests came from different lanes, have no order at the enqueue port beyond this rule.
 
@@ -294,7 +300,7 @@ Register map (word addresses; every register is 32 bits):
      - BUDGET[s]
      - RW
      - 0
-     - [31:16] burst limit B, [11:0] refill rate R, others 0. A write sets B and R and fills the credit to 16 x B. A read returns B and R.
+     - [31:16] burst limit B, [15] KEEP (write only, reads 0), [11:0] refill rate R, others 0. A write sets B and R. With KEEP = 0 it fills the credit to 16 x B; with KEEP = 1 it sets the credit to min(credit, 16 x B) with the new B (see Byte budget). A read returns B and R, reads 0 in bit 15 and keeps the credit. Release 1.1 ignores bit 15 and always fills.
    * - 0x2000 + s
      - DROPS[s]
      - RC
@@ -324,6 +330,12 @@ Outcomes where requests meet
      - Each replica takes the 64-bit write in one cycle that belongs to configuration, between two issue slots. A request issued after that cycle in its slice uses the new descriptor, and one issued before uses the old. The four replicas commit within a few cycles of each other, so across pipes the switch-over point is free within that window. A descriptor is never seen half written.
    * - Budget write or drop read against a copy or refill of the same entry
      - Applied in the bank's order: refill has its own cycle, and in any other cycle a register operation goes ahead of a waiting copy. Each operation sees every earlier one, including B and R just written (a refill right after a budget write uses the new B and R).
+   * - Budget write with KEEP = 1 against copies of the same entry
+     - Applied in the bank's order, like any register operation, at whatever spacing from the copies (0 cycles and more). A copy judged before the write debits the credit first, and the write then compares what is left with 16 x B. A copy judged after the write sees min(credit, 16 x B). A copy that reaches the bank in the cycle that the write is taken waits one cycle behind it, since a register operation goes ahead of a waiting copy.
+   * - Budget write with KEEP = 1 against a refill of the same entry
+     - A visit in the cycles before the write's bank cycle raises the credit with the old B and R, and the write then compares the result with the new 16 x B. A visit after it uses the new B and R. A write and a visit never share a cycle, since the visit owns its cycle.
+   * - Budget write with KEEP = 1 pending across a core reset
+     - A write that the core had not completed when ``core_rst_n`` fell is performed after init, against the entry that init cleared: it sets B and R and leaves the credit at 0, since min(0, 16 x B) = 0. Copies of the session are then dropped until refill visits raise the credit, by 16 x R each, up to 16 x B. A write completed before the reset is cleared by init with the rest of the entry, and may be acknowledged early as described under Resets. A write with KEEP = 0 in the same place fills the credit to 16 x B after init.
    * - Two pipes' copies of one session
      - Judged in bank arbitration order, each against the credit that the previous left.
    * - Two lanes of one slice
