@@ -13,6 +13,8 @@ include flow/synth.mk
 include flow/layout.mk
 include flow/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
+include eco/mutants.mk
 
 # SIMULATION
 BENCH_FILES := $(filter-out +%,$(shell sed -e 's/\#.*//' tb/msa_tb.f 2>/dev/null))

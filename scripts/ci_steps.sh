@@ -7,6 +7,8 @@ mkdir -p build/ci
 steps=(
   "lock-bench-slice|signoff run signoff/msa_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_slice"
   "lock-bench-top|signoff run signoff/msa_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top"
+  "lock-bench-top-eco|make eco-src && signoff run signoff/msa_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_eco"
+  "keep-mutants|make eco-mutants eco-mutants-bad"
   "bench-with-assertions|make sim"
   "four-state-bench|make sim-four-state"
   "random-start-resets|make sim-random"
