@@ -19,6 +19,17 @@ steps=(
   "skew|make check-skew"
   "flat-timing|make check-flat-timing"
   "crosstalk|make check-crosstalk"
+  "eco-sources|make eco-src eco-synth"
+  "layout-top-eco|make eco-layout eco-paths"
+  "signoff-top-eco|signoff run signoff/msa_top_eco.toml"
+  "slvt-final-eco|make eco-check-slvt"
+  "floorplan-top-eco|make eco-check-floorplan"
+  "four-state-reset-final-eco|make eco-check-xprop-final"
+  "scan-shift-eco|make eco-check-scan"
+  "power-ratio-eco|make eco-check-power-ratio"
+  "skew-eco|make eco-check-skew"
+  "flat-timing-eco|make eco-check-flat-timing"
+  "crosstalk-eco|make eco-check-crosstalk"
   "handoff|make handoff"
 )
 
