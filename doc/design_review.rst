@@ -86,3 +86,43 @@ No bench case or run named below has been run yet. Each row names the test or ru
      - Bench case of a core reset between the low and the high half, checking the committed descriptor.
 
 The reviewers found these budgets closed, with figures that are the review's estimates: the die ratio, the pin pitch on every edge, the debit loop (about 600 ps at SS), the crossbar paths across the spine (about 550 ps) and idle power (about 10% of full load).
+
+Review of release 1.2
+---------------------
+
+The KEEP change of release 1.2 and its ECO plan were reviewed in the same way before the work began. Five cases were found, and the plan was fixed as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 15
+     - The reference model could not predict a KEEP write. With B = 100 and R = 10, copies bring the credit to 1,000, a visit raises it to 1,160, and a KEEP write with R = 50 keeps 1,160. A model that sets the credit at the acknowledgement and applies the earlier visit late with the new rate predicts 1,600, so a 1,500-byte copy is predicted to pass and is dropped. A model that trusts a credit with R = 0 predicts a certain drop after a KEEP write that set R = 0, and the copy passes. Release 1.1 was safe only because every write left the credit at 16 x B.
+     - serious
+     - The model applies every visit up to the write's bank cycle before a KEEP write, leaves an unknown credit unknown, and trusts a credit with R = 0 only since the last plain write. KEEP cases aim between visits or at a known visit.
+     - Bench run ``budget`` of the patched bench (its ``keep_credit`` part): KEEP writes with the credit above, equal to and below 16 x B, B of 0 and 65,535, visits 1 to 3 cycles before and after the write's bank cycle, R changed to 0, and the failing case itself, checked against the model. Three wrong models (visit applied late, R = 0 trusted, unknown credit cleared) each fail it.
+   * - 16
+     - The KEEP rule as first written applied to reads too. A DROPS or BUDGET read carries write data 0, so KEEP reads 0 and the credit would be set to 16 x 0, emptying the bucket on every counter read.
+     - serious
+     - Only a budget write changes the credit. Every other register operation keeps it.
+     - Run ``budget`` (its ``keep_reads`` part): eleven DROPS and BUDGET reads among 600 copies of the session, with bit 15 and B set on the host's data lines, then copies that must pass and an exact credit. Mutant ``keep_on_reads`` of ``make eco-mutants`` is caught.
+   * - 17
+     - The specification patch covered only the register row. The byte budget rule still said that a write fills the credit, and the outcomes of a KEEP write against copies of the same entry and across a core reset were missing.
+     - minor
+     - *MSA interface* describes 1.2 in place (register row, Byte budget, outcome table) and notes that 1.1 ignores bit 15.
+     - The cases of rows 15 and 16 are written from the interface note, with run ``budget`` (its ``keep_spacing`` part: a copy at every spacing from 5 cycles before to 5 after a KEEP write, at each of seven phases against the visits) and its ``keep_reset`` part (a KEEP write pending across a core reset leaves the credit at 0 until visits raise it).
+   * - 18
+     - The ECO's repair moved start cells. The crosstalk-bound stage runs repair and then legalization, so a buffer in a full row beside a bank's result registers pushes its neighbours and breaks the frozen placement. Removing fill for new cells can count as removing start cells.
+     - minor
+     - Every start instance is fixed in place before repair and legalization, and kept from sizing. Fill taken out is listed.
+     - The sign-off ``frozen`` check of ``msa_top_eco`` (ports, pins, pin order, outline, clock tree and placement kept), with goals of 0 cells moved and removed. The ECO's stages also stop if a start cell moved.
+   * - 19
+     - A new single-cycle path from the captured B (``wdata_q[31:16]`` at the north end) across the spine through the compare into the result register, where 1.1 had only a multiplexer, was left out of the timing argument.
+     - minor
+     - The path from B and the debit loop are timed at SS and reported before and after the ECO. No multicycle path is used.
+     - Setup at SS of ``msa_top_eco``, and ``make eco-paths``, whose figures for every bank are in the ECO's run record.

@@ -321,7 +321,7 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` a
 
 A session is set up in this order:
 
-1. ``BUDGET[s]`` with the burst limit B in bits [31:16] and the refill rate R in bits [11:0]. The write fills the credit to 16 x B bytes.
+1. ``BUDGET[s]`` with the burst limit B in bits [31:16], KEEP (bit 15) at 0 and the refill rate R in bits [11:0]. The write fills the credit to 16 x B bytes.
 2. ``DESC_LO[s]`` with the snap length in bits [31:18] (0 for no truncation) and the destination in bits [11:0], whose bits [11:10] select the enqueue port.
 3. ``DESC_HI[s]`` with the enable in bit 31 and the sampling interval N in bits [15:0] (0 or 1 samples every request). This write commits the whole descriptor to all four pipes.
 
@@ -344,6 +344,8 @@ Each entry is refilled once every 1,024 ``core_clk`` cycles (1.28 us), so a rate
    * - 100 Gb/s, 1 MiB less 16 bytes
      - 1,000
      - 65,535
+
+A session that carries traffic is retuned by a write of ``BUDGET[s]`` with KEEP at 1. It sets the new B and R and keeps the credit, cut to the new 16 x B where it is larger, so a retune grants no burst. A write with KEEP at 0 fills the credit as at set-up. KEEP reads 0. Release 1.1 ignores bit 15 and fills the credit on every write, so software that retunes must know which release it drives.
 
 ``DROPS[s]`` returns the drops of session s since the last read and clears the count in the same operation, and no drop is lost. The count saturates at 65,535. One session can drop at most 0.875 copies per cycle, the capacity of its bank. A count read at least once in 90 us cannot saturate.
 

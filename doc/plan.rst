@@ -624,3 +624,28 @@ The RTL is frozen at commit 41a0eaa. At the freeze the lane FIFO depth is 20, an
      - 50,706 um²
 
 The slice's utilization by the plan's definition is 52.5% at the floorplan. A later RTL change needs a reason from a report, a review or a failing test, and gets the same review as the plan.
+
+Release 1.2: the KEEP change as an ECO
+--------------------------------------
+
+Release 1.2 adds the KEEP bit of ``BUDGET[s]`` (*MSA interface*, Byte budget). The slice does not change, and the top is not laid out again. We build 1.2 as an ECO on the routed top of release 1.1, as a block that has gone to chip integration takes a late change.
+
+The RTL, testbench and scripts of 1.1 stay as they are, and ``make`` still builds and signs off the 1.1 top from them. The change is kept as patches in ``eco/``: ``rtl.patch`` (``op_keep`` from bit 15 of the captured write data in the register core, taken to the eight banks, and the compare and select in each bank) and ``tb.patch`` (the reference model and the bench cases). ``make eco-src`` applies them to a copy in ``build/eco/src``. The patched RTL is synthesized for the equivalence check only.
+
+In each bank the credit of a budget write is 16 x B unless KEEP is set and the forwarded credit is below 16 x B in its upper 16 bits, when the forwarded credit stands. Where the upper bits equal B, 16 x B is the smaller or the same value, so the compare needs no low bits. Every other operation keeps the forwarded credit, as in 1.1.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+No tool computes a functional patch, so the new logic of one bank is written in ``eco/keep_cells.sv`` in terms of what the 1.1 netlist offers: the inverted outputs of the forward select, of both credit registers (decide and result stages), of the operation flags, and of the captured write, bit 15 and B, and the data input of each credit result register as 1.1 forms it. It gives the new data input of each of the 20 result registers. Synthesis maps it with the trimmed cell list. Its constraints keep the 1.1 data input to one fast gate on its way to the register, because that input arrives at the end of the debit loop. It maps to 79 cells a bank.
+
+The first layout stage (``flow/keep_cells.tcl``, 7_1_keep_cells) reads the routed 1.1 top and:
+
+* takes out every fill cell and keeps a list of them, and fixes every other start cell in place,
+* creates each bank's 79 cells under names that start with ``keep_b``, and one buffer for the forward select, so that the flop at the head of the debit loop carries one load more, not twenty,
+* connects B, KEEP and the write flag to the copy of each captured bit nearest to the bank, found through the buffers that already carry it across the spine,
+* moves the data input of each credit result register to the new select,
+* puts each new cell at the mean place of the start cells that it connects to and legalizes, so only new cells move, and stops if any start cell moved,
+* routes the touched nets again incrementally.
+
+The second stage (``flow/keep_repair.tcl``, 7_2_keep_repair) keeps every start cell from sizing and removal, and repairs limits and the ends that miss at the crosstalk bounds (coupling doubled at SS, removed at FF) with the margins of ``flow/settings/msa_top_eco.tcl``. Repair can then only add buffers. It routes the nets whose pins changed, puts every start fill cell back with its own name and place where no new cell stands, lists those that can't go back, and fills the gaps left with new fill. The flow's finishing stage then writes the final database, netlist, parasitics and GDS. The layout stage 5_3_eco of 1.1 repairs at the crosstalk bounds; the ECO's stages are named after the KEEP bit so that the two are not confused.

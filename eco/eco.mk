@@ -137,3 +137,11 @@ eco-check-floorplan: $(BUILD)/msa_top/layout/3_place.def $(ECO_LAYOUT)/6_final.d
 
 eco-check-slvt:
 	tclsh scripts/slvt_count.tcl $(ECO_FINAL)/layout/final.v
+
+# PICTURE
+# The ECO'd top with every cell that the start lacks, fill aside, in red.
+$(BUILD)/msa_top_eco/layout/6_final.png: $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/6_final.def $(BUILD)/msa_top/layout/6_final.def scripts/eco_picture.py
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py $< $(BUILD)/msa_top/layout/6_final.def $(ECO_LAYOUT)/6_final.def $@
+
+.PHONY: eco-picture
+eco-picture: $(BUILD)/msa_top_eco/layout/6_final.png

@@ -7,10 +7,17 @@ TOP_VIEWS       := $(HANDOFF_WORK)/msa_top/views
 HANDOFF_MODES   := func shift
 CLOCK_CORNERS   := SS FF
 SLICE_COPIES    := 4
-SLICE_RUN       ?= release-03
-TOP_RUN         ?= release-03
+SLICE_RUN       ?= release-04
+TOP_RUN         ?= release-04
 TOP_POWER_RUN   ?= $(TOP_RUN)
-TOP_POWER_REPORT ?= $(TOP_FINAL)/report.json
+
+# Release 1.2 ships the ECO'd top, with its own sign-off run and checks.
+TOP_LAYOUT        ?= msa_top_eco
+HANDOFF_TOP_FINAL ?= $(SIGNOFF_OUT)/$(TOP_LAYOUT)
+HANDOFF_CHECKS    ?= $(BUILD)/checks_eco
+TOP_POWER_REPORT  ?= $(HANDOFF_TOP_FINAL)/report.json
+LAYOUT_DIR_msa_slice := msa_slice
+LAYOUT_DIR_msa_top   := $(TOP_LAYOUT)
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
 # The layout's results are named by their absolute paths, which no layout rule
@@ -21,7 +28,7 @@ SIGNED_VIEWS    := $(abspath $(SLICE_VIEWS))
 VIEWS_msa_slice := $(SIGNED_VIEWS)
 VIEWS_msa_top   := $(TOP_VIEWS)
 FINAL_msa_slice := $(SLICE_FINAL)
-FINAL_msa_top   := $(TOP_FINAL)
+FINAL_msa_top   := $(HANDOFF_TOP_FINAL)
 
 .PHONY: handoff handoff-layout handoff-abstracts handoff-netlists handoff-constraints handoff-reports \
   handoff-force check-handoff-cases
@@ -38,12 +45,12 @@ $(TOP_VIEWS)/msa_top_func.sdc: constraints/msa_top_func.sdc constraints/msa_top_
 	@mkdir -p $(TOP_VIEWS)
 	for file in $^; do grep -v '^[[:space:]]*set_driving_cell' $$file > $(TOP_VIEWS)/$$(basename $$file); done
 
-$(TOP_VIEWS)/msa_top_%.lib: $(SIGNED_LAYOUT)/msa_top/layout/6_final.odb $(SIGNED_LAYOUT)/msa_top/layout/6_final.spef \
+$(TOP_VIEWS)/msa_top_%.lib: $(SIGNED_LAYOUT)/$(TOP_LAYOUT)/layout/6_final.odb $(SIGNED_LAYOUT)/$(TOP_LAYOUT)/layout/6_final.spef \
     $(TOP_VIEWS)/msa_top_func.sdc $(SIGNED_VIEWS)/msa_slice.lef $(SIGNED_VIEWS)/msa_slice_%.lib flow/views_routed.tcl flow/load.tcl
 	@mkdir -p $(TOP_VIEWS)/logs
 	@echo "views msa_top $*"
 	@$(call timed,msa_top_$*.lib.session,$(call layout_env,msa_top,$*,$<) SDC_FILE=$(TOP_VIEWS)/msa_top_func.sdc VIEW_CORNER=$* \
-	  VIEWS_DIR=$(TOP_VIEWS) SPEF_FILE=$(SIGNED_LAYOUT)/msa_top/layout/6_final.spef REPORTS_DIR=$(TOP_VIEWS)/reports_$* \
+	  VIEWS_DIR=$(TOP_VIEWS) SPEF_FILE=$(SIGNED_LAYOUT)/$(TOP_LAYOUT)/layout/6_final.spef REPORTS_DIR=$(TOP_VIEWS)/reports_$* \
 	  $(PNR) flow/views_routed.tcl > $(TOP_VIEWS)/logs/$*.log 2>&1) \
 	  || { tail -n 20 $(TOP_VIEWS)/logs/$*.log; rm -f $@; exit 1; }
 
@@ -61,9 +68,9 @@ endef
 
 # level
 define handoff_level
-$(call handoff_copy,$(1),$(1).odb,$(SIGNED_LAYOUT)/$(1)/layout/6_final.odb)
-$(call handoff_copy,$(1),$(1).def,$(SIGNED_LAYOUT)/$(1)/layout/6_final.def)
-$(call handoff_copy,$(1),$(1).gds,$(SIGNED_LAYOUT)/$(1)/layout/6_final.gds)
+$(call handoff_copy,$(1),$(1).odb,$(SIGNED_LAYOUT)/$(LAYOUT_DIR_$(1))/layout/6_final.odb)
+$(call handoff_copy,$(1),$(1).def,$(SIGNED_LAYOUT)/$(LAYOUT_DIR_$(1))/layout/6_final.def)
+$(call handoff_copy,$(1),$(1).gds,$(SIGNED_LAYOUT)/$(LAYOUT_DIR_$(1))/layout/6_final.gds)
 $(call handoff_copy,$(1),$(1).lef,$(VIEWS_$(1))/$(1).lef)
 $(call handoff_copy,$(1),$(1).v,$(FINAL_$(1))/layout/final.v)
 $(call handoff_copy,$(1),$(1).pg.v,$(FINAL_$(1))/layout/final.pg.v)
@@ -92,13 +99,13 @@ handoff_sdc_env = HANDOFF_CORNERS="$(VIEW_CORNERS)" \
   HANDOFF_LEFS="$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_LEFS_$(1))" \
   $(foreach corner,$(VIEW_CORNERS),HANDOFF_LIBS_$(corner)="$(LAYOUT_LIBS_$(1)_$(corner))" \
     HANDOFF_SPEF_$(corner)=$(FINAL_$(1))/parasitics/$(corner).spef) \
-  HANDOFF_ODB=$(SIGNED_LAYOUT)/$(1)/layout/6_final.odb HANDOFF_SLACKS=$(HANDOFF_WORK)/sdc/$(1)_$(2).slacks
+  HANDOFF_ODB=$(SIGNED_LAYOUT)/$(LAYOUT_DIR_$(1))/layout/6_final.odb HANDOFF_SLACKS=$(HANDOFF_WORK)/sdc/$(1)_$(2).slacks
 
 # level, mode
 define handoff_mode
 HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2).sdc
 $(HANDOFF)/$(1)/$(1)_$(2).sdc: constraints/$(1)_$(2).sdc constraints/$(1)_common.sdc scripts/handoff_sdc.tcl \
-    $(SIGNED_LAYOUT)/$(1)/layout/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(FINAL_$(1))/parasitics/$(corner).spef) \
+    $(SIGNED_LAYOUT)/$(LAYOUT_DIR_$(1))/layout/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(FINAL_$(1))/parasitics/$(corner).spef) \
     $(if $(filter msa_top,$(1)),$(SIGNED_VIEWS)/msa_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SIGNED_VIEWS)/msa_slice_$(corner).lib)) \
     $(KIT)/cells.txt
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/sdc
@@ -121,7 +128,7 @@ $(HANDOFF_REPORTS)/constraints.txt: $(HANDOFF_SDC_FILES)
 
 # PIN LIST
 HANDOFF_FILES += $(HANDOFF)/msa_top/msa_top_pins.txt
-$(HANDOFF)/msa_top/msa_top_pins.txt: $(SIGNED_LAYOUT)/msa_top/layout/6_final.def scripts/handoff_pins.py
+$(HANDOFF)/msa_top/msa_top_pins.txt: $(SIGNED_LAYOUT)/$(TOP_LAYOUT)/layout/6_final.def scripts/handoff_pins.py
 	@mkdir -p $(@D)
 	@$(call timed,msa_top_pins.txt,python3 scripts/handoff_pins.py $< $@ > /dev/null)
 
@@ -144,12 +151,12 @@ $(HANDOFF_REPORTS)/slvt.txt: $(HANDOFF_NETLISTS) scripts/slvt_count.tcl
 # CLOCK INSERTION
 # Both clocks from their pins to every register of the top and the four
 # slices, on the final netlists and parasitics.
-$(HANDOFF_WORK)/clocks/%.txt: $(TOP_FINAL_V) $(SLICE_FINAL_V) $(TOP_FINAL)/parasitics/%.spef $(SLICE_FINAL)/parasitics/%.spef \
+$(HANDOFF_WORK)/clocks/%.txt: $(HANDOFF_TOP_FINAL)/layout/final.v $(SLICE_FINAL_V) $(HANDOFF_TOP_FINAL)/parasitics/%.spef $(SLICE_FINAL)/parasitics/%.spef \
     constraints/msa_top_func.sdc constraints/msa_top_common.sdc scripts/handoff_clocks.tcl scripts/load_design.tcl $(KIT)/cells.txt
 	@mkdir -p $(@D)
 	@echo "clocks $*"
 	@$(call timed,clocks_$*.txt.session,CLOCKS_OUT=$@ CLOCKS_CORNER=$* CLOCKS_LIBS=$(KIT)/lib_$*.list CLOCKS_TOP=msa_top \
-	  CLOCKS_NETLISTS="$(TOP_FINAL_V) $(SLICE_FINAL_V)" CLOCKS_SPEF=$(TOP_FINAL)/parasitics/$*.spef CLOCKS_BLOCKS="$(SLICES)" \
+	  CLOCKS_NETLISTS="$(HANDOFF_TOP_FINAL)/layout/final.v $(SLICE_FINAL_V)" CLOCKS_SPEF=$(HANDOFF_TOP_FINAL)/parasitics/$*.spef CLOCKS_BLOCKS="$(SLICES)" \
 	  CLOCKS_BLOCK_SPEF=$(SLICE_FINAL)/parasitics/$*.spef CLOCKS_SDC=constraints/msa_top_func.sdc CLOCKS_NAMES="core_clk reg_clk" \
 	  $(STA) -no_init -exit scripts/handoff_clocks.tcl > $(HANDOFF_WORK)/clocks/$*.log 2>&1) \
 	  || { tail -n 3 $(HANDOFF_WORK)/clocks/$*.log; rm -f $@; exit 1; }
@@ -161,7 +168,7 @@ $(HANDOFF_REPORTS)/clocks.txt: $(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_WORK)
 # SIGN-OFF INPUTS
 # Every layout, view and constraint file that a sign-off run read must be the
 # one shipped, so a level rebuilt since its run stops the hand-off.
-HANDOFF_RUNS := $(SLICE_RUN)=$(SLICE_FINAL)/report.json $(TOP_RUN)=$(TOP_FINAL)/report.json
+HANDOFF_RUNS := $(SLICE_RUN)=$(SLICE_FINAL)/report.json $(TOP_RUN)=$(HANDOFF_TOP_FINAL)/report.json
 
 $(HANDOFF_REPORTS)/inputs.txt: handoff-force
 	@mkdir -p $(@D) $(HANDOFF_WORK)
@@ -175,7 +182,7 @@ $(HANDOFF_REPORTS)/inputs.txt: handoff-force
 # check alone (TOP_POWER_RUN, TOP_POWER_REPORT).
 $(HANDOFF_REPORTS)/power.txt: handoff-force
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	@python3 scripts/handoff_power.py --ratio $(CHECKS)/power/ratio.txt --ratio-copy $(HANDOFF_REPORTS)/power_ratio.txt \
+	@python3 scripts/handoff_power.py --ratio $(HANDOFF_CHECKS)/power/ratio.txt --ratio-copy $(HANDOFF_REPORTS)/power_ratio.txt \
 	  --block $(SLICE_RUN)=$(SLICE_FINAL)/report.json --top $(TOP_POWER_RUN)=$(TOP_POWER_REPORT) \
 	  --copies $(SLICE_COPIES) --out $@ > $(HANDOFF_WORK)/power.log || { cat $(HANDOFF_WORK)/power.log; exit 1; }
 
@@ -224,8 +231,8 @@ check-handoff-cases: $(HANDOFF)/msa_top/msa_top.gds $(HANDOFF)/msa_slice/msa_sli
 	! cmp -s $(HANDOFF)/msa_top/msa_top_func.sdc $(HANDOFF_CASES)/msa_top_func.sdc
 	printf 'idle    1.0\nload    10.0\nidle is 10.0%% of full load, limit 15%%\ncheck-power-ratio: PASS (an estimate without parasitics)\n' \
 	  > $(HANDOFF_CASES)/ratio_synth.txt
-	sed 's/"build\/msa_top\/layout\/6_final.def": "[0-9a-f]*"/"build\/msa_top\/layout\/6_final.def": "0"/' \
-	  $(TOP_FINAL)/report.json > $(HANDOFF_CASES)/report.json
+	sed 's/"build\/$(TOP_LAYOUT)\/layout\/6_final.def": "[0-9a-f]*"/"build\/$(TOP_LAYOUT)\/layout\/6_final.def": "0"/' \
+	  $(HANDOFF_TOP_FINAL)/report.json > $(HANDOFF_CASES)/report.json
 	$(call handoff_expect_failure,gds-empty-slice,$(KLAYOUT_PYTHON) scripts/handoff_gds.py check $(HANDOFF_CASES)/empty_slice.gds \
 	  msa_top $(word 2,$^) msa_slice $(SLICE_COPIES) $(HANDOFF_CASES)/gds.txt 'fake.*',the shapes of msa_slice in msa_top differ)
 	$(call handoff_expect_failure,sdc-budget,$(call handoff_sdc_env,msa_top,func) HANDOFF_SDC=$(HANDOFF_CASES)/msa_top_func.sdc \
@@ -233,8 +240,8 @@ check-handoff-cases: $(HANDOFF)/msa_top/msa_top.gds $(HANDOFF)/msa_slice/msa_sli
 	$(call handoff_expect_failure,inputs-rebuilt,python3 scripts/handoff_inputs.py $(HANDOFF_CASES)/inputs.txt \
 	  $(TOP_RUN)=$(HANDOFF_CASES)/report.json,6_final.def differs from the file that the sign-off run read)
 	$(call handoff_expect_failure,power-no-parasitics,python3 scripts/handoff_power.py --ratio $(HANDOFF_CASES)/ratio_synth.txt \
-	  --ratio-copy $(HANDOFF_CASES)/ratio.txt --block $(SLICE_RUN)=$(SLICE_FINAL)/report.json --top $(TOP_RUN)=$(TOP_FINAL)/report.json \
+	  --ratio-copy $(HANDOFF_CASES)/ratio.txt --block $(SLICE_RUN)=$(SLICE_FINAL)/report.json --top $(TOP_RUN)=$(HANDOFF_TOP_FINAL)/report.json \
 	  --copies $(SLICE_COPIES) --out $(HANDOFF_CASES)/power.txt,taken without parasitics)
 	$(call handoff_expect_failure,power-missing,python3 scripts/handoff_power.py --ratio $(HANDOFF_CASES)/no_ratio.txt \
-	  --ratio-copy $(HANDOFF_CASES)/ratio.txt --block $(SLICE_RUN)=$(SLICE_FINAL)/report.json --top $(TOP_RUN)=$(TOP_FINAL)/report.json \
+	  --ratio-copy $(HANDOFF_CASES)/ratio.txt --block $(SLICE_RUN)=$(SLICE_FINAL)/report.json --top $(TOP_RUN)=$(HANDOFF_TOP_FINAL)/report.json \
 	  --copies $(SLICE_COPIES) --out $(HANDOFF_CASES)/power.txt,missing .*no_ratio.txt)
