@@ -36,3 +36,22 @@ msa_top,setup_slack_ns,0.144479
 msa_top,synth_cells,29434
 msa_top,timed_endpoints,35602
 msa_top,wire_length_um,370717
+msa_top_eco,bench_copies_per_kcycle,2000
+msa_top_eco,bench_idle_end_ns,8048
+msa_top_eco,bench_idle_start_ns,6173
+msa_top_eco,bench_latency_cycles,10
+msa_top_eco,bench_load_end_ns,58798
+msa_top_eco,bench_load_start_ns,8048
+msa_top_eco,cell_area_um2,5739.05
+msa_top_eco,core_area_um2,49291.1
+msa_top_eco,die_area_um2,50705.7
+msa_top_eco,excepted_endpoints,548
+msa_top_eco,exceptions,8
+msa_top_eco,hold_slack_ns,0.013192
+msa_top_eco,max_delays_ns,1.25
+msa_top_eco,period_ns,1.25
+msa_top_eco,power_mw,214.799
+msa_top_eco,setup_slack_ns,0.111019
+msa_top_eco,synth_cells,29493
+msa_top_eco,timed_endpoints,35602
+msa_top_eco,wire_length_um,381241
