@@ -649,3 +649,24 @@ The first layout stage (``flow/keep_cells.tcl``, 7_1_keep_cells) reads the route
 * routes the touched nets again incrementally.
 
 The second stage (``flow/keep_repair.tcl``, 7_2_keep_repair) keeps every start cell from sizing and removal, and repairs limits and the ends that miss at the crosstalk bounds (coupling doubled at SS, removed at FF) with the margins of ``flow/settings/msa_top_eco.tcl``. Repair can then only add buffers. It routes the nets whose pins changed, puts every start fill cell back with its own name and place where no new cell stands, lists those that can't go back, and fills the gaps left with new fill. The flow's finishing stage then writes the final database, netlist, parasitics and GDS. The layout stage 5_3_eco of 1.1 repairs at the crosstalk bounds; the ECO's stages are named after the KEEP bit so that the two are not confused.
+
+Frozen table and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off level, ``msa_top_eco``, with the locked limits of ``msa_top``, the same modes, constraints, crossings and exceptions, the patched bench and the patched RTL. Its ``[frozen]`` table starts from the DEF of the routed 1.1 top that ``make`` builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept
+     - Meaning
+   * - ports, pins, pin order, outline
+     - The block's boundary for chip integration is that of 1.1.
+   * - clock tree
+     - No clock buffer, gate or sink is added, moved or taken out.
+   * - placement
+     - No start cell moves or goes. The check does not count fill, and the ECO's record lists the fill taken out.
+
+Nothing is excepted. The level's goals are 0 cells moved, 0 cells removed and at most 800 cells added, about 55 a bank for the compare and the select and buffers for ``op_keep`` across the spine, doubled. Rebuilding the forward multiplexer from the credit registers costs 20 cells a bank more than the estimate but adds no load to the multiplexer's outputs, which the debit loop needs. Equivalence is proved against the synthesized patched RTL, and the project's checks (flat timing and the crosstalk bound with the 1.1 slice, skew, SLVT count, scan shift, four-state reset, idle power, floorplan and scan rules) run on the ECO'd top in ``make signoff``.
+
+The repair margins of the ECO stay those of 1.1 at the crosstalk bounds, 20 ps of setup and 15 ps of hold. The flow's extraction reads hold at register file ends up to 23.5 ps better than the flat check, so a margin that covered every end would be 25 ps, but it would pad about 840 start ends that the ECO does not touch. The ECO reaches no register file end, and the flat checks judge its own ends (runs extraction-trace and eco-keep-01).
