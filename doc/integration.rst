@@ -3,7 +3,7 @@ MSA integration notes
 
 The MSA is delivered as one hard block, ``msa_top``, which contains four placed copies of the pipe slice ``msa_slice``. It connects to the four packet pipes on its west and east edges, to the queue manager on its south edge and to the register host on its north edge. These notes give what the chip team needs to place and drive it. Port lists, the register map and the outcomes where requests meet are in *MSA interface*, and the implementation is in *MSA plan*.
 
-Release 1.1 is signed off at both levels: in the clean rebuild of run release-03 the sign-off command passes ``msa_slice`` and ``msa_top``, and every project check passes. Against release 1.0 the top holds 38,171 cells of its own in place of 51,017, and the ports, pins, outline, power grid and budgets are unchanged.
+Release 1.2 is signed off: in the clean rebuild of run release-04 the sign-off command passes ``msa_slice``, the rebuilt 1.1 top ``msa_top`` and the 1.2 top ``msa_top_eco``, and every project check passes. Release 1.2 adds the KEEP bit of ``BUDGET[s]`` (see Register programming) as an ECO on the routed 1.1 top. Its top holds 38,856 cells of its own, 685 more than 1.1, and no 1.1 cell moved. The ports, pins, pin order, outline, clock tree, power grid and budgets are those of 1.1, which the sign-off command's frozen check confirms. The hand-off views of 1.2 are written from the ECO'd top.
 
 The figures come from those two runs unless the text names another source, such as a report of the hand-off. Each figure is given once. A figure marked *(estimate)* rests on the typical corner alone, or on the single Liberty view of the memories (``fakeram_256x64`` in the slices and ``fakeregfile_128x64`` in the banks have one view for every corner, which the constraints derate by 10% each way).
 
@@ -111,11 +111,11 @@ The static drop is held to 2.5% of the supply on each rail, shared between the s
    * - slice
      - 0.6%
      - 0.50%, 3.5 mV at TT (estimate)
-     - release-03
+     - release-04
    * - top
      - 1.9%
-     - 1.09%, 7.7 mV at TT (estimate)
-     - release-03
+     - 1.10%, 7.7 mV at TT (estimate)
+     - release-04
 
 Each drop is taken at the workload's power at TT, with 3.0 mW added to each 256x64 SRAM and 2.0 mW to each 128x64 register file over its Liberty power. The power figures are in the power report of the hand-off.
 
@@ -195,7 +195,7 @@ Clocks
      - 41.1
      - 44.0
 
-Min is the least early arrival over the registers of a row, mean the mean of each register's early and late arrival, and max the largest late arrival. The late arrivals of ``core_clk`` at all flops of the hierarchy spread over 54.4 ps at SS and 28.4 ps at FF. The project's skew check, which counts the 5% derates as well, finds 66.0 ps at SS and 41.6 ps at FF over all 19,373 clock pins of ``core_clk`` in run release-03, against the limit of 100 ps.
+Min is the least early arrival over the registers of a row, mean the mean of each register's early and late arrival, and max the largest late arrival. The late arrivals of ``core_clk`` at all flops of the hierarchy spread over 54.4 ps at SS and 28.4 ps at FF. The project's skew check, which counts the 5% derates as well, finds 66.0 ps at SS and 41.6 ps at FF over all 19,373 clock pins of ``core_clk`` in runs release-03 and release-04, against the limit of 100 ps. The ECO of release 1.2 keeps the clock tree, and the hand-off clock report of release-04 reads every group within 1 ps of release-03's, so the table above stands for 1.2.
 
 The Liberty views carry the insertion delay as clock tree path arcs of each clock pin. The parent must provide at the pins:
 
@@ -229,7 +229,7 @@ The chip's tree should balance ``core_clk`` at the pin against the block's inser
 Port timing
 -----------
 
-Every budget is an external delay counted from the mean arrival of its clock at the top's own registers, not from the clock edge at the pin. Sign-off measures that mean arrival as 407.2 ps at SS, 286.2 ps at TT and 217.8 ps at FF for ``core_clk``, and as 82.9 ps, 58.2 ps and 44.1 ps for ``reg_clk`` (release-03). An input with a budget of 625 ps must therefore be stable at its pin 407.2 + 625 = 1,032 ps after the ``core_clk`` edge at the pin at SS. An output with a budget of 500 ps is settled at its pin 500 ps before the next mean arrival, which leaves those 500 ps to the parent. Every minimum delay is 0, so an input may change from the mean arrival on and an output changes no earlier than the mean arrival. The hand-off constraints name the register that stands for the mean arrival of each clock, within 0.2 ps of the mean at SS, TT and FF.
+Every budget is an external delay counted from the mean arrival of its clock at the top's own registers, not from the clock edge at the pin. Sign-off measures that mean arrival as 407.9 ps at SS, 286.7 ps at TT and 218.3 ps at FF for ``core_clk``, and as 82.9 ps, 58.2 ps and 44.1 ps for ``reg_clk`` (release-04; 1.1 read 407.2, 286.2 and 217.8 ps for ``core_clk``). An input with a budget of 625 ps must therefore be stable at its pin 407.9 + 625 = 1,033 ps after the ``core_clk`` edge at the pin at SS. An output with a budget of 500 ps is settled at its pin 500 ps before the next mean arrival, which leaves those 500 ps to the parent. Every minimum delay is 0, so an input may change from the mean arrival on and an output changes no earlier than the mean arrival. The hand-off constraints name the register that stands for the mean arrival of each clock, within 0.2 ps of the mean at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1

@@ -669,4 +669,6 @@ The ECO has its own sign-off level, ``msa_top_eco``, with the locked limits of `
 
 Nothing is excepted. The level's goals are 0 cells moved, 0 cells removed and at most 800 cells added, about 55 a bank for the compare and the select and buffers for ``op_keep`` across the spine, doubled. Rebuilding the forward multiplexer from the credit registers costs 20 cells a bank more than the estimate but adds no load to the multiplexer's outputs, which the debit loop needs. Equivalence is proved against the synthesized patched RTL, and the project's checks (flat timing and the crosstalk bound with the 1.1 slice, skew, SLVT count, scan shift, four-state reset, idle power, floorplan and scan rules) run on the ECO'd top in ``make signoff``.
 
+In run release-04 the ECO added 685 cells (632 of new logic, 8 buffers of the forward select and 45 buffers of the repair of limits), moved and removed none, and rerouted 1,792 nets. The 1.2 top holds 38,856 cells of its own and the whole design 97,480, with 5,739.1 um² of the top's own standard cells. Sign-off setup at SS fell from +144.5 ps to +111.0 ps, on the debit loop of bank 4 from its forward select, and hold at FF was +13.2 ps (1.1: +13.1 ps; run eco-keep-01).
+
 The repair margins of the ECO stay those of 1.1 at the crosstalk bounds, 20 ps of setup and 15 ps of hold. The flow's extraction reads hold at register file ends up to 23.5 ps better than the flat check, so a margin that covered every end would be 25 ps, but it would pad about 840 start ends that the ECO does not touch. The ECO reaches no register file end, and the flat checks judge its own ends (runs extraction-trace and eco-keep-01).

@@ -57,3 +57,4 @@ signoff-top-06,2026-12-24,msa_top,signoff,146.3,0.0,11.4,,0,5660.8,38124,SIGNOFF
 signoff-top-07,2026-12-24,msa_top,signoff,144.5,0.0,13.1,,0,5663.5,38171,SIGNOFF PASS with --record; the ECO stage at the bounds with a 15 ps hold margin added 47 hold buffers
 release-03,2026-12-24,both,signoff,144.5,0.0,13.1,,0,5663.5,96795,clean rebuild of 72c5ee0: slice and top SIGNOFF PASS in make signoff and with --release; every project check passes including the crosstalk bound
 signoff-top-eco-01,2026-12-24,msa_top_eco,signoff,111.0,0.0,13.2,,0,5739.1,38856,SIGNOFF PASS with --record; KEEP ECO on the routed 1.1 top: 685 cells added (632 logic, 8 forward-select buffers, 45 repair), 0 moved or removed, 1,792 nets rerouted
+release-04,2026-12-24,all,signoff,111.0,0.0,13.2,,0,5739.1,97480,clean rebuild of e734857: slice; 1.1 top and 1.2 ECO'd top SIGNOFF PASS in make signoff (25 steps) and with --release; every project check passes on both tops

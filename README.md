@@ -4,39 +4,64 @@ The MSA is the egress mirror block of a 25.6 Tb/s switch. It takes mirror reques
 
 The pipe slice (`msa_slice`, four 256x64 SRAMs and two 128x64 register files) is hardened once and placed four times. The top (`msa_top`) holds eight budget banks on 128x64 register files, the input and output crossbars and the register port.
 
-![Routed top: four slices 2 x 2 and the routed spine with the eight bank register files](doc/images/msa_top_routed.png)
+![Routed top of release 1.2: four slices 2 x 2 and the spine with the eight bank register files; the cells that the KEEP ECO added are drawn in red](doc/images/msa_top_eco_routed.png)
 
-Release 1.1 is signed off at both levels. In the clean rebuild of commit 72c5ee0 (run release-03, `runs/release-03.rst`) the sign-off command gave SIGNOFF PASS for `msa_slice` and for `msa_top`, and every project check passed. `signoff/pending` is empty. Release 1.0 is commit f5113c5. The RTL is frozen at commit 41a0eaa and the die outline at 247.104 x 205.200 um.
+The picture is drawn by `make eco-picture` from the ECO'd top of run release-04.
 
-The project's sign-off is the installed `signoff` command (`signoff run signoff/msa_slice.toml`, then `signoff run signoff/msa_top.toml`). Only SIGNOFF PASS at both levels, with every project check below passing, signs the design off.
+Release 1.2 is signed off at three levels. In the clean rebuild of commit e734857 (run release-04, `runs/release-04.rst`) the sign-off command gave SIGNOFF PASS for `msa_slice`, for `msa_top` (the frozen 1.1 top, rebuilt) and for `msa_top_eco` (the 1.2 top, an ECO on the routed 1.1 top), and every project check passed. `signoff/pending` is empty. Release 1.1 is commit 72c5ee0 and release 1.0 commit f5113c5. The 1.1 RTL is frozen at commit 41a0eaa, release 1.2 changes it only by the patches in `eco/`, and the die outline is 247.104 x 205.200 um.
+
+The project's sign-off is the installed `signoff` command (`signoff run signoff/msa_slice.toml`, `signoff run signoff/msa_top.toml`, then `signoff run signoff/msa_top_eco.toml`). Only SIGNOFF PASS at every level, with every project check below passing, signs the design off.
 
 ## Targets and results
 
-Figures are from run release-03, the clean rebuild of commit 72c5ee0: the sign-off command's runs of both levels and the project checks that `make signoff` runs after them. Timing is at 800 MHz with 5% OCV and 35 ps of setup uncertainty.
+Figures are from run release-04, the clean rebuild of commit e734857: the sign-off command's runs of each level and the project checks that `make signoff` runs after them. The top column is the 1.2 top (`msa_top_eco`); the rebuilt 1.1 top gave the figures of release-03 again (`runs/release-04.rst`). Timing is at 800 MHz with 5% OCV and 35 ps of setup uncertainty.
 
-| Target | Limit | Slice | Top |
+| Target | Limit | Slice | Top, 1.2 |
 |---|---|---|---|
-| Setup at SS, func and shift | >= 0 ps (top: +100 ps for 1.1) | +110.2 ps | +144.5 ps |
-| Hold at SS, TT and FF | >= 0 ps | +14.8 ps (FF) | +13.1 ps (FF) |
-| Setup and hold flat across the hierarchy, func and shift, SS and FF | >= 0 ps | | setup +149.4 ps, hold +13.1 ps (check-flat-timing) |
-| Crosstalk bound: flat setup at SS with coupling doubled, hold at FF with coupling removed | >= 0 ps | | setup +28.6 ps, hold +3.4 ps (check-crosstalk) |
+| Setup at SS, func and shift | >= 0 ps (top: +100 ps for 1.1 and 1.2) | +110.2 ps | +111.0 ps |
+| Hold at SS, TT and FF | >= 0 ps | +14.8 ps (FF) | +13.2 ps (FF) |
+| Setup and hold flat across the hierarchy, func and shift, SS and FF | >= 0 ps | | setup +111.0 ps, hold +13.2 ps (check-flat-timing) |
+| Crosstalk bound: flat setup at SS with coupling doubled, hold at FF with coupling removed | >= 0 ps | | setup +17.4 ps, hold +3.4 ps (check-crosstalk) |
 | SLVT instances in the final netlists | 0 | 0 | 0 |
 | core_clk skew across the hierarchy | <= 100 ps | | 66.0 ps at SS, 41.6 ps at FF over all 19,373 clock pins (check-skew) |
-| Static IR drop at TT | 0.6% slice, 1.9% top | 0.50% | 1.09% (VDD), 1.02% (VSS) |
-| Idle standard-cell power against full load, final netlists | <= 15% | | 8.1%: 2.41 mW against 29.78 mW (check-power-ratio) |
-| Total power on the workload, SRAM allowances included | | 38.72 mW | 214.70 mW |
+| Static IR drop at TT | 0.6% slice, 1.9% top | 0.50% | 1.10% (VDD), 1.02% (VSS) |
+| Idle standard-cell power against full load, final netlists | <= 15% | | 8.1%: 2.42 mW against 29.88 mW (check-power-ratio) |
+| Total power on the workload, SRAM allowances included | | 38.72 mW | 214.80 mW |
 | Copies per 1,000 cycles at full load | >= 2,000 | | 2,000 (bench test=workload) |
 | Request to enqueue, uncontended | <= 12 cycles | | 10 (bench test=latency) |
 | DRC, LVS, router markers | 0 | 0, pass, 0 | 0, pass, 0 |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 99.4%, 98.5% |
-| Mutants caught, all and control | >= 85%, 70% | 96.7%, 100% | 86.7%, 85% |
+| Mutants caught, all and control | >= 85%, 70% | 96.7%, 100% | 86.7%, 85%; KEEP mutants 14 of 14 (make eco-mutants) |
 | Scan shift through every chain | pass | 8 chains | 8 chains of about 2,435 flops (check-scan) |
-| Placed cells | 24,000 slice, 112,000 in all, estimated; top's own at most 43,000 for 1.1 | 14,656 | 38,171 own, 96,795 in all |
-| Standard-cell area | | 2,031.5 um2 | 5,663.5 um2 of the top's own |
+| ECO size: cells added, moved, removed | at most 800, 0, 0 | | 685, 0, 0; 1,792 nets rerouted |
+| Placed cells | 24,000 slice, 112,000 in all, estimated | 14,656 | 38,856 own, 97,480 in all |
+| Standard-cell area | | 2,031.5 um2 | 5,739.1 um2 of the top's own |
 
 The run table is `runs/runs.csv`, and the records in `runs/` give the reports' lines behind each figure.
 
 ## Release notes
+
+Version 1.2, with figures from commit e734857 (run release-04, `runs/release-04.rst`). Release 1.1 is commit 72c5ee0.
+
+- Bit 15 of `BUDGET[s]` is KEEP. A budget write with KEEP at 1 sets B and R and keeps the credit, cut to the new 16 x B where it is larger, so software can retune a session that carries traffic without granting a burst (*MSA interface*, Byte budget). Release 1.1 ignores the bit.
+- The change is built as an ECO on the routed 1.1 top, which `make` still builds and signs off from the frozen sources. The RTL, model and bench changes are patches in `eco/`. Each bank gains 79 cells of new logic and a buffer for its forward select, wired to the nearest buffered copies of the captured command, and no start cell moves, is resized or is removed (`runs/eco-keep-01.rst`, *MSA plan*, Release 1.2).
+- The new level `msa_top_eco` signs off the ECO'd top, with a frozen table on the 1.1 top and equivalence to the synthesized patched RTL. The project's checks all run on it.
+- The flow's own timing reads hold at the register files up to 23.5 ps better than the flat check, because its extraction keeps more capacitance to ground (`runs/extraction-trace.rst`). The ECO's repair keeps the 15 ps margin, which its own ends need (largest gap 15.1 ps at an end with 74 ps of slack).
+
+| Figure, top | 1.1 (72c5ee0, release-03) | 1.2 (e734857, release-04) |
+|---|---|---|
+| Own routed cells | 38,171 | 38,856 |
+| Cells added, moved, removed by the ECO | | 685, 0, 0 (632 logic, 8 forward-select buffers, 45 repair buffers) |
+| Nets rerouted | | 1,792 |
+| Setup at SS | +144.5 ps | +111.0 ps, on the debit loop of bank 4 |
+| Hold (FF) | +13.1 ps | +13.2 ps |
+| Debit loop, worst bank, flow's timing at SS | +144.4 ps | +97.9 ps (sign-off: +111.0 ps) |
+| Path from the captured B, worst bank, flow's timing at SS | +327.2 ps | +153.3 ps |
+| Crosstalk bound, setup at SS and hold at FF | +28.6 ps and +3.4 ps | +17.4 ps and +3.4 ps |
+| Standard-cell power, idle and full load | 2.41 mW and 29.78 mW (8.1%) | 2.42 mW and 29.88 mW (8.1%) |
+| Static IR drop, VDD and VSS | 1.09% and 1.02% | 1.10% and 1.02% |
+
+The path from B keeps 153 ps, so no multicycle path is used. Still open: the slice's scan chains are stitched by location, placement seeds other than 1 are untried, glitch noise is not analysed, and the four invisible top mutants and the single timing view of the memories are as in 1.0.
 
 Version 1.1, with figures from commit 72c5ee0 (run release-03, `runs/release-03.rst`). It keeps the RTL, outline, pins, slice and register file positions and power grid of 1.0 and takes the repair cells out of the top at their causes.
 
@@ -74,6 +99,7 @@ Version 1.0, with figures from commit f5113c5 (run release-02, `runs/release-02.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file: `common/` (field package, SRAM, clock-gate and synchronizer wrappers), `slice/`, `top/` |
 | `tb/` | Reference model, self-checking top-level testbench, macro and clock-gate models, a four-state reset bench |
+| `eco/` | Release 1.2 as patches on the 1.1 RTL and bench, the new logic of one bank for the layout ECO, and their make fragments |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Layout scripts by stage, their settings by level, make fragments |
 | `scripts/` | Cell list, SLVT count, floorplan rules, scan, power-ratio, skew, flat-timing and crosstalk checks |
@@ -92,14 +118,17 @@ Tools needed: the synthesis, layout, simulation and equivalence tools named in `
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: lock, design, bench, coverage and mutant checks at both levels, the bench in both simulators and from random start states, the four-state reset check, the slice through placement with the stage checks, the floorplan rules, equivalence of the placed slice, the early sign-off of both levels. It ends with a line `ci: N passed, N failed`. |
+| `make ci` | The test command that CI runs: lock, design, bench, coverage and mutant checks at both levels and on the patched 1.2 sources, the KEEP mutants, the bench in both simulators and from random start states, the four-state reset check, the slice through placement with the stage checks, the floorplan rules, equivalence of the placed slice, the early sign-off of both levels. It ends with a line `ci: N passed, N failed`. |
 | `make sim`, `make sim-four-state` | Every bench run in Verilator or in the four-state simulator |
 | `make synth`, `make place` | Synthesis and layout through placement of both levels |
 | `make check-xprop`, `make check-scan-placed` | Four-state reset check, scan shift check |
 | `make check-skew`, `make check-flat-timing`, `make check-crosstalk` | core_clk skew, timing across the hierarchy, and the same timing at the crosstalk bounds, on the final netlists of both levels |
 | `make check-power-ratio` | Idle against full-load standard-cell power on the final netlists with their parasitics |
 | `make check-bump-sites`, `make check-bad-inputs` | The top's bump sites against its sign-off configuration, and the project checks on their bad inputs (the bump-site and hand-off checks have theirs in `check-bump-sites-bad` and `check-handoff-cases`) |
+| `make eco-src`, `make eco-sim`, `make eco-mutants` | The patched 1.2 sources in `build/eco/src`, the patched bench in Verilator, and the mutants of the KEEP logic |
+| `make eco-layout`, `make eco-paths`, `make eco-picture` | The layout ECO on the routed 1.1 top, the path from B and the debit loop on both tops, and the picture with the new cells marked |
+| `make eco-check-NAME` | A project check on the ECO'd top (`flat-timing`, `crosstalk`, `skew`, `scan`, `xprop-final`, `power-ratio`, `floorplan`, `slvt`) |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's checks (`scripts/signoff_steps.sh`) |
 | `make handoff`, `make pictures` | The views for chip integration, and pictures of the placed and routed layouts |
 
-`make handoff` builds the views that chip integration takes into `build/handoff`, from the final layouts and what the sign-off runs wrote for them, once `make check-power-ratio` has written its report. *MSA integration notes* (section Hand-off views) lists each view with its target. The hand-off never reruns the layout, and it stops when a layout differs from the one its sign-off run read. In run release-02 it took 296 s in all: each corner of the top's Liberty, with its LEF at SS, 5 to 6 s, each constraint file with its check 5 s for the slice and 15 s for the top, the clock insertion delays 107 s at SS and 115 s at FF, the GDS merge check 7 s, the SLVT count of the four netlists 6 s and the pin list 0.3 s. Each copied database, GDS, netlist and parasitics file took under 0.2 s. The whole `make signoff` took 61 minutes in run release-03 (layout of both levels 2.7 minutes, the slice's sign-off 5.4, the top's 23.0, the power ratio 6.0, skew, flat timing and the crosstalk bound 18.3, the hand-off 4.7).
+`make handoff` builds the views that chip integration takes into `build/handoff`, from the final layouts of the slice and the ECO'd top and what the sign-off runs wrote for them, once `make eco-check-power-ratio` has written its report. *MSA integration notes* (section Hand-off views) lists each view with its target. The hand-off never reruns the layout, and it stops when a layout differs from the one its sign-off run read. In run release-02 it took 296 s in all: each corner of the top's Liberty, with its LEF at SS, 5 to 6 s, each constraint file with its check 5 s for the slice and 15 s for the top, the clock insertion delays 107 s at SS and 115 s at FF, the GDS merge check 7 s, the SLVT count of the four netlists 6 s and the pin list 0.3 s. Each copied database, GDS, netlist and parasitics file took under 0.2 s. The whole `make signoff` took 126 minutes in run release-04: the slice, the 1.1 top and their checks 65.3 minutes, the ECO's sources and layout 1.1, its sign-off 22.1, its checks 32.0 and the hand-off from it 5.7.
