@@ -3,7 +3,7 @@ MSA design review
 
 The plan was reviewed before any design work by reviewers who had no part in writing it and who were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets and reported only faults that they could show with a failing case. The plan was then fixed. A second review of the fixed plan found four more cases (rows 11 to 14), and the plan was fixed again.
 
-No bench case or run named below has been run yet. Each row names the test or run by what it does, and the run that covers it will be added here when the testbench and the flow land.
+Each row names the bench case or run that covers it by what it does. The bench cases run in CI, and the runs in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
