@@ -8,6 +8,19 @@ THREADS ?= 8
 LEVELS  := msa_slice msa_top
 export FLOW_HOME PDK_ROOT
 
+# SPEED GRADE
+# Empty for the 800 MHz grade. GRADE=900 builds the 900 MHz grade of the 1.2
+# design, with its own constraints and settings, in a build folder of its own.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+ifeq ($(GRADE),)
+PERIOD_NS := 1.25
+else ifeq ($(GRADE),900)
+PERIOD_NS := 1.111
+else
+$(error no speed grade $(GRADE))
+endif
+
 include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
@@ -19,6 +32,12 @@ include eco/mutants.mk
 # SIMULATION
 BENCH_FILES := $(filter-out +%,$(shell sed -e 's/\#.*//' tb/msa_tb.f 2>/dev/null))
 BENCH_TESTS := $(shell sed -n 's/.*"+test=\([a-z_0-9]*\).*/\1/p' designs/msa_top.json)
+
+# A grade's bench is the patched 1.2 bench, run at the grade's period.
+ifneq ($(GRADE),)
+BENCH_FILES := $(patsubst rtl/%,$(BUILD)/eco/src/rtl/%,$(patsubst tb/msa_%,$(BUILD)/eco/src/tb/msa_%,$(BENCH_FILES)))
+POWER_BENCH := $(BUILD)/eco/src/rtl/common/msa_pkg.sv $(BUILD)/eco/src/tb/msa_model.sv $(BUILD)/eco/src/tb/msa_tb.sv
+endif
 
 .PHONY: help sim sim-four-state sim-random lint ci signoff early clean-build
 
@@ -37,13 +56,13 @@ $(BUILD)/tb/verilator/Vmsa_tb: $(BENCH_FILES) tb/msa_tb.f
 
 sim: $(BUILD)/tb/verilator/Vmsa_tb
 	@fail=0; for t in $(BENCH_TESTS); do \
-	  $(BUILD)/tb/verilator/Vmsa_tb +test=$$t +period_ns=1.25 > $(BUILD)/tb/verilator/$$t.log 2>&1; \
+	  $(BUILD)/tb/verilator/Vmsa_tb +test=$$t +period_ns=$(PERIOD_NS) > $(BUILD)/tb/verilator/$$t.log 2>&1; \
 	  status=$$?; if [ $$status -eq 0 ] && grep -v '^- ' $(BUILD)/tb/verilator/$$t.log | tail -n 1 | grep -qx 'BENCH PASS'; then echo "pass $$t"; else echo "FAIL $$t"; fail=1; fi; \
 	done; exit $$fail
 
 sim-four-state:
 	@mkdir -p $(BUILD)/tb/four_state; fail=0; for t in $(BENCH_TESTS); do \
-	  $(SIMULATE) -f tb/msa_tb.f --top msa_tb --seed 1 $(SIM_THREADS) +test=$$t +period_ns=1.25 > $(BUILD)/tb/four_state/$$t.log 2>&1; status=$$?; \
+	  $(SIMULATE) -f tb/msa_tb.f --top msa_tb --seed 1 $(SIM_THREADS) +test=$$t +period_ns=$(PERIOD_NS) > $(BUILD)/tb/four_state/$$t.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && tail -n 1 $(BUILD)/tb/four_state/$$t.log | grep -qx 'BENCH PASS'; then echo "pass $$t"; else echo "FAIL $$t"; fail=1; fi; \
 	done; exit $$fail
 
@@ -55,7 +74,7 @@ RANDOM_SEEDS := 1 2 3
 sim-random:
 	@mkdir -p $(BUILD)/tb/random; fail=0; for s in $(RANDOM_SEEDS); do for t in $(RANDOM_TESTS); do \
 	  $(SIMULATE) -f tb/msa_tb.f --top msa_tb --seed $$s $(SIM_THREADS) $(call sim_random_start_no_assert,$$s,msa_top) \
-	    +test=$$t +period_ns=1.25 > $(BUILD)/tb/random/$$t.$$s.log 2>&1; status=$$?; \
+	    +test=$$t +period_ns=$(PERIOD_NS) > $(BUILD)/tb/random/$$t.$$s.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && tail -n 1 $(BUILD)/tb/random/$$t.$$s.log | grep -qx 'BENCH PASS'; then echo "pass $$t seed $$s"; \
 	  else echo "FAIL $$t seed $$s"; fail=1; fi; \
 	done; done; exit $$fail
@@ -67,6 +86,15 @@ early:
 
 ci:
 	bash scripts/ci_steps.sh
+
+# THE 900 MHZ GRADE
+# Any target of this file, built for the 900 MHz grade, as in make grade900-place.
+# Its top takes the pins of the 1.2 top, which this build makes first.
+GRADE900_BUILD := $(BUILD)/grade900
+
+grade900-%:
+	$(MAKE) --no-print-directory GRADE=900 BUILD=$(GRADE900_BUILD) SIGNOFF_OUT=$(BUILD)/signoff \
+	  DROPIN_DEF=$(BUILD)/msa_top_eco/layout/6_final.def $*
 
 signoff:
 	bash scripts/signoff_steps.sh

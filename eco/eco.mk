@@ -1,19 +1,8 @@
 # RELEASE 1.2: THE KEEP CHANGE
-# The change stands as patches on the frozen 1.1 sources. make applies them to
-# a copy, and the 1.1 sources still build the 1.1 top.
-ECO_SRC     := $(BUILD)/eco/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+# The change stands as patches on the frozen 1.1 sources, which make applies to
+# a copy (flow/synth.mk). The 1.1 sources still build the 1.1 top.
 ECO_TOP_RTL := $(SLICE_RTL) $(patsubst rtl/top/%,$(ECO_SRC)/rtl/top/%,$(sort $(wildcard rtl/top/*.sv)))
 ECO_TESTS   := $(shell sed -n 's/.*"+test=\([a-z_0-9]*\).*/\1/p' designs/msa_top_eco.json)
-
-$(ECO_SRC)/patched: $(ECO_PATCHES) $(TOP_RTL) $(BENCH_FILES) tb/msa_tb.f
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	touch $@
 
 .PHONY: eco-src eco-sim eco-sim-four-state
 eco-src: $(ECO_SRC)/patched
@@ -28,13 +17,13 @@ $(ECO_SIM)/Vmsa_tb: $(ECO_SRC)/patched
 
 eco-sim: $(ECO_SIM)/Vmsa_tb
 	@fail=0; for t in $(ECO_TESTS); do \
-	  $(ECO_SIM)/Vmsa_tb +test=$$t +period_ns=1.25 > $(ECO_SIM)/$$t.log 2>&1; \
+	  $(ECO_SIM)/Vmsa_tb +test=$$t +period_ns=$(PERIOD_NS) > $(ECO_SIM)/$$t.log 2>&1; \
 	  status=$$?; if [ $$status -eq 0 ] && grep -v '^- ' $(ECO_SIM)/$$t.log | tail -n 1 | grep -qx 'BENCH PASS'; then echo "pass $$t"; else echo "FAIL $$t"; fail=1; fi; \
 	done; exit $$fail
 
 eco-sim-four-state: $(ECO_SRC)/patched
 	@mkdir -p $(BUILD)/eco/four_state; fail=0; for t in $(ECO_TESTS); do \
-	  (cd $(ECO_SRC) && $(SIMULATE) -f tb/msa_tb.f --top msa_tb --seed 1 $(SIM_THREADS) +test=$$t +period_ns=1.25) \
+	  (cd $(ECO_SRC) && $(SIMULATE) -f tb/msa_tb.f --top msa_tb --seed 1 $(SIM_THREADS) +test=$$t +period_ns=$(PERIOD_NS)) \
 	    > $(BUILD)/eco/four_state/$$t.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && tail -n 1 $(BUILD)/eco/four_state/$$t.log | grep -qx 'BENCH PASS'; then echo "pass $$t"; else echo "FAIL $$t"; fail=1; fi; \
 	done; exit $$fail

@@ -6,8 +6,8 @@ STA         ?= sta
 # FINAL NETLISTS AND PARASITICS
 # As sign-off writes them for each level.
 SIGNOFF_OUT   ?= $(BUILD)/signoff
-SLICE_FINAL   ?= $(SIGNOFF_OUT)/msa_slice
-TOP_FINAL     ?= $(SIGNOFF_OUT)/msa_top
+SLICE_FINAL   ?= $(SIGNOFF_OUT)/msa_slice$(GRADE_SUFFIX)
+TOP_FINAL     ?= $(SIGNOFF_OUT)/msa_top$(GRADE_SUFFIX)
 SLICE_FINAL_V ?= $(SLICE_FINAL)/layout/final.v
 TOP_FINAL_V   ?= $(TOP_FINAL)/layout/final.v
 SLICES        := u_slice0 u_slice1 u_slice2 u_slice3
@@ -68,14 +68,14 @@ POWER_ENV = $(CHECK_ENV) SIM_THREADS='$(SIM_ONE_THREAD)' STA=$(STA) POWER_LIMIT_
 # $(call power_ratio,out folder,top netlist,slice netlist,top spef,slice spef)
 power_ratio = $(POWER_ENV) POWER_RTL_FILES="$(BENCH_FILES)" \
   POWER_SIM_FILES="$(CELL_MODELS) tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv $(3) $(2) $(POWER_BENCH)" \
-  POWER_TB=msa_tb POWER_PLUSARGS="+test=workload +period_ns=1.25" POWER_SCOPE=msa_tb/dut \
+  POWER_TB=msa_tb POWER_PLUSARGS="+test=workload +period_ns=$(PERIOD_NS)" POWER_SCOPE=msa_tb/dut \
   POWER_SIM_OPTIONS="$(call sim_random_start_untimed,1,msa_top)" \
   POWER_LIBS=$(KIT)/lib_TT.list POWER_TOP=msa_top POWER_NETLISTS="$(2) $(3)" \
   POWER_SPEF=$(4) POWER_BLOCKS="$(SLICES)" POWER_BLOCK_SPEF=$(5) \
-  POWER_SDC=constraints/msa_top_func.sdc bash scripts/check_power_ratio.sh $(1)
+  POWER_SDC=constraints/msa_top$(GRADE_SUFFIX)_func.sdc bash scripts/check_power_ratio.sh $(1)
 
 .PHONY: check-power-ratio
-check-power-ratio: $(CELL_MODELS) $(KIT)/cells.txt
+check-power-ratio: $(CELL_MODELS) $(KIT)/cells.txt $(SYNTH_SOURCES)
 	$(call power_ratio,$(CHECKS)/power,$(TOP_FINAL_V),$(SLICE_FINAL_V),$(TOP_FINAL)/parasitics/TT.spef,$(SLICE_FINAL)/parasitics/TT.spef)
 
 # The synthesized netlists give an early estimate without wires.
@@ -101,7 +101,7 @@ mode_of   = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 
 flat-%: checks-force $(KIT)/cells.txt
-	@$(call flat_session,$(CHECKS)/flat/$*,$(call mode_of,$*),$(call corner_of,$*),$(KIT)/lib_$(call corner_of,$*).list,msa_top,$(TOP_FINAL_V) $(SLICE_FINAL_V),$(TOP_FINAL)/parasitics/$(call corner_of,$*).spef,$(SLICES),$(SLICE_FINAL)/parasitics/$(call corner_of,$*).spef,constraints/msa_top_$(call mode_of,$*).sdc,$(if $(filter func,$(call mode_of,$*)),core_clk,none))
+	@$(call flat_session,$(CHECKS)/flat/$*,$(call mode_of,$*),$(call corner_of,$*),$(KIT)/lib_$(call corner_of,$*).list,msa_top,$(TOP_FINAL_V) $(SLICE_FINAL_V),$(TOP_FINAL)/parasitics/$(call corner_of,$*).spef,$(SLICES),$(SLICE_FINAL)/parasitics/$(call corner_of,$*).spef,constraints/msa_top$(GRADE_SUFFIX)_$(call mode_of,$*).sdc,$(if $(filter func,$(call mode_of,$*)),core_clk,none))
 
 .PHONY: check-skew check-flat-timing
 check-skew: flat-func_SS flat-func_FF
@@ -122,7 +122,7 @@ CROSSTALK_REPORTS  := $(foreach session,$(CROSSTALK_SESSIONS),$(CHECKS)/crosstal
 coupling_of = $(if $(filter SS,$(1)),2,0)
 
 crosstalk-%: checks-force $(KIT)/cells.txt
-	@$(call flat_session,$(CHECKS)/crosstalk/$*,$(call mode_of,$*),$(call corner_of,$*),$(KIT)/lib_$(call corner_of,$*).list,msa_top,$(TOP_FINAL_V) $(SLICE_FINAL_V),$(TOP_FINAL)/parasitics/$(call corner_of,$*).spef,$(SLICES),$(SLICE_FINAL)/parasitics/$(call corner_of,$*).spef,constraints/msa_top_$(call mode_of,$*).sdc,none,$(call coupling_of,$(call corner_of,$*)))
+	@$(call flat_session,$(CHECKS)/crosstalk/$*,$(call mode_of,$*),$(call corner_of,$*),$(KIT)/lib_$(call corner_of,$*).list,msa_top,$(TOP_FINAL_V) $(SLICE_FINAL_V),$(TOP_FINAL)/parasitics/$(call corner_of,$*).spef,$(SLICES),$(SLICE_FINAL)/parasitics/$(call corner_of,$*).spef,constraints/msa_top$(GRADE_SUFFIX)_$(call mode_of,$*).sdc,none,$(call coupling_of,$(call corner_of,$*)))
 
 .PHONY: check-crosstalk
 check-crosstalk: $(addprefix crosstalk-,$(CROSSTALK_SESSIONS))

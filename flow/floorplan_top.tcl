@@ -89,6 +89,10 @@ set bank_blocked [expr {8 * ($bank_w + $halo_x) * ($bank_h + 2 * $halo_y)}]
 set spine_need [expr {($sized_area / $top_utilization + $bank_blocked) / $core_h - 2 * $halo_x}]
 set die_w [expr {max($die_aspect * $die_h, 2 * ($slice_x + $slice_w + $halo_x) + $spine_need)}]
 set die_w [snap_up $die_w [expr {2 * $step_x}]]
+if {[info exists die_width]} {
+  puts [format "floorplan: die width held at %.3f um, %.3f um asked" $die_width $die_w]
+  set die_w $die_width
+}
 set core_lx $margin_l
 set core_ly $margin_b
 set core_ux [expr {$die_w - $margin_r}]
@@ -185,7 +189,48 @@ source $flow_dir/grid_top.tcl
 # PINS
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign $pin_layers hor_layer ver_layer
-place_pin -pin_name $clock_port -layer $ver_layer -location [list $centre_x $die_h] -force_to_die_boundary
+
+# A drop-in grade takes every signal pin of the layout it replaces, with its
+# layer, shape and place, since the pins that the placer picks follow the netlist.
+proc copy_pins {def_file} {
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $text -> units]
+      || ![regexp {\nPINS\s+\d+\s*;(.*?)\nEND PINS} $text -> pins]} {
+    error "floorplan: no units or pins in $def_file"
+  }
+  set copied 0
+  foreach statement [split $pins ";"] {
+    if {![regexp {^\s*-\s+(\S+)\s+\+\s+NET} $statement -> name] || [regexp {\+\s+USE\s+(POWER|GROUND)} $statement]} {
+      continue
+    }
+    if {![regexp {LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $statement -> layer x1 y1 x2 y2]
+        || ![regexp {(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $statement -> x y orient]} {
+      error "floorplan: unparsed pin $name in $def_file"
+    }
+    if {$orient ni {N FN S FS}} {
+      lassign [list $y1 $x1 $y2 $x2] x1 y1 x2 y2
+    }
+    set name [string map {\\ {}} $name]
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x + ($x1 + $x2) / 2.0) / $units}] [expr {($y + ($y1 + $y2) / 2.0) / $units}]] \
+      -pin_size [list [expr {($x2 - $x1) / double($units)}] [expr {($y2 - $y1) / double($units)}]]
+    incr copied
+  }
+  set signal_ports [expr {[llength [get_ports *]] - [llength [get_ports {VDD VSS}]]}]
+  if {$copied != $signal_ports} {
+    error "floorplan: $copied pins copied from $def_file for $signal_ports signal ports"
+  }
+  puts "floorplan: $copied pins copied from $def_file"
+}
+
+if {[info exists ::env(DROPIN_DEF)] && $::env(DROPIN_DEF) ne ""} {
+  copy_pins $::env(DROPIN_DEF)
+  set pin_groups {}
+} else {
+  place_pin -pin_name $clock_port -layer $ver_layer -location [list $centre_x $die_h] -force_to_die_boundary
+}
 foreach group $pin_groups {
   lassign $group edge low high patterns
   set names {}
@@ -207,9 +252,11 @@ foreach group $pin_groups {
   set side [dict get {west left east right north top south bottom} $edge]
   set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side $begin $end]
 }
-place_pins -hor_layers $hor_layer -ver_layers $ver_layer \
-  -exclude top:0-$spine_lx -exclude top:$spine_ux-$die_w \
-  -exclude bottom:0-$spine_lx -exclude bottom:$spine_ux-$die_w
+if {[llength $pin_groups]} {
+  place_pins -hor_layers $hor_layer -ver_layers $ver_layer \
+    -exclude top:0-$spine_lx -exclude top:$spine_ux-$die_w \
+    -exclude bottom:0-$spine_lx -exclude bottom:$spine_ux-$die_w
+}
 
 run_hook floorplan_end
 save_stage 1_1_floorplan

@@ -23,12 +23,12 @@ LAYOUT_LIBS_msa_top_FF   = $(call kit_list,lib_FF.list) $(SLICE_VIEWS)/msa_slice
 LAYOUT_LIBS_msa_top_TT   = $(call kit_list,lib_TT.list) $(SLICE_VIEWS)/msa_slice_TT.lib
 
 # level, corner, input database or empty
-layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+layout_env = DESIGN_NAME=$(1) FLOW_GRADE=$(GRADE) PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF="$(LAYOUT_TECH_LEF)" SC_LEF="$(LAYOUT_CELL_LEFS)" ADDITIONAL_LEFS="$(LAYOUT_LEFS_$(1))" \
   LIB_FILES="$(LAYOUT_LIBS_$(1)_$(2))" NETLIST=$(BUILD)/$(1)/synth/synth.v \
-  SDC_FILE=$(or $(SDC_FILE),constraints/$(1)_func.sdc) \
+  SDC_FILE=$(or $(SDC_FILE),constraints/$(1)$(GRADE_SUFFIX)_func.sdc) \
   RESULTS_DIR=$(BUILD)/$(1)/layout REPORTS_DIR=$(BUILD)/$(1)/layout/reports \
-  NUM_CORES=$(PNR_THREADS) $(if $(3),ODB_FILE=$(3))
+  NUM_CORES=$(PNR_THREADS) $(if $(3),ODB_FILE=$(3)) $(if $(DROPIN_DEF),DROPIN_DEF=$(DROPIN_DEF))
 
 # level, script, input stage or empty, output stage
 define layout_stage
@@ -39,7 +39,12 @@ define layout_stage
 	  || { tail -n 20 $(BUILD)/$(1)/layout/logs/$(4).log; rm -f $(BUILD)/$(1)/layout/$(4).odb; exit 1; }
 endef
 
-LAYOUT_COMMON := flow/load.tcl flow/checks.tcl flow/settings/%.tcl
+LAYOUT_COMMON := flow/load.tcl flow/checks.tcl flow/settings/%.tcl flow/settings/%$(GRADE_SUFFIX).tcl
+
+# Settings and constraints of a level in this grade
+settings_of = flow/settings/$(1).tcl $(if $(GRADE),flow/settings/$(1)_$(GRADE).tcl)
+sdc_of      = constraints/$(1)$(GRADE_SUFFIX)_$(2).sdc
+floorplan_grade_options = $(if $(GRADE),--override flow/settings/$(1)_$(GRADE).tcl --limits signoff/$(1)_$(GRADE).limits.toml)
 
 .PHONY: place place-slice place-top views-slice ci-place-slice check-floorplan check-stage-cases check-floorplan-top pictures
 
@@ -50,13 +55,13 @@ views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/msa_slice_$(corner)
 ci-place-slice: place-slice
 
 # FLOORPLAN
-$(BUILD)/msa_slice/layout/1_1_floorplan.odb: $(BUILD)/msa_slice/synth/synth.v constraints/msa_slice_func.sdc $(KIT_DIR)/cells.txt \
-    flow/floorplan_slice.tcl flow/grid_slice.tcl flow/load.tcl flow/checks.tcl flow/settings/msa_slice.tcl
+$(BUILD)/msa_slice/layout/1_1_floorplan.odb: $(BUILD)/msa_slice/synth/synth.v $(call sdc_of,msa_slice,func) $(KIT_DIR)/cells.txt \
+    flow/floorplan_slice.tcl flow/grid_slice.tcl flow/load.tcl flow/checks.tcl $(call settings_of,msa_slice)
 	$(call layout_stage,msa_slice,floorplan_slice,,1_1_floorplan)
 
-$(BUILD)/msa_top/layout/1_1_floorplan.odb: $(BUILD)/msa_top/synth/synth.v constraints/msa_top_func.sdc $(KIT_DIR)/cells.txt \
-    $(SLICE_VIEWS)/msa_slice.lef $(SLICE_VIEWS)/msa_slice_SS.lib \
-    flow/floorplan_top.tcl flow/grid_top.tcl flow/load.tcl flow/checks.tcl flow/settings/msa_top.tcl
+$(BUILD)/msa_top/layout/1_1_floorplan.odb: $(BUILD)/msa_top/synth/synth.v $(call sdc_of,msa_top,func) $(KIT_DIR)/cells.txt \
+    $(SLICE_VIEWS)/msa_slice.lef $(SLICE_VIEWS)/msa_slice_SS.lib $(DROPIN_DEF) \
+    flow/floorplan_top.tcl flow/grid_top.tcl flow/load.tcl flow/checks.tcl $(call settings_of,msa_top)
 	$(call layout_stage,msa_top,floorplan_top,,1_1_floorplan)
 
 # SCAN, PLACEMENT
@@ -79,16 +84,18 @@ $(BUILD)/%/layout/3_place.def: $(BUILD)/%/layout/3_place.odb
 # Each corner in a session of its own, from the constraints without the
 # driving cell, which would be counted into every arc of the view.
 # The func constraints source the common file beside them, so both are copied.
-$(SLICE_VIEWS)/msa_slice_func.sdc: constraints/msa_slice_func.sdc constraints/msa_slice_common.sdc
+VIEW_SDC := $(SLICE_VIEWS)/msa_slice$(GRADE_SUFFIX)_func.sdc
+
+$(VIEW_SDC): $(call sdc_of,msa_slice,func) $(call sdc_of,msa_slice,common)
 	@mkdir -p $(SLICE_VIEWS)
 	for file in $^; do grep -v '^[[:space:]]*set_driving_cell' $$file > $(SLICE_VIEWS)/$$(basename $$file); done
 
 # The views are written from the routed slice with its extracted wires.
 $(SLICE_VIEWS)/msa_slice_%.lib: $(BUILD)/msa_slice/layout/6_final.odb $(BUILD)/msa_slice/layout/6_final.spef \
-    $(SLICE_VIEWS)/msa_slice_func.sdc flow/views_routed.tcl flow/load.tcl
+    $(VIEW_SDC) flow/views_routed.tcl flow/load.tcl
 	@mkdir -p $(SLICE_VIEWS)/logs
 	@echo "views msa_slice $*"
-	@$(call layout_env,msa_slice,$*,$<) SDC_FILE=$(SLICE_VIEWS)/msa_slice_func.sdc VIEW_CORNER=$* VIEWS_DIR=$(SLICE_VIEWS) \
+	@$(call layout_env,msa_slice,$*,$<) SDC_FILE=$(VIEW_SDC) VIEW_CORNER=$* VIEWS_DIR=$(SLICE_VIEWS) \
 	  SPEF_FILE=$(BUILD)/msa_slice/layout/6_final.spef \
 	  REPORTS_DIR=$(SLICE_VIEWS)/reports_$* $(PNR) flow/views_routed.tcl > $(SLICE_VIEWS)/logs/$*.log 2>&1 \
 	  || { tail -n 20 $(SLICE_VIEWS)/logs/$*.log; rm -f $@; exit 1; }
@@ -99,7 +106,7 @@ $(SLICE_VIEWS)/msa_slice.lef: $(SLICE_VIEWS)/msa_slice_SS.lib
 # FLOORPLAN RULES
 # The bad inputs in tests/cases/floorplan must each be refused with their own fault.
 check-floorplan: $(BUILD)/msa_slice/layout/3_place.def check-stage-cases
-	tclsh scripts/check_floorplan.tcl --level msa_slice --def $< --settings flow/settings/msa_slice.tcl \
+	tclsh scripts/check_floorplan.tcl --level msa_slice --def $< --settings flow/settings/msa_slice.tcl $(call floorplan_grade_options,msa_slice) \
 	  --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS)"
 	BUILD=$(BUILD) tclsh scripts/check_floorplan.tcl --expect-fail tests/cases/floorplan --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS)"
 
@@ -116,10 +123,10 @@ check-stage-cases: $(BUILD)/msa_slice/synth/synth.v $(KIT_DIR)/cells.txt
 # The top's chains are ordered again after the tree, so the routed layout is
 # held to the scan rules too.
 check-floorplan-top: $(BUILD)/msa_top/layout/3_place.def $(BUILD)/msa_top/layout/6_final.def
-	tclsh scripts/check_floorplan.tcl --level msa_top --def $< --settings flow/settings/msa_top.tcl \
+	tclsh scripts/check_floorplan.tcl --level msa_top --def $< --settings flow/settings/msa_top.tcl $(call floorplan_grade_options,msa_top) \
 	  --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_LEFS_msa_top)"
 	tclsh scripts/check_floorplan.tcl --rules scan --level msa_top --def $(BUILD)/msa_top/layout/6_final.def \
-	  --settings flow/settings/msa_top.tcl --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_LEFS_msa_top)"
+	  --settings flow/settings/msa_top.tcl $(call floorplan_grade_options,msa_top) --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_LEFS_msa_top)"
 
 # PICTURES
 pictures: $(BUILD)/msa_slice/layout/3_place.png $(BUILD)/msa_top/layout/3_place.png $(BUILD)/msa_top/layout/6_final.png
@@ -164,12 +171,12 @@ finish-top: $(BUILD)/msa_top/layout/6_final.gds
 
 # CLOCK TREE
 $(BUILD)/msa_slice/layout/4_cts.odb: $(BUILD)/msa_slice/layout/3_place.odb flow/cts.tcl tools/hooks/cts_options.tcl tools/hooks/repair_options.tcl \
-    flow/clock_procs.tcl flow/corners.tcl flow/report_stage.tcl flow/load.tcl flow/checks.tcl flow/settings/msa_slice.tcl
+    flow/clock_procs.tcl flow/corners.tcl flow/report_stage.tcl flow/load.tcl flow/checks.tcl $(call settings_of,msa_slice)
 	$(call layout_corner_stage,msa_slice,cts,3_place,4_cts)
 
 $(BUILD)/msa_top/layout/4_cts.odb: $(BUILD)/msa_top/layout/3_place.odb flow/cts_top.tcl tools/hooks/cts_options.tcl tools/hooks/repair_options.tcl \
     flow/scan_order.tcl flow/scan_procs.tcl \
-    flow/clock_procs.tcl flow/corners.tcl flow/report_stage.tcl flow/load.tcl flow/checks.tcl flow/settings/msa_top.tcl \
+    flow/clock_procs.tcl flow/corners.tcl flow/report_stage.tcl flow/load.tcl flow/checks.tcl $(call settings_of,msa_top) \
     $(SLICE_VIEWS)/msa_slice_SS.lib $(SLICE_VIEWS)/msa_slice_FF.lib
 	$(call layout_corner_stage,msa_top,cts_top,3_place,4_cts)
 
@@ -220,7 +227,7 @@ $(BUILD)/msa_top/layout/6_final.gds: $(BUILD)/msa_slice/layout/6_final.gds
 # writes, and the two must agree.
 .PHONY: check-bump-sites check-bump-sites-bad
 check-bump-sites: $(BUILD)/msa_top/layout/1_1_floorplan.odb
-	python3 scripts/check_bump_sites.py $(BUILD)/msa_top/layout/power_sources.toml signoff/msa_top.toml
+	python3 scripts/check_bump_sites.py $(BUILD)/msa_top/layout/power_sources.toml signoff/msa_top$(GRADE_SUFFIX).toml
 
 check-bump-sites-bad: $(BUILD)/msa_top/layout/1_1_floorplan.odb
 	$(call expect_failure,bump-sites,python3 scripts/check_bump_sites.py $(BUILD)/msa_top/layout/power_sources.toml tests/cases/bumps/moved_site.toml,check-bump-sites VDD: FAIL)

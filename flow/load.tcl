@@ -7,6 +7,11 @@ file mkdir $results_dir $reports_dir
 set_thread_count $::env(NUM_CORES)
 source $flow_dir/settings/$design.tcl
 
+# A speed grade changes some settings of its level.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source $flow_dir/settings/${design}_$::env(FLOW_GRADE).tcl
+}
+
 # LIBRARIES
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {

@@ -15,6 +15,31 @@ COMMON_RTL := rtl/common/msa_pkg.sv $(filter-out rtl/common/msa_pkg.sv,$(sort $(
 SLICE_RTL  := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL    := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
+# SOURCES OF A SPEED GRADE
+# A grade builds from the 1.2 sources: the frozen RTL with the 1.2 patches and
+# the grade's own, applied by make to a copy.
+ECO_SRC     := $(BUILD)/eco/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch $(if $(GRADE),$(sort $(wildcard grade$(GRADE)/*.patch)))
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(TOP_RTL) $(filter-out +%,$(shell sed -e 's/\#.*//' tb/msa_tb.f 2>/dev/null)) tb/msa_tb.f
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+ifeq ($(GRADE),)
+SLICE_SYNTH_RTL := $(SLICE_RTL)
+TOP_SYNTH_RTL   := $(TOP_RTL)
+SYNTH_SOURCES   := $(TOP_RTL)
+else
+SLICE_SYNTH_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SLICE_RTL))
+TOP_SYNTH_RTL   := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+SYNTH_SOURCES   := $(ECO_SRC)/patched
+endif
+
 # SYNTHESIS
 # $(call synthesize,top,out folder,sdc,rtl,black boxes,parameters)
 define synthesize
@@ -28,15 +53,15 @@ endef
 
 SLICE_SYNTH := $(BUILD)/msa_slice/synth
 TOP_SYNTH   := $(BUILD)/msa_top/synth
-SLICE_SDC   := constraints/msa_slice_func.sdc constraints/msa_slice_common.sdc
-TOP_SDC     := constraints/msa_top_func.sdc constraints/msa_top_common.sdc
+SLICE_SDC   := constraints/msa_slice$(GRADE_SUFFIX)_func.sdc constraints/msa_slice$(GRADE_SUFFIX)_common.sdc
+TOP_SDC     := constraints/msa_top$(GRADE_SUFFIX)_func.sdc constraints/msa_top$(GRADE_SUFFIX)_common.sdc
 
-$(SLICE_SYNTH)/synth.v: $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(KIT)/cells.txt
-	$(call synthesize,msa_slice,$(@D),constraints/msa_slice_func.sdc,$(SLICE_RTL),,)
+$(SLICE_SYNTH)/synth.v: $(SYNTH_SOURCES) $(SLICE_SDC) $(SYNTH_SCRIPT) $(KIT)/cells.txt
+	$(call synthesize,msa_slice,$(@D),$(firstword $(SLICE_SDC)),$(SLICE_SYNTH_RTL),,)
 
 # The slice stays a black box at the top, as it is hardened on its own.
-$(TOP_SYNTH)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(KIT)/cells.txt
-	$(call synthesize,msa_top,$(@D),constraints/msa_top_func.sdc,$(TOP_RTL),msa_slice,)
+$(TOP_SYNTH)/synth.v: $(SYNTH_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT) $(KIT)/cells.txt
+	$(call synthesize,msa_top,$(@D),$(firstword $(TOP_SDC)),$(TOP_SYNTH_RTL),msa_slice,)
 
 .PHONY: synth synth-slice synth-top
 synth: synth-slice synth-top

@@ -17,6 +17,24 @@ msa_slice,setup_slack_ns,0.110183
 msa_slice,synth_cells,11119
 msa_slice,timed_endpoints,12648
 msa_slice,wire_length_um,117854
+msa_slice_900,bench_copies_per_kcycle,2000
+msa_slice_900,bench_idle_end_ns,7793
+msa_slice_900,bench_idle_start_ns,6125
+msa_slice_900,bench_latency_cycles,10
+msa_slice_900,bench_load_end_ns,52941
+msa_slice_900,bench_load_start_ns,7793
+msa_slice_900,cell_area_um2,2022.95
+msa_slice_900,core_area_um2,7543.34
+msa_slice_900,die_area_um2,7883
+msa_slice_900,excepted_endpoints,0
+msa_slice_900,exceptions,2
+msa_slice_900,hold_slack_ns,0.014784
+msa_slice_900,period_ns,1.111
+msa_slice_900,power_mw,43.433
+msa_slice_900,setup_slack_ns,0.024033
+msa_slice_900,synth_cells,11024
+msa_slice_900,timed_endpoints,12648
+msa_slice_900,wire_length_um,108669
 msa_top,bench_copies_per_kcycle,2000
 msa_top,bench_idle_end_ns,8048
 msa_top,bench_idle_start_ns,6173

@@ -1,0 +1,69 @@
+include = "signoff/msa_slice_900.limits.toml"
+design = "designs/msa_slice_900.json"
+
+[files]
+synth = "build/grade900/msa_slice/synth/synth.v"
+def = "build/grade900/msa_slice/layout/6_final.def"
+gds = "build/grade900/msa_slice/layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/msa_slice_900_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/msa_slice_900_shift.sdc"]
+
+# SLICE PORT BUDGETS
+# Derived from the top floorplan and the 900 MHz budgets at the top pins.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["lane*"]
+input_ns = [0.0, 0.631]
+output_ns = [0.0, 0.631]
+
+[[timing.port]]
+name = ["copy_*", "cfg_*", "init_done", "core_rst_n"]
+input_ns = [0.0, 0.665]
+output_ns = [0.0, 0.665]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.631]
+output_ns = [0.0, 0.631]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["lane0_data", "lane1_data"]
+reason = "the MSA reads request bits [95:48] (session, length, buffer handle); source port, class and timestamp in [47:0] go no further"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
