@@ -130,6 +130,43 @@ check-crosstalk: $(addprefix crosstalk-,$(CROSSTALK_SESSIONS))
 	@! grep -q 'check-crosstalk.*FAIL' $(CROSSTALK_REPORTS)
 	@test $$(grep -l '^check-crosstalk .*: PASS$$' $(CROSSTALK_REPORTS) | wc -l) -eq $(words $(CROSSTALK_REPORTS))
 
+# SETUP PATHS AT THE CROSSTALK BOUND
+# Every setup endpoint under BOUND_BELOW_PS at the bound is listed by class,
+# and its loss to coupling is read against the plain func session. That list
+# goes down to NOMINAL_BELOW_PS, so that it holds every endpoint of the bound.
+BOUND_PATHS      := $(CHECKS)/bound_paths
+BOUND_BELOW_PS   ?= 160
+NOMINAL_BELOW_PS ?= 400
+BOUND_RUN        ?= $(BUILD)
+
+# The kit's lists name the kit's own files relative to the checkout that made
+# them. Those entries are taken from $(KIT) here, so that a build elsewhere is
+# timed with its own Liberty files and not with this checkout's.
+$(BOUND_PATHS)/lib_SS.list: $(KIT)/lib_SS.list checks-force
+	@mkdir -p $(@D)
+	sed -e 's|^[^/].*/kit/|$(abspath $(KIT))/|' $< > $@
+
+# $(call bound_session,name,mode,coupling factor,paths below ps)
+bound_session = export FLAT_PATHS_BELOW=$(4) && $(call flat_session,$(BOUND_PATHS)/$(1),$(2),SS,$(BOUND_PATHS)/lib_SS.list,msa_top,$(TOP_FINAL_V) $(SLICE_FINAL_V),$(TOP_FINAL)/parasitics/SS.spef,$(SLICES),$(SLICE_FINAL)/parasitics/SS.spef,constraints/msa_top$(GRADE_SUFFIX)_$(2).sdc,none,$(3))
+
+# Shift waits for the plain session, so that no more than two flat sessions
+# run at once under any -j.
+.PHONY: bound-func_SS_x2 bound-func_SS_x1 bound-shift_SS_x2 bound-paths
+bound-func_SS_x2: $(BOUND_PATHS)/lib_SS.list
+	@$(call bound_session,func_SS_x2,func,2,$(BOUND_BELOW_PS))
+
+bound-func_SS_x1: $(BOUND_PATHS)/lib_SS.list
+	@$(call bound_session,func_SS_x1,func,none,$(NOMINAL_BELOW_PS))
+
+bound-shift_SS_x2: $(BOUND_PATHS)/lib_SS.list | bound-func_SS_x1
+	@$(call bound_session,shift_SS_x2,shift,2,$(BOUND_BELOW_PS))
+
+bound-paths: bound-func_SS_x2 bound-func_SS_x1 bound-shift_SS_x2
+	python3 scripts/bound_paths.py --run '$(BOUND_RUN)' --below $(BOUND_BELOW_PS) \
+	  --csv $(BOUND_PATHS)/bound_paths.csv --summary $(BOUND_PATHS)/summary.txt \
+	  --session func_SS $(BOUND_PATHS)/func_SS_x2/paths.tsv $(BOUND_PATHS)/func_SS_x1/paths.tsv \
+	  --session shift_SS $(BOUND_PATHS)/shift_SS_x2/paths.tsv
+
 # SMALL DESIGNS
 # The small inputs in tests/cases/ that the bad inputs are made from must pass.
 TINY_FLAT = $(call flat_session,$(CHECKS)/cases/flat-$(1),func,SS,$(KIT)/lib_SS.list,tiny_top,tests/cases/flat/tiny_top.v tests/cases/flat/tiny_part.v,tests/cases/flat/tiny_top.spef,u_part0 u_part1,tests/cases/flat/$(2),tests/cases/flat/tiny_func.sdc,clk)
@@ -183,3 +220,4 @@ check-bad-inputs: $(CELL_MODELS) $(KIT)/cells.txt
 	$(call expect_failure,flat-timing,$(call TINY_FLAT,timing,tiny_part_slow_data.spef) && ! grep FAIL $(CHECKS)/cases/flat-timing/timing.txt,check-flat-timing func SS: FAIL)
 	$(call expect_failure,flat-missing,$(call TINY_FLAT,missing,no_such.spef),cannot run. missing tests/cases/flat/no_such.spef)
 	$(call expect_failure,crosstalk,$(call TINY_FLAT,coupled,tiny_part_coupled.spef) && ! grep FAIL $(CHECKS)/cases/flat-coupled/timing.txt && $(call TINY_CROSSTALK,coupled,tiny_part_coupled.spef,SS,2) && ! grep FAIL $(CHECKS)/cases/crosstalk-coupled/timing.txt,check-crosstalk func SS: FAIL)
+	$(call expect_failure,bound-paths,python3 scripts/bound_paths.py --run case --csv $(CHECKS)/cases/bound-paths.csv --session func_SS tests/cases/bound_paths/bad_row.tsv tests/cases/bound_paths/nominal.tsv,bad_row.tsv:4: unparsed row)

@@ -12,9 +12,12 @@
 #   FLAT_SKEW_CLOCK  clock whose arrival spread is measured, or empty
 #   FLAT_SKEW_PS     limit on that spread
 #   FLAT_COUPLING    factor on every coupling capacitance, or empty
+#   FLAT_PATHS_BELOW setup slack in ps, or empty
 # Writes timing.txt, and skew.txt when a clock is named, each ending in one
-# PASS or FAIL line. A run that cannot finish exits 1. The bad inputs in
-# tests/cases/flat/ are run by make check-bad-inputs, where all must fail.
+# PASS or FAIL line. With FLAT_PATHS_BELOW, paths.tsv also lists every setup
+# endpoint whose worst slack is below it, for reading, not for judging. A run
+# that cannot finish exits 1. The bad inputs in tests/cases/flat/ are run by
+# make check-bad-inputs, where all must fail.
 # With FLAT_COUPLING, timing.txt ends in a check-crosstalk line instead.
 
 source [file join [file dirname [info script]] load_design.tcl]
@@ -44,6 +47,7 @@ set sdc       [setting FLAT_SDC]
 set blocks    [setting FLAT_BLOCKS none]
 set skew_clock [setting FLAT_SKEW_CLOCK none]
 set coupling  [setting FLAT_COUPLING none]
+set paths_below [setting FLAT_PATHS_BELOW none]
 if {$blocks eq "none"} {
   set blocks {}
 }
@@ -54,6 +58,11 @@ if {$coupling eq "none"} {
   set coupling ""
 } elseif {![string is double -strict $coupling] || $coupling < 0} {
   fail_run "FLAT_COUPLING $coupling is not a factor"
+}
+if {$paths_below eq "none"} {
+  set paths_below ""
+} elseif {![string is double -strict $paths_below]} {
+  fail_run "FLAT_PATHS_BELOW $paths_below is not a slack in ps"
 }
 
 file delete -force $out
@@ -287,6 +296,94 @@ if {$skew_clock ne ""} {
   }
   puts $channel "check-skew $label: [expr {$skew_failed ? "FAIL" : "PASS"}]"
   close $channel
+}
+
+# SETUP PATHS BELOW A SLACK
+# The worst path to each endpoint is reported with input pins and split into
+# cell arcs (input to output of one instance, clock to output included) and
+# net arcs. The launch clock's arrival and an input port's external delay are
+# in neither. An endpoint timed in two path groups keeps its worse path.
+proc instance_of {pin} {
+  set slash [string last / $pin]
+  if {$slash < 0} {
+    return ""
+  }
+  return [string range $pin 0 [expr {$slash - 1}]]
+}
+
+proc path_split {end} {
+  sta::redirect_string_begin
+  sta::report_path_end $end
+  set text [sta::redirect_string_end]
+  set points {}
+  foreach line [split $text \n] {
+    if {[string match "*data arrival time*" $line]} {
+      break
+    }
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\(.*\)\s*$} $line -> delay time pin]} {
+      lappend points [list $pin $delay $time]
+    }
+  }
+  if {[llength $points] < 2} {
+    error "no data path read for [get_full_name [$end pin]]:\n$text"
+  }
+  if {[lindex $points end 0] ne [get_full_name [$end pin]]} {
+    error "data path of [get_full_name [$end pin]] ends at [lindex $points end 0]"
+  }
+  set cell 0.0
+  set wire 0.0
+  set previous [instance_of [lindex $points 0 0]]
+  foreach point [lrange $points 1 end] {
+    lassign $point pin delay
+    set instance [instance_of $pin]
+    if {$instance ne "" && $instance eq $previous} {
+      set cell [expr {$cell + $delay}]
+    } else {
+      set wire [expr {$wire + $delay}]
+    }
+    set previous $instance
+  }
+
+  # Each delay is rounded on its own, hence the tolerance.
+  set span [expr {[lindex $points end 2] - [lindex $points 0 2]}]
+  if {abs($span - $cell - $wire) > 0.1} {
+    error "data path of [get_full_name [$end pin]] spans $span ps, but its arcs add up to [expr {$cell + $wire}] ps"
+  }
+  return [list [lindex $points 0 0] $cell $wire]
+}
+
+if {$paths_below ne ""} {
+  set most 1000000
+  set limit [expr {$paths_below * 1e-12}]
+  set ends [find_timing_paths -path_delay max -group_path_count $most -endpoint_path_count 1 \
+    -sort_by_slack -slack_max [sta::time_sta_ui $limit]]
+  if {[llength $ends] >= $most} {
+    fail_run "more than $most setup paths below $paths_below ps"
+  }
+  sta::set_report_path_format full
+  sta::set_report_path_digits 3
+  sta::set_report_path_fields 1 0 0 0 0 0 0 0
+  sta::set_report_path_no_split 1
+
+  set channel [open $out/paths.tsv w]
+  puts $channel "# $detail: setup endpoints below $paths_below ps"
+  puts $channel [join {endpoint startpoint slack_ps arrival_ps required_ps cell_delay_ps wire_delay_ps skew_ps} \t]
+  set listed {}
+  foreach end $ends {
+    if {[$end slack] >= $limit} continue
+    set endpoint [get_full_name [$end pin]]
+    if {[dict exists $listed $endpoint]} continue
+    dict set listed $endpoint 1
+    if {[catch {path_split $end} split]} {
+      fail_run $split
+    }
+    lassign $split startpoint cell wire
+    puts $channel [join [list $endpoint $startpoint [picoseconds [$end slack]] \
+      [picoseconds [$end data_arrival_time]] [picoseconds [$end data_required_time]] \
+      [format %.1f $cell] [format %.1f $wire] [picoseconds [$end clk_skew]]] \t]
+  }
+  close $channel
+  puts "flat timing: $label, [dict size $listed] setup endpoints below $paths_below ps in $out/paths.tsv"
 }
 
 puts "flat timing: $label done, reports in $out"
