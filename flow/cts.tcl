@@ -21,6 +21,13 @@ run_hook cts_options
 clock_tree_synthesis {*}$cts_options
 hang_memory_clocks $memory_clocks
 
+# SCAN ORDER
+if {[info exists scan_order_by_tree] && $scan_order_by_tree} {
+  source $flow_dir/scan_procs.tcl
+  source $flow_dir/scan_order.tcl
+  order_scan_chains
+}
+
 # REPAIR
 # Port delays count from the mean register arrival once the tree stands, so
 # the constraints are read again before timing is repaired.

@@ -10,10 +10,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The routed wires are extracted once and read with every coupling
 # capacitance doubled at the slow corner and removed at the fast one, as the
 # crosstalk check times them. Repair then mends the ends that miss there.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results_dir/5_2_route.spef
-read_spef -corner slow -coupling_reduction_factor $eco_setup_coupling $results_dir/5_2_route.spef
-read_spef -corner fast -coupling_reduction_factor $eco_hold_coupling $results_dir/5_2_route.spef
+# Where sign-off's own extraction of the routed layout is given, already
+# scaled to the bounds, the repair times with it instead.
+if {[info exists ::env(BOUND_SPEF_SLOW)]} {
+  read_spef -corner slow $::env(BOUND_SPEF_SLOW)
+  read_spef -corner fast $::env(BOUND_SPEF_FAST)
+  puts "eco: sign-off's extraction, [file tail $::env(BOUND_SPEF_SLOW)] and [file tail $::env(BOUND_SPEF_FAST)]"
+} else {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $results_dir/5_2_route.spef
+  read_spef -corner slow -coupling_reduction_factor $eco_setup_coupling $results_dir/5_2_route.spef
+  read_spef -corner fast -coupling_reduction_factor $eco_hold_coupling $results_dir/5_2_route.spef
+}
 
 proc bound_slack {} {
   return [format "setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -74,7 +82,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results_dir/5_3_eco.spef
 read_spef -corner slow -coupling_reduction_factor $eco_setup_coupling $results_dir/5_3_eco.spef
 read_spef -corner fast -coupling_reduction_factor $eco_hold_coupling $results_dir/5_3_eco.spef
-puts "eco: after routing at the bounds, [bound_slack]"
+puts "eco: after routing at the bounds, flow's extraction, [bound_slack]"
 
 run_hook eco_end
 save_stage 5_3_eco

@@ -153,7 +153,7 @@ layout_corner_env = $(call layout_env,$(1),SS,$(2)) LIB_FILES= \
 define layout_corner_stage
 	@mkdir -p $(BUILD)/$(1)/layout/logs
 	@echo "layout $(1) $(4)"
-	@$(call layout_corner_env,$(1),$(BUILD)/$(1)/layout/$(3).odb) \
+	@$(call layout_corner_env,$(1),$(BUILD)/$(1)/layout/$(3).odb) $(5) \
 	  $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/layout/logs/$(4).log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/layout/logs/$(4).log; rm -f $(BUILD)/$(1)/layout/$(4).odb; exit 1; }
 endef
@@ -189,8 +189,28 @@ $(BUILD)/%/layout/5_2_route.odb: $(BUILD)/%/layout/5_1_grt.odb flow/route.tcl $(
 	$(call layout_corner_stage,$*,route,5_1_grt,5_2_route)
 
 # ECO AT THE CROSSTALK BOUNDS
+# A speed grade repairs at the bounds on sign-off's extraction of the routed
+# layout, so that its last hold repair sees the wires as sign-off does.
+ifeq ($(GRADE),)
 $(BUILD)/%/layout/5_3_eco.odb: $(BUILD)/%/layout/5_2_route.odb flow/eco.tcl tools/hooks/repair_options.tcl $(LAYOUT_LATE)
 	$(call layout_corner_stage,$*,eco,5_2_route,5_3_eco)
+else
+$(BUILD)/%/layout/signoff_route/parasitics/SS.spef: $(BUILD)/%/layout/5_2_route.odb signoff/%_$(GRADE).toml
+	@echo "sign-off extraction $* 5_2_route"
+	@rm -rf $(BUILD)/$*/layout/signoff_route
+	@signoff run signoff/$*_$(GRADE).toml -D stage=5_2_route --only parasitics --out $(BUILD)/$*/layout/signoff_route \
+	  > $(BUILD)/$*/layout/logs/5_2_route_signoff.log 2>&1 || { tail -n 5 $(BUILD)/$*/layout/logs/5_2_route_signoff.log; exit 1; }
+
+$(BUILD)/%/layout/bound_SS.spef: $(BUILD)/%/layout/signoff_route/parasitics/SS.spef scripts/scale_coupling.py
+	python3 scripts/scale_coupling.py $< 2 $@
+
+$(BUILD)/%/layout/bound_FF.spef: $(BUILD)/%/layout/signoff_route/parasitics/SS.spef scripts/scale_coupling.py
+	python3 scripts/scale_coupling.py $(<D)/FF.spef 0 $@
+
+$(BUILD)/%/layout/5_3_eco.odb: $(BUILD)/%/layout/5_2_route.odb $(BUILD)/%/layout/bound_SS.spef $(BUILD)/%/layout/bound_FF.spef \
+    flow/eco.tcl tools/hooks/repair_options.tcl $(LAYOUT_LATE)
+	$(call layout_corner_stage,$*,eco,5_2_route,5_3_eco,BOUND_SPEF_SLOW=$(BUILD)/$*/layout/bound_SS.spef BOUND_SPEF_FAST=$(BUILD)/$*/layout/bound_FF.spef)
+endif
 
 # FINISH
 $(BUILD)/%/layout/6_final.odb: $(BUILD)/%/layout/5_3_eco.odb flow/finish.tcl $(LAYOUT_LATE)
@@ -200,7 +220,7 @@ $(BUILD)/%/layout/6_final.def $(BUILD)/%/layout/6_final.v $(BUILD)/%/layout/6_fi
 	@test -f $@
 
 .SECONDARY: $(foreach level,msa_slice msa_top,$(foreach stage,4_cts 5_1_grt 5_2_route 5_3_eco 6_final,$(BUILD)/$(level)/layout/$(stage).odb) \
-  $(foreach file,6_final.def 6_final.v 6_final.spef klayout.lyt,$(BUILD)/$(level)/layout/$(file)))
+  $(foreach file,6_final.def 6_final.v 6_final.spef klayout.lyt bound_SS.spef bound_FF.spef signoff_route/parasitics/SS.spef,$(BUILD)/$(level)/layout/$(file)))
 
 # GDS
 # A run-time copy of the kit's KLayout technology names every LEF by its full

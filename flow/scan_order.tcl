@@ -180,7 +180,10 @@ proc order_scan_chains {} {
     set latch ""
     set core $chain
     set tail {}
-    set index [lsearch -exact [lmap inst $chain {[$inst getMaster] getName}] $::scan_lockup_cell]
+    set index -1
+    if {[info exists ::scan_lockup_cell]} {
+      set index [lsearch -exact [lmap inst $chain {[$inst getMaster] getName}] $::scan_lockup_cell]
+    }
     if {$index >= 0} {
       set latch [lindex $chain $index]
       set core [lrange $chain 0 [expr {$index - 1}]]

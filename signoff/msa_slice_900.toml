@@ -1,9 +1,14 @@
 include = "signoff/msa_slice_900.limits.toml"
 design = "designs/msa_slice_900.json"
 
+# The routed layout before its last repair is extracted by the same command,
+# with stage set to 5_2_route.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/grade900/msa_slice/synth/synth.v"
-def = "build/grade900/msa_slice/layout/6_final.def"
+def = "build/grade900/msa_slice/layout/$stage.def"
 gds = "build/grade900/msa_slice/layout/6_final.gds"
 
 [[mode]]

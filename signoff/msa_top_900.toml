@@ -1,9 +1,14 @@
 include = "signoff/msa_top_900.limits.toml"
 design = "designs/msa_top_900.json"
 
+# The routed layout before its last repair is extracted by the same command,
+# with stage set to 5_2_route.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/grade900/msa_top/synth/synth.v"
-def = "build/grade900/msa_top/layout/6_final.def"
+def = "build/grade900/msa_top/layout/$stage.def"
 gds = "build/grade900/msa_top/layout/6_final.gds"
 
 # RELEASE 1.2 OUTLINE

@@ -1,2 +1,7 @@
-# FIRST RUN
-# The 1.2 settings hold unchanged for the first run at 1.111 ns.
+# CLOCK TREE
+# As at the top, the chains are taken again down the tree once it stands, and
+# hold is repaired only at the ends that miss.
+set scan_order_by_tree 1
+
+# REPAIR AFTER THE TREE
+set hold_pad_met_ends  0
