@@ -3,9 +3,13 @@ MSA integration notes
 
 The MSA is delivered as one hard block, ``msa_top``, which contains four placed copies of the pipe slice ``msa_slice``. It connects to the four packet pipes on its west and east edges, to the queue manager on its south edge and to the register host on its north edge. These notes give what the chip team needs to place and drive it. Port lists, the register map and the outcomes where requests meet are in *MSA interface*, and the implementation is in *MSA plan*.
 
-Release 1.2 is signed off: in the clean rebuild of run release-04 the sign-off command passes ``msa_slice``, the rebuilt 1.1 top ``msa_top`` and the 1.2 top ``msa_top_eco``, and every project check passes. Release 1.2 adds the KEEP bit of ``BUDGET[s]`` (see Register programming) as an ECO on the routed 1.1 top. Its top holds 38,856 cells of its own, 685 more than 1.1, and no 1.1 cell moved. The ports, pins, pin order, outline, clock tree, power grid and budgets are those of 1.1, which the sign-off command's frozen check confirms. The hand-off views of 1.2 are written from the ECO'd top.
+The block comes in two speed grades, with ``core_clk`` at 800 MHz (1.25 ns) and at 900 MHz (1.111 ns) in ``func``. Both have the same ports, registers and cycle timing, and everything counted in ``core_clk`` cycles keeps its count at both.
+
+Release 1.2, the 800 MHz grade, is signed off: in the clean rebuild of run release-04 the sign-off command passes ``msa_slice``, the rebuilt 1.1 top ``msa_top`` and the 1.2 top ``msa_top_eco``, and every project check passes. Release 1.2 adds the KEEP bit of ``BUDGET[s]`` (see Register programming) as an ECO on the routed 1.1 top. Its top holds 38,856 cells of its own, 685 more than 1.1, and no 1.1 cell moved. The ports, pins, pin order, outline, clock tree, power grid and budgets are those of 1.1, which the sign-off command's frozen check confirms. The hand-off views of 1.2 are written from the ECO'd top.
 
 The figures come from those two runs unless the text names another source, such as a report of the hand-off. Each figure is given once. A figure marked *(estimate)* rests on the typical corner alone, or on the single Liberty view of the memories (``fakeram_256x64`` in the slices and ``fakeregfile_128x64`` in the banks have one view for every corner, which the constraints derate by 10% each way).
+
+Release 1.3 is the 900 MHz grade. It is the 1.2 design, KEEP included, to be closed at 1.111 ns at SS on the same trimmed cell list without SLVT, with its own sign-off levels ``msa_slice_900`` and ``msa_top_900``. It keeps the outline, pins, pin order, layers, supply pins and bump sites of 1.2, so it drops into the same place in the chip. The 900 MHz grade has not been built yet. These notes therefore give its limits and budgets but no power, IR drop, slack or clock tree figure, and every figure from a run in these notes (release-03 and release-04) is of the 800 MHz grade.
 
 Outline and pins
 ----------------
@@ -106,7 +110,7 @@ The static drop is held to 2.5% of the supply on each rail, shared between the s
 
    * - Level
      - Share of the supply
-     - Measured drop, worst rail
+     - Measured drop, worst rail, 800 MHz grade
      - Run
    * - slice
      - 0.6%
@@ -117,7 +121,7 @@ The static drop is held to 2.5% of the supply on each rail, shared between the s
      - 1.10%, 7.7 mV at TT (estimate)
      - release-04
 
-Each drop is taken at the workload's power at TT, with 3.0 mW added to each 256x64 SRAM and 2.0 mW to each 128x64 register file over its Liberty power. The power figures are in the power report of the hand-off.
+Each drop is taken at the workload's power at TT, with 3.0 mW added to each 256x64 SRAM and 2.0 mW to each 128x64 register file over its Liberty power. The power figures are in the power report of the hand-off. The 900 MHz grade is held to the same shares, with the memory power scaled with the clock to 3.375 mW and 2.25 mW. Its drops have not been measured.
 
 Clocks
 ------
@@ -126,16 +130,19 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - ``func``
-     - ``shift``
+     - ``func``, 800 MHz grade
+     - ``func``, 900 MHz grade
+     - ``shift``, both grades
    * - ``core_clk``
      - 800 MHz (1.25 ns)
+     - 900 MHz (1.111 ns)
      - 100 MHz from the tester
    * - ``reg_clk``
      - 100 MHz (10 ns), asynchronous to ``core_clk``
+     - 100 MHz (10 ns), asynchronous to ``core_clk``
      - 100 MHz from the same tester clock as ``core_clk``
 
-``core_clk`` runs down the spine from its pin and reaches the four slice clock pins through an H, and the top's own registers through a tree tapped from the trunk. ``reg_clk`` has a small tree of its own in the register front end. The insertion delay from each clock pin to the register clock pins was measured on the final netlists of the top and the four slices with their extracted parasitics, as run release-03 wrote them, with the sign-off derates removed (hand-off clock report):
+``core_clk`` runs down the spine from its pin and reaches the four slice clock pins through an H, and the top's own registers through a tree tapped from the trunk. ``reg_clk`` has a small tree of its own in the register front end. The insertion delay from each clock pin to the register clock pins was measured on the final netlists of the top and the four slices with their extracted parasitics, as run release-03 wrote them, with the sign-off derates removed (hand-off clock report). They are figures of the 800 MHz grade:
 
 .. list-table::
    :header-rows: 1
@@ -206,20 +213,20 @@ The Liberty views carry the insertion delay as clock tree path arcs of each cloc
      - ``core_clk``
      - ``reg_clk``
    * - Period
-     - 1.25 ns in ``func``, 10 ns in ``shift``
-     - 10 ns in both modes
+     - 1.25 ns (800 MHz grade) or 1.111 ns (900 MHz grade) in ``func``, 10 ns in ``shift``
+     - 10 ns in both modes and both grades
    * - Waveform
      - rising edge at 0, 50% duty cycle
      - rising edge at 0, 50% duty cycle
    * - Drive assumed in sign-off
      - ``BUFx2_ASAP7_75t_R``
      - ``BUFx2_ASAP7_75t_R``
-   * - Pin capacitance, SS view
+   * - Pin capacitance, SS view of the 800 MHz grade
      - 10.9 fF
      - 2.7 fF
    * - Jitter and skew that the block's own paths allow for
-     - 35 ps setup, 10 ps hold
-     - 35 ps setup, 10 ps hold
+     - 35 ps setup, 10 ps hold, both grades
+     - 35 ps setup, 10 ps hold, both grades
    * - Relation to the other clock
      - asynchronous in ``func``, from the same tester clock in ``shift``
      - asynchronous in ``func``, from the same tester clock in ``shift``
@@ -229,7 +236,7 @@ The chip's tree should balance ``core_clk`` at the pin against the block's inser
 Port timing
 -----------
 
-Every budget is an external delay counted from the mean arrival of its clock at the top's own registers, not from the clock edge at the pin. Sign-off measures that mean arrival as 407.9 ps at SS, 286.7 ps at TT and 218.3 ps at FF for ``core_clk``, and as 82.9 ps, 58.2 ps and 44.1 ps for ``reg_clk`` (release-04; 1.1 read 407.2, 286.2 and 217.8 ps for ``core_clk``). An input with a budget of 625 ps must therefore be stable at its pin 407.9 + 625 = 1,033 ps after the ``core_clk`` edge at the pin at SS. An output with a budget of 500 ps is settled at its pin 500 ps before the next mean arrival, which leaves those 500 ps to the parent. Every minimum delay is 0, so an input may change from the mean arrival on and an output changes no earlier than the mean arrival. The hand-off constraints name the register that stands for the mean arrival of each clock, within 0.2 ps of the mean at SS, TT and FF.
+Every budget is an external delay counted from the mean arrival of its clock at the top's own registers, not from the clock edge at the pin. For the 800 MHz grade, sign-off measures that mean arrival as 407.9 ps at SS, 286.7 ps at TT and 218.3 ps at FF for ``core_clk``, and as 82.9 ps, 58.2 ps and 44.1 ps for ``reg_clk`` (release-04; 1.1 read 407.2, 286.2 and 217.8 ps for ``core_clk``). An input with a budget of 625 ps must therefore be stable at its pin 407.9 + 625 = 1,033 ps after the ``core_clk`` edge at the pin at SS. The 900 MHz grade follows the same rule with its own budgets and the mean arrival that its own sign-off run will measure. An output with a budget of 500 ps is settled at its pin 500 ps before the next mean arrival, which leaves those 500 ps to the parent. Every minimum delay is 0, so an input may change from the mean arrival on and an output changes no earlier than the mean arrival. The hand-off constraints name the register that stands for the mean arrival of each clock, within 0.2 ps of the mean at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -237,31 +244,37 @@ Every budget is an external delay counted from the mean arrival of its clock at 
    * - Ports
      - Direction
      - Clock
-     - ``func``
+     - ``func``, 800 MHz grade
+     - ``func``, 900 MHz grade
      - ``shift``
    * - ``pipe<p>_lane<l>_valid``, ``pipe<p>_lane<l>_data``
      - input
      - ``core_clk``
      - 625 ps
+     - 555.5 ps
      - 625 ps
    * - ``pipe<p>_lane<l>_ready``
      - output
      - ``core_clk``
      - 625 ps
+     - 555.5 ps
      - 625 ps
    * - ``enq<q>_valid``, ``enq<q>_data``
      - output
      - ``core_clk``
      - 500 ps
+     - 444.4 ps
      - 500 ps
    * - ``enq<q>_ready``
      - input
      - ``core_clk``
      - 500 ps
+     - 444.4 ps
      - 500 ps
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - input
      - ``reg_clk``
+     - 4 ns
      - 4 ns
      - 4 ns
    * - ``reg_ack``, ``reg_rdata``
@@ -269,18 +282,21 @@ Every budget is an external delay counted from the mean arrival of its clock at 
      - ``reg_clk``
      - 4 ns
      - 4 ns
+     - 4 ns
    * - ``scan_in``, ``scan_out``
      - input, output
      - ``core_clk``, ``scan_out[7]`` on ``reg_clk``
      - 625 ps
+     - 555.5 ps
      - 1 ns
    * - ``core_rst_n``, ``reg_rst_n``
      - input
      - none
      - at most 1.25 ns from the pin to the first synchronizer stage
-     - at most 1.25 ns from the pin to the first synchronizer stage
+     - at most 1.111 ns from the pin to the first synchronizer stage
+     - as in ``func`` of the grade
 
-Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every output to drive 5 fF, in both modes. The Liberty views are written without the driving cell, so the parent's own drivers and loads count in its timing. All outputs come from flops. Each input passes one buffer before it reaches a slice or a flop. Note that ``enq<q>_ready`` advances the enqueue port's output register in the same cycle and must be settled within its budget. Lane ``ready`` does not depend on lane ``valid``. In ``func`` nothing samples the scan ports, and their budget only keeps the chain ends timed.
+The lane budgets are half the ``core_clk`` period and the enqueue budgets 40% of it in both grades, and the ``shift`` budgets do not depend on the grade. Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every output to drive 5 fF, in both modes. The Liberty views are written without the driving cell, so the parent's own drivers and loads count in its timing. All outputs come from flops. Each input passes one buffer before it reaches a slice or a flop. Note that ``enq<q>_ready`` advances the enqueue port's output register in the same cycle and must be settled within its budget. Lane ``ready`` does not depend on lane ``valid``. In ``func`` nothing samples the scan ports, and their budget only keeps the chain ends timed.
 
 Resets
 ------
@@ -295,20 +311,20 @@ Resets
      - What it clears
      - Seen at the ports when applied alone
    * - ``core_rst_n``
-     - 16 ``core_clk`` cycles
+     - 16 ``core_clk`` cycles, 20 ns at 800 MHz and 17.8 ns at 900 MHz
      - everything on ``core_clk``, after which init clears every SRAM word
      - Lane ``ready`` and ``enq<q>_valid`` are low from the reset until init is done. ``reg_ack`` stays low, except that a request whose operation had already completed may be acknowledged in the first ``reg_clk`` cycles of the reset with its result from before it. A request raised meanwhile waits and is performed after init. The descriptor staging register keeps its value.
    * - ``reg_rst_n``
-     - 4 ``reg_clk`` cycles
+     - 4 ``reg_clk`` cycles, 40 ns at both grades
      - the register front end, with the descriptor staging register
      - ``reg_ack`` stays low. A request cut off by the reset may or may not take effect and never acknowledges a later request, so the host repeats it and restarts a descriptor from its low half. The lanes and the enqueue ports carry on undisturbed.
 
-Each minimum length counts with the reset's own clock running.
+Each minimum length counts with the reset's own clock running, and the lengths in ns are those of ``func``. What each length covers is given in cycles and in ns for both grades under Resets in *MSA interface*. A ``core_rst_n`` pulse of at least 20 ns in ``func`` serves both grades.
 
 Reset and init sequence
 -----------------------
 
-After ``core_rst_n`` rises, the top leaves reset two cycles later and the slices four cycles later. The slices then clear their descriptor replicas and sampling counters, which takes 256 cycles, and the banks clear their entries meanwhile. About 265 ``core_clk`` cycles (330 ns) after ``core_rst_n`` rises, the lanes raise ``ready`` and the register port starts to serve requests.
+After ``core_rst_n`` rises, the top leaves reset two cycles later and the slices four cycles later. The slices then clear their descriptor replicas and sampling counters, which takes 256 cycles, and the banks clear their entries meanwhile. About 265 ``core_clk`` cycles after ``core_rst_n`` rises (330 ns at 800 MHz, 295 ns at 900 MHz), the lanes raise ``ready`` and the register port starts to serve requests.
 
 The host does not have to poll for the end of init. A register request raised during reset or init waits and is performed after init. The first acknowledgement after the reset's early one, if any, therefore marks the end of init.
 
@@ -317,7 +333,7 @@ After a core reset all sessions are disabled and all budgets, counters and drop 
 Register programming
 --------------------
 
-The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``. An access takes about 8 ``reg_clk`` cycles (estimate from two synchronizer crossings each way and at most 16 ``core_clk`` cycles of work). Setting up all 1,024 sessions with three writes each takes about 250 us.
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``. An access takes about 8 ``reg_clk`` cycles, 80 ns, at both grades (estimate from two synchronizer crossings each way and at most 16 ``core_clk`` cycles of work, which are 20 ns at 800 MHz and 17.8 ns at 900 MHz). Setting up all 1,024 sessions with three writes each takes about 250 us at either grade.
 
 A session is set up in this order:
 
@@ -327,34 +343,74 @@ A session is set up in this order:
 
 The budget goes first, because an enabled session with a zero budget drops every copy. The low and high half of one session must follow each other with no other descriptor write between them, because there is one staging register. A session is disabled by writing both halves again with the enable at 0. Its sampling counter is not changed, and a lowered N takes effect at the next request.
 
-Each entry is refilled once every 1,024 ``core_clk`` cycles (1.28 us), so a rate of R gives R x 100 Mb/s and the burst is 16 x B bytes:
+Each visit adds 16 x R bytes, or 128 x R bits, to the credit, and each entry is visited once every 1,024 ``core_clk`` cycles. That is 1.28 us at 800 MHz and 1.138 us at 900 MHz, so one unit of R gives 128 bits / 1.28 us = 100 Mb/s at 800 MHz and 128 bits / 1.138 us = 112.5 Mb/s at 900 MHz (exactly 128 x 900 MHz / 1,024). The burst is 16 x B bytes at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Mirror bandwidth and burst
-     - R
      - B
-   * - 1 Gb/s, 16 KiB
-     - 10
+     - R, 800 MHz
+     - R for the exact rate, 900 MHz
+     - R, 900 MHz
+     - Rate set at 900 MHz
+     - Error at 900 MHz
+   * - 100 Mb/s, 16 KiB
      - 1,024
+     - 1
+     - 0.889
+     - 1
+     - 112.5 Mb/s
+     - +12.5%
+   * - 1 Gb/s, 16 KiB
+     - 1,024
+     - 10
+     - 8.89
+     - 9
+     - 1.0125 Gb/s
+     - +1.25%
    * - 10 Gb/s, 64 KiB
-     - 100
      - 4,096
+     - 100
+     - 88.9
+     - 89
+     - 10.0125 Gb/s
+     - +0.125%
    * - 100 Gb/s, 1 MiB less 16 bytes
-     - 1,000
      - 65,535
+     - 1,000
+     - 888.9
+     - 889
+     - 100.0125 Gb/s
+     - +0.0125%
+
+At 800 MHz every rate of the table is set exactly. At 900 MHz R is the nearest integer to rate / 112.5 Mb/s, and the smallest nonzero rate is 112.5 Mb/s (R = 1), so 100 Mb/s can no longer be set. B and the burst do not change with the grade.
 
 A session that carries traffic is retuned by a write of ``BUDGET[s]`` with KEEP at 1. It sets the new B and R and keeps the credit, cut to the new 16 x B where it is larger, so a retune grants no burst. A write with KEEP at 0 fills the credit as at set-up. KEEP reads 0. Release 1.1 ignores bit 15 and fills the credit on every write, so software that retunes must know which release it drives.
 
-``DROPS[s]`` returns the drops of session s since the last read and clears the count in the same operation, and no drop is lost. The count saturates at 65,535. One session can drop at most 0.875 copies per cycle, the capacity of its bank. A count read at least once in 90 us cannot saturate.
+``DROPS[s]`` returns the drops of session s since the last read and clears the count in the same operation, and no drop is lost. The count saturates at 65,535. One session can drop at most 0.875 copies per cycle, the capacity of its bank, because every eighth cycle of the bank belongs to the sweep. A count can therefore reach 65,535 after 65,535 / 0.875 = 74,897 cycles, and the host reads each count at least once every 72,000 cycles:
 
-``LANE_COUNT[p][l][c]`` are 32-bit wrapping counters. A lane takes at most one request per cycle, and a counter can wrap after 2^32 cycles (5.4 s). The host reads them at least once in 5 s and takes differences modulo 2^32.
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Saturation at full drop rate, 74,897 cycles
+     - Read interval, 72,000 cycles
+   * - 800 MHz
+     - 93.6 us
+     - 90 us
+   * - 900 MHz
+     - 83.2 us
+     - 80 us
+
+Note that reading all 1,024 counts back to back takes about 82 us at the access time above (estimate), which is longer than the 900 MHz interval.
+
+``LANE_COUNT[p][l][c]`` are 32-bit wrapping counters. A lane takes at most one request per cycle, and a counter can wrap after 2^32 cycles (5.4 s at 800 MHz, 4.8 s at 900 MHz). The host reads them at least once every 4 x 10^9 cycles (5 s at 800 MHz, 4.4 s at 900 MHz) and takes differences modulo 2^32.
 
 Scan
 ----
 
-The block has full mux-D scan with eight chains, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is 1 in ``shift`` and must be held at 0 in functional operation. It also forces every clock gate open. Both clocks are driven at 100 MHz from the same tester clock while shifting, and the scan ports then have the 1 ns budgets of the port timing table. The resets need not be held during shift.
+The block has full mux-D scan with eight chains, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is 1 in ``shift`` and must be held at 0 in functional operation. It also forces every clock gate open. Both clocks are driven at 100 MHz from the same tester clock while shifting, at either grade, and the scan ports then have the 1 ns budgets of the port timing table. The resets need not be held during shift.
 
 Every chain runs from its ``scan_in`` pin through slices 0, 1, 3 and 2 and then through the top's own flops to its ``scan_out`` pin. The lengths below are traced on the final netlists by the project's scan shift check:
 
@@ -412,7 +468,7 @@ The kit's scan flop has only an inverted output, so a chain delivers its input s
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level into its own folder, ``build/handoff/msa_top`` and ``build/handoff/msa_slice``, from the final routed databases and from what the sign-off runs wrote for them. It never reruns the layout. Its inputs check stops the hand-off when a layout, view or constraint file differs from the one that the sign-off run read, so a level that was rebuilt after its run cannot be shipped. The layout is not signed off until both runs pass, and the views carry the status given at the top of these notes.
+``make handoff`` writes the views of each level into its own folder, ``build/handoff/msa_top`` and ``build/handoff/msa_slice``, from the final routed databases and from what the sign-off runs wrote for them. It never reruns the layout. Its inputs check stops the hand-off when a layout, view or constraint file differs from the one that the sign-off run read, so a level that was rebuilt after its run cannot be shipped. The layout is not signed off until both runs pass, and the views carry the status given at the top of these notes. The views described here are those of the 800 MHz grade. The 900 MHz grade has none yet.
 
 .. list-table::
    :header-rows: 1

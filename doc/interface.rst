@@ -5,7 +5,9 @@ The MSA takes mirror requests from eight pipe lanes (two per packet pipe), sampl
 
 All times are in cycles of ``core_clk`` unless ``reg_clk`` is named. Every field is unsigned.
 
-This note describes release 1.2. Release 1.2 differs from 1.1 in one register bit: bit 15 of ``BUDGET[s]`` (KEEP), which lets a budget write keep the credit level. Release 1.1 ignores bit 15, so in 1.1 every budget write fills the credit to 16 x B, as a 1.2 write with KEEP = 0 does. Ports, timing and every other register are the same in both.
+This note describes releases 1.2 and 1.3. Release 1.2 differs from 1.1 in one register bit: bit 15 of ``BUDGET[s]`` (KEEP), which lets a budget write keep the credit level. Release 1.1 ignores bit 15, so in 1.1 every budget write fills the credit to 16 x B, as a 1.2 write with KEEP = 0 does. Ports, timing and every other register are the same in both.
+
+Release 1.3 is the 1.2 design, KEEP included, timed for ``core_clk`` at 900 MHz (1.111 ns) as a second speed grade beside the 800 MHz grade (1.25 ns). The two grades have the same ports, registers and behaviour, and every count in ``core_clk`` cycles in this note holds at both. Where a length is also given in ns, it is given for each grade.
 
 Ports of msa_top
 ----------------
@@ -22,7 +24,7 @@ Ports of msa_top
      - in
      - 1
      -
-     - Main clock, 800 MHz in ``func``, 100 MHz in ``shift``
+     - Main clock, 800 MHz or 900 MHz in ``func`` by grade, 100 MHz in ``shift``
    * - ``core_rst_n``
      - in
      - 1
@@ -365,4 +367,46 @@ Both resets are synchronous and active low. Each is first passed through a two-f
 
 No port accepts a transfer while the logic behind it is in reset or init: lane ``ready`` and ``enq<q>_valid`` are low, and ``reg_ack`` stays low apart from the late acknowledgement of a completed request described above.
 
-The core minimum of 16 cycles covers the two synchronizer stages, the two register stages to the slices, and one cycle in which every flop takes its reset with the clock gates open, with margin for the copy-credit loop, whose four cycles of flight are cleared on both sides. The register minimum of 4 cycles covers the two synchronizer stages and one cycle of reset inside the front end.
+The core minimum of 16 cycles covers the two synchronizer stages, the two register stages to the slices, and one cycle in which every flop takes its reset with the clock gates open, with margin for the copy-credit loop, whose four cycles of flight are cleared on both sides. The register minimum of 4 cycles covers the two synchronizer stages and one cycle of reset inside the front end. Every item is a count of cycles of the reset's own clock, so the same minimum lengths hold at 1.111 ns as at 1.25 ns. ``reg_clk`` runs at 10 ns in both grades, and the lengths in ns below are those of ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What the reset must cover
+     - Cycles
+     - 800 MHz grade
+     - 900 MHz grade
+   * - ``core_rst_n``: two synchronizer stages
+     - 2
+     - 2.5 ns
+     - 2.2 ns
+   * - ``core_rst_n``: register stages in the top and in the slice
+     - 2
+     - 2.5 ns
+     - 2.2 ns
+   * - ``core_rst_n``: one cycle of reset in every flop, clock gates open
+     - 1
+     - 1.25 ns
+     - 1.1 ns
+   * - ``core_rst_n``: copy-credit loop in flight, cleared on both sides
+     - 4
+     - 5.0 ns
+     - 4.4 ns
+   * - ``core_rst_n``: sum of the above
+     - 9
+     - 11.25 ns
+     - 10.0 ns
+   * - ``core_rst_n``: minimum length
+     - 16
+     - 20.0 ns
+     - 17.8 ns
+   * - ``reg_rst_n``: two synchronizer stages and one cycle in the front end
+     - 3
+     - 30 ns
+     - 30 ns
+   * - ``reg_rst_n``: minimum length
+     - 4
+     - 40 ns
+     - 40 ns
+
+The core minimum leaves 7 cycles beyond the sum at both grades.
