@@ -14,9 +14,11 @@ export FLOW_HOME PDK_ROOT
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 ifeq ($(GRADE),)
-PERIOD_NS := 1.25
+PERIOD_NS      := 1.25
+LANE_BUDGET_PS := 625
 else ifeq ($(GRADE),900)
-PERIOD_NS := 1.111
+PERIOD_NS      := 1.111
+LANE_BUDGET_PS := 555.5
 else
 $(error no speed grade $(GRADE))
 endif
@@ -94,7 +96,14 @@ GRADE900_BUILD := $(BUILD)/grade900
 
 grade900-%:
 	$(MAKE) --no-print-directory GRADE=900 BUILD=$(GRADE900_BUILD) SIGNOFF_OUT=$(BUILD)/signoff \
-	  DROPIN_DEF=$(BUILD)/msa_top_eco/layout/6_final.def $*
+	  DROPIN_DEF=$(BUILD)/msa_top_eco/layout/6_final.def HANDOFF=$(BUILD)/handoff/grade900 $*
+
+# HAND-OFF
+# The views of both grades, in build/handoff/grade800 and build/handoff/grade900
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory grade900-handoff-views
 
 signoff:
 	bash scripts/signoff_steps.sh

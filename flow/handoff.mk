@@ -1,5 +1,6 @@
 # HAND-OFF
-HANDOFF         := $(BUILD)/handoff
+# Each grade's views go into a folder named by its grade.
+HANDOFF         ?= $(BUILD)/handoff/grade800
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_TIMES   := $(HANDOFF_WORK)/times
@@ -11,10 +12,17 @@ SLICE_RUN       ?= release-04
 TOP_RUN         ?= release-04
 TOP_POWER_RUN   ?= $(TOP_RUN)
 
-# Release 1.2 ships the ECO'd top, with its own sign-off run and checks.
+# Release 1.2 ships the ECO'd top, with its own sign-off run and checks. The
+# 900 MHz grade ships its own top.
+ifeq ($(GRADE),)
 TOP_LAYOUT        ?= msa_top_eco
 HANDOFF_TOP_FINAL ?= $(SIGNOFF_OUT)/$(TOP_LAYOUT)
 HANDOFF_CHECKS    ?= $(BUILD)/checks_eco
+else
+TOP_LAYOUT        ?= msa_top
+HANDOFF_TOP_FINAL ?= $(TOP_FINAL)
+HANDOFF_CHECKS    ?= $(CHECKS)
+endif
 TOP_POWER_REPORT  ?= $(HANDOFF_TOP_FINAL)/report.json
 LAYOUT_DIR_msa_slice := msa_slice
 LAYOUT_DIR_msa_top   := $(TOP_LAYOUT)
@@ -30,7 +38,7 @@ VIEWS_msa_top   := $(TOP_VIEWS)
 FINAL_msa_slice := $(SLICE_FINAL)
 FINAL_msa_top   := $(HANDOFF_TOP_FINAL)
 
-.PHONY: handoff handoff-layout handoff-abstracts handoff-netlists handoff-constraints handoff-reports \
+.PHONY: handoff-views handoff-layout handoff-abstracts handoff-netlists handoff-constraints handoff-reports \
   handoff-force check-handoff-cases
 handoff-force:
 
@@ -41,15 +49,17 @@ timed = mkdir -p $(HANDOFF_TIMES) && start=$$(date +%s%N) && $(2) \
 # TOP ABSTRACT AND LIBERTY
 # Written like the slice's, each corner in a session of its own and from
 # constraints without the driving cell.
-$(TOP_VIEWS)/msa_top_func.sdc: constraints/msa_top_func.sdc constraints/msa_top_common.sdc
+TOP_VIEW_SDC := $(TOP_VIEWS)/msa_top$(GRADE_SUFFIX)_func.sdc
+
+$(TOP_VIEW_SDC): $(call sdc_of,msa_top,func) $(call sdc_of,msa_top,common)
 	@mkdir -p $(TOP_VIEWS)
 	for file in $^; do grep -v '^[[:space:]]*set_driving_cell' $$file > $(TOP_VIEWS)/$$(basename $$file); done
 
 $(TOP_VIEWS)/msa_top_%.lib: $(SIGNED_LAYOUT)/$(TOP_LAYOUT)/layout/6_final.odb $(SIGNED_LAYOUT)/$(TOP_LAYOUT)/layout/6_final.spef \
-    $(TOP_VIEWS)/msa_top_func.sdc $(SIGNED_VIEWS)/msa_slice.lef $(SIGNED_VIEWS)/msa_slice_%.lib flow/views_routed.tcl flow/load.tcl
+    $(TOP_VIEW_SDC) $(SIGNED_VIEWS)/msa_slice.lef $(SIGNED_VIEWS)/msa_slice_%.lib flow/views_routed.tcl flow/load.tcl
 	@mkdir -p $(TOP_VIEWS)/logs
 	@echo "views msa_top $*"
-	@$(call timed,msa_top_$*.lib.session,$(call layout_env,msa_top,$*,$<) SDC_FILE=$(TOP_VIEWS)/msa_top_func.sdc VIEW_CORNER=$* \
+	@$(call timed,msa_top_$*.lib.session,$(call layout_env,msa_top,$*,$<) SDC_FILE=$(TOP_VIEW_SDC) VIEW_CORNER=$* \
 	  VIEWS_DIR=$(TOP_VIEWS) SPEF_FILE=$(SIGNED_LAYOUT)/$(TOP_LAYOUT)/layout/6_final.spef REPORTS_DIR=$(TOP_VIEWS)/reports_$* \
 	  $(PNR) flow/views_routed.tcl > $(TOP_VIEWS)/logs/$*.log 2>&1) \
 	  || { tail -n 20 $(TOP_VIEWS)/logs/$*.log; rm -f $@; exit 1; }
@@ -104,7 +114,7 @@ handoff_sdc_env = HANDOFF_CORNERS="$(VIEW_CORNERS)" \
 # level, mode
 define handoff_mode
 HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2).sdc
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: constraints/$(1)_$(2).sdc constraints/$(1)_common.sdc scripts/handoff_sdc.tcl \
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(call sdc_of,$(1),$(2)) $(call sdc_of,$(1),common) scripts/handoff_sdc.tcl \
     $(SIGNED_LAYOUT)/$(LAYOUT_DIR_$(1))/layout/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(FINAL_$(1))/parasitics/$(corner).spef) \
     $(if $(filter msa_top,$(1)),$(SIGNED_VIEWS)/msa_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SIGNED_VIEWS)/msa_slice_$(corner).lib)) \
     $(KIT)/cells.txt
@@ -152,12 +162,12 @@ $(HANDOFF_REPORTS)/slvt.txt: $(HANDOFF_NETLISTS) scripts/slvt_count.tcl
 # Both clocks from their pins to every register of the top and the four
 # slices, on the final netlists and parasitics.
 $(HANDOFF_WORK)/clocks/%.txt: $(HANDOFF_TOP_FINAL)/layout/final.v $(SLICE_FINAL_V) $(HANDOFF_TOP_FINAL)/parasitics/%.spef $(SLICE_FINAL)/parasitics/%.spef \
-    constraints/msa_top_func.sdc constraints/msa_top_common.sdc scripts/handoff_clocks.tcl scripts/load_design.tcl $(KIT)/cells.txt
+    $(call sdc_of,msa_top,func) $(call sdc_of,msa_top,common) scripts/handoff_clocks.tcl scripts/load_design.tcl $(KIT)/cells.txt
 	@mkdir -p $(@D)
 	@echo "clocks $*"
 	@$(call timed,clocks_$*.txt.session,CLOCKS_OUT=$@ CLOCKS_CORNER=$* CLOCKS_LIBS=$(KIT)/lib_$*.list CLOCKS_TOP=msa_top \
 	  CLOCKS_NETLISTS="$(HANDOFF_TOP_FINAL)/layout/final.v $(SLICE_FINAL_V)" CLOCKS_SPEF=$(HANDOFF_TOP_FINAL)/parasitics/$*.spef CLOCKS_BLOCKS="$(SLICES)" \
-	  CLOCKS_BLOCK_SPEF=$(SLICE_FINAL)/parasitics/$*.spef CLOCKS_SDC=constraints/msa_top_func.sdc CLOCKS_NAMES="core_clk reg_clk" \
+	  CLOCKS_BLOCK_SPEF=$(SLICE_FINAL)/parasitics/$*.spef CLOCKS_SDC=$(call sdc_of,msa_top,func) CLOCKS_NAMES="core_clk reg_clk" \
 	  $(STA) -no_init -exit scripts/handoff_clocks.tcl > $(HANDOFF_WORK)/clocks/$*.log 2>&1) \
 	  || { tail -n 3 $(HANDOFF_WORK)/clocks/$*.log; rm -f $@; exit 1; }
 
@@ -200,7 +210,7 @@ handoff-reports: $(HANDOFF)/cells.txt $(HANDOFF_REPORTS)/inputs.txt $(HANDOFF_RE
   $(HANDOFF_REPORTS)/clocks.txt $(HANDOFF_REPORTS)/power.txt
 
 # The manifest is written last, and only when every view and report is made.
-handoff: handoff-layout handoff-abstracts handoff-netlists handoff-constraints handoff-reports
+handoff-views: handoff-layout handoff-abstracts handoff-netlists handoff-constraints handoff-reports
 	@for file in $(HANDOFF_TIMES)/*; do printf '%-24s %8.1f s\n' $$(basename $$file) $$(awk '{ print $$1 / 1000 }' $$file); done \
 	  > $(HANDOFF_REPORTS)/times.txt
 	@cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(sort $(HANDOFF_FILES) $(HANDOFF_REPORT_FILES)) \
@@ -227,7 +237,7 @@ endef
 check-handoff-cases: $(HANDOFF)/msa_top/msa_top.gds $(HANDOFF)/msa_slice/msa_slice.gds $(HANDOFF)/msa_top/msa_top_func.sdc
 	@mkdir -p $(HANDOFF_CASES)
 	$(KLAYOUT_PYTHON) scripts/handoff_gds.py empty-block $< msa_slice $(HANDOFF_CASES)/empty_slice.gds
-	sed 's/-max 625 \$$lane_inputs/-max 700 $$lane_inputs/' $(HANDOFF)/msa_top/msa_top_func.sdc > $(HANDOFF_CASES)/msa_top_func.sdc
+	sed 's/-max $(LANE_BUDGET_PS) \$$lane_inputs/-max 700 $$lane_inputs/' $(HANDOFF)/msa_top/msa_top_func.sdc > $(HANDOFF_CASES)/msa_top_func.sdc
 	! cmp -s $(HANDOFF)/msa_top/msa_top_func.sdc $(HANDOFF_CASES)/msa_top_func.sdc
 	printf 'idle    1.0\nload    10.0\nidle is 10.0%% of full load, limit 15%%\ncheck-power-ratio: PASS (an estimate without parasitics)\n' \
 	  > $(HANDOFF_CASES)/ratio_synth.txt

@@ -120,6 +120,13 @@ check-stage-cases: $(BUILD)/msa_slice/synth/synth.v $(KIT_DIR)/cells.txt
 	  echo "pass stage_checks unmatched_port: refused as expected"; \
 	else echo "FAIL stage_checks unmatched_port: not refused"; exit 1; fi
 
+# A slice whose chains are ordered again after the tree is held to the scan
+# rules in its routed layout too.
+.PHONY: check-floorplan-slice-routed
+check-floorplan-slice-routed: $(BUILD)/msa_slice/layout/6_final.def
+	tclsh scripts/check_floorplan.tcl --rules scan --level msa_slice --def $< --settings flow/settings/msa_slice.tcl \
+	  $(call floorplan_grade_options,msa_slice) --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS)"
+
 # The top's chains are ordered again after the tree, so the routed layout is
 # held to the scan rules too.
 check-floorplan-top: $(BUILD)/msa_top/layout/3_place.def $(BUILD)/msa_top/layout/6_final.def
@@ -198,7 +205,7 @@ else
 $(BUILD)/%/layout/signoff_route/parasitics/SS.spef: $(BUILD)/%/layout/5_2_route.odb signoff/%_$(GRADE).toml
 	@echo "sign-off extraction $* 5_2_route"
 	@rm -rf $(BUILD)/$*/layout/signoff_route
-	@signoff run signoff/$*_$(GRADE).toml -D stage=5_2_route --only parasitics --out $(BUILD)/$*/layout/signoff_route \
+	@signoff run signoff/$*_$(GRADE).toml -D grade_build=$(BUILD) -D stage=5_2_route --only parasitics --out $(BUILD)/$*/layout/signoff_route \
 	  > $(BUILD)/$*/layout/logs/5_2_route_signoff.log 2>&1 || { tail -n 5 $(BUILD)/$*/layout/logs/5_2_route_signoff.log; exit 1; }
 
 $(BUILD)/%/layout/bound_SS.spef: $(BUILD)/%/layout/signoff_route/parasitics/SS.spef scripts/scale_coupling.py

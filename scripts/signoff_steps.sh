@@ -1,16 +1,21 @@
 #!/usr/bin/env bash
 # Rebuilds every level to GDS, runs the sign-off command on each and then the
 # project's own checks, and prints a verdict for each step and a closing count.
+# The two speed grades run side by side. The 900 MHz top takes the pins of
+# the 1.2 top, so its layout waits for that step of the 800 MHz chain, and
+# the hand-off of both grades follows both chains. One sign-off run at a time
+# fits in memory, so those steps take a lock.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/release
+rm -f build/release/*.done
 
-steps=(
+grade800=(
   "layout-slice|make finish-slice views-slice"
-  "signoff-slice|signoff run signoff/msa_slice.toml"
+  "signoff-slice|flock build/release/signoff.lock signoff run signoff/msa_slice.toml"
   "layout-top|make finish-top"
   "bump-sites|make check-bump-sites check-bump-sites-bad"
-  "signoff-top|signoff run signoff/msa_top.toml"
+  "signoff-top|flock build/release/signoff.lock signoff run signoff/msa_top.toml"
   "slvt-final|tclsh scripts/slvt_count.tcl build/signoff/msa_slice/layout/final.v build/signoff/msa_top/layout/final.v"
   "floorplan-top|make check-floorplan-top"
   "four-state-reset-final|make check-xprop-final"
@@ -21,7 +26,7 @@ steps=(
   "crosstalk|make check-crosstalk"
   "eco-sources|make eco-src eco-synth"
   "layout-top-eco|make eco-layout eco-paths"
-  "signoff-top-eco|signoff run signoff/msa_top_eco.toml"
+  "signoff-top-eco|flock build/release/signoff.lock signoff run signoff/msa_top_eco.toml"
   "slvt-final-eco|make eco-check-slvt"
   "floorplan-top-eco|make eco-check-floorplan"
   "four-state-reset-final-eco|make eco-check-xprop-final"
@@ -30,24 +35,63 @@ steps=(
   "skew-eco|make eco-check-skew"
   "flat-timing-eco|make eco-check-flat-timing"
   "crosstalk-eco|make eco-check-crosstalk"
-  "handoff|make handoff"
 )
+
+grade900=(
+  "layout-slice-900|make grade900-finish-slice grade900-views-slice"
+  "signoff-slice-900|flock build/release/signoff.lock signoff run signoff/msa_slice_900.toml"
+  "wait-top-eco|while [ ! -f build/release/layout-top-eco.done ]; do sleep 20; done; grep -qx pass build/release/layout-top-eco.done"
+  "layout-top-900|make grade900-finish-top"
+  "bump-sites-900|make grade900-check-bump-sites grade900-check-bump-sites-bad"
+  "signoff-top-900|flock build/release/signoff.lock signoff run signoff/msa_top_900.toml"
+  "slvt-final-900|tclsh scripts/slvt_count.tcl build/signoff/msa_slice_900/layout/final.v build/signoff/msa_top_900/layout/final.v"
+  "floorplan-900|make grade900-check-floorplan grade900-check-floorplan-slice-routed grade900-check-floorplan-top"
+  "four-state-reset-final-900|make grade900-check-xprop-final"
+  "scan-shift-900|make grade900-check-scan"
+  "power-ratio-900|make grade900-check-power-ratio"
+  "skew-900|make grade900-check-skew"
+  "flat-timing-900|make grade900-check-flat-timing"
+  "crosstalk-900|make grade900-check-crosstalk"
+  "bound-paths-900|make grade900-bound-paths"
+)
+
+# A chain's steps in order. Each step's verdict is kept in NAME.done, and a
+# chain goes on after a failed step.
+run_chain() {
+  local step name command start verdict
+  for step in "$@"; do
+    name=${step%%|*}
+    command=${step#*|}
+    start=$(date +%s)
+    if bash -c "$command" > "build/release/$name.log" 2>&1; then
+      verdict=pass
+    else
+      verdict=FAIL
+    fi
+    echo "$verdict" > "build/release/$name.done"
+    {
+      echo "$verdict $name ($(( $(date +%s) - start )) s)"
+      tail -n 3 "build/release/$name.log" | sed 's/^/    /'
+    } > "build/release/$name.verdict"
+    cat "build/release/$name.verdict"
+  done
+}
+
+run_chain "${grade800[@]}" > build/release/grade800.txt &
+run_chain "${grade900[@]}" > build/release/grade900.txt &
+wait
+run_chain "handoff|make handoff" > build/release/handoff.txt
 
 passed=0
 failed=0
-for step in "${steps[@]}"; do
+for step in "${grade800[@]}" "${grade900[@]}" "handoff|make handoff"; do
   name=${step%%|*}
-  command=${step#*|}
-  start=$(date +%s)
-  if bash -c "$command" > "build/release/$name.log" 2>&1; then
-    verdict=pass
+  cat "build/release/$name.verdict"
+  if grep -qx pass "build/release/$name.done"; then
     passed=$((passed + 1))
   else
-    verdict=FAIL
     failed=$((failed + 1))
   fi
-  echo "$verdict $name ($(( $(date +%s) - start )) s)"
-  tail -n 3 "build/release/$name.log" | sed 's/^/    /'
 done
 
 echo "signoff: $passed passed, $failed failed"

@@ -1,15 +1,17 @@
 include = "signoff/msa_slice_900.limits.toml"
 design = "designs/msa_slice_900.json"
 
-# The routed layout before its last repair is extracted by the same command,
-# with stage set to 5_2_route.
+# The grade's build folder, and the layout stage that is read. The routed
+# layout before its last repair is extracted by the same command, with stage
+# set to 5_2_route.
 [vars]
+grade_build = "build/grade900"
 stage = "6_final"
 
 [files]
-synth = "build/grade900/msa_slice/synth/synth.v"
-def = "build/grade900/msa_slice/layout/$stage.def"
-gds = "build/grade900/msa_slice/layout/6_final.gds"
+synth = "$grade_build/msa_slice/synth/synth.v"
+def = "$grade_build/msa_slice/layout/$stage.def"
+gds = "$grade_build/msa_slice/layout/6_final.gds"
 
 [[mode]]
 name = "func"

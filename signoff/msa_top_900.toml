@@ -1,15 +1,17 @@
 include = "signoff/msa_top_900.limits.toml"
 design = "designs/msa_top_900.json"
 
-# The routed layout before its last repair is extracted by the same command,
-# with stage set to 5_2_route.
+# The grade's build folder, and the layout stage that is read. The routed
+# layout before its last repair is extracted by the same command, with stage
+# set to 5_2_route.
 [vars]
+grade_build = "build/grade900"
 stage = "6_final"
 
 [files]
-synth = "build/grade900/msa_top/synth/synth.v"
-def = "build/grade900/msa_top/layout/$stage.def"
-gds = "build/grade900/msa_top/layout/6_final.gds"
+synth = "$grade_build/msa_top/synth/synth.v"
+def = "$grade_build/msa_top/layout/$stage.def"
+gds = "$grade_build/msa_top/layout/6_final.gds"
 
 # RELEASE 1.2 OUTLINE
 # The 900 MHz grade is a drop-in for the 1.2 top, which make builds.
@@ -68,9 +70,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "msa_slice"
-lef = "build/grade900/msa_slice/views/msa_slice.lef"
-gds = "build/grade900/msa_slice/layout/6_final.gds"
-lib = { slow = "build/grade900/msa_slice/views/msa_slice_SS.lib", typical = "build/grade900/msa_slice/views/msa_slice_TT.lib", fast = "build/grade900/msa_slice/views/msa_slice_FF.lib" }
+lef = "$grade_build/msa_slice/views/msa_slice.lef"
+gds = "$grade_build/msa_slice/layout/6_final.gds"
+lib = { slow = "$grade_build/msa_slice/views/msa_slice_SS.lib", typical = "$grade_build/msa_slice/views/msa_slice_TT.lib", fast = "$grade_build/msa_slice/views/msa_slice_FF.lib" }
 report = "build/signoff/msa_slice_900/report.json"
 
 [[allow]]
