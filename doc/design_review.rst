@@ -1,7 +1,7 @@
 MSA design review
 =================
 
-The plan was reviewed before any design work by reviewers who had no part in writing it and who were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets and reported only faults that they could show with a failing case. The plan was then fixed. A second review of the fixed plan found four more cases (rows 11 to 14), and the plan was fixed again.
+The plan was reviewed before any design work by reviewers who had no part in writing it and who were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets and reported only faults that they could show with a failing case. The plan was then fixed. A second review of the fixed plan found four more cases (rows S1 to S4), and the plan was fixed again.
 
 Each row names the bench case or run that covers it by what it does. The bench cases run in CI, and the runs in ``make signoff``.
 
@@ -64,22 +64,22 @@ Each row names the bench case or run that covers it by what it does. The bench c
      - minor
      - The budget is shared as 0.6% in the slice and 1.9% at the top. The M9 feed points are at most 50 um apart for each rail, each spread over the strap segments under its bump.
      - The sign-off IR check at each level against its share.
-   * - 11
+   * - S1
      - The lane FIFO's clock gate was enabled only by the lane's ``valid`` and did not open for reset. A FIFO holding five requests, with ``valid`` low throughout a 16-cycle reset, kept its write pointer at 5 while its read pointer cleared, and replayed the five old requests after init.
      - serious
      - The gate is also enabled by the slice's registered reset.
      - Bench case of a reset with the FIFO holding requests and the lane's ``valid`` low throughout, checking that no request comes out after init.
-   * - 12
+   * - S2
      - A refill right after a budget write of the same word used the old burst and rate. The entry had burst 60,000 and rate 10 and was written to burst 100 and rate 100, with the credit filled to 1,600. The refill had read the word before the write landed and formed its headroom from the old fields, 16 x (60,000 - 10) = 959,840 bytes. It took the forwarded credit of 1,600 and rate of 100, found the credit below that headroom and doubled the credit to 3,200, twice the new burst.
      - serious
      - The whole entry is forwarded together with its headroom. A budget write carries the headroom of its new burst and rate.
      - Bench case of a budget write placed one cycle before that word's refill visit, checked against the reference model.
-   * - 13
+   * - S3
      - The plan left the sampling rule open. With the rule counter = N - 1, lowering N from 1,000 to 10 while the counter stands at 500 stops sampling until the 16-bit counter wraps, for about 65,000 requests.
      - minor
      - Settled in the specification: a request is sampled and the counter cleared when counter >= N - 1.
      - Bench case that lowers N from 1,000 to 10 at counter 500 and checks that the next request is sampled.
-   * - 14
+   * - S4
      - A core reset between the two descriptor halves cleared the staged low half, which was held in the core domain. The high half then committed a zero low half, and the session sent untruncated copies to destination 0.
      - serious
      - The staging register is held in the ``reg_clk`` front end, which a core reset does not clear, and the commit carries all 64 bits across.
@@ -101,28 +101,73 @@ The KEEP change of release 1.2 and its ECO plan were reviewed in the same way be
      - Severity
      - Fix, or reason for none
      - Covered by
-   * - 15
+   * - 11
      - The reference model could not predict a KEEP write. With B = 100 and R = 10, copies bring the credit to 1,000, a visit raises it to 1,160, and a KEEP write with R = 50 keeps 1,160. A model that sets the credit at the acknowledgement and applies the earlier visit late with the new rate predicts 1,600, so a 1,500-byte copy is predicted to pass and is dropped. A model that trusts a credit with R = 0 predicts a certain drop after a KEEP write that set R = 0, and the copy passes. Release 1.1 was safe only because every write left the credit at 16 x B.
      - serious
      - The model applies every visit up to the write's bank cycle before a KEEP write, leaves an unknown credit unknown, and trusts a credit with R = 0 only since the last plain write. KEEP cases aim between visits or at a known visit.
      - Bench run ``budget`` of the patched bench (its ``keep_credit`` part): KEEP writes with the credit above, equal to and below 16 x B, B of 0 and 65,535, visits 1 to 3 cycles before and after the write's bank cycle, R changed to 0, and the failing case itself, checked against the model. Three wrong models (visit applied late, R = 0 trusted, unknown credit cleared) each fail it.
-   * - 16
+   * - 12
      - The KEEP rule as first written applied to reads too. A DROPS or BUDGET read carries write data 0, so KEEP reads 0 and the credit would be set to 16 x 0, emptying the bucket on every counter read.
      - serious
      - Only a budget write changes the credit. Every other register operation keeps it.
      - Run ``budget`` (its ``keep_reads`` part): eleven DROPS and BUDGET reads among 600 copies of the session, with bit 15 and B set on the host's data lines, then copies that must pass and an exact credit. Mutant ``keep_on_reads`` of ``make eco-mutants`` is caught.
-   * - 17
+   * - 13
      - The specification patch covered only the register row. The byte budget rule still said that a write fills the credit, and the outcomes of a KEEP write against copies of the same entry and across a core reset were missing.
      - minor
      - *MSA interface* describes 1.2 in place (register row, Byte budget, outcome table) and notes that 1.1 ignores bit 15.
-     - The cases of rows 15 and 16 are written from the interface note, with run ``budget`` (its ``keep_spacing`` part: a copy at every spacing from 5 cycles before to 5 after a KEEP write, at each of seven phases against the visits) and its ``keep_reset`` part (a KEEP write pending across a core reset leaves the credit at 0 until visits raise it).
-   * - 18
+     - The cases of rows 11 and 12 are written from the interface note, with run ``budget`` (its ``keep_spacing`` part: a copy at every spacing from 5 cycles before to 5 after a KEEP write, at each of seven phases against the visits) and its ``keep_reset`` part (a KEEP write pending across a core reset leaves the credit at 0 until visits raise it).
+   * - 14
      - The ECO's repair moved start cells. The crosstalk-bound stage runs repair and then legalization, so a buffer in a full row beside a bank's result registers pushes its neighbours and breaks the frozen placement. Removing fill for new cells can count as removing start cells.
      - minor
      - Every start instance is fixed in place before repair and legalization, and kept from sizing. Fill taken out is listed.
      - The sign-off ``frozen`` check of ``msa_top_eco`` (ports, pins, pin order, outline, clock tree and placement kept), with goals of 0 cells moved and removed. The ECO's stages also stop if a start cell moved.
-   * - 19
+   * - 15
      - A new single-cycle path from the captured B (``wdata_q[31:16]`` at the north end) across the spine through the compare into the result register, where 1.1 had only a multiplexer, was left out of the timing argument.
      - minor
      - The path from B and the debit loop are timed at SS and reported before and after the ECO. No multicycle path is used.
      - Setup at SS of ``msa_top_eco``, and ``make eco-paths``, whose figures for every bank are in the ECO's run record.
+
+Review of release 1.3
+---------------------
+
+The plan of the 900 MHz grade was reviewed in the same way before the work began. Six cases were found. The review recomputed and found closed the nominal loss of 139 ps at each level, the latency of 10 cycles, 2,000 copies per 1,000 cycles, idle power near 8%, IR drop at the top, skew across the hierarchy, the ``enq<q>_ready`` and lane paths, the crossings' maximum delay and the 16-cycle core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 16
+     - The plan aimed at nominal sign-off, but the crosstalk bound binds. In release-04 it read +17.4 ps at the top and +28.6 ps at the slice's lookup ends, so with 139 ps less they land near -122 ps and -110 ps. The bank regions gained at most 20.5 ps in 1.1, skew has about 34 ps of room and cannot help a register's own loop, and the KEEP select adds a gate to the debit loop.
+     - serious
+     - The goal is the bound at 1.111 ns. The ends under 160 ps at the bound in release-04 are listed by class with cell, wire and coupling delay. Coupling on critical nets is cut first, then logic is restructured within its stages where the paths show it.
+     - ``make check-crosstalk`` at 0 ps or better on the 900 MHz design with ``msa_slice_900`` in ``make signoff``, and ``make bound-paths``. The lists and each step's figures are in runs bound-paths-04, grade900-01 and grade900-02.
+   * - 17
+     - A pipeline stage ahead of the bank decision breaks the locked bench. The model fixes the bank cycle at h + 5 and the sweep phase. In the sweep case (burst = rate = 64, credit spent, copies at -2, -1, +1 and +3 cycles from the visit) one more slice stage makes the -1 copy pass and the +1 copy drop.
+     - serious
+     - No stage ahead of the bank decision. A stage after it only if the locked bench passes and latency stays at most 12 cycles. None was added.
+     - The locked 1.2 bench, unchanged, at 1.111 ns, in the sign-off runs of ``msa_slice_900`` and ``msa_top_900`` (its ``sweep`` run among them) and in CI.
+   * - 18
+     - A drop-count read interval of 90 us is too long at 900 MHz. A count saturates after 74,897 cycles at full drop rate, 83.2 us, and about 5,300 drops per read can be lost.
+     - minor
+     - The interval is given in cycles, 72,000, which is 90 us at 800 MHz and 80 us at 900 MHz.
+     - *MSA integration notes*, Register programming, for both grades.
+   * - 19
+     - Scaling R by 8/9 cannot keep a rate, since R is an integer. 1 Gb/s needs R = 8.89, and 100 Mb/s can no longer be set.
+     - minor
+     - The 900 MHz table gives 112.5 Mb/s per unit of R, the nearest R for each rate with its error, and 112.5 Mb/s as the smallest nonzero rate.
+     - *MSA integration notes*, Register programming, for both grades.
+   * - 20
+     - A hold margin does not cover the extraction gap. Top register ends reach a 33.3 ps gap (``u_reg_core.cfg_rdata_q``), above the 23.5 ps quoted, so an end left at a 25 ps margin reads about -8 ps flat at FF.
+     - minor
+     - The last hold repair of both levels, in the ECO stage at the crosstalk bounds, times with sign-off's extraction of the routed layout, scaled to the bounds.
+     - ``make check-flat-timing`` (hold at FF) and ``make check-crosstalk`` (hold at FF with coupling removed) at 0 ps or better on the 900 MHz top in ``make signoff``. Run grade900-02.
+   * - 21
+     - Moving clock arrival was limited only by the 100 ps skew across the hierarchy. Sign-off also holds the registers of port paths within 5% of the period, about 55 ps, and the slice's worst placed paths are port paths.
+     - minor
+     - Both limits apply. No clock arrival was moved in the grade.
+     - Sign-off ``clocks`` of ``msa_slice_900`` and ``msa_top_900``, and ``make check-skew`` on the 900 MHz design, in ``make signoff``.

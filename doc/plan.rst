@@ -672,3 +672,62 @@ Nothing is excepted. The level's goals are 0 cells moved, 0 cells removed and at
 In run release-04 the ECO added 685 cells (632 of new logic, 8 buffers of the forward select and 45 buffers of the repair of limits), moved and removed none, and rerouted 1,792 nets. The 1.2 top holds 38,856 cells of its own and the whole design 97,480, with 5,739.1 um² of the top's own standard cells. Sign-off setup at SS fell from +144.5 ps to +111.0 ps, on the debit loop of bank 4 from its forward select, and hold at FF was +13.2 ps (1.1: +13.1 ps; run eco-keep-01).
 
 The repair margins of the ECO stay those of 1.1 at the crosstalk bounds, 20 ps of setup and 15 ps of hold. The flow's extraction reads hold at register file ends up to 23.5 ps better than the flat check, so a margin that covered every end would be 25 ps, but it would pad about 840 start ends that the ECO does not touch. The ECO reaches no register file end, and the flat checks judge its own ends (runs extraction-trace and eco-keep-01).
+
+Release 1.3: a 900 MHz speed grade
+----------------------------------
+
+Release 1.3 is the 1.2 design, KEEP included, closed at 1.111 ns at SS on the same trimmed cell list without SLVT, as a drop-in for the chip. The 800 MHz grade stays as it is, and ``make`` builds and signs off both. Every count in ``core_clk`` cycles keeps its value (*MSA interface*, Resets), so the RTL and the bench are those of 1.2.
+
+The grade is a fresh implementation, not an ECO. ``make grade900-TARGET`` builds any target for it in ``build/grade900``, from the frozen RTL with the 1.2 patches (and any patch in ``grade900/``, of which there is none), with the grade's own constraints and with settings in ``flow/settings/LEVEL_900.tcl`` that override the level's own. Its sign-off levels are ``msa_slice_900`` and ``msa_top_900``, with the same modes, clocks, port names, crossings and exceptions as 1.2. The top's level takes ``msa_slice_900`` as its macro, and both run the patched 1.2 bench at 1.111 ns.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz
+     - 900 MHz
+   * - ``core_clk`` in ``func``
+     - 1.25 ns
+     - 1.111 ns
+   * - pipe lanes at the top pins, each way
+     - 625 ps
+     - 555.5 ps, half the period
+   * - enqueue ports, each way
+     - 500 ps
+     - 444.4 ps, 40% of the period
+   * - register port on ``reg_clk``
+     - 4 ns
+     - 4 ns
+   * - crossings and reset pins, maximum delay
+     - 1,250 ps
+     - 1,111 ps
+   * - slice lanes, each way
+     - 700 ps
+     - 631 ps
+   * - slice spine ports, each way
+     - 750 ps
+     - 665 ps
+   * - memory power for IR
+     - 3.0 and 2.0 mW
+     - 3.375 and 2.25 mW
+
+The slice's lane budget is the top's plus the 75 ps left to the top for its port buffer and wire, as at 800 MHz. The spine budget splits the 1,041 ps between the registers on both sides (the period less two uncertainties) in the 800 MHz proportion, 411 ps inside the slice and 630 ps across the channel. The crossings stay held to one ``core_clk`` period, which is still less than the two ``core_clk`` edges that the synchronized level takes, so the argument of the 800 MHz grade holds. In ``shift`` every clock is 10 ns and the other ports keep their ``func`` budgets.
+
+Floorplan
+~~~~~~~~~
+
+The slice outline comes out at 82.944 x 95.040 um from its own cells, as in 1.2. The top's cells would widen the die by one step (247.968 um), so the grade holds the die at 247.104 x 205.200 um, which fills the spine to 50.4% against the 50% that sizes it. The top copies every signal pin of the routed 1.2 top from its DEF (layer, shape and place), because the pins that the placer picks follow the netlist. The frozen table of ``msa_top_900`` starts from that routed 1.2 top and keeps ports, pins, pin order and outline. The grid, bump sites and layers are those of 1.2. Cells and macros are placed afresh.
+
+Flow
+~~~~
+
+- The ECO stage at the crosstalk bounds times with sign-off's extraction of the routed layout, scaled to the bounds, in place of the router's. Make runs the sign-off command's extraction alone on ``5_2_route``, because the router's extraction reads the coupling lower and hold up to 33 ps better than the flat check. This stage is the last hold repair of both levels.
+- The slice orders its scan chains down its clock tree and repairs hold only at ends that miss, as the top has since 1.1.
+- Routing the descriptor read data at twice the spacing was tried and dropped (run grade900-02).
+
+No RTL change was needed. The first runs met every class of path at the crosstalk bound, because synthesis, placement and every repair aimed at the new period, and no stage was added. The debit loop stays one cycle and the latency 10 cycles. The plan's estimate of the bound near -122 ps took each 1.2 path to lose the whole 139 ps (run bound-paths-04). The first runs read +2.7 ps (run grade900-01), and repairing on sign-off's extraction brought the bound to +21.8 ps (run grade900-02).
+
+The project's checks run on the grade as on 1.2, with ``msa_slice_900`` in the flat checks. The hand-off of each grade goes to ``build/handoff/grade800`` and ``build/handoff/grade900``.

@@ -58,3 +58,6 @@ signoff-top-07,2026-12-24,msa_top,signoff,144.5,0.0,13.1,,0,5663.5,38171,SIGNOFF
 release-03,2026-12-24,both,signoff,144.5,0.0,13.1,,0,5663.5,96795,clean rebuild of 72c5ee0: slice and top SIGNOFF PASS in make signoff and with --release; every project check passes including the crosstalk bound
 signoff-top-eco-01,2026-12-24,msa_top_eco,signoff,111.0,0.0,13.2,,0,5739.1,38856,SIGNOFF PASS with --record; KEEP ECO on the routed 1.1 top: 685 cells added (632 logic, 8 forward-select buffers, 45 repair), 0 moved or removed, 1,792 nets rerouted
 release-04,2026-12-24,all,signoff,111.0,0.0,13.2,,0,5739.1,97480,clean rebuild of e734857: slice; 1.1 top and 1.2 ECO'd top SIGNOFF PASS in make signoff (25 steps) and with --release; every project check passes on both tops
+bound-paths-04,2026-12-24,all,signoff,17.4,0.0,,,,,3365,setup ends under 160 ps at the crosstalk bound of release-04 by class (runs/bound-paths-04.csv); 927 would miss at 1.111 ns if each lost the period's 139 ps
+grade900-01,2026-12-25,msa_top_900,signoff,39.5,0.0,14.3,,0,5641.7,38121,first runs at 1.111 ns: slice and top SIGNOFF PASS; pins and die copied from the 1.2 top; crosstalk bound +2.7 ps setup and +7.6 ps hold; flat +36.4 / +14.3 ps
+grade900-02,2026-12-25,msa_top_900,signoff,54.1,0.0,13.2,,0,5713.0,38943,repair at the bounds on sign-off's extraction; slice chains down its tree and hold only at misses; crosstalk bound +21.8 / +7.0 ps; flat +52.7 / +11.5 ps; spaced SRAM read nets tried and dropped
