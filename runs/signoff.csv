@@ -23,18 +23,18 @@ msa_slice_900,bench_idle_start_ns,6125
 msa_slice_900,bench_latency_cycles,10
 msa_slice_900,bench_load_end_ns,52941
 msa_slice_900,bench_load_start_ns,7793
-msa_slice_900,cell_area_um2,2022.95
+msa_slice_900,cell_area_um2,2009.53
 msa_slice_900,core_area_um2,7543.34
 msa_slice_900,die_area_um2,7883
 msa_slice_900,excepted_endpoints,0
 msa_slice_900,exceptions,2
-msa_slice_900,hold_slack_ns,0.014784
+msa_slice_900,hold_slack_ns,0.011548
 msa_slice_900,period_ns,1.111
-msa_slice_900,power_mw,43.433
-msa_slice_900,setup_slack_ns,0.024033
+msa_slice_900,power_mw,43.4287
+msa_slice_900,setup_slack_ns,0.046466
 msa_slice_900,synth_cells,11024
 msa_slice_900,timed_endpoints,12648
-msa_slice_900,wire_length_um,108669
+msa_slice_900,wire_length_um,105447
 msa_top,bench_copies_per_kcycle,2000
 msa_top,bench_idle_end_ns,8048
 msa_top,bench_idle_start_ns,6173
@@ -54,6 +54,25 @@ msa_top,setup_slack_ns,0.144479
 msa_top,synth_cells,29434
 msa_top,timed_endpoints,35602
 msa_top,wire_length_um,370717
+msa_top_900,bench_copies_per_kcycle,2000
+msa_top_900,bench_idle_end_ns,7793
+msa_top_900,bench_idle_start_ns,6125
+msa_top_900,bench_latency_cycles,10
+msa_top_900,bench_load_end_ns,52941
+msa_top_900,bench_load_start_ns,7793
+msa_top_900,cell_area_um2,5713.04
+msa_top_900,core_area_um2,49291.1
+msa_top_900,die_area_um2,50705.7
+msa_top_900,excepted_endpoints,548
+msa_top_900,exceptions,8
+msa_top_900,hold_slack_ns,0.01319
+msa_top_900,max_delays_ns,1.111
+msa_top_900,period_ns,1.111
+msa_top_900,power_mw,240.77
+msa_top_900,setup_slack_ns,0.05412
+msa_top_900,synth_cells,29982
+msa_top_900,timed_endpoints,35602
+msa_top_900,wire_length_um,362939
 msa_top_eco,bench_copies_per_kcycle,2000
 msa_top_eco,bench_idle_end_ns,8048
 msa_top_eco,bench_idle_start_ns,6173
