@@ -9,7 +9,7 @@ Release 1.2, the 800 MHz grade, is signed off: in the clean rebuild of run relea
 
 The figures come from those two runs unless the text names another source, such as a report of the hand-off. Each figure is given once. A figure marked *(estimate)* rests on the typical corner alone, or on the single Liberty view of the memories (``fakeram_256x64`` in the slices and ``fakeregfile_128x64`` in the banks have one view for every corner, which the constraints derate by 10% each way).
 
-Release 1.3 is the 900 MHz grade. It is the 1.2 design, KEEP included, to be closed at 1.111 ns at SS on the same trimmed cell list without SLVT, with its own sign-off levels ``msa_slice_900`` and ``msa_top_900``. It keeps the outline, pins, pin order, layers, supply pins and bump sites of 1.2, so it drops into the same place in the chip. The 900 MHz grade has not been built yet. These notes therefore give its limits and budgets but no power, IR drop, slack or clock tree figure, and every figure from a run in these notes (release-03 and release-04) is of the 800 MHz grade.
+Release 1.3 is the 900 MHz grade. It is the 1.2 design, KEEP included, closed at 1.111 ns at SS on the same trimmed cell list without SLVT, with its own sign-off levels ``msa_slice_900`` and ``msa_top_900``. It keeps the outline, pins, pin order, layers, supply pins and bump sites of 1.2, so it drops into the same place in the chip, which the sign-off command's frozen check confirms against the routed 1.2 top. In the clean rebuild of run release-05 both levels pass sign-off and every project check passes on the grade. Figures from runs release-03 and release-04 are of the 800 MHz grade, and those of the 900 MHz grade are from release-05.
 
 Outline and pins
 ----------------
@@ -121,7 +121,7 @@ The static drop is held to 2.5% of the supply on each rail, shared between the s
      - 1.10%, 7.7 mV at TT (estimate)
      - release-04
 
-Each drop is taken at the workload's power at TT, with 3.0 mW added to each 256x64 SRAM and 2.0 mW to each 128x64 register file over its Liberty power. The power figures are in the power report of the hand-off. The 900 MHz grade is held to the same shares, with the memory power scaled with the clock to 3.375 mW and 2.25 mW. Its drops have not been measured.
+Each drop is taken at the workload's power at TT, with 3.0 mW added to each 256x64 SRAM and 2.0 mW to each 128x64 register file over its Liberty power. The power figures are in the power report of the hand-off. The 900 MHz grade is held to the same shares, with the memory power scaled with the clock to 3.375 mW and 2.25 mW. Its drops were 0.565% (3.96 mV) in the slice and 1.22% (8.56 mV) at the top, each on its worst rail (release-05).
 
 Clocks
 ------
@@ -202,7 +202,7 @@ Clocks
      - 41.1
      - 44.0
 
-Min is the least early arrival over the registers of a row, mean the mean of each register's early and late arrival, and max the largest late arrival. The late arrivals of ``core_clk`` at all flops of the hierarchy spread over 54.4 ps at SS and 28.4 ps at FF. The project's skew check, which counts the 5% derates as well, finds 66.0 ps at SS and 41.6 ps at FF over all 19,373 clock pins of ``core_clk`` in runs release-03 and release-04, against the limit of 100 ps. The ECO of release 1.2 keeps the clock tree, and the hand-off clock report of release-04 reads every group within 1 ps of release-03's, so the table above stands for 1.2.
+Min is the least early arrival over the registers of a row, mean the mean of each register's early and late arrival, and max the largest late arrival. The late arrivals of ``core_clk`` at all flops of the hierarchy spread over 54.4 ps at SS and 28.4 ps at FF. The project's skew check, which counts the 5% derates as well, finds 66.0 ps at SS and 41.6 ps at FF over all 19,373 clock pins of ``core_clk`` in runs release-03 and release-04, against the limit of 100 ps. The ECO of release 1.2 keeps the clock tree, and the hand-off clock report of release-04 reads every group within 1 ps of release-03's, so the table above stands for 1.2. The 900 MHz grade has a tree of its own. Its hand-off clock report (release-05) reads ``core_clk`` at all flops of the hierarchy from 392.4 to 440.7 ps (mean 413.7 ps) at SS and from 208.3 to 234.5 ps (mean 220.8 ps) at FF, and ``reg_clk`` at the front end's 138 flops from 78.5 to 87.7 ps (mean 83.1 ps) at SS. The skew check finds 54.9 ps at SS and 27.1 ps at FF.
 
 The Liberty views carry the insertion delay as clock tree path arcs of each clock pin. The parent must provide at the pins:
 
@@ -236,7 +236,7 @@ The chip's tree should balance ``core_clk`` at the pin against the block's inser
 Port timing
 -----------
 
-Every budget is an external delay counted from the mean arrival of its clock at the top's own registers, not from the clock edge at the pin. For the 800 MHz grade, sign-off measures that mean arrival as 407.9 ps at SS, 286.7 ps at TT and 218.3 ps at FF for ``core_clk``, and as 82.9 ps, 58.2 ps and 44.1 ps for ``reg_clk`` (release-04; 1.1 read 407.2, 286.2 and 217.8 ps for ``core_clk``). An input with a budget of 625 ps must therefore be stable at its pin 407.9 + 625 = 1,033 ps after the ``core_clk`` edge at the pin at SS. The 900 MHz grade follows the same rule with its own budgets and the mean arrival that its own sign-off run will measure. An output with a budget of 500 ps is settled at its pin 500 ps before the next mean arrival, which leaves those 500 ps to the parent. Every minimum delay is 0, so an input may change from the mean arrival on and an output changes no earlier than the mean arrival. The hand-off constraints name the register that stands for the mean arrival of each clock, within 0.2 ps of the mean at SS, TT and FF.
+Every budget is an external delay counted from the mean arrival of its clock at the top's own registers, not from the clock edge at the pin. For the 800 MHz grade, sign-off measures that mean arrival as 407.9 ps at SS, 286.7 ps at TT and 218.3 ps at FF for ``core_clk``, and as 82.9 ps, 58.2 ps and 44.1 ps for ``reg_clk`` (release-04; 1.1 read 407.2, 286.2 and 217.8 ps for ``core_clk``). For the 900 MHz grade it is 418.5 ps, 292.2 ps and 220.8 ps for ``core_clk`` and 83.3 ps, 58.4 ps and 44.2 ps for ``reg_clk`` (release-05). An input with a budget of 625 ps must therefore be stable at its pin 407.9 + 625 = 1,033 ps after the ``core_clk`` edge at the pin at SS. The 900 MHz grade follows the same rule with its own budgets and mean arrival. An output with a budget of 500 ps is settled at its pin 500 ps before the next mean arrival, which leaves those 500 ps to the parent. Every minimum delay is 0, so an input may change from the mean arrival on and an output changes no earlier than the mean arrival. The hand-off constraints name the register that stands for the mean arrival of each clock, within 0.2 ps of the mean at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +468,7 @@ The kit's scan flop has only an inverted output, so a chain delivers its input s
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level into its own folder, ``build/handoff/msa_top`` and ``build/handoff/msa_slice``, from the final routed databases and from what the sign-off runs wrote for them. It never reruns the layout. Its inputs check stops the hand-off when a layout, view or constraint file differs from the one that the sign-off run read, so a level that was rebuilt after its run cannot be shipped. The layout is not signed off until both runs pass, and the views carry the status given at the top of these notes. The views described here are those of the 800 MHz grade. The 900 MHz grade has none yet.
+``make handoff`` writes the views of each grade into ``build/handoff/grade800`` and ``build/handoff/grade900``, and in each the views of each level into its own folder, ``msa_top`` and ``msa_slice``, from the final routed databases and from what the sign-off runs wrote for them. It never reruns the layout. Its inputs check stops the hand-off when a layout, view or constraint file differs from the one that the sign-off run read, so a level that was rebuilt after its run cannot be shipped. The layout is not signed off until both runs pass, and the views carry the status given at the top of these notes. Both grades have the same views, under the same names. The 900 MHz grade's top comes from its own layout, and the 800 MHz grade's from the ECO'd 1.2 top.
 
 .. list-table::
    :header-rows: 1
@@ -501,13 +501,13 @@ Hand-off views
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, each in one file, with the clocks propagated and the budgets counted from a named register. A second timer session must find every port's slack as the source constraints give it.
      - ``handoff-constraints``
    * - cell list
-     - ``cells.txt`` in ``build/handoff``, the trimmed cell list of the kit
+     - ``cells.txt`` in each grade's folder, the trimmed cell list of the kit
      - ``handoff-reports``
    * - reports
-     - in ``build/handoff/reports``: the inputs check, the GDS merge, the SLVT count of every netlist, the constraints check, the clock insertion delays, the power report with the idle and full-load power and the figures of the sign-off power checks, and the build time of each view
+     - in each grade's ``reports`` folder: the inputs check, the GDS merge, the SLVT count of every netlist, the constraints check, the clock insertion delays, the power report with the idle and full-load power and the figures of the sign-off power checks, and the build time of each view
      - ``handoff-reports``, ``handoff``
    * - manifest
-     - ``SHA256SUMS`` in ``build/handoff``, written last
+     - ``SHA256SUMS`` in each grade's folder, written last
      - ``handoff``
 
 ``LEVEL`` is ``msa_top`` or ``msa_slice``. The slice's Liberty and LEF are written before the top's layout, and ``handoff-abstracts`` copies them. The power report takes the idle and full-load power from ``make check-power-ratio``, which simulates the whole workload on the final netlists, and the hand-off fails while that report is missing. ``make check-handoff-cases`` runs each check of the hand-off on a bad input, where it must fail.

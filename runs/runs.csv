@@ -61,3 +61,4 @@ release-04,2026-12-24,all,signoff,111.0,0.0,13.2,,0,5739.1,97480,clean rebuild o
 bound-paths-04,2026-12-24,all,signoff,17.4,0.0,,,,,3365,setup ends under 160 ps at the crosstalk bound of release-04 by class (runs/bound-paths-04.csv); 927 would miss at 1.111 ns if each lost the period's 139 ps
 grade900-01,2026-12-25,msa_top_900,signoff,39.5,0.0,14.3,,0,5641.7,38121,first runs at 1.111 ns: slice and top SIGNOFF PASS; pins and die copied from the 1.2 top; crosstalk bound +2.7 ps setup and +7.6 ps hold; flat +36.4 / +14.3 ps
 grade900-02,2026-12-25,msa_top_900,signoff,54.1,0.0,13.2,,0,5713.0,38943,repair at the bounds on sign-off's extraction; slice chains down its tree and hold only at misses; crosstalk bound +21.8 / +7.0 ps; flat +52.7 / +11.5 ps; spaced SRAM read nets tried and dropped
+release-05,2026-12-25,all,signoff,54.1,0.0,13.2,,0,5713.0,96539,clean rebuild of 1a5f60d: msa_slice; msa_top; msa_top_eco; msa_slice_900 and msa_top_900 SIGNOFF PASS in make signoff (40 steps; 166 min) and with --release; every project check passes on both grades

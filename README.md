@@ -1,45 +1,72 @@
 # MSA: mirror session and truncation arbiter
 
-The MSA is the egress mirror block of a 25.6 Tb/s switch. It takes mirror requests from the eight lanes of the four packet pipes, samples them 1 in N per session, cuts each copy to the session's snap length, polices each session's mirror bandwidth with a byte-credit bucket, and enqueues passing copies on four mirror-queue ports. A register port on its own 100 MHz clock programs the 1,024 sessions and reads the counters. It is built in ASAP7 on LVT, RVT and SRAM-flavour cells only (no SLVT), at 800 MHz at SS (0.63 V, 100 C).
+The MSA is the egress mirror block of a 25.6 Tb/s switch. It takes mirror requests from the eight lanes of the four packet pipes, samples them 1 in N per session, cuts each copy to the session's snap length, polices each session's mirror bandwidth with a byte-credit bucket, and enqueues passing copies on four mirror-queue ports. A register port on its own 100 MHz clock programs the 1,024 sessions and reads the counters. It is built in ASAP7 on LVT, RVT and SRAM-flavour cells only (no SLVT), in two speed grades: 800 MHz and 900 MHz at SS (0.63 V, 100 C).
 
 The pipe slice (`msa_slice`, four 256x64 SRAMs and two 128x64 register files) is hardened once and placed four times. The top (`msa_top`) holds eight budget banks on 128x64 register files, the input and output crossbars and the register port.
 
-![Routed top of release 1.2: four slices 2 x 2 and the spine with the eight bank register files; the cells that the KEEP ECO added are drawn in red](doc/images/msa_top_eco_routed.png)
+![Routed top of release 1.3, the 900 MHz grade: four slices 2 x 2 and the spine with the eight bank register files, on the die and pins of 1.2](doc/images/msa_top_900_routed.png)
 
-The picture is drawn by `make eco-picture` from the ECO'd top of run release-04.
+The picture is drawn by `make grade900-pictures` from the 900 MHz top of run release-05. The 1.2 top, with the cells of its ECO in red, is `doc/images/msa_top_eco_routed.png` (`make eco-picture`, run release-04).
+
+Release 1.3 adds the 900 MHz grade of the 1.2 design and is signed off at five levels. In the clean rebuild of commit 1a5f60d (run release-05, `runs/release-05.rst`) the sign-off command gave SIGNOFF PASS for `msa_slice`, `msa_top` and `msa_top_eco` (the 800 MHz grade, as in 1.2) and for `msa_slice_900` and `msa_top_900` (the 900 MHz grade), and every project check passed on both grades. `signoff/pending` is empty.
 
 Release 1.2 is signed off at three levels. In the clean rebuild of commit e734857 (run release-04, `runs/release-04.rst`) the sign-off command gave SIGNOFF PASS for `msa_slice`, for `msa_top` (the frozen 1.1 top, rebuilt) and for `msa_top_eco` (the 1.2 top, an ECO on the routed 1.1 top), and every project check passed. `signoff/pending` is empty. Release 1.1 is commit 72c5ee0 and release 1.0 commit f5113c5. The 1.1 RTL is frozen at commit 41a0eaa, release 1.2 changes it only by the patches in `eco/`, and the die outline is 247.104 x 205.200 um.
 
-The project's sign-off is the installed `signoff` command (`signoff run signoff/msa_slice.toml`, `signoff run signoff/msa_top.toml`, then `signoff run signoff/msa_top_eco.toml`). Only SIGNOFF PASS at every level, with every project check below passing, signs the design off.
+The project's sign-off is the installed `signoff` command (`signoff run signoff/msa_slice.toml`, `signoff run signoff/msa_top.toml`, then `signoff run signoff/msa_top_eco.toml`, and for the 900 MHz grade `signoff run signoff/msa_slice_900.toml`, then `signoff run signoff/msa_top_900.toml`). Only SIGNOFF PASS at every level, with every project check below passing, signs the design off.
 
 ## Targets and results
 
-Figures are from run release-04, the clean rebuild of commit e734857: the sign-off command's runs of each level and the project checks that `make signoff` runs after them. The top column is the 1.2 top (`msa_top_eco`); the rebuilt 1.1 top gave the figures of release-03 again (`runs/release-04.rst`). Timing is at 800 MHz with 5% OCV and 35 ps of setup uncertainty.
+Figures are from run release-05, the clean rebuild of commit 1a5f60d: the sign-off command's runs of each level and the project checks that `make signoff` runs after them (`runs/release-05.rst`). The 800 MHz columns are the slice and the 1.2 top (`msa_top_eco`), which gave the figures of release-04 again; the rebuilt 1.1 top gave those of release-03. Timing is with 5% OCV and 35 ps of setup uncertainty, at 1.25 ns and at 1.111 ns.
 
-| Target | Limit | Slice | Top, 1.2 |
-|---|---|---|---|
-| Setup at SS, func and shift | >= 0 ps (top: +100 ps for 1.1 and 1.2) | +110.2 ps | +111.0 ps |
-| Hold at SS, TT and FF | >= 0 ps | +14.8 ps (FF) | +13.2 ps (FF) |
-| Setup and hold flat across the hierarchy, func and shift, SS and FF | >= 0 ps | | setup +111.0 ps, hold +13.2 ps (check-flat-timing) |
-| Crosstalk bound: flat setup at SS with coupling doubled, hold at FF with coupling removed | >= 0 ps | | setup +17.4 ps, hold +3.4 ps (check-crosstalk) |
-| SLVT instances in the final netlists | 0 | 0 | 0 |
-| core_clk skew across the hierarchy | <= 100 ps | | 66.0 ps at SS, 41.6 ps at FF over all 19,373 clock pins (check-skew) |
-| Static IR drop at TT | 0.6% slice, 1.9% top | 0.50% | 1.10% (VDD), 1.02% (VSS) |
-| Idle standard-cell power against full load, final netlists | <= 15% | | 8.1%: 2.42 mW against 29.88 mW (check-power-ratio) |
-| Total power on the workload, SRAM allowances included | | 38.72 mW | 214.80 mW |
-| Copies per 1,000 cycles at full load | >= 2,000 | | 2,000 (bench test=workload) |
-| Request to enqueue, uncontended | <= 12 cycles | | 10 (bench test=latency) |
-| DRC, LVS, router markers | 0 | 0, pass, 0 | 0, pass, 0 |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 99.4%, 98.5% |
-| Mutants caught, all and control | >= 85%, 70% | 96.7%, 100% | 86.7%, 85%; KEEP mutants 14 of 14 (make eco-mutants) |
-| Scan shift through every chain | pass | 8 chains | 8 chains of about 2,435 flops (check-scan) |
-| ECO size: cells added, moved, removed | at most 800, 0, 0 | | 685, 0, 0; 1,792 nets rerouted |
-| Placed cells | 24,000 slice, 112,000 in all, estimated | 14,656 | 38,856 own, 97,480 in all |
-| Standard-cell area | | 2,031.5 um2 | 5,739.1 um2 of the top's own |
+| Target | Limit | Slice, 800 MHz | Top 1.2, 800 MHz | Slice, 900 MHz | Top, 900 MHz |
+|---|---|---|---|---|---|
+| Setup at SS, func and shift | >= 0 ps (800 MHz top: +100 ps) | +110.2 ps | +111.0 ps | +46.5 ps | +54.1 ps |
+| Hold at SS, TT and FF | >= 0 ps | +14.8 ps (FF) | +13.2 ps (FF) | +11.5 ps (FF) | +13.2 ps (FF) |
+| Setup and hold flat across the hierarchy, func and shift, SS and FF | >= 0 ps | | +111.0 ps, +13.2 ps | | +52.7 ps, +11.5 ps (check-flat-timing) |
+| Crosstalk bound: flat setup at SS with coupling doubled, hold at FF with coupling removed | >= 0 ps | | +17.4 ps, +3.4 ps | | +21.8 ps, +7.0 ps (check-crosstalk) |
+| SLVT instances in the final netlists | 0 | 0 | 0 | 0 | 0 |
+| core_clk skew across the hierarchy, SS and FF | <= 100 ps | | 66.0 ps, 41.6 ps | | 54.9 ps, 27.1 ps over all 19,373 clock pins (check-skew) |
+| Static IR drop at TT, VDD and VSS | 0.6% slice, 1.9% top | 0.50% | 1.10%, 1.02% | 0.558%, 0.565% | 1.22%, 1.14% |
+| Idle standard-cell power against full load, final netlists | <= 15% | | 8.1%: 2.42 against 29.88 mW | | 8.3%: 2.76 against 33.32 mW (check-power-ratio) |
+| Total power on the workload, memory allowances included | | 38.72 mW | 214.80 mW | 43.43 mW | 240.77 mW |
+| Copies per 1,000 cycles at full load | >= 2,000 | | 2,000 | | 2,000 (bench test=workload at 1.111 ns) |
+| Request to enqueue, uncontended | <= 12 cycles | | 10 | | 10 (bench test=latency) |
+| DRC, LVS, router markers | 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 99.4%, 98.5% | 100%, 100% | 99.4%, 98.5% |
+| Mutants caught, all and control | >= 85%, 70% | 96.7%, 100% | 86.7%, 85%; KEEP mutants 14 of 14 | 96.7%, 100% | 86.7%, 85% |
+| Scan shift through every chain | pass | 8 chains | 8 chains | 8 chains | 8 chains of about 2,435 flops (check-scan) |
+| Drop-in: ports, pins, pin order, outline of the 1.2 top | kept | | | | kept (sign-off frozen check) |
+| ECO size: cells added, moved, removed | at most 800, 0, 0 | | 685, 0, 0 | | |
+| Placed cells | 24,000 slice, 112,000 in all, estimated | 14,656 | 38,856 own, 97,480 in all | 14,399 | 38,943 own, 96,539 in all |
+| Standard-cell area | | 2,031.5 um2 | 5,739.1 um2 own | 2,009.5 um2 | 5,713.0 um2 own |
 
 The run table is `runs/runs.csv`, and the records in `runs/` give the reports' lines behind each figure.
 
 ## Release notes
+
+Version 1.3, with figures from commit 1a5f60d (run release-05, `runs/release-05.rst`). Release 1.2 is commit e734857.
+
+- A 900 MHz grade of the 1.2 design, KEEP included: `core_clk` 1.111 ns at SS on the same trimmed cell list without SLVT, with pipe lanes at 555.5 ps and enqueue ports at 444.4 ps. It is a drop-in for 1.2, with the same die, pins, pin order, layers, grid and bump sites, which the frozen check of `msa_top_900` confirms against the routed 1.2 top. The 800 MHz grade is unchanged and built beside it.
+- The grade is a fresh layout of the 1.2 sources with no RTL change. `make grade900-TARGET` builds it in `build/grade900`, and its levels `msa_slice_900` and `msa_top_900` run the locked 1.2 bench at 1.111 ns (*MSA plan*, Release 1.3).
+- Its repair at the crosstalk bounds times with sign-off's own extraction of the routed layout, and is the last hold repair of both levels. Its slice orders its scan chains down the clock tree and repairs hold only at ends that miss (`runs/grade900-02.rst`).
+- *MSA integration notes* give both grades: 112.5 Mb/s per unit of R at 900 MHz with the nearest R for each rate, a drop-count read interval of 72,000 cycles (80 us at 900 MHz), and the lane counters read every 4 x 10^9 cycles.
+
+| Figure | 1.2, 800 MHz (e734857, release-04) | 1.3, 900 MHz (1a5f60d, release-05) |
+|---|---|---|
+| core_clk period | 1.25 ns | 1.111 ns |
+| Setup at SS, slice and top | +110.2 ps, +111.0 ps | +46.5 ps, +54.1 ps |
+| Hold at FF, slice and top | +14.8 ps, +13.2 ps | +11.5 ps, +13.2 ps |
+| Debit loop, worst end at the crosstalk bound | +17.4 ps | +91.4 ps |
+| Slice's worst end at the crosstalk bound | +28.6 ps (lookup read data) | +21.8 ps (lookup SRAM address) |
+| Crosstalk bound, setup at SS and hold at FF | +17.4 ps, +3.4 ps | +21.8 ps, +7.0 ps |
+| core_clk skew across the hierarchy, SS and FF | 66.0 ps, 41.6 ps | 54.9 ps, 27.1 ps |
+| Own cells, slice and top | 14,656, 38,856 | 14,399, 38,943 |
+| Standard-cell area, slice and top | 2,031.5 um2, 5,739.1 um2 | 2,009.5 um2, 5,713.0 um2 |
+| Standard-cell power, full load and idle | 29.88 mW, 2.42 mW (8.1%) | 33.32 mW, 2.76 mW (8.3%) |
+| Static IR drop, slice and top (worst rail) | 0.50%, 1.10% | 0.565%, 1.22% |
+| Latency, uncontended | 10 cycles | 10 cycles |
+
+The plan had put the bound near -122 ps at 1.111 ns by taking 139 ps from each 1.2 path (`runs/bound-paths-04.rst`). The first runs met it at +2.7 ps, because synthesis, placement and repair all aimed at the new period (`runs/grade900-01.rst`), and the repair on sign-off's extraction took it to +21.8 ps. Twice the spacing on the descriptor read nets was tried and dropped. Still open: placement seeds other than 1 are untried, glitch noise and timing windows are not analysed, and the four invisible top mutants and the single timing view of the memories are as in 1.0.
 
 Version 1.2, with figures from commit e734857 (run release-04, `runs/release-04.rst`). Release 1.1 is commit 72c5ee0.
 
@@ -61,7 +88,7 @@ Version 1.2, with figures from commit e734857 (run release-04, `runs/release-04.
 | Standard-cell power, idle and full load | 2.41 mW and 29.78 mW (8.1%) | 2.42 mW and 29.88 mW (8.1%) |
 | Static IR drop, VDD and VSS | 1.09% and 1.02% | 1.10% and 1.02% |
 
-The path from B keeps 153 ps, so no multicycle path is used. Still open: the slice's scan chains are stitched by location, placement seeds other than 1 are untried, glitch noise is not analysed, and the four invisible top mutants and the single timing view of the memories are as in 1.0.
+The path from B keeps 153 ps, so no multicycle path is used. Still open in 1.2: the slice's scan chains are stitched by location, placement seeds other than 1 are untried, glitch noise is not analysed, and the four invisible top mutants and the single timing view of the memories are as in 1.0.
 
 Version 1.1, with figures from commit 72c5ee0 (run release-03, `runs/release-03.rst`). It keeps the RTL, outline, pins, slice and register file positions and power grid of 1.0 and takes the repair cells out of the top at their causes.
 
@@ -100,10 +127,10 @@ Version 1.0, with figures from commit f5113c5 (run release-02, `runs/release-02.
 | `rtl/` | SystemVerilog, one module per file: `common/` (field package, SRAM, clock-gate and synchronizer wrappers), `slice/`, `top/` |
 | `tb/` | Reference model, self-checking top-level testbench, macro and clock-gate models, a four-state reset bench |
 | `eco/` | Release 1.2 as patches on the 1.1 RTL and bench, the new logic of one bank for the layout ECO, and their make fragments |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Layout scripts by stage, their settings by level, make fragments |
+| `constraints/` | SDC by level and mode (`func`, `shift`), with `_900` files for the 900 MHz grade |
+| `flow/` | Layout scripts by stage, their settings by level (and the 900 MHz grade's overrides, `settings/LEVEL_900.tcl`), make fragments |
 | `scripts/` | Cell list, SLVT count, floorplan rules, scan, power-ratio, skew, flat-timing and crosstalk checks |
-| `signoff/` | Sign-off configurations, locked limits and the pending list |
+| `signoff/` | Sign-off configurations of the five levels, locked limits and the pending list |
 | `designs/` | Design descriptions read by the sign-off command |
 | `doc/` | Plan, interface, design review, integration notes |
 | `runs/` | Run table and run records |
@@ -128,7 +155,9 @@ Tools needed: the synthesis, layout, simulation and equivalence tools named in `
 | `make eco-src`, `make eco-sim`, `make eco-mutants` | The patched 1.2 sources in `build/eco/src`, the patched bench in Verilator, and the mutants of the KEEP logic |
 | `make eco-layout`, `make eco-paths`, `make eco-picture` | The layout ECO on the routed 1.1 top, the path from B and the debit loop on both tops, and the picture with the new cells marked |
 | `make eco-check-NAME` | A project check on the ECO'd top (`flat-timing`, `crosstalk`, `skew`, `scan`, `xprop-final`, `power-ratio`, `floorplan`, `slvt`) |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's checks (`scripts/signoff_steps.sh`) |
-| `make handoff`, `make pictures` | The views for chip integration, and pictures of the placed and routed layouts |
+| `make grade900-TARGET` | Any target above for the 900 MHz grade, in `build/grade900`, as in `make grade900-finish-top` or `make grade900-check-crosstalk`. Its top takes the pins of the 1.2 top, so `make eco-layout` comes first. |
+| `make bound-paths` | Every setup end under 160 ps at the crosstalk bound, by class, with cell, wire and coupling delay |
+| `make signoff` | Every level of both grades from a clean checkout to GDS, then the sign-off command and the project's checks (`scripts/signoff_steps.sh`); the two grades run side by side, one sign-off run at a time |
+| `make handoff`, `make pictures` | The views for chip integration of both grades, and pictures of the placed and routed layouts |
 
-`make handoff` builds the views that chip integration takes into `build/handoff`, from the final layouts of the slice and the ECO'd top and what the sign-off runs wrote for them, once `make eco-check-power-ratio` has written its report. *MSA integration notes* (section Hand-off views) lists each view with its target. The hand-off never reruns the layout, and it stops when a layout differs from the one its sign-off run read. In run release-02 it took 296 s in all: each corner of the top's Liberty, with its LEF at SS, 5 to 6 s, each constraint file with its check 5 s for the slice and 15 s for the top, the clock insertion delays 107 s at SS and 115 s at FF, the GDS merge check 7 s, the SLVT count of the four netlists 6 s and the pin list 0.3 s. Each copied database, GDS, netlist and parasitics file took under 0.2 s. The whole `make signoff` took 126 minutes in run release-04: the slice, the 1.1 top and their checks 65.3 minutes, the ECO's sources and layout 1.1, its sign-off 22.1, its checks 32.0 and the hand-off from it 5.7.
+`make handoff` builds the views that chip integration takes into `build/handoff/grade800` and `build/handoff/grade900`, for each grade from the final layouts of its slice and top (the ECO'd top at 800 MHz) and what the sign-off runs wrote for them, once the power-ratio check of each top has written its report. *MSA integration notes* (section Hand-off views) lists each view with its target. The hand-off never reruns the layout, and it stops when a layout differs from the one its sign-off run read. In run release-02 it took 296 s in all: each corner of the top's Liberty, with its LEF at SS, 5 to 6 s, each constraint file with its check 5 s for the slice and 15 s for the top, the clock insertion delays 107 s at SS and 115 s at FF, the GDS merge check 7 s, the SLVT count of the four netlists 6 s and the pin list 0.3 s. Each copied database, GDS, netlist and parasitics file took under 0.2 s. The whole `make signoff` took 166 minutes in run release-05, with both grades side by side and one sign-off run at a time: the steps of the 800 MHz chain 126 minutes, those of the 900 MHz chain 97 minutes (with the waits for the lock) besides 60 minutes of waiting for the 1.2 top, then the hand-off of both grades 10 minutes (`runs/release-05.rst`).
