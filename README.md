@@ -145,7 +145,7 @@ Tools needed: the synthesis, layout, simulation and equivalence tools named in `
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: lock, design, bench, coverage and mutant checks at both levels and on the patched 1.2 sources, the KEEP mutants, the bench in both simulators and from random start states, the four-state reset check, the slice through placement with the stage checks, the floorplan rules, equivalence of the placed slice, the early sign-off of both levels. It ends with a line `ci: N passed, N failed`. |
+| `make ci` | The test command that CI runs: lock, design, bench, coverage and mutant checks at both levels and on the patched 1.2 sources, the KEEP mutants, the lock check and the bench at 1.111 ns of both 900 MHz levels, the bench in both simulators and from random start states, the four-state reset check, the slice through placement with the stage checks, the floorplan rules, equivalence of the placed slice, the early sign-off of both levels. It ends with a line `ci: N passed, N failed`. |
 | `make sim`, `make sim-four-state` | Every bench run in Verilator or in the four-state simulator |
 | `make synth`, `make place` | Synthesis and layout through placement of both levels |
 | `make check-xprop`, `make check-scan-placed` | Four-state reset check, scan shift check |
