@@ -51,3 +51,9 @@ define equivalence_job
 	cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > equiv.out 2>&1; status=$$?; \
 	  tail -n 3 equiv.out; echo "equivalence of $(1): exit $$status"; exit $$status
 endef
+
+# SPARE MAPPING
+# $(call map_spares,top,out folder,rtl,sdc or empty): logic mapped onto the
+# spare types alone, to size the spare plan and to build a metal-only fix.
+map_spares = mkdir -p $(2) && $(SYNTHESIZE) tools/spare_map.tcl top $(1) out $(2) libs $(KIT)/lib_SS.list rtl "$(3)" \
+  types flow/spare_types.tcl $(if $(4),sdc $(4)) > $(2)/map.log 2>&1 || { tail -n 20 $(2)/map.log; exit 1; }
