@@ -327,3 +327,22 @@ proc repair_with_scan_enable {} {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
 }
+
+# SPARE CELLS
+# Spares keep their cell and place from insertion on. A spare flop that is
+# held stops the tree builder, so the flops are let go for the tree alone.
+proc release_spare_flops {} {
+  foreach inst [$::block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      $inst setDoNotTouch 0
+    }
+  }
+}
+
+proc hold_spares {} {
+  foreach inst [$::block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}

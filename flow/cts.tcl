@@ -18,6 +18,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set cts_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
 run_hook cts_options
+release_spare_flops
 clock_tree_synthesis {*}$cts_options
 hang_memory_clocks $memory_clocks
 
@@ -29,6 +30,7 @@ if {[info exists scan_order_by_tree] && $scan_order_by_tree} {
 }
 
 # REPAIR
+hold_spares
 # Port delays count from the mean register arrival once the tree stands, so
 # the constraints are read again before timing is repaired.
 set ::clock_tree_built 1

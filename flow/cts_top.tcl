@@ -52,6 +52,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set cts_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
 run_hook cts_options
+release_spare_flops
 clock_tree_synthesis {*}$cts_options
 hang_memory_clocks $memory_clocks
 set tap_inputs [$root_net getITerms]
@@ -227,6 +228,7 @@ if {[info exists scan_order_by_tree] && $scan_order_by_tree} {
 }
 
 # REPAIR
+hold_spares
 repair_with_scan_enable
 set repair_options {}
 run_hook repair_options

@@ -71,8 +71,20 @@ $(BUILD)/%/layout/1_2_scan.odb: $(BUILD)/%/layout/1_1_floorplan.odb flow/scan_sw
 $(BUILD)/%/layout/2_1_gplace.odb: $(BUILD)/%/layout/1_2_scan.odb flow/global_place.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,$*,global_place,1_2_scan,2_1_gplace)
 
-$(BUILD)/%/layout/2_2_stitch.odb: $(BUILD)/%/layout/2_1_gplace.odb flow/scan_stitch.tcl flow/scan_procs.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,$*,scan_stitch,2_1_gplace,2_2_stitch)
+# SPARE CELLS
+# A speed grade places islands of spare cells after global placement, ahead of
+# the scan chains, so that the spare flops are stitched too.
+ifeq ($(GRADE),)
+STITCH_INPUT := 2_1_gplace
+else
+STITCH_INPUT := 2_2_spares
+
+$(BUILD)/%/layout/2_2_spares.odb: $(BUILD)/%/layout/2_1_gplace.odb flow/spares.tcl flow/spare_types.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$*,spares,2_1_gplace,2_2_spares)
+endif
+
+$(BUILD)/%/layout/2_2_stitch.odb: $(BUILD)/%/layout/$(STITCH_INPUT).odb flow/scan_stitch.tcl flow/scan_procs.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$*,scan_stitch,$(STITCH_INPUT),2_2_stitch)
 
 $(BUILD)/%/layout/3_place.odb: $(BUILD)/%/layout/2_2_stitch.odb flow/place.tcl flow/report.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,$*,place,2_2_stitch,3_place)
@@ -147,7 +159,7 @@ $(BUILD)/%/layout/6_final.png: $(BUILD)/%/layout/6_final.def flow/picture.tcl
 	$(call layout_env,$*,SS,) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.4 PICTURE_WIRES=1 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/$*/layout/logs/picture_final.log 2>&1
 
-LAYOUT_STAGES := 1_1_floorplan 1_2_scan 2_1_gplace 2_2_stitch 3_place
+LAYOUT_STAGES := 1_1_floorplan 1_2_scan 2_1_gplace 2_2_spares 2_2_stitch 3_place
 .SECONDARY: $(foreach level,msa_slice msa_top,$(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(level)/layout/$(stage).odb))
 
 # LAYOUT FROM THE CLOCK TREE ON
@@ -258,3 +270,33 @@ check-bump-sites: $(BUILD)/msa_top/layout/1_1_floorplan.odb
 
 check-bump-sites-bad: $(BUILD)/msa_top/layout/1_1_floorplan.odb
 	$(call expect_failure,bump-sites,python3 scripts/check_bump_sites.py $(BUILD)/msa_top/layout/power_sources.toml tests/cases/bumps/moved_site.toml,check-bump-sites VDD: FAIL)
+
+# SPARE CELLS KEPT
+# Each spare of the routed layout has the cell, place and orientation that it
+# was inserted with. The bad input moves one spare by a site.
+.PHONY: check-spares check-spares-bad
+ifneq ($(GRADE),)
+check-spares: $(BUILD)/msa_slice/layout/6_final.def $(BUILD)/msa_top/layout/6_final.def
+	python3 scripts/check_spares.py --record $(BUILD)/msa_slice/layout/spares.txt --def $(BUILD)/msa_slice/layout/6_final.def
+	python3 scripts/check_spares.py --record $(BUILD)/msa_top/layout/spares.txt --def $(BUILD)/msa_top/layout/6_final.def
+
+# Coverage: the distance from each own register to the nearest island, and
+# the free spares of each type within 10 um of each unit's registers.
+SPARE_UNITS_msa_slice := lookup=u_lookup. copy=u_copy. counters=u_counters. cfg=u_cfg. issue=u_issue. \
+  lane0=g_lane[0]. lane1=g_lane[1].
+SPARE_UNITS_msa_top := $(foreach bank,0 1 2 3 4 5 6 7,bank$(bank)=g_bank[$(bank)].u_bank.) core=u_reg_core.
+
+.PHONY: spare-coverage
+spare-coverage: $(BUILD)/msa_slice/layout/reports/spare_coverage.txt $(BUILD)/msa_top/layout/reports/spare_coverage.txt
+	@cat $^
+
+$(BUILD)/%/layout/reports/spare_coverage.txt: $(BUILD)/%/layout/6_final.def scripts/spare_coverage.py
+	python3 scripts/spare_coverage.py --def $< --record $(BUILD)/$*/layout/spares.txt \
+	  $(foreach unit,$(SPARE_UNITS_$*),--unit '$(unit)') --csv $(@:.txt=.csv) > $@
+
+check-spares-bad: $(BUILD)/msa_slice/layout/6_final.def
+	@mkdir -p $(CHECKS)/cases
+	awk 'NR == 1 { $$3 = $$3 + 54 } { print }' $(BUILD)/msa_slice/layout/spares.txt > $(CHECKS)/cases/spares_moved.txt
+	$(call expect_failure,check-spares,python3 scripts/check_spares.py --record $(CHECKS)/cases/spares_moved.txt \
+	  --def $(BUILD)/msa_slice/layout/6_final.def,FAIL spare_cover0_0_0: moved)
+endif
