@@ -249,6 +249,7 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+release_spare_flops
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
@@ -280,6 +281,7 @@ foreach bterm [$block getBTerms] {
   set_dont_touch [get_cells [$buffer getName]]
   puts "cts: [$bterm getName] buffered again, for [llength $bare] loads"
 }
+hold_spares
 global_connect
 detailed_placement
 optimize_mirroring

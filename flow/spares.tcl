@@ -129,10 +129,13 @@ proc center_of {insts} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-proc nearest_flop {x y} {
+proc nearest_flop {x y {flops ""}} {
+  if {$flops eq ""} {
+    set flops $::all_flops
+  }
   set best ""
   set best_distance Inf
-  foreach inst $::all_flops {
+  foreach inst $flops {
     set box [$inst getBBox]
     set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
     if {$distance < $best_distance} {
@@ -141,6 +144,27 @@ proc nearest_flop {x y} {
     }
   }
   return $best
+}
+
+# Where the level asks for it, a spare flop takes its unit's clock ahead of
+# any clock gate. At the top the sign-off equivalence check leaves the next
+# state of a gated register that the RTL lacks undecided.
+proc free_clock {net} {
+  if {!$::spare_free_clock} {
+    return $net
+  }
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$driver getMTerm] eq "NULL"} {
+      return $net
+    }
+    set gate [$driver getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      return $net
+    }
+    set net [[$gate findITerm CLK] getNet]
+  }
+  error "spares: no free clock above [$net getName]"
 }
 
 set all_flops [unit_flops {""}]
@@ -174,7 +198,7 @@ foreach group $spare_groups {
       set part [lrange $flops $start [expr {$start + $chunk - 1}]]
       set point [center_of $part]
       lappend points $point
-      lappend clock_flops [nearest_flop {*}$point]
+      lappend clock_flops [nearest_flop {*}$point $flops]
     }
   }
 
@@ -204,7 +228,7 @@ foreach group $spare_groups {
         }
         switch [$mterm getName] {
           CLK {
-            $pin connect [[$clock_flop findITerm CLK] getNet]
+            $pin connect [free_clock [[$clock_flop findITerm CLK] getNet]]
           }
           SE {
             $pin connect $scan_enable

@@ -10,6 +10,10 @@ set hold_pad_met_ends  0
 # About 2% of the slice's cells, in eight islands of the general mix on a
 # grid over the core (flow/spares.tcl).
 set spare_tie_loads 24
+# The spare flops stay on the clock of the nearest register. On the free clock
+# the tree moved the memory clock buffers, and the drop read 0.715% at one of
+# them against the 0.6% limit.
+set spare_free_clock 0
 set spare_recipes {
   cover {
     AO22x1_ASAP7_75t_L 4 NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3 AOI22x1_ASAP7_75t_L 3

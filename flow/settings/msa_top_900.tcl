@@ -9,6 +9,7 @@ set die_width          247.104
 # islands along its registers. The register core has twice what DROPS_PAIR
 # maps to, beside its control registers. Six more islands cover the spine.
 set spare_tie_loads 24
+set spare_free_clock 1
 set spare_recipes {
   bank {
     AO22x1_ASAP7_75t_L 53 INVx2_ASAP7_75t_L 21 AOI22x1_ASAP7_75t_L 11 OA22x2_ASAP7_75t_L 11
