@@ -30,6 +30,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/mutants.mk
+include eco/meco.mk
 
 # SIMULATION
 BENCH_FILES := $(filter-out +%,$(shell sed -e 's/\#.*//' tb/msa_tb.f 2>/dev/null))
