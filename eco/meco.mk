@@ -43,8 +43,8 @@ $(MECO_SYNTH)/synth.v: $(MECO_SRC)/patched $(TOP_SDC) $(SYNTH_SCRIPT) $(KIT)/cel
 # Only the new logic, written on named nets of the base, is mapped.
 MECO_DELTA := $(BUILD)/msa_top_meco/delta
 
-$(MECO_DELTA)/mapped.v: eco/pair_delta.sv flow/spare_types.tcl tools/spare_map.tcl $(KIT)/cells.txt
-	$(call map_spares,msa_pair_delta,$(@D),eco/pair_delta.sv,)
+$(MECO_DELTA)/mapped.v: eco/pair_delta.sv eco/pair_delta.sdc flow/spare_types.tcl tools/spare_map.tcl $(KIT)/cells.txt
+	$(call map_spares,msa_pair_delta,$(@D),eco/pair_delta.sv,eco/pair_delta.sdc)
 
 # EDIT, ROUTE, SPLICE
 # Stages in build/msa_top_meco/layout: 7_1_meco_edit (spares connected, the
@@ -58,7 +58,9 @@ $(MECO_LAYOUT)/edits.tcl: $(MECO_DELTA)/mapped.v eco/pair_binding.txt eco/pair_c
 	@mkdir -p $(@D)/reports
 	python3 scripts/meco_delta.py --delta $< --binding eco/pair_binding.txt --choices eco/pair_choices.txt \
 	  --netlist $(MECO_BASE)/6_final.v --def $(MECO_BASE)/6_final.def --spares $(MECO_BASE)/spares.txt \
-	  --edits $@ --nets $(@D)/changed_nets.txt --assignment $(@D)/reports/assignment.csv | tee $(@D)/reports/delta.txt
+	  --edits $@ --nets $(@D)/changed_nets.txt --assignment $(@D)/reports/assignment.csv > $(@D)/reports/delta.txt \
+	  || { cat $(@D)/reports/delta.txt; rm -f $@; exit 1; }
+	@cat $(@D)/reports/delta.txt
 
 $(MECO_LAYOUT)/changed_nets.txt: $(MECO_LAYOUT)/edits.tcl
 	@test -f $@
@@ -165,3 +167,12 @@ check-meco-cases:
 	$(call expect_failure,meco-splice,python3 scripts/meco_splice.py tests/cases/meco/patched_held_moved.def \
 	  tests/cases/meco/routed.def tests/cases/meco/changed.list --base tests/cases/meco/base.def -o $(CHECKS)/cases/meco_splice.def,held net net_y has other wiring)
 	$(call expect_failure,meco-layers,$(KLAYOUT_PYTHON) scripts/gds_layers.py tests/cases/meco/gds_base.gds tests/cases/meco/gds_wire_moved.gds,20/0)
+
+# DROPS_PAIR MUTANTS
+# Each line of the list changes one piece of the new logic in a copy of the
+# patched sources, and some pair run must then fail.
+PAIR_MUTANT_TESTS := registers core_reset reg_reset sweep
+
+meco-mutants: $(MECO_SRC)/patched
+	bash scripts/eco_mutants.sh --period $(PERIOD_NS) $(MECO_SRC) $(BUILD)/meco/mutants eco/pair_mutants.list "$(PAIR_MUTANT_TESTS)" \
+	  $(SIMULATE) -f tb/msa_tb.f --top msa_tb --seed 1 $(SIM_THREADS)

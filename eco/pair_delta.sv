@@ -23,6 +23,27 @@ module msa_pair_delta (
   logic        start;
   logic        finish;
 
+  // FAR INPUTS
+  // Banks 3 and 7 and the even banks' completion flops lie far from the
+  // register core, and their flops are too weak for a second long wire. Each
+  // such input gets a buffer of its own, placed beside its flop.
+  logic [3:0][15:0] rdata_n;
+  logic [3:0]       valid_n;
+  logic [3:0]       reg_n;
+
+  assign rdata_n[0] = odd_rdata_n[0];
+  assign rdata_n[2] = odd_rdata_n[2];
+
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_far
+    (* keep *) BUFx4_ASAP7_75t_L u_bank3 (.A(odd_rdata_n[1][bit_index]), .Y(rdata_n[1][bit_index]));
+    (* keep *) BUFx4_ASAP7_75t_L u_bank7 (.A(odd_rdata_n[3][bit_index]), .Y(rdata_n[3][bit_index]));
+  end
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_done
+    (* keep *) BUFx4_ASAP7_75t_L u_valid (.A(even_valid_n[pair]), .Y(valid_n[pair]));
+    (* keep *) BUFx4_ASAP7_75t_L u_reg (.A(even_reg_n[pair]), .Y(reg_n[pair]));
+  end
+
   assign addr[15:10] = ~addr_n;
   assign addr[2:0]   = ~addr_low_n;
   assign state       = ~state_n;
@@ -39,8 +60,8 @@ module msa_pair_delta (
     rdata_high_pair_d = rdata_high_d;
     for (int pair = 0; pair < 4; pair++) begin
       odd_valid_pair_d[pair] = odd_valid_d[pair] | (start & addr[2:1] == pair);
-      if (finish & addr[2:1] == pair & !even_valid_n[pair] & !even_reg_n[pair])
-        rdata_high_pair_d = rdata_high_pair_d | ~odd_rdata_n[pair];
+      if (finish & addr[2:1] == pair & !valid_n[pair] & !reg_n[pair])
+        rdata_high_pair_d = rdata_high_pair_d | ~rdata_n[pair];
     end
   end
 

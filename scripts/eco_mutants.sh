@@ -1,5 +1,12 @@
 #!/bin/bash
 set -u
+
+# Clock period of the runs, 1.25 ns unless --period NS comes first
+period=1.25
+if [ "${1:-}" = --period ]; then
+  period=$2
+  shift 2
+fi
 source=$1
 work=$2
 list=$3
@@ -12,7 +19,7 @@ first_failure() {
   local folder=$1 test status
   shift
   for test in $tests; do
-    (cd "$folder" && timeout 600 "$@" +test=$test +period_ns=1.25) > "$folder/$test.log" 2>&1
+    (cd "$folder" && timeout 600 "$@" +test=$test +period_ns=$period) > "$folder/$test.log" 2>&1
     status=$?
     if [ $status -eq 0 ] && tail -n 1 "$folder/$test.log" | grep -qx 'BENCH PASS'; then
       continue

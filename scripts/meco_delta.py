@@ -191,26 +191,39 @@ for name, (master, pins) in gates.items():
             readers[net].append(name)
 
 
-# The point a gate is drawn to: the pins that its output takes over count
-# four times, the new gates that it feeds twice and its drivers in the base
-# once. Gates are placed from the outputs back, so that the logic gathers at
-# the registers that it feeds, where the old data inputs are driven too.
-def weighted_points(gate):
-    points = []
-    master, pins = gates[gate]
+# A base net that buffers carry across the die has copies. A new gate takes
+# the copy whose driver is nearest to it, as the 1.2 cells did, so that the
+# flop on the far side gets no long branch of its own. Hold buffers that
+# repair used as buffers count too: they slow only the way from a bank.
+def copies(net):
+    found = [net]
+    for copy in found:
+        for load, _ in loads[copy]:
+            if base[load][0].startswith(("BUF", "HB")):
+                found.append(base[load][1]["Y"])
+    return found
+
+
+# The point a gate is drawn to: the base pins that its output takes over,
+# else the new gates that it feeds. Gates are placed from the outputs back,
+# so the logic gathers at the registers that it feeds, and its inputs from the
+# banks reach it on the wires that they already run toward the register core.
+def reference(gate):
     net = output_net[gate]
-    points.extend((place[c], 4) for c, _ in moved_pins.get(net, []) if c in place)
-    points.extend((position[g], 2) for g in readers[net] if g in position)
-    for pin, net in pins.items():
-        if pin in OUTPUT_PINS:
-            continue
-        if net in port_net:
-            driver = drivers.get(port_net[net], (None, None))[0]
-            if driver in place:
-                points.append((place[driver], 1))
-        elif net in output_net.values():
-            points.extend((position[g], 1) for g, n in output_net.items() if n == net and g in position)
-    return points
+    points = [place[c] for c, _ in moved_pins.get(net, []) if c in place]
+    # A buffer of a base net goes beside that net's driver, so that it drives
+    # the long way in place of a weak flop.
+    master, pins = gates[gate]
+    inputs = [n for p, n in pins.items() if p not in OUTPUT_PINS]
+    if not points and master.startswith("BUF") and inputs[0] in port_net:
+        driver = drivers.get(port_net[inputs[0]], (None, None))[0]
+        if driver in place:
+            points = [place[driver]]
+    if not points:
+        points = [position[g] for g in readers[net] if g in position]
+    if not points:
+        fail(f"gate {gate} has no placed neighbour")
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
 
 def ready(gate):
@@ -226,12 +239,6 @@ while remaining:
     if not waiting:
         fail(f"the delta has a loop through {sorted(remaining)[0]}")
     for gate in waiting:
-        points = weighted_points(gate)
-        if not points:
-            fail(f"gate {gate} has no placed neighbour")
-        weight = sum(w for _, w in points)
-        x = sum(p[0] * w for p, w in points) / weight
-        y = sum(p[1] * w for p, w in points) / weight
         master = gates[gate][0]
         if gate in choices:
             spare = choices[gate]
@@ -241,6 +248,7 @@ while remaining:
             free = [s for s in spares[master] if s not in used and s not in avoided]
             if not free:
                 fail(f"no free spare {master} left for {gate}")
+            x, y = reference(gate)
             spare = min(free, key=lambda s: (abs(place[s][0] - x) + abs(place[s][1] - y), s))
         used.add(spare)
         assignment[gate] = spare
@@ -289,9 +297,23 @@ def net_command(net):
     return f"[base_net {tcl_name(net)}]"
 
 
-def net_for(net):
+def nearest_copy(net, point):
+    # A hold buffer's copy counts 20 um farther, so that it serves only a
+    # gate far from the others, where the delay does not matter.
+    def distance(copy):
+        driver = drivers.get(copy, (None, None))[0]
+        if driver not in place:
+            return math.inf
+        penalty = 20.0 if base[driver][0].startswith("HB") else 0.0
+        return abs(place[driver][0] - point[0]) + abs(place[driver][1] - point[1]) + penalty
+    return min(copies(net), key=lambda copy: (distance(copy), copy))
+
+
+def net_for(net, point=None):
     if net in port_net:
-        return port_net[net]
+        if point is None:
+            return port_net[net]
+        return nearest_copy(port_net[net], point)
     return f"meco_{net.strip('_')}" if net not in delta_ports else f"meco_{re.sub(r'[^A-Za-z0-9]+', '_', net).strip('_')}"
 
 
@@ -306,7 +328,7 @@ for gate in sorted(assignment):
         old = spare_pins.get(pin)
         if old:
             changed.add(old)
-        target = net_for(net)
+        target = net_for(net, place[spare] if pin not in OUTPUT_PINS else None)
         changed.add(target)
         tcl.append(f"[eco_pin {tcl_name(spare)} {pin}] disconnect")
         tcl.append(f"[eco_pin {tcl_name(spare)} {pin}] connect {net_command(target)}")

@@ -5,9 +5,10 @@ set die_width          247.104
 
 # SPARE CELLS
 # Inserted after global placement (flow/spares.tcl). Each bank has the mix
-# that its 1.2 KEEP logic maps to on the spare types, half again, in four
-# islands along its registers. The register core has twice what DROPS_PAIR
-# maps to, beside its control registers. Six more islands cover the spine.
+# that its 1.2 KEEP logic maps to on the spare types, half again, and a
+# buffer for each bit of its read data, in four islands along its registers.
+# The register core has twice what DROPS_PAIR maps to in the core, beside its
+# control registers. Four more islands cover the spine.
 set spare_tie_loads 24
 set spare_free_clock 1
 set spare_recipes {
@@ -15,13 +16,13 @@ set spare_recipes {
     AO22x1_ASAP7_75t_L 53 INVx2_ASAP7_75t_L 21 AOI22x1_ASAP7_75t_L 11 OA22x2_ASAP7_75t_L 11
     AO21x1_ASAP7_75t_L 9 OAI22x1_ASAP7_75t_L 6 NOR2x1_ASAP7_75t_L 5 AO221x1_ASAP7_75t_L 2
     AOI21x1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 OAI211xp5_ASAP7_75t_L 2 OAI21x1_ASAP7_75t_L 2
-    BUFx4_ASAP7_75t_L 2 HB1xp67_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 2 OA21x2_ASAP7_75t_L 1
+    BUFx4_ASAP7_75t_L 16 HB1xp67_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 2 OA21x2_ASAP7_75t_L 1
     AOI211x1_ASAP7_75t_L 1 OA211x2_ASAP7_75t_L 1
   }
   core {
     INVx2_ASAP7_75t_L 52 OAI211xp5_ASAP7_75t_L 34 OA21x2_ASAP7_75t_L 32 OA22x2_ASAP7_75t_L 32
-    NOR2x1_ASAP7_75t_L 30 NAND2x1_ASAP7_75t_L 24 AO21x1_ASAP7_75t_L 10 OA211x2_ASAP7_75t_L 2
-    BUFx4_ASAP7_75t_L 4 HB1xp67_ASAP7_75t_L 4 SDFHx1_ASAP7_75t_L 2
+    BUFx4_ASAP7_75t_L 30 NOR2x1_ASAP7_75t_L 36 NAND2x1_ASAP7_75t_L 16 AO21x1_ASAP7_75t_L 10
+    OA211x2_ASAP7_75t_L 4 HB1xp67_ASAP7_75t_L 4 SDFHx1_ASAP7_75t_L 2
   }
   cover {
     AO22x1_ASAP7_75t_L 4 NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3 AOI22x1_ASAP7_75t_L 3
@@ -43,8 +44,6 @@ set spare_groups {
   {core {u_reg_core.addr_q u_reg_core.write_q u_reg_core.state u_reg_core.op_valid u_reg_core.rdata u_reg_core.ack_level} 3 core}
   {cover0 {105 35} 1 cover}
   {cover1 {142 35} 1 cover}
-  {cover2 {105 102} 1 cover}
-  {cover3 {142 102} 1 cover}
-  {cover4 {105 170} 1 cover}
-  {cover5 {142 170} 1 cover}
+  {cover2 {105 170} 1 cover}
+  {cover3 {142 170} 1 cover}
 }
