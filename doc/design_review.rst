@@ -171,3 +171,63 @@ The plan of the 900 MHz grade was reviewed in the same way before the work began
      - minor
      - Both limits apply. No clock arrival was moved in the grade.
      - Sign-off ``clocks`` of ``msa_slice_900`` and ``msa_top_900``, and ``make check-skew`` on the 900 MHz design, in ``make signoff``.
+
+Review of release 1.4
+---------------------
+
+The spare plan and the metal-only fix of ``DROPS_PAIR`` were reviewed in the same way before the work began. Nine cases were found, and the plan was fixed as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 22
+     - A first address map of 0x2400 + k, with the word in k[8:2] and the banks {k[1:0], x}, needed a 2:1 multiplexer of spares on all seven ``op_word`` bits and an override on every bank's valid. ``addr_q[6]`` to ``g_bank[3].rd_word[3]`` had +50.6 ps at the crosstalk bound, and a spare multiplexer with its detour costs 40 to 60 ps that the fix may not buffer or size away.
+     - serious
+     - ``DROPS_PAIR[s]`` sits at 0x2400 + s for even s, and odd addresses read 0, so the captured address gives the word and the even bank as for ``DROPS[s]``. The new logic is the decode, the odd bank's valid and the upper half's select.
+     - Sign-off slack of ``msa_top_900_meco`` and ``make grade900-meco-check-crosstalk``, with the paths through the new logic (``make grade900-meco-paths``) in run meco-01.
+   * - 23
+     - Mapping the fan-in cones of the changed registers takes the read multiplexer of ``rdata`` again, about 500 cells, and the old cones cannot be removed in a metal-only change.
+     - serious
+     - The fix is a delta on named nets of the base netlist, and only the delta is mapped (161 spare cells).
+     - The mapping script's record of cells used by type against the free spares, and the frozen check of ``msa_top_900_meco`` with 0 cells added and removed. Run meco-01.
+   * - 24
+     - 2% of the top's own cells, about 780 spares, is too few. One bank's KEEP logic takes about 125 cells on simple types, so the bank islands alone need about 1,000.
+     - serious
+     - The count is derived bottom-up (*MSA plan*, Spare plan): 1,584 spares at the top, about 4%, with AO, OA and three-input AOI and OAI cells in the mix.
+     - ``make grade900-spare-coverage`` (distance from each register to the nearest island, free spares of each type near each bank and the register core), runs spares-01 and spares-02.
+   * - 25
+     - An incremental reroute moves neighbours and clock trunks. In 1.2 the frozen check counted 1,792 nets rerouted where at most 1,237 wirings were destroyed, and an untouched end beside the fix can then fail where choosing another spare cannot mend it.
+     - serious
+     - Only the changed nets are routed, in a session that holds every other net as special wires, and the splice refuses any other difference. The goal is at most as many nets rerouted as the fix changes, and the changed layers are listed.
+     - The frozen check's ``nets_rerouted`` goal of ``msa_top_900_meco``, skew and timing of the fixed top, and ``make check-meco-cases``. Run meco-01.
+   * - 26
+     - Both banks of a pair always take and complete in the same cycle, so completion flags for each bank would be unreachable, with uncovered branches and mutants that cannot be killed.
+     - minor
+     - Both halves are captured on the even bank's completion, and an assertion checks that the two completions coincide.
+     - Bench case of pair reads at every offset from a sweep slot, with the assertions in, in the ``sweep`` run.
+   * - 27
+     - The register core's assertion that the operation valids are one-hot fires on the first pair read.
+     - minor
+     - The patch allows a pair in the assertion.
+     - The patched bench with its assertions in the sign-off runs of ``msa_top_900_meco`` and in CI.
+   * - 28
+     - Exact checks against the model are not possible under traffic, because ``reg_clk`` drifts against ``core_clk`` and the model cannot know a register operation's bank cycle.
+     - minor
+     - Each half is checked against its bounds on every read, and the totals exactly after the traffic drains.
+     - Bench cases of pair reads with both sessions dropping, in the ``registers`` and ``sweep`` runs.
+   * - 29
+     - A held spare flop stops the tree builder, a free one can be resized or moved by later repair, and tying every input contradicts spare flops on scan chains.
+     - minor
+     - Spare flops are let go for the tree alone, and every spare is held from then on. Inputs that carry no scan or clock signal are tied. A script compares each spare's cell and place at the end with those at insertion.
+     - ``make grade900-check-spares``, with ``grade900-check-spares-bad``, which moves one spare by a site and must fail.
+   * - 30
+     - 1.3 and the 800 MHz grade read 0 at the pair addresses and clear nothing, so a host that uses them there lets counts saturate unseen.
+     - minor
+     - The integration notes name the releases and grades that have the register.
+     - *MSA integration notes*, Register programming.

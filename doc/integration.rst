@@ -403,7 +403,21 @@ A session that carries traffic is retuned by a write of ``BUDGET[s]`` with KEEP 
      - 83.2 us
      - 80 us
 
-Note that reading all 1,024 counts back to back takes about 82 us at the access time above (estimate), which is longer than the 900 MHz interval.
+At 900 MHz a sweep of 1,024 ``DROPS[s]`` reads does not fit the interval, since it takes about 82 us at the access time above. Release 1.4 of the 900 MHz grade adds ``DROPS_PAIR[s]`` (*MSA interface*, Register map), which reads and clears the counts of sessions s and s + 1 in one access, so 512 accesses sweep all counts. In the bench, whose host starts the next request one ``reg_clk`` cycle after each acknowledgement, a pair read took 5.0 ``reg_clk`` cycles (50 ns at 10 ns) and the sweep of all 512 pairs took 27,625 ``core_clk`` cycles, 30.7 us at 1.111 ns. The 72,000-cycle interval (80 us) then leaves the host 49.3 us, about 96 ns per access, for its own work between accesses. A pair read under full drop load on both sessions returns each count within the bounds of a ``DROPS`` read, and no drop is lost or counted twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release and grade
+     - Drop-count poll
+   * - 1.1 to 1.4, 800 MHz
+     - 1,024 ``DROPS[s]`` reads
+   * - 1.3, 900 MHz
+     - 1,024 ``DROPS[s]`` reads, longer than the interval
+   * - 1.4, 900 MHz
+     - 512 ``DROPS_PAIR[s]`` reads
+
+A host that drives a release or grade without the register reads 0 at the pair addresses and clears nothing, so its counts saturate unseen. Software must know which release and grade it drives.
 
 ``LANE_COUNT[p][l][c]`` are 32-bit wrapping counters. A lane takes at most one request per cycle, and a counter can wrap after 2^32 cycles (5.4 s at 800 MHz, 4.8 s at 900 MHz). The host reads them at least once every 4 x 10^9 cycles (5 s at 800 MHz, 4.4 s at 900 MHz) and takes differences modulo 2^32.
 

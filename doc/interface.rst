@@ -308,6 +308,11 @@ Register map (word addresses; every register is 32 bits):
      - RC
      - 0
      - [15:0] drop count of session s, [31:16] 0. A read returns the count and clears it. A write has no effect.
+   * - 0x2400 + s, s even
+     - DROPS_PAIR[s]
+     - RC
+     - 0
+     - 900 MHz grade from release 1.4 only. [15:0] drop count of session s, [31:16] drop count of session s + 1. A read returns both and clears both, each as a ``DROPS`` read would. A write has no effect. At an odd s the register reads 0 and clears nothing. Earlier releases and the 800 MHz grade read 0 here.
    * - 0x3000 + 16 x p + 8 x l + c
      - LANE_COUNT[p][l][c]
      - RO

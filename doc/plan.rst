@@ -731,3 +731,64 @@ Flow
 No RTL change was needed. The first runs met every class of path at the crosstalk bound, because synthesis, placement and every repair aimed at the new period, and no stage was added. The debit loop stays one cycle and the latency 10 cycles. The plan's estimate of the bound near -122 ps took each 1.2 path to lose the whole 139 ps (run bound-paths-04). The first runs read +2.7 ps (run grade900-01), and repairing on sign-off's extraction brought the bound to +21.8 ps (run grade900-02).
 
 The project's checks run on the grade as on 1.2, with ``msa_slice_900`` in the flat checks. The hand-off of each grade goes to ``build/handoff/grade800`` and ``build/handoff/grade900``.
+
+Release 1.4: spare cells and a metal-only fix
+---------------------------------------------
+
+Release 1.4 rebuilds the 900 MHz grade with islands of spare cells in its base layers, and then adds the paired drop-count read ``DROPS_PAIR[s]`` (*MSA interface*, Register map) to the routed top as a metal-only fix built from those spares. The 800 MHz grade does not change. There a sweep of all 1,024 ``DROPS[s]`` reads fits the 90 us interval, and at 900 MHz it does not.
+
+The levels are ``msa_slice_900`` and ``msa_top_900`` for the base, still a drop-in for 1.2, and ``msa_top_900_meco`` for the fixed top.
+
+Paired drop-count read
+~~~~~~~~~~~~~~~~~~~~~~
+
+``DROPS_PAIR[s]`` at 0x2400 + s for even s returns the count of session s in [15:0] and of session s + 1 in [31:16], and clears both. Odd addresses of the range read 0 and clear nothing, and a write has no effect. The address carries the even session, so the captured address gives the word (``addr_q[9:3]``) and the even bank (``addr_q[2:0]``) as for ``DROPS[s]``, and the odd bank is the next one at the same word.
+
+The register core starts both bank operations on the same edge. A register operation waits only for the sweep slot, which all eight banks share, so both banks take and complete in the same cycles. Both halves are captured on the even bank's completion, and an assertion checks that the two completions coincide. The one-hot assertion on the operation valids allows a pair.
+
+The change is ``eco/pair_rtl.patch``, all in ``msa_reg_core``, and ``eco/pair_tb.patch`` for the model and the bench. Both apply on top of the 1.2 patches (``make grade900-meco-src``). The banks, the spine and the slices do not change, nor does any other register.
+
+Spare plan
+~~~~~~~~~~
+
+The spare types are LVT cells, so that a fix is no slower than the logic beside it (``flow/spare_types.tcl``): two-input NAND and NOR, AOI21, AOI22, AOI211, OAI21, OAI22, OAI211, AO21, AO22, AO221, OA21, OA22, OA211, inverters, buffers, hold buffers, scan flops and tie cells. The counts are derived from the logic that a fix of each kind takes, mapped by synthesis onto the spare types alone (``tools/spare_map.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Derivation
+     - Cells
+   * - each bank, in four islands along its registers
+     - the 1.2 KEEP logic of one bank maps to 81 spare cells (35 AO22, 14 inverters, 7 AOI22, 7 OA22 and 18 others), taken one and a half times (126), with 16 buffers (one for each bit of read data that a fix takes from a far bank), 2 hold buffers, 2 flops and one each of OA21, AOI211 and OA211
+     - 149
+   * - register core, in three islands beside its control registers
+     - the ``DROPS_PAIR`` delta maps to 161 spare cells, of which 40 are buffers of far inputs that stand at the banks; the other 121 (14 of them buffers) taken twice, with 4 hold buffers and 2 flops
+     - 252
+   * - four coverage islands over the spine
+     - one of every type, more of the common ones
+     - 35 each
+   * - slice, eight coverage islands on a 4 x 2 grid
+     - the same mix
+     - 35 each
+
+That gives 1,584 spare cells at the top (about 4% of its own cells) and 280 in the slice (1.9%). Each island has a tie-high cell of its own and one tie-low cell for every 24 inputs, which adds about 250 tie cells at the top and 48 in the slice.
+
+The spares are inserted after global placement (``flow/spares.tcl``, stage 2_2_spares), at free sites near their anchor, and fixed in place there. Detailed placement then moves the logic off them. Every input that carries no scan or clock signal is tied low through a tie cell of its island, so that a fix cuts one connection on metal, and outputs are left open. The logic spares and tie cells are held from repair from insertion on.
+
+Spare flops take the clock of the nearest register of the unit beside them, so they are sinks of the tree in the base layers and a fix that uses one keeps the tree. At the top they take it ahead of that register's clock gate. Behind a gate, the sign-off equivalence check left the next states of 23 spare flops undecided, since the RTL lacks them, and on the free clock it proves them. The slice keeps the gated clock, under which its check passes, because on the free clock the tree moved the memory clock buffers and the slice's drop read 0.715% against 0.6%. The spare flops are stitched into the scan chains like any flop. A held flop stops the tree builder, so the spare flops are let go for the tree alone and held from then on. ``make grade900-check-spares`` compares the cell, place and orientation of every spare in the routed layout with the record written at insertion, and fails on a copy of the record in which one spare has moved by a site.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+The fix starts from the routed base. It is written as a delta on named nets of the base netlist (``eco/pair_delta.sv``), as the 1.2 cells were, not as the fan-in cones of the changed registers, which would take the read multiplexer of ``rdata`` again:
+
+* A pair read (``addr_q[15:10]`` = 001001, ``addr_q[0]`` = 0, a read) decodes as the drop-count read of the even session. The delta takes over the loads of the inverted ``addr_q[10]`` that form the range decode and gives them ``addr_q[10]`` forced to 0 on a pair read. The bank access, the clear and the even bank's valid then follow from the base logic.
+* The valid of each odd bank is set beside the even one on the edge that starts the operation.
+* The upper half of ``rdata`` takes the odd bank's count, selected by ``addr_q[2:1]``, on the even bank's completion.
+
+``eco/pair_binding.txt`` names the net of each port of the delta by the register and pin that it belongs to, which keep their names through the layout. Synthesis maps the delta onto the spare types alone, hold buffers aside, with at most six loads a gate (``eco/pair_delta.sdc``). The read data of banks 3 and 7 and the completion flags of the even banks come from flops that are too weak to drive a second long wire to the register core, so the delta gives each of these 40 inputs a buffer of its own. The delta maps to 161 cells, 54 of them buffers. ``scripts/meco_delta.py`` writes the edits, the list of nets that the fix changes and the assignment with each gate's distance to its farthest load. Gates are placed from the outputs back. Each takes the nearest free spare of its type to the base pins that its output takes over, or else to the new gates that it feeds, so the new logic gathers at the registers that it feeds. A buffer of a base input goes beside that input's flop instead, to drive the long way. A new gate takes the copy of a buffered base net nearest to it, as the 1.2 cells did. A gate can be held to another spare, and a spare kept out, in ``eco/pair_choices.txt``, which is how timing and the router's leftovers are repaired.
+
+The edit stage (``flow/meco_edit.tcl``, 7_1_meco_edit) connects the spares and takes out the wires of every changed net. The routing stage (``flow/meco_route.tcl``, 7_2_meco_route) runs in a scratch session from the DEF. Every other net becomes a special net with its wires as fixed shapes, and only the changed nets are routed. ``scripts/meco_splice.py`` puts their wires into the edited DEF, and stops unless every other net and every cell is as in the base. No cell is added, removed, moved or resized, and fill stays.
+
+``msa_top_900_meco`` has the locked limits of ``msa_top_900`` and a ``[frozen]`` table that starts from the routed base and keeps ports, pins, pin order, outline, clock tree and base layers. Its goals are 0 cells added, removed, moved and resized, at most as many nets rerouted as the fix changes, and a sweep of all 512 pairs in at most 72,000 cycles. Equivalence is proved against the synthesized patched RTL, and the project's checks run on the fixed top with ``msa_slice_900``.

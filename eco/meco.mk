@@ -176,3 +176,11 @@ PAIR_MUTANT_TESTS := registers core_reset reg_reset sweep
 meco-mutants: $(MECO_SRC)/patched
 	bash scripts/eco_mutants.sh --period $(PERIOD_NS) $(MECO_SRC) $(BUILD)/meco/mutants eco/pair_mutants.list "$(PAIR_MUTANT_TESTS)" \
 	  $(SIMULATE) -f tb/msa_tb.f --top msa_tb --seed 1 $(SIM_THREADS)
+
+# PICTURE
+# The fixed top with the spares that the fix took in red and the free ones in grey
+$(MECO_LAYOUT)/6_final.png: $(MECO_LAYOUT)/6_final.gds $(MECO_LAYOUT)/6_final.def $(MECO_LAYOUT)/edits.tcl scripts/meco_picture.py
+	$(KLAYOUT_PYTHON) scripts/meco_picture.py $< $(MECO_LAYOUT)/6_final.def $(MECO_LAYOUT)/reports/assignment.csv $@
+
+.PHONY: meco-picture
+meco-picture: $(MECO_LAYOUT)/6_final.png
