@@ -60,19 +60,41 @@ msa_top_900,bench_idle_start_ns,6125
 msa_top_900,bench_latency_cycles,10
 msa_top_900,bench_load_end_ns,52941
 msa_top_900,bench_load_start_ns,7793
-msa_top_900,cell_area_um2,5713.04
+msa_top_900,cell_area_um2,5899.29
 msa_top_900,core_area_um2,49291.1
 msa_top_900,die_area_um2,50705.7
 msa_top_900,excepted_endpoints,548
 msa_top_900,exceptions,8
-msa_top_900,hold_slack_ns,0.01319
+msa_top_900,hold_slack_ns,0.014876
 msa_top_900,max_delays_ns,1.111
 msa_top_900,period_ns,1.111
-msa_top_900,power_mw,240.77
-msa_top_900,setup_slack_ns,0.05412
+msa_top_900,power_mw,241.074
+msa_top_900,setup_slack_ns,0.061506
 msa_top_900,synth_cells,29982
-msa_top_900,timed_endpoints,35602
-msa_top_900,wire_length_um,362939
+msa_top_900,timed_endpoints,35646
+msa_top_900,wire_length_um,369014
+msa_top_900_meco,bench_copies_per_kcycle,2000
+msa_top_900_meco,bench_drop_sweep_cycles,27625
+msa_top_900_meco,bench_idle_end_ns,7793
+msa_top_900_meco,bench_idle_start_ns,6125
+msa_top_900_meco,bench_latency_cycles,10
+msa_top_900_meco,bench_load_end_ns,52941
+msa_top_900_meco,bench_load_start_ns,7793
+msa_top_900_meco,bench_pair_access_cycles,5
+msa_top_900_meco,bench_pair_access_ns,50.01
+msa_top_900_meco,cell_area_um2,5899.29
+msa_top_900_meco,core_area_um2,49291.1
+msa_top_900_meco,die_area_um2,50705.7
+msa_top_900_meco,excepted_endpoints,548
+msa_top_900_meco,exceptions,8
+msa_top_900_meco,hold_slack_ns,0.015016
+msa_top_900_meco,max_delays_ns,1.111
+msa_top_900_meco,period_ns,1.111
+msa_top_900_meco,power_mw,241.142
+msa_top_900_meco,setup_slack_ns,0.055751
+msa_top_900_meco,synth_cells,30205
+msa_top_900_meco,timed_endpoints,35646
+msa_top_900_meco,wire_length_um,376195
 msa_top_eco,bench_copies_per_kcycle,2000
 msa_top_eco,bench_idle_end_ns,8048
 msa_top_eco,bench_idle_start_ns,6173
