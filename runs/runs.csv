@@ -62,3 +62,6 @@ bound-paths-04,2026-12-24,all,signoff,17.4,0.0,,,,,3365,setup ends under 160 ps 
 grade900-01,2026-12-25,msa_top_900,signoff,39.5,0.0,14.3,,0,5641.7,38121,first runs at 1.111 ns: slice and top SIGNOFF PASS; pins and die copied from the 1.2 top; crosstalk bound +2.7 ps setup and +7.6 ps hold; flat +36.4 / +14.3 ps
 grade900-02,2026-12-25,msa_top_900,signoff,54.1,0.0,13.2,,0,5713.0,38943,repair at the bounds on sign-off's extraction; slice chains down its tree and hold only at misses; crosstalk bound +21.8 / +7.0 ps; flat +52.7 / +11.5 ps; spaced SRAM read nets tried and dropped
 release-05,2026-12-25,all,signoff,54.1,0.0,13.2,,0,5713.0,96539,clean rebuild of 1a5f60d: msa_slice; msa_top; msa_top_eco; msa_slice_900 and msa_top_900 SIGNOFF PASS in make signoff (40 steps; 166 min) and with --release; every project check passes on both grades
+spares-01,2026-12-25,msa_top_900,signoff,68.7,0.0,14.8,,0,5923.4,40610,first 900 MHz base with spare islands (1430 spares and 250 ties at the top; 280 and 48 in the slice); slice SIGNOFF PASS; top fails equiv on 23 gated spare flops and record on area
+spares-02,2026-12-25,msa_top_900,signoff,61.5,0.0,14.9,,0,5899.3,40738,spare flops of the top on the free clock; slice keeps the gated clock (0.715% IR on the free one); core and bank islands sized to the buffered DROPS_PAIR delta; 1584 spares; top SIGNOFF PASS; flat +43.2 / +14.1 ps; bound +9.4 / +7.9 ps
+meco-01,2026-12-25,msa_top_900_meco,signoff,55.8,0.0,15.0,,0,5899.3,40738,DROPS_PAIR as a metal-only fix: 161 spares; 0 cells added removed moved resized; 312 nets rerouted of 312 changed; 12 masks M2-M7 and V1-V6; sweep 27625 cycles; SIGNOFF PASS

@@ -4,15 +4,17 @@ The MSA is the egress mirror block of a 25.6 Tb/s switch. It takes mirror reques
 
 The pipe slice (`msa_slice`, four 256x64 SRAMs and two 128x64 register files) is hardened once and placed four times. The top (`msa_top`) holds eight budget banks on 128x64 register files, the input and output crossbars and the register port.
 
-![Routed top of release 1.3, the 900 MHz grade: four slices 2 x 2 and the spine with the eight bank register files, on the die and pins of 1.2](doc/images/msa_top_900_routed.png)
+![Routed 900 MHz top of release 1.4 with the DROPS_PAIR fix: the spare islands in grey, the 161 spares that the metal-only fix took in red](doc/images/msa_top_900_meco_routed.png)
 
-The picture is drawn by `make grade900-pictures` from the 900 MHz top of run release-05. The 1.2 top, with the cells of its ECO in red, is `doc/images/msa_top_eco_routed.png` (`make eco-picture`, run release-04).
+The picture is drawn by `make grade900-meco-picture` from the fixed top of run meco-01 (`scripts/meco_picture.py`, copied to `doc/images`). The routed 1.3 top is `doc/images/msa_top_900_routed.png` (run release-05), and the 1.2 top with the cells of its ECO in red is `doc/images/msa_top_eco_routed.png` (run release-04).
+
+Release 1.4 is in progress. It rebuilds the 900 MHz grade with spare cells in its base layers and adds the paired drop-count read `DROPS_PAIR[s]` to the routed top as a metal-only fix built from those spares, level `msa_top_900_meco` (*MSA plan*, Release 1.4). In the runs of this work (runs spares-01, spares-02 and meco-01) the sign-off command gave SIGNOFF PASS for `msa_slice_900`, `msa_top_900` (the base with spares) and `msa_top_900_meco` (the fixed top), and every project check passed on the base and on the fixed top. The clean rebuild of all six levels by `make signoff` and the `--release` runs have not been made yet, so 1.4 has no release commit.
 
 Release 1.3 adds the 900 MHz grade of the 1.2 design and is signed off at five levels. In the clean rebuild of commit 1a5f60d (run release-05, `runs/release-05.rst`) the sign-off command gave SIGNOFF PASS for `msa_slice`, `msa_top` and `msa_top_eco` (the 800 MHz grade, as in 1.2) and for `msa_slice_900` and `msa_top_900` (the 900 MHz grade), and every project check passed on both grades. `signoff/pending` is empty.
 
 Release 1.2 is signed off at three levels. In the clean rebuild of commit e734857 (run release-04, `runs/release-04.rst`) the sign-off command gave SIGNOFF PASS for `msa_slice`, for `msa_top` (the frozen 1.1 top, rebuilt) and for `msa_top_eco` (the 1.2 top, an ECO on the routed 1.1 top), and every project check passed. `signoff/pending` is empty. Release 1.1 is commit 72c5ee0 and release 1.0 commit f5113c5. The 1.1 RTL is frozen at commit 41a0eaa, release 1.2 changes it only by the patches in `eco/`, and the die outline is 247.104 x 205.200 um.
 
-The project's sign-off is the installed `signoff` command (`signoff run signoff/msa_slice.toml`, `signoff run signoff/msa_top.toml`, then `signoff run signoff/msa_top_eco.toml`, and for the 900 MHz grade `signoff run signoff/msa_slice_900.toml`, then `signoff run signoff/msa_top_900.toml`). Only SIGNOFF PASS at every level, with every project check below passing, signs the design off.
+The project's sign-off is the installed `signoff` command (`signoff run signoff/msa_slice.toml`, `signoff run signoff/msa_top.toml`, then `signoff run signoff/msa_top_eco.toml`, and for the 900 MHz grade `signoff run signoff/msa_slice_900.toml`, then `signoff run signoff/msa_top_900.toml` and `signoff run signoff/msa_top_900_meco.toml`). The tools that the project needs, and which of them runs each step, are in `tools/README.rst`. Only SIGNOFF PASS at every level, with every project check below passing, signs the design off.
 
 ## Targets and results
 
@@ -42,7 +44,51 @@ Figures are from run release-05, the clean rebuild of commit 1a5f60d: the sign-o
 
 The run table is `runs/runs.csv`, and the records in `runs/` give the reports' lines behind each figure.
 
+### Release 1.4, 900 MHz grade, in progress
+
+Figures of the base with spares (run spares-02, `signoff run signoff/msa_top_900.toml --record` beside the slice of run spares-01) and of the fixed top (run meco-01), with the project checks of `make signoff` run on each. The clean rebuild of all six levels has not been made yet.
+
+| Target | Limit | Slice, 900 MHz | Top with spares | Fixed top (`msa_top_900_meco`) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS |
+| Setup at SS, func and shift | >= 0 ps | +42.8 ps | +61.5 ps | +55.8 ps |
+| Hold, every corner | >= 0 ps | +10.4 ps (FF) | +14.9 ps (FF) | +15.0 ps (FF) |
+| Flat setup and hold, func and shift, SS and FF | >= 0 ps | | +43.2 ps, +14.1 ps | +43.2 ps, +13.4 ps |
+| Crosstalk bound, setup at SS x2, hold at FF x0 | >= 0 ps | | +9.4 ps, +7.9 ps | **-142.4 ps** (listed miss, run meco-02), +7.8 ps |
+| core_clk skew across the hierarchy, SS and FF | <= 100 ps | | 64.4 ps, 35.6 ps | 68.3 ps, 37.2 ps |
+| Static IR drop, worst rail | 0.6% slice, 1.9% top | 0.565% | 1.22% | 1.22% |
+| Idle standard-cell power against full load | <= 15% | | 8.5%: 2.85 against 33.61 mW | see run meco-01 |
+| SLVT instances, scan shift, four-state reset, floorplan and scan rules | 0, pass | pass | pass | pass |
+| Copies per 1,000 cycles, latency | >= 2,000, <= 12 cycles | | 2,000, 10 | 2,000, 10 |
+| Sweep of 512 `DROPS_PAIR` reads | <= 72,000 cycles | | | 27,625 cycles (30.7 us) |
+| Cells added, removed, moved, resized by the fix | 0 | | | 0, 0, 0, 0 |
+| Nets rerouted by the fix | <= nets changed (312) | | | 312 |
+| Spare cells (and tie cells) | about 1,300 to 1,600 at the top, about 2% in the slice | 280 (48) | 1,584 (246) | 161 used |
+| Own cells, standard-cell area | | 12,979, 1,981.7 um2 | 40,738, 5,899.3 um2 | the same |
+
 ## Release notes
+
+Version 1.4, in progress: no release commit yet, since the clean rebuild of all six levels and the `--release` runs have not been made. Release 1.3 is commit 1a5f60d.
+
+- The 900 MHz grade is rebuilt with islands of spare cells in its base layers: 1,584 spares at the top in bank, register core and coverage islands, and 280 in the slice, LVT only, inputs tied through their island's tie cells, flops on the scan chains and sinks of the clock tree, every spare fixed after the tree (*MSA plan*, Release 1.4). `make grade900-check-spares` holds each to its insertion record, and `make grade900-spare-coverage` gives its reach (runs spares-01, spares-02).
+- `DROPS_PAIR[s]` at 0x2400 + s for even s reads and clears the drop counts of sessions s and s + 1 in one access, so 512 accesses sweep all counts in 27,625 cycles, inside the 72,000-cycle interval (*MSA interface*, Register map, and *MSA integration notes*). It is added to the routed base as a metal-only fix, level `msa_top_900_meco`: 161 spares, no cell added, removed, moved or resized, only the 312 changed nets routed with every other net held, twelve masks (M2 to M7 and V1 to V6) changed (run meco-01).
+- Open: the fixed top misses the crosstalk bound at SS by 142.4 ps on the upper half of `rdata` (`signoff/pending`, run meco-02). The hand-off of the 900 MHz grade still ships the base top, not the fixed one. The 800 MHz grade does not change.
+
+| Figure | 1.3, 900 MHz (1a5f60d, release-05) | 1.4, 900 MHz (runs spares-02, meco-01) |
+|---|---|---|
+| Setup at SS, slice, base top, fixed top | +46.5 ps, +54.1 ps | +42.8 ps, +61.5 ps, +55.8 ps |
+| Hold at FF, slice, base top, fixed top | +11.5 ps, +13.2 ps | +10.4 ps, +14.9 ps, +15.0 ps |
+| Crosstalk bound, setup, base and fixed top | +21.8 ps | +9.4 ps, -142.4 ps |
+| core_clk skew, SS and FF, base and fixed top | 54.9 ps, 27.1 ps | 64.4 ps, 35.6 ps; 68.3 ps, 37.2 ps |
+| Own cells, slice and top | 14,399, 38,943 | 12,979, 40,738 |
+| Spare cells, slice and top | none | 280, 1,584 (with 48 and 246 tie cells) |
+| Standard-cell area, slice and top | 2,009.5 um2, 5,713.0 um2 | 1,981.7 um2, 5,899.3 um2 |
+| Placed utilization, slice and spine | 51.8%, 40.7% | 52.7%, 42.1% |
+| Standard-cell power, full load and idle | 33.32 mW, 2.76 mW (8.3%) | 33.61 mW, 2.85 mW (8.5%) |
+| IR drop, slice and top, worst rail | 0.565%, 1.22% | 0.565%, 1.22% |
+| Latency, uncontended | 10 cycles | 10 cycles |
+| Sweep of all drop counts | 1,024 reads, about 82 us | 512 pair reads, 27,625 cycles (30.7 us) |
+| The fix: cells used, layers changed | | 161 spares; M2 to M7 and V1 to V6 |
 
 Version 1.3, with figures from commit 1a5f60d (run release-05, `runs/release-05.rst`). Release 1.2 is commit e734857.
 
@@ -157,6 +203,7 @@ Tools needed: the synthesis, layout, simulation and equivalence tools named in `
 | `make eco-check-NAME` | A project check on the ECO'd top (`flat-timing`, `crosstalk`, `skew`, `scan`, `xprop-final`, `power-ratio`, `floorplan`, `slvt`) |
 | `make grade900-TARGET` | Any target above for the 900 MHz grade, in `build/grade900`, as in `make grade900-finish-top` or `make grade900-check-crosstalk`. Its top takes the pins of the 1.2 top, so `make eco-layout` comes first. |
 | `make bound-paths` | Every setup end under 160 ps at the crosstalk bound, by class, with cell, wire and coupling delay |
+| `make grade900-meco-layout`, `grade900-meco-mutants`, `grade900-meco-check-NAME`, `grade900-check-spares`, `grade900-spare-coverage`, `grade900-meco-layers`, `grade900-meco-picture` | Release 1.4: the metal-only `DROPS_PAIR` fix on the routed 900 MHz top with spares, its mutants, the project checks on the fixed top, the spare record check and coverage, the masks that the fix changes, and its picture |
 | `make signoff` | Every level of both grades from a clean checkout to GDS, then the sign-off command and the project's checks (`scripts/signoff_steps.sh`); the two grades run side by side, one sign-off run at a time |
 | `make handoff`, `make pictures` | The views for chip integration of both grades, and pictures of the placed and routed layouts |
 
