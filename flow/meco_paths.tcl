@@ -4,7 +4,8 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
 
 # PATHS THROUGH THE FIX
-# Every path through an output of a spare that the fix took, worst first
+# Every path through an output of a spare that the fix took, worst first.
+# Times are in the constraints' unit, ps.
 set assignment [open $::env(MECO_ASSIGNMENT)]
 gets $assignment
 set outputs {}
@@ -21,7 +22,7 @@ foreach delay {max min} {
   puts $out ""
   puts $out "[expr {$delay eq "max" ? "setup" : "hold"}]: [llength $paths] endpoints, slack (ps) and endpoint"
   foreach path $paths {
-    puts $out [format "%8.1f  %s" [expr {[get_property $path slack] * 1000}] [get_full_name [get_property $path endpoint]]]
+    puts $out [format "%8.1f  %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
 }
 close $out

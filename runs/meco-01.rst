@@ -112,3 +112,39 @@ Twelve masks change, M2 to M7 and V1 to V6. M1, the vias to the cells and
 every layer below stay, as do M8, M9 and the supply straps. The router was
 free to use every signal layer for the 312 nets. Keeping the fix off M6 and
 M7 would save four masks and was not tried.
+
+Paths through the fix
+---------------------
+
+Every path through an output of the 161 spares, timed on the sign-off
+netlist and extraction of the fixed top, one session a corner
+(``make grade900-meco-paths``), worst endpoints first::
+
+  corner SS, 161 spare outputs
+  setup: 420 endpoints, slack (ps) and endpoint
+      54.7  u_reg_core.rdata[23]$_DFFE_PP_/D
+      63.1  u_reg_core.rdata[28]$_DFFE_PP_/D
+      66.2  u_reg_core.op_valid[1]$_DFFE_PP_/D
+  hold (SS): 135.6 ps at u_reg_core.rdata[28]
+  corner FF: setup 589.3 ps at u_reg_core.rdata[28], hold 57.5 ps at u_reg_core.rdata[16]
+
+Sign-off and checks
+-------------------
+
+``signoff run signoff/msa_top_900_meco.toml`` (once with ``--record``, then
+again on the same layout, whose record check passed 24 of 24)::
+
+  PASS  frozen   6 of 6 items passed   (ports, pins, pin_order, outline, clock_tree, base_layers: 0 changes)
+  PASS  goals    9 of 9 items passed   (cells 0 added, 0 removed, 0 moved, 0 resized; 312 nets rerouted, at most 312; drop sweep 27625, at most 72000)
+  PASS  equiv    6 of 6 items passed
+  SIGNOFF PASS msa_top_900_meco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Setup at SS +55.8 ps, hold +15.0 ps, IR drop 1.224% (VDD). The project's
+checks on the fixed top with ``msa_slice_900``: SLVT count 0, floorplan and
+scan rules clean, every spare at its inserted cell and place, four-state
+reset pass, scan shift through all eight chains, skew 68.3 ps at SS and
+37.2 ps at FF, flat timing +43.2 ps setup and +13.4 ps hold, idle power 8.5%
+of full load (2.87 against 33.68 mW), the 19 ``DROPS_PAIR`` mutants caught.
+The crosstalk bound fails at SS, -142.4 ps (run meco-02). The fixed top's
+hand-off views were not made: ``make handoff`` still ships the base top of
+the 900 MHz grade.

@@ -57,7 +57,7 @@ Figures of the base with spares (run spares-02, `signoff run signoff/msa_top_900
 | Crosstalk bound, setup at SS x2, hold at FF x0 | >= 0 ps | | +9.4 ps, +7.9 ps | **-142.4 ps** (listed miss, run meco-02), +7.8 ps |
 | core_clk skew across the hierarchy, SS and FF | <= 100 ps | | 64.4 ps, 35.6 ps | 68.3 ps, 37.2 ps |
 | Static IR drop, worst rail | 0.6% slice, 1.9% top | 0.565% | 1.22% | 1.22% |
-| Idle standard-cell power against full load | <= 15% | | 8.5%: 2.85 against 33.61 mW | see run meco-01 |
+| Idle standard-cell power against full load | <= 15% | | 8.5%: 2.85 against 33.61 mW | 8.5%: 2.87 against 33.68 mW |
 | SLVT instances, scan shift, four-state reset, floorplan and scan rules | 0, pass | pass | pass | pass |
 | Copies per 1,000 cycles, latency | >= 2,000, <= 12 cycles | | 2,000, 10 | 2,000, 10 |
 | Sweep of 512 `DROPS_PAIR` reads | <= 72,000 cycles | | | 27,625 cycles (30.7 us) |
