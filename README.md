@@ -8,7 +8,7 @@ The pipe slice (`msa_slice`, four 256x64 SRAMs and two 128x64 register files) is
 
 The picture is drawn by `make grade900-meco-picture` from the fixed top of run meco-01 (`scripts/meco_picture.py`, copied to `doc/images`). The routed 1.3 top is `doc/images/msa_top_900_routed.png` (run release-05), and the 1.2 top with the cells of its ECO in red is `doc/images/msa_top_eco_routed.png` (run release-04).
 
-Release 1.4 is in progress. It rebuilds the 900 MHz grade with spare cells in its base layers and adds the paired drop-count read `DROPS_PAIR[s]` to the routed top as a metal-only fix built from those spares, level `msa_top_900_meco` (*MSA plan*, Release 1.4). In the runs of this work (runs spares-01, spares-02 and meco-01) the sign-off command gave SIGNOFF PASS for `msa_slice_900`, `msa_top_900` (the base with spares) and `msa_top_900_meco` (the fixed top), and every project check passed on the base and on the fixed top. The clean rebuild of all six levels by `make signoff` and the `--release` runs have not been made yet, so 1.4 has no release commit.
+Release 1.4 is in progress. It rebuilds the 900 MHz grade with spare cells in its base layers and adds the paired drop-count read `DROPS_PAIR[s]` to the routed top as a metal-only fix built from those spares, level `msa_top_900_meco` (*MSA plan*, Release 1.4). In the runs of this work (runs spares-01, spares-02 and meco-01) the sign-off command gave SIGNOFF PASS for `msa_slice_900`, `msa_top_900` (the base with spares) and `msa_top_900_meco` (the fixed top), and every project check passed on the base and on the fixed top but one: the fixed top misses the crosstalk bound at SS by 142.4 ps (run meco-02, listed in `signoff/pending`). The clean rebuild of all six levels by `make signoff` and the `--release` runs have not been made yet, so 1.4 has no release commit.
 
 Release 1.3 adds the 900 MHz grade of the 1.2 design and is signed off at five levels. In the clean rebuild of commit 1a5f60d (run release-05, `runs/release-05.rst`) the sign-off command gave SIGNOFF PASS for `msa_slice`, `msa_top` and `msa_top_eco` (the 800 MHz grade, as in 1.2) and for `msa_slice_900` and `msa_top_900` (the 900 MHz grade), and every project check passed on both grades. `signoff/pending` is empty.
 
