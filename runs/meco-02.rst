@@ -33,6 +33,13 @@ branches ran from wherever the old wires lay, which lengthened the nets.
 Try 3 failed the slew limit as well. Both were dropped, and the fixed top is
 that of try 1.
 
+A fourth trial put a single spare gate on the old data input: an AO22 whose
+AND pairs each take one net, so that it gives the OR of the old value and the
+odd bank's half. The delta then mapped to 163 cells with 16 AO22 and 16
+OAI21. The core islands hold no OAI21, so those came from bank and coverage
+islands as far as the south end of the spine, and the router left 7
+violations. It was not pursued on this base.
+
 The bound stays a listed miss (``signoff/pending``). What limits it is the
 fix's depth on the old data input of ``rdata``, three gates where the base
 had none, and the second long wire of each odd bank's read data. Not tried:
