@@ -43,7 +43,6 @@ violations. It was not pursued on this base.
 The bound stays a listed miss (``signoff/pending``). What limits it is the
 fix's depth on the old data input of ``rdata``, three gates where the base
 had none, and the second long wire of each odd bank's read data. Not tried:
-a delta with a single spare gate on the old data input (an AO21 with both
-AND inputs on the new term, or an AO22), which needs more of those types in
-the core islands and so a rebuilt base, and routing the read data on the
-upper layers only.
+the single-gate delta on a base whose core islands hold its OAI21 and AO22
+cells, which means a rebuilt base, and routing the read data on the upper
+layers only.
