@@ -793,4 +793,4 @@ The edit stage (``flow/meco_edit.tcl``, 7_1_meco_edit) connects the spares and t
 
 ``msa_top_900_meco`` has the locked limits of ``msa_top_900`` and a ``[frozen]`` table that starts from the routed base and keeps ports, pins, pin order, outline, clock tree and base layers. Its goals are 0 cells added, removed, moved and resized, at most as many nets rerouted as the fix changes, and a sweep of all 512 pairs in at most 72,000 cycles. Equivalence is proved against the synthesized patched RTL, and the project's checks run on the fixed top with ``msa_slice_900``.
 
-In the runs of this work the fix took 161 spares, added, removed, moved and resized no cell, changed and rerouted 312 nets and twelve masks (M2 to M7, V1 to V6), and passed sign-off at +55.8 ps of setup and +15.0 ps of hold (run meco-01). It misses the crosstalk bound at SS by 142.4 ps on the upper half of ``rdata``. There the fix puts three gates on the old data input and routes the odd banks' read data a second time, while the base had 100 to 150 ps at the bound on those ends. Keeping the wiring of the nets that only gain pins, and twice the spacing on the changed nets, both made it worse (run meco-02). A single spare gate on the old data input is the next step, and it needs more AO21 or AO22 spares in the core islands.
+In the runs of this work the fix took 161 spares, added, removed, moved and resized no cell, changed and rerouted 312 nets and twelve masks (M2 to M7, V1 to V6), and passed sign-off at +55.8 ps of setup and +15.0 ps of hold (run meco-01). It misses the crosstalk bound at SS by 142.4 ps on the upper half of ``rdata``. There the fix puts three gates on the old data input and routes the odd banks' read data a second time, while the base had 100 to 150 ps at the bound on those ends. Keeping the wiring of the nets that only gain pins, and twice the spacing on the changed nets, both made it worse (run meco-02). A single spare gate on the old data input is the next step. Its delta needs AO22 and OAI21 spares in the core islands, which the base lacks.
