@@ -65,3 +65,4 @@ release-05,2026-12-25,all,signoff,54.1,0.0,13.2,,0,5713.0,96539,clean rebuild of
 spares-01,2026-12-25,msa_top_900,signoff,68.7,0.0,14.8,,0,5923.4,40610,first 900 MHz base with spare islands (1430 spares and 250 ties at the top; 280 and 48 in the slice); slice SIGNOFF PASS; top fails equiv on 23 gated spare flops and record on area
 spares-02,2026-12-25,msa_top_900,signoff,61.5,0.0,14.9,,0,5899.3,40738,spare flops of the top on the free clock; slice keeps the gated clock (0.715% IR on the free one); core and bank islands sized to the buffered DROPS_PAIR delta; 1584 spares; top SIGNOFF PASS; flat +43.2 / +14.1 ps; bound +9.4 / +7.9 ps
 meco-01,2026-12-25,msa_top_900_meco,signoff,55.8,0.0,15.0,,0,5899.3,40738,DROPS_PAIR as a metal-only fix: 161 spares; 0 cells added removed moved resized; 312 nets rerouted of 312 changed; 12 masks M2-M7 and V1-V6; sweep 27625 cycles; SIGNOFF PASS
+meco-02,2026-12-25,msa_top_900_meco,check-crosstalk,-142.4,-1959.9,7.8,,0,,,crosstalk bound of the fixed top at SS x2: five trials of routing and of the delta; the first fix stays (-142.4 ps); try 5 with buffered inputs and single-gate joins read -199.5 ps
