@@ -92,6 +92,16 @@ $(MECO_LAYOUT)/6_final.def: $(MECO_LAYOUT)/7_2_meco_route.def scripts/meco_splic
 	  > $(@D)/logs/6_final_splice.log 2>&1 || { tail -n 20 $(@D)/logs/6_final_splice.log; rm -f $@; exit 1; }
 	@tail -n 3 $(@D)/logs/6_final_splice.log
 
+# The hand-off's database and extraction of the fixed top
+$(MECO_LAYOUT)/6_final.odb: $(MECO_LAYOUT)/6_final.def flow/meco_final.tcl
+	@echo "layout msa_top_meco 6_final.odb"
+	@$(call layout_env,msa_top,SS,) MECO_DEF=$< RESULTS_DIR=$(@D) \
+	  $(PNR) flow/meco_final.tcl > $(@D)/logs/6_final_odb.log 2>&1 \
+	  || { tail -n 20 $(@D)/logs/6_final_odb.log; rm -f $@; exit 1; }
+
+$(MECO_LAYOUT)/6_final.spef: $(MECO_LAYOUT)/6_final.odb
+	@test -f $@
+
 $(MECO_LAYOUT)/klayout.lyt: $(BUILD)/msa_top/layout/klayout.lyt
 	cp $< $@
 
@@ -108,10 +118,10 @@ $(MECO_LAYOUT)/reports/gds_layers.txt: $(MECO_LAYOUT)/6_final.gds $(BUILD)/msa_t
 	  status=$$?; cat $@; [ $$status -le 1 ] || { rm -f $@; exit 1; }
 
 .SECONDARY: $(MECO_LAYOUT)/7_1_meco_edit.odb $(MECO_LAYOUT)/7_1_meco_edit.def $(MECO_LAYOUT)/7_2_meco_route.def \
-  $(MECO_LAYOUT)/6_final.def $(MECO_LAYOUT)/klayout.lyt
+  $(MECO_LAYOUT)/6_final.def $(MECO_LAYOUT)/klayout.lyt $(MECO_LAYOUT)/6_final.odb $(MECO_LAYOUT)/6_final.spef
 
 .PHONY: meco-layout meco-layers
-meco-layout: $(MECO_LAYOUT)/6_final.gds
+meco-layout: $(MECO_LAYOUT)/6_final.gds $(MECO_LAYOUT)/6_final.odb
 meco-layers: $(MECO_LAYOUT)/reports/gds_layers.txt
 
 .PHONY: meco-edit meco-synth

@@ -8,20 +8,21 @@ TOP_VIEWS       := $(HANDOFF_WORK)/msa_top/views
 HANDOFF_MODES   := func shift
 CLOCK_CORNERS   := SS FF
 SLICE_COPIES    := 4
-SLICE_RUN       ?= release-05
-TOP_RUN         ?= release-05
+SLICE_RUN       ?= release-06
+TOP_RUN         ?= release-06
 TOP_POWER_RUN   ?= $(TOP_RUN)
 
 # Release 1.2 ships the ECO'd top, with its own sign-off run and checks. The
-# 900 MHz grade ships its own top.
+# 900 MHz grade ships its top with the metal-only fix of release 1.4, with
+# that level's sign-off run and checks.
 ifeq ($(GRADE),)
 TOP_LAYOUT        ?= msa_top_eco
 HANDOFF_TOP_FINAL ?= $(SIGNOFF_OUT)/$(TOP_LAYOUT)
 HANDOFF_CHECKS    ?= $(BUILD)/checks_eco
 else
-TOP_LAYOUT        ?= msa_top
-HANDOFF_TOP_FINAL ?= $(TOP_FINAL)
-HANDOFF_CHECKS    ?= $(CHECKS)
+TOP_LAYOUT        ?= msa_top_meco
+HANDOFF_TOP_FINAL ?= $(SIGNOFF_OUT)/msa_top$(GRADE_SUFFIX)_meco
+HANDOFF_CHECKS    ?= $(BUILD)/checks_meco
 endif
 TOP_POWER_REPORT  ?= $(HANDOFF_TOP_FINAL)/report.json
 LAYOUT_DIR_msa_slice := msa_slice

@@ -72,7 +72,8 @@ Version 1.4, in progress: no release commit yet, since the clean rebuild of all 
 
 - The 900 MHz grade is rebuilt with islands of spare cells in its base layers: 1,584 spares at the top in bank, register core and coverage islands, and 280 in the slice, LVT only, inputs tied through their island's tie cells, flops on the scan chains and sinks of the clock tree, every spare fixed after the tree (*MSA plan*, Release 1.4). `make grade900-check-spares` holds each to its insertion record, and `make grade900-spare-coverage` gives its reach (runs spares-01, spares-02).
 - `DROPS_PAIR[s]` at 0x2400 + s for even s reads and clears the drop counts of sessions s and s + 1 in one access, so 512 accesses sweep all counts in 27,625 cycles, inside the 72,000-cycle interval (*MSA interface*, Register map, and *MSA integration notes*). It is added to the routed base as a metal-only fix, level `msa_top_900_meco`: 161 spares, no cell added, removed, moved or resized, only the 312 changed nets routed with every other net held, twelve masks (M2 to M7 and V1 to V6) changed (run meco-01).
-- Open: the fixed top misses the crosstalk bound at SS by 142.4 ps on the upper half of `rdata` (`signoff/pending`, run meco-02). The hand-off of the 900 MHz grade still ships the base top, not the fixed one. The 800 MHz grade does not change.
+- The hand-off of the 900 MHz grade ships the fixed top: its database and extraction are read from the fix's spliced DEF (`flow/meco_final.tcl`), and its views, constraints and reports come from the `msa_top_900_meco` sign-off run and checks.
+- Open: the fixed top misses the crosstalk bound at SS by 142.4 ps on the upper half of `rdata`, the odd `op_valid` and two banks' read data (`signoff/pending`, run meco-02). The delta must override `addr_q[10]` so that the base decodes a pair read as a drop-count read, and that puts the decoded bit about 100 ps after the flop's own where the base has 74 ps at the bound; five trials did not close it. The 800 MHz grade does not change.
 
 | Figure | 1.3, 900 MHz (1a5f60d, release-05) | 1.4, 900 MHz (runs spares-02, meco-01) |
 |---|---|---|
@@ -207,4 +208,4 @@ Tools needed: the synthesis, layout, simulation and equivalence tools named in `
 | `make signoff` | Every level of both grades from a clean checkout to GDS, then the sign-off command and the project's checks (`scripts/signoff_steps.sh`); the two grades run side by side, one sign-off run at a time |
 | `make handoff`, `make pictures` | The views for chip integration of both grades, and pictures of the placed and routed layouts |
 
-`make handoff` builds the views that chip integration takes into `build/handoff/grade800` and `build/handoff/grade900`, for each grade from the final layouts of its slice and top (the ECO'd top at 800 MHz) and what the sign-off runs wrote for them, once the power-ratio check of each top has written its report. *MSA integration notes* (section Hand-off views) lists each view with its target. The hand-off never reruns the layout, and it stops when a layout differs from the one its sign-off run read. In run release-02 it took 296 s in all: each corner of the top's Liberty, with its LEF at SS, 5 to 6 s, each constraint file with its check 5 s for the slice and 15 s for the top, the clock insertion delays 107 s at SS and 115 s at FF, the GDS merge check 7 s, the SLVT count of the four netlists 6 s and the pin list 0.3 s. Each copied database, GDS, netlist and parasitics file took under 0.2 s. The whole `make signoff` took 166 minutes in run release-05, with both grades side by side and one sign-off run at a time: the steps of the 800 MHz chain 126 minutes, those of the 900 MHz chain 97 minutes (with the waits for the lock) besides 60 minutes of waiting for the 1.2 top, then the hand-off of both grades 10 minutes (`runs/release-05.rst`).
+`make handoff` builds the views that chip integration takes into `build/handoff/grade800` and `build/handoff/grade900`, for each grade from the final layouts of its slice and top (the ECO'd top at 800 MHz, the fixed top of release 1.4 at 900 MHz) and what the sign-off runs wrote for them, once the power-ratio check of each top has written its report. *MSA integration notes* (section Hand-off views) lists each view with its target. The hand-off never reruns the layout, and it stops when a layout differs from the one its sign-off run read. In run release-02 it took 296 s in all: each corner of the top's Liberty, with its LEF at SS, 5 to 6 s, each constraint file with its check 5 s for the slice and 15 s for the top, the clock insertion delays 107 s at SS and 115 s at FF, the GDS merge check 7 s, the SLVT count of the four netlists 6 s and the pin list 0.3 s. Each copied database, GDS, netlist and parasitics file took under 0.2 s. The whole `make signoff` took 166 minutes in run release-05, with both grades side by side and one sign-off run at a time: the steps of the 800 MHz chain 126 minutes, those of the 900 MHz chain 97 minutes (with the waits for the lock) besides 60 minutes of waiting for the 1.2 top, then the hand-off of both grades 10 minutes (`runs/release-05.rst`).
