@@ -190,7 +190,7 @@ The spare plan and the metal-only fix of ``DROPS_PAIR`` were reviewed in the sam
      - A first address map of 0x2400 + k, with the word in k[8:2] and the banks {k[1:0], x}, needed a 2:1 multiplexer of spares on all seven ``op_word`` bits and an override on every bank's valid. ``addr_q[6]`` to ``g_bank[3].rd_word[3]`` had +50.6 ps at the crosstalk bound, and a spare multiplexer with its detour costs 40 to 60 ps that the fix may not buffer or size away.
      - serious
      - ``DROPS_PAIR[s]`` sits at 0x2400 + s for even s, and odd addresses read 0, so the captured address gives the word and the even bank as for ``DROPS[s]``. The new logic is the decode, the odd bank's valid and the upper half's select.
-     - Sign-off slack of ``msa_top_900_meco`` and ``make grade900-meco-check-crosstalk``, with the paths through the new logic (``make grade900-meco-paths``) in run meco-01.
+     - Sign-off slack of ``msa_top_900_meco`` and ``make grade900-meco-check-crosstalk``, with the paths through the new logic (``make grade900-meco-paths``) in run meco-01. Sign-off passes; the crosstalk bound fails at -142.4 ps, where the range decode's override of ``addr_q[10]`` and the read data's old input lose the margin (run meco-02, listed in ``signoff/pending``).
    * - 23
      - Mapping the fan-in cones of the changed registers takes the read multiplexer of ``rdata`` again, about 500 cells, and the old cones cannot be removed in a metal-only change.
      - serious

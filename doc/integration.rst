@@ -3,13 +3,15 @@ MSA integration notes
 
 The MSA is delivered as one hard block, ``msa_top``, which contains four placed copies of the pipe slice ``msa_slice``. It connects to the four packet pipes on its west and east edges, to the queue manager on its south edge and to the register host on its north edge. These notes give what the chip team needs to place and drive it. Port lists, the register map and the outcomes where requests meet are in *MSA interface*, and the implementation is in *MSA plan*.
 
-The block comes in two speed grades, with ``core_clk`` at 800 MHz (1.25 ns) and at 900 MHz (1.111 ns) in ``func``. Both have the same ports, registers and cycle timing, and everything counted in ``core_clk`` cycles keeps its count at both.
+The block comes in two speed grades, with ``core_clk`` at 800 MHz (1.25 ns) and at 900 MHz (1.111 ns) in ``func``. Both have the same ports, registers and cycle timing, but for ``DROPS_PAIR[s]``, which only the 900 MHz grade has, from release 1.4, and everything counted in ``core_clk`` cycles keeps its count at both.
 
 Release 1.2, the 800 MHz grade, is signed off: in the clean rebuild of run release-04 the sign-off command passes ``msa_slice``, the rebuilt 1.1 top ``msa_top`` and the 1.2 top ``msa_top_eco``, and every project check passes. Release 1.2 adds the KEEP bit of ``BUDGET[s]`` (see Register programming) as an ECO on the routed 1.1 top. Its top holds 38,856 cells of its own, 685 more than 1.1, and no 1.1 cell moved. The ports, pins, pin order, outline, clock tree, power grid and budgets are those of 1.1, which the sign-off command's frozen check confirms. The hand-off views of 1.2 are written from the ECO'd top.
 
 The figures come from those two runs unless the text names another source, such as a report of the hand-off. Each figure is given once. A figure marked *(estimate)* rests on the typical corner alone, or on the single Liberty view of the memories (``fakeram_256x64`` in the slices and ``fakeregfile_128x64`` in the banks have one view for every corner, which the constraints derate by 10% each way).
 
-Release 1.3 is the 900 MHz grade. It is the 1.2 design, KEEP included, closed at 1.111 ns at SS on the same trimmed cell list without SLVT, with its own sign-off levels ``msa_slice_900`` and ``msa_top_900``. It keeps the outline, pins, pin order, layers, supply pins and bump sites of 1.2, so it drops into the same place in the chip, which the sign-off command's frozen check confirms against the routed 1.2 top. In the clean rebuild of run release-05 both levels pass sign-off and every project check passes on the grade. Figures from runs release-03 and release-04 are of the 800 MHz grade, and those of the 900 MHz grade are from release-05.
+Release 1.3 is the 900 MHz grade. It is the 1.2 design, KEEP included, closed at 1.111 ns at SS on the same trimmed cell list without SLVT, with its own sign-off levels ``msa_slice_900`` and ``msa_top_900``. It keeps the outline, pins, pin order, layers, supply pins and bump sites of 1.2, so it drops into the same place in the chip, which the sign-off command's frozen check confirms against the routed 1.2 top. In the clean rebuild of run release-05 both levels pass sign-off and every project check passes on the grade. Figures from runs release-03 and release-04 are of the 800 MHz grade, and those of the 900 MHz grade are from release-05. Release 1.4 rebuilds the 900 MHz grade with spare cells and adds ``DROPS_PAIR`` to its routed top as a metal-only fix; where a figure of the grade changed, release-06 (the fixed top, which the hand-off ships) is given beside release-05.
+
+Release 1.4 rebuilds the 900 MHz grade with islands of spare cells in its base layers and adds ``DROPS_PAIR[s]`` to its routed top as a metal-only fix built from those spares, sign-off level ``msa_top_900_meco``. The fix adds, removes, moves and resizes no cell, and keeps the ports, pins, pin order, outline, clock tree and base layers of the 1.4 base, so the grade still drops into the place of 1.2. In the clean rebuild of run release-06 the sign-off command passes all six levels, and every project check passes on both grades but one: the fixed top misses the project's crosstalk bound (flat setup at SS with coupling doubled) by 142.4 ps on the register core's read data and operation valids, an open item. The 900 MHz hand-off is the fixed top, and it carries that status.
 
 Outline and pins
 ----------------
@@ -121,7 +123,7 @@ The static drop is held to 2.5% of the supply on each rail, shared between the s
      - 1.10%, 7.7 mV at TT (estimate)
      - release-04
 
-Each drop is taken at the workload's power at TT, with 3.0 mW added to each 256x64 SRAM and 2.0 mW to each 128x64 register file over its Liberty power. The power figures are in the power report of the hand-off. The 900 MHz grade is held to the same shares, with the memory power scaled with the clock to 3.375 mW and 2.25 mW. Its drops were 0.565% (3.96 mV) in the slice and 1.22% (8.56 mV) at the top, each on its worst rail (release-05).
+Each drop is taken at the workload's power at TT, with 3.0 mW added to each 256x64 SRAM and 2.0 mW to each 128x64 register file over its Liberty power. The power figures are in the power report of the hand-off. The 900 MHz grade is held to the same shares, with the memory power scaled with the clock to 3.375 mW and 2.25 mW. Its drops were 0.565% (3.96 mV) in the slice and 1.22% (8.56 mV) at the top, each on its worst rail (release-05), and 0.565% (3.96 mV) and 1.224% (8.57 mV) with the spares and the fix of release 1.4 (release-06).
 
 Clocks
 ------
@@ -202,7 +204,7 @@ Clocks
      - 41.1
      - 44.0
 
-Min is the least early arrival over the registers of a row, mean the mean of each register's early and late arrival, and max the largest late arrival. The late arrivals of ``core_clk`` at all flops of the hierarchy spread over 54.4 ps at SS and 28.4 ps at FF. The project's skew check, which counts the 5% derates as well, finds 66.0 ps at SS and 41.6 ps at FF over all 19,373 clock pins of ``core_clk`` in runs release-03 and release-04, against the limit of 100 ps. The ECO of release 1.2 keeps the clock tree, and the hand-off clock report of release-04 reads every group within 1 ps of release-03's, so the table above stands for 1.2. The 900 MHz grade has a tree of its own. Its hand-off clock report (release-05) reads ``core_clk`` at all flops of the hierarchy from 392.4 to 440.7 ps (mean 413.7 ps) at SS and from 208.3 to 234.5 ps (mean 220.8 ps) at FF, and ``reg_clk`` at the front end's 138 flops from 78.5 to 87.7 ps (mean 83.1 ps) at SS. The skew check finds 54.9 ps at SS and 27.1 ps at FF.
+Min is the least early arrival over the registers of a row, mean the mean of each register's early and late arrival, and max the largest late arrival. The late arrivals of ``core_clk`` at all flops of the hierarchy spread over 54.4 ps at SS and 28.4 ps at FF. The project's skew check, which counts the 5% derates as well, finds 66.0 ps at SS and 41.6 ps at FF over all 19,373 clock pins of ``core_clk`` in runs release-03 and release-04, against the limit of 100 ps. The ECO of release 1.2 keeps the clock tree, and the hand-off clock report of release-04 reads every group within 1 ps of release-03's, so the table above stands for 1.2. The 900 MHz grade has a tree of its own. Its hand-off clock report (release-05) reads ``core_clk`` at all flops of the hierarchy from 392.4 to 440.7 ps (mean 413.7 ps) at SS and from 208.3 to 234.5 ps (mean 220.8 ps) at FF, and ``reg_clk`` at the front end's 138 flops from 78.5 to 87.7 ps (mean 83.1 ps) at SS. The skew check finds 54.9 ps at SS and 27.1 ps at FF. In release 1.4 the spare flops are sinks of the tree: the hand-off clock report of the fixed top (release-06) reads ``core_clk`` at all flops from 391.7 to 449.1 ps (mean 416.5 ps) at SS and from 210.1 to 243.4 ps (mean 225.5 ps) at FF, and ``reg_clk`` from 76.9 to 86.3 ps (mean 81.7 ps) at SS, and the skew check finds 68.3 ps at SS and 37.2 ps at FF.
 
 The Liberty views carry the insertion delay as clock tree path arcs of each clock pin. The parent must provide at the pins:
 
@@ -236,7 +238,7 @@ The chip's tree should balance ``core_clk`` at the pin against the block's inser
 Port timing
 -----------
 
-Every budget is an external delay counted from the mean arrival of its clock at the top's own registers, not from the clock edge at the pin. For the 800 MHz grade, sign-off measures that mean arrival as 407.9 ps at SS, 286.7 ps at TT and 218.3 ps at FF for ``core_clk``, and as 82.9 ps, 58.2 ps and 44.1 ps for ``reg_clk`` (release-04; 1.1 read 407.2, 286.2 and 217.8 ps for ``core_clk``). For the 900 MHz grade it is 418.5 ps, 292.2 ps and 220.8 ps for ``core_clk`` and 83.3 ps, 58.4 ps and 44.2 ps for ``reg_clk`` (release-05). An input with a budget of 625 ps must therefore be stable at its pin 407.9 + 625 = 1,033 ps after the ``core_clk`` edge at the pin at SS. The 900 MHz grade follows the same rule with its own budgets and mean arrival. An output with a budget of 500 ps is settled at its pin 500 ps before the next mean arrival, which leaves those 500 ps to the parent. Every minimum delay is 0, so an input may change from the mean arrival on and an output changes no earlier than the mean arrival. The hand-off constraints name the register that stands for the mean arrival of each clock, within 0.2 ps of the mean at SS, TT and FF.
+Every budget is an external delay counted from the mean arrival of its clock at the top's own registers, not from the clock edge at the pin. For the 800 MHz grade, sign-off measures that mean arrival as 407.9 ps at SS, 286.7 ps at TT and 218.3 ps at FF for ``core_clk``, and as 82.9 ps, 58.2 ps and 44.1 ps for ``reg_clk`` (release-04; 1.1 read 407.2, 286.2 and 217.8 ps for ``core_clk``). For the 900 MHz grade it is 418.5 ps, 292.2 ps and 220.8 ps for ``core_clk`` and 83.3 ps, 58.4 ps and 44.2 ps for ``reg_clk`` (release-05), and with the spares and the fix of release 1.4 426.8 ps, 301.9 ps and 230.8 ps for ``core_clk`` and 81.9 ps, 57.4 ps and 43.5 ps for ``reg_clk`` (release-06). An input with a budget of 625 ps must therefore be stable at its pin 407.9 + 625 = 1,033 ps after the ``core_clk`` edge at the pin at SS. The 900 MHz grade follows the same rule with its own budgets and mean arrival. An output with a budget of 500 ps is settled at its pin 500 ps before the next mean arrival, which leaves those 500 ps to the parent. Every minimum delay is 0, so an input may change from the mean arrival on and an output changes no earlier than the mean arrival. The hand-off constraints name the register that stands for the mean arrival of each clock, within 0.2 ps of the mean at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1

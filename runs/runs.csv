@@ -66,3 +66,4 @@ spares-01,2026-12-25,msa_top_900,signoff,68.7,0.0,14.8,,0,5923.4,40610,first 900
 spares-02,2026-12-25,msa_top_900,signoff,61.5,0.0,14.9,,0,5899.3,40738,spare flops of the top on the free clock; slice keeps the gated clock (0.715% IR on the free one); core and bank islands sized to the buffered DROPS_PAIR delta; 1584 spares; top SIGNOFF PASS; flat +43.2 / +14.1 ps; bound +9.4 / +7.9 ps
 meco-01,2026-12-25,msa_top_900_meco,signoff,55.8,0.0,15.0,,0,5899.3,40738,DROPS_PAIR as a metal-only fix: 161 spares; 0 cells added removed moved resized; 312 nets rerouted of 312 changed; 12 masks M2-M7 and V1-V6; sweep 27625 cycles; SIGNOFF PASS
 meco-02,2026-12-25,msa_top_900_meco,check-crosstalk,-142.4,-1959.9,7.8,,0,,,crosstalk bound of the fixed top at SS x2: five trials of routing and of the delta; the first fix stays (-142.4 ps); try 5 with buffered inputs and single-gate joins read -199.5 ps
+release-06,2026-12-25,all,signoff,55.8,0.0,15.0,,0,5899.3,40738,clean rebuild of 96e1661: msa_slice; msa_top; msa_top_eco; msa_slice_900; msa_top_900 and msa_top_900_meco SIGNOFF PASS in make signoff (54 steps; 205 min) and with --release; every project check passes but the fixed top crosstalk bound (-142.4 ps; listed miss); hand-off of the 900 MHz grade ships the fixed top
