@@ -108,3 +108,12 @@ from that bit into the banks' read data have 74.2 ps at the bound. No
 choice of spares on this base closes that. Closing it needs a base with more
 margin on the range decode into the banks, or a register that holds the pair
 decode from the capture of the command, which the RTL change would need too.
+
+Where a rebuilt base could find that margin: the base's path from
+``addr_q[10]`` to ``g_bank[2].u_bank.res_rdata[0]`` at the bound (+74.2 ps)
+runs through SRAM-flavour cells, a BUFx2 of 117.0 ps and the final AO32x1 of
+215.4 ps into the flop, and through a hold buffer (HB1xp67, 44.9 ps) that
+the repair used as a buffer. Faster flavours or sizes there are a change of
+the base layers, which the metal-only fix may not make, so they belong to
+the base's closure, with a margin at the bound on this decode that the
+override can spend. That is not tried here.
