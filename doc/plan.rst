@@ -793,4 +793,4 @@ The edit stage (``flow/meco_edit.tcl``, 7_1_meco_edit) connects the spares and t
 
 ``msa_top_900_meco`` has the locked limits of ``msa_top_900`` and a ``[frozen]`` table that starts from the routed base and keeps ports, pins, pin order, outline, clock tree and base layers. Its goals are 0 cells added, removed, moved and resized, at most as many nets rerouted as the fix changes, and a sweep of all 512 pairs in at most 72,000 cycles. Equivalence is proved against the synthesized patched RTL, and the project's checks run on the fixed top with ``msa_slice_900``.
 
-In the runs of this work the fix took 161 spares, added, removed, moved and resized no cell, changed and rerouted 312 nets and twelve masks (M2 to M7, V1 to V6), and passed sign-off at +55.8 ps of setup and +15.0 ps of hold (run meco-01). It misses the crosstalk bound at SS by 142.4 ps on the upper half of ``rdata`` and the odd ``op_valid``, where the base had 92 to 150 ps at the bound. There the delta loads the captured address bits' own outputs, puts three gates on the old data input, and overrides ``addr_q[10]`` so that the base decodes a pair read as the even session's drop-count read. Keeping the wiring of the nets that only gain pins, twice the spacing on the changed nets, and a delta with buffered inputs and a single gate on each old data input all left it further short (run meco-02). The override is the limit: it must join the seven other literals of the range to ``addr_q[10]``, which puts the decoded bit about 100 ps or more after the flop's own, while the base's paths from that bit into the banks' read data have 74 ps at the bound. The single-gate delta also found the core islands short: it takes 21 AO21 where they hold 10, and its input buffers took their 30 BUFx4, so joins and one buffer came from bank islands 20 to 30 um away. Adding those to the core recipe would not close the bound alone, since the override stays. Closing the bound needs a base with more margin on that decode, or a register that holds the pair decode from the command's capture, which the RTL change would need as well.
+In the runs of this work the fix took 161 spares, added, removed, moved and resized no cell, changed and rerouted 312 nets and twelve masks (M2 to M7, V1 to V6), and passed sign-off at +55.8 ps of setup and +15.0 ps of hold (run meco-01). It misses the crosstalk bound at SS by 142.4 ps on the upper half of ``rdata`` and the odd ``op_valid``, where the base had 92 to 150 ps at the bound. There the delta loads the captured address bits' own outputs, puts three gates on the old data input, and overrides ``addr_q[10]`` so that the base decodes a pair read as the even session's drop-count read. Keeping the wiring of the nets that only gain pins, twice the spacing on the changed nets, and a delta with buffered inputs and a single gate on each old data input all left it further short (run meco-02). The override is the limit: it must join the seven other literals of the range to ``addr_q[10]``, which puts the decoded bit about 100 ps or more after the flop's own, while the base's paths from that bit into the banks' read data have 74 ps at the bound. The single-gate delta also found the core islands short: it takes 21 AO21 where they hold 10, and its input buffers took their 30 BUFx4, so joins and one buffer came from bank islands 20 to 30 um away. Adding those to the core recipe would not close the bound alone, since the override stays. Closing the bound needs a base with more margin on that decode, or a register that holds the pair decode from the command's capture, which the RTL change would need as well. The base's decode and read multiplexer run through SRAM- and RVT-flavour cells; a static-timing what-if that gave 102 of them their LVT twins left only the upper ``rdata`` ends below the bound, at -62.3 ps, where the delta's own costs lie (run meco-02, an estimate).

@@ -116,4 +116,20 @@ runs through SRAM-flavour cells, a BUFx2 of 117.0 ps and the final AO32x1 of
 the repair used as a buffer. Faster flavours or sizes there are a change of
 the base layers, which the metal-only fix may not make, so they belong to
 the base's closure, with a margin at the bound on this decode that the
-override can spend. That is not tried here.
+override can spend. A what-if in static timing only, on the try 1 layout at
+the bound (``sta`` with the project's flat timing script, ``replace_cell``
+of each SRAM- or RVT-flavour data cell on the failing paths by its LVT twin,
+in four rounds, no placement or wiring change and leakage and hold not
+judged), swapped 102 base cells and read::
+
+  start worst -142.4 ps
+  round 0: 64 swaps, worst -83.2 ps
+  round 3: 6 swaps, worst -62.3 ps
+
+after which the odd ``op_valid`` and the banks' ends passed and only
+``rdata[16]`` to ``[29]`` stayed below zero (-62.3 ps at ``rdata[18]``),
+where the delta's own load on the captured address and its three gates on
+the old input lie. So the override's loss fits within what faster base cells
+give, and a base closed with that margin, with core islands that hold a
+buffered single-join delta, is the next attempt. It is an estimate, not a
+layout.
