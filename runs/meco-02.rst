@@ -117,7 +117,8 @@ the repair used as a buffer. Faster flavours or sizes there are a change of
 the base layers, which the metal-only fix may not make, so they belong to
 the base's closure, with a margin at the bound on this decode that the
 override can spend. A what-if in static timing only, on the try 1 layout at
-the bound (``sta`` with the project's flat timing script, ``replace_cell``
+the bound (``sta`` with a scratch copy of the project's flat timing script that
+runs the what-if after loading the design, ``replace_cell``
 of each SRAM- or RVT-flavour data cell on the failing paths by its LVT twin,
 in four rounds, no placement or wiring change and leakage and hold not
 judged), swapped 102 base cells and read::
