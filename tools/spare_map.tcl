@@ -15,9 +15,6 @@ read_liberty $libraries
 source [dict get $options types]
 set_dont_use *
 unset_dont_use $spare_logic_types
-# A constant comes from a tie cell, which the fix takes from the spare's island.
-unset_dont_use [list $spare_tie_high $spare_tie_low]
-set_tie_cells -high [list $spare_tie_high H] -low [list $spare_tie_low L] -per_port
 
 # SOURCES
 read_rtl -top $top [dict get $options rtl]
