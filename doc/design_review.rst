@@ -189,13 +189,13 @@ The spare plan and the metal-only fix of ``DROPS_PAIR`` were reviewed in the sam
    * - 22
      - A first address map of 0x2400 + k, with the word in k[8:2] and the banks {k[1:0], x}, needed a 2:1 multiplexer of spares on all seven ``op_word`` bits and an override on every bank's valid. ``addr_q[6]`` to ``g_bank[3].rd_word[3]`` had +50.6 ps at the crosstalk bound, and a spare multiplexer with its detour costs 40 to 60 ps that the fix may not buffer or size away.
      - serious
-     - ``DROPS_PAIR[s]`` sits at 0x2400 + s for even s, and odd addresses read 0, so the captured address gives the word and the even bank as for ``DROPS[s]``. The new logic is the decode, the odd bank's valid and the upper half's select.
-     - Sign-off slack of ``msa_top_900_meco`` and ``make grade900-meco-check-crosstalk``, with the paths through the new logic (``make grade900-meco-paths``) in run meco-01. Sign-off passes; the crosstalk bound fails at -142.4 ps, where the range decode's override of ``addr_q[10]`` and the read data's old input lose the margin (run meco-02, listed in ``signoff/pending``).
+     - ``DROPS_PAIR[s]`` sits at 0x2400 + s for even s, and odd addresses read 0, so the captured address gives the word and the even bank as for ``DROPS[s]``. A pair read is taken as the even session's drop-count read, bit 10 cleared on the command's side of the take, with a flag taken beside it on a spare flop, so that no new gate stands after the captured address. The new logic is that decode, the odd bank's valid (through the set term of its D) and the upper half's odd count (one OA21 on the old input).
+     - Sign-off slack of ``msa_top_900_meco`` and ``make grade900-meco-check-crosstalk``, with the paths through the new logic (``make grade900-meco-paths``). The first fix forced ``addr_q[10]`` after the flop and missed the crosstalk bound by 142.4 ps (runs meco-01 and meco-02); the flag taken with the command passes it at +9.4 ps, +23.7 ps at the register core's worst end (run meco-03).
    * - 23
      - Mapping the fan-in cones of the changed registers takes the read multiplexer of ``rdata`` again, about 500 cells, and the old cones cannot be removed in a metal-only change.
      - serious
-     - The fix is a delta on named nets of the base netlist, and only the delta is mapped (161 spare cells).
-     - The mapping script's record of cells used by type against the free spares, and the frozen check of ``msa_top_900_meco`` with 0 cells added and removed. Run meco-01.
+     - The fix is a delta on named nets of the base netlist, and only the delta is mapped (207 spare cells and one spare flop).
+     - The mapping script's record of cells used by type against the free spares, and the frozen check of ``msa_top_900_meco`` with 0 cells added and removed. Runs meco-01 and meco-03.
    * - 24
      - 2% of the top's own cells, about 780 spares, is too few. One bank's KEEP logic takes about 125 cells on simple types, so the bank islands alone need about 1,000.
      - serious

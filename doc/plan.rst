@@ -763,7 +763,7 @@ The spare types are LVT cells, so that a fix is no slower than the logic beside 
      - the 1.2 KEEP logic of one bank maps to 81 spare cells (35 AO22, 14 inverters, 7 AOI22, 7 OA22 and 18 others), taken one and a half times (126), with 16 buffers (one for each bit of read data that a fix takes from a far bank), 2 hold buffers, 2 flops and one each of OA21, AOI211 and OA211
      - 149
    * - register core, in three islands beside its control registers
-     - the ``DROPS_PAIR`` delta maps to 161 spare cells, of which 40 are buffers of far inputs that stand at the banks; the other 121 (14 of them buffers) taken twice, with 4 hold buffers and 2 flops
+     - the first ``DROPS_PAIR`` delta (run meco-01) mapped to 161 spare cells, of which 40 are buffers of far inputs that stand at the banks; the other 121 (14 of them buffers) taken twice, with 4 hold buffers and 2 flops
      - 252
    * - four coverage islands over the spine
      - one of every type, more of the common ones
@@ -783,14 +783,14 @@ Metal-only fix
 
 The fix starts from the routed base. It is written as a delta on named nets of the base netlist (``eco/pair_delta.sv``), as the 1.2 cells were, not as the fan-in cones of the changed registers, which would take the read multiplexer of ``rdata`` again:
 
-* A pair read (``addr_q[15:10]`` = 001001, ``addr_q[0]`` = 0, a read) decodes as the drop-count read of the even session. The delta takes over the loads of the inverted ``addr_q[10]`` that form the range decode and gives them ``addr_q[10]`` forced to 0 on a pair read. The bank access, the clear and the even bank's valid then follow from the base logic.
-* The valid of each odd bank is set beside the even one on the edge that starts the operation.
-* The upper half of ``rdata`` takes the odd bank's count, selected by ``addr_q[2:1]``, on the even bank's completion.
+* The RTL change takes a pair read as the drop-count read of the even session: on the take, bit 10 of the command's address is cleared on its way into ``addr_q``, and a flag ``pair_q`` is taken beside it. The delta does both on the command's side of the take, where the crossing from ``reg_clk`` leaves more than 500 ps, so the base decodes the pair with its own logic and no new gate stands between the captured address and the banks. The bank access, the clear and the even bank's valid follow from the base logic. ``pair_q`` is a spare flop of the register core's islands, on the free clock and on its scan chain.
+* The valid of each odd bank is set beside the even one: the delta replaces the inverter into the set term of that valid's D (the C term of an AO332, whose other input is WAIT out of reset) by a NAND with the pair's start term, so the valid's old data input, which carries the clear from the sweep slot, keeps its wiring.
+* On the even bank's completion the upper half of ``rdata`` takes the count of the odd bank beside the bank that completed, through one OA21 on the old data input. Only the pair's two banks have an operation, so no address select is needed there.
 
-``eco/pair_binding.txt`` names the net of each port of the delta by the register and pin that it belongs to, which keep their names through the layout. Synthesis maps the delta onto the spare types alone, hold buffers aside, with at most six loads a gate (``eco/pair_delta.sdc``). The read data of banks 3 and 7 and the completion flags of the even banks come from flops that are too weak to drive a second long wire to the register core, so the delta gives each of these 40 inputs a buffer of its own. The delta maps to 161 cells, 54 of them buffers. ``scripts/meco_delta.py`` writes the edits, the list of nets that the fix changes and the assignment with each gate's distance to its farthest load. Gates are placed from the outputs back. Each takes the nearest free spare of its type to the base pins that its output takes over, or else to the new gates that it feeds, so the new logic gathers at the registers that it feeds. A buffer of a base input goes beside that input's flop instead, to drive the long way. A new gate takes the copy of a buffered base net nearest to it, as the 1.2 cells did. A gate can be held to another spare, and a spare kept out, in ``eco/pair_choices.txt``, which is how timing and the router's leftovers are repaired.
+``eco/pair_binding.txt`` names the net of each port of the delta by the register and pin that it belongs to, which keep their names through the layout. Synthesis maps the delta onto the spare types alone, hold buffers aside, with at most six loads a gate (``eco/pair_delta.sdc``). The odd banks' read data and the even banks' completion flags come from flops that are too weak to drive a second long wire to the register core, so the delta gives each of these 72 inputs a buffer of its own, and each control flop of the register core that it reads an inverter beside it, so that the base's own paths from that flop gain only a short branch. The gates on which timing turns (the joins, the odd half and the start term) are written cell by cell, and the rest is mapped. The delta maps to 207 cells, 77 of them buffers, and one spare flop. ``scripts/meco_delta.py`` writes the edits, the list of nets that the fix changes and the assignment with each gate's distance to its farthest load. Gates are placed from the outputs back. Each takes the nearest free spare of its type to the base pins that its output takes over, or else to the new gates that it feeds, so the new logic gathers at the registers that it feeds. A buffer or inverter of a base input goes beside that input's flop instead, to drive the long way. A spare that a choice holds is kept from every other gate. A new gate takes the copy of a buffered base net nearest to it, as the 1.2 cells did. A gate can be held to another spare, and a spare kept out, in ``eco/pair_choices.txt``, which is how timing and the router's leftovers are repaired.
 
 The edit stage (``flow/meco_edit.tcl``, 7_1_meco_edit) connects the spares and takes out the wires of every changed net. The routing stage (``flow/meco_route.tcl``, 7_2_meco_route) runs in a scratch session from the DEF. Every other net becomes a special net with its wires as fixed shapes, and only the changed nets are routed. ``scripts/meco_splice.py`` puts their wires into the edited DEF, and stops unless every other net and every cell is as in the base. No cell is added, removed, moved or resized, and fill stays.
 
 ``msa_top_900_meco`` has the locked limits of ``msa_top_900`` and a ``[frozen]`` table that starts from the routed base and keeps ports, pins, pin order, outline, clock tree and base layers. Its goals are 0 cells added, removed, moved and resized, at most as many nets rerouted as the fix changes, and a sweep of all 512 pairs in at most 72,000 cycles. Equivalence is proved against the synthesized patched RTL, and the project's checks run on the fixed top with ``msa_slice_900``.
 
-In the runs of this work the fix took 161 spares, added, removed, moved and resized no cell, changed and rerouted 312 nets and twelve masks (M2 to M7, V1 to V6), and passed sign-off at +55.8 ps of setup and +15.0 ps of hold (run meco-01). It misses the crosstalk bound at SS by 142.4 ps on the upper half of ``rdata`` and the odd ``op_valid``, where the base had 92 to 150 ps at the bound. There the delta loads the captured address bits' own outputs, puts three gates on the old data input, and overrides ``addr_q[10]`` so that the base decodes a pair read as the even session's drop-count read. Keeping the wiring of the nets that only gain pins, twice the spacing on the changed nets, and a delta with buffered inputs and a single gate on each old data input all left it further short (run meco-02). The override is the limit: it must join the seven other literals of the range to ``addr_q[10]``, which puts the decoded bit about 100 ps or more after the flop's own, while the base's paths from that bit into the banks' read data have 74 ps at the bound. The single-gate delta also found the core islands short: it takes 21 AO21 where they hold 10, and its input buffers took their 30 BUFx4, so joins and one buffer came from bank islands 20 to 30 um away. Adding those to the core recipe would not close the bound alone, since the override stays. Closing the bound needs a base with more margin on that decode, or a register that holds the pair decode from the command's capture, which the RTL change would need as well. The base's decode and read multiplexer run through SRAM- and RVT-flavour cells; a static-timing what-if that gave 102 of them their LVT twins left only the upper ``rdata`` ends below the bound, at -62.3 ps, where the delta's own costs lie (run meco-02, an estimate).
+In the runs of this work the fix takes 207 spares, adds, removes, moves and resizes no cell, changes and reroutes 376 nets and twelve masks (M2 to M7, V1 to V6), and passes sign-off at +54.1 ps of setup and +14.0 ps of hold, and the crosstalk bound at +9.4 ps, where the worst end of the register core has +23.7 ps (run meco-03). The first fix (run meco-01) forced ``addr_q[10]`` to 0 after the flop, which put the range decode about 100 ps late where the base has 74 ps at the bound, and five trials of routing and of that delta left the bound 142 ps short (run meco-02). The flag taken with the command removes that decode, and with it the need for a base with more margin. Two findings of those runs stay in the spare plan's notes: the odd ``op_valid`` flops lie 17 um from the nearest island, so a join at their D doubles back on the sweep slot's path, and an island's tie-high cell has no net in the base, so a fix that connects it counts as an added cell in the sign-off command's frozen figures; the fix takes its constant from a tie-high of the base instead.

@@ -4,17 +4,28 @@
 # leaves its net for the port. decode: the port takes the loads of the net on
 # the pin in its own polarity, other than scan inputs and the flop's own data.
 
+# TAKING THE COMMAND
+# The command's range bits, its write flag and bit 10 as the take
+# multiplexer of addr_q[10] gets it, and the take itself.
+cmd_n[15:11]             net     u_reg_front.cmd_addr[15:11]$_DFFE_PP_      QN
+cmd0_n                   net     u_reg_front.cmd_addr[0]$_DFFE_PP_          QN
+cmd_write_n              net     u_reg_front.cmd_write$_DFFE_PP_            QN
+cmd10                    net     _34995_                                    B1
+cmd10_pair               cut     _34995_                                    B1
+take                     net     rebuffer3625                               Y
+
+# PAIR FLAG
+# A spare flop of the register core's islands, on core_clk and on its chain
+pair_d                   cut     spare_core_1_83                            D
+pair_n                   net     spare_core_1_83                            QN
+
 # CAPTURED COMMAND
-addr_n[15:10]            net     u_reg_core.addr_q[15:10]$_DFFE_PP_         QN
-addr_low_n[2:0]          net     u_reg_core.addr_q[2:0]$_DFFE_PP_           QN
-write_n                  net     u_reg_core.write_q$_DFFE_PP_               QN
-addr10_n                 decode  u_reg_core.addr_q[10]$_DFFE_PP_            QN
+addr_low_n[2:1]          net     u_reg_core.addr_q[2:1]$_DFFE_PP_           QN
 
 # CONTROL
 state_n[2:0]             net     u_reg_core.state[2:0]$_DFFE_PP_            QN
 req_seen_n               net     u_reg_core.u_req_sync.q$_DFF_P_            QN
 init_done_n              net     u_sweep.init_done$_DFF_P_                  QN
-reset                    net     u_core_reset.u_sync.rst_n_out$_DFF_P_      QN
 
 # EVEN BANKS' COMPLETION
 even_valid_n[0]          net     g_bank[0].u_bank.res_valid$_DFF_P_         QN
@@ -33,13 +44,19 @@ odd_rdata_n[47:32]       net     g_bank[5].u_bank.res_rdata[15:0]$_DFF_P_   QN
 odd_rdata_n[63:48]       net     g_bank[7].u_bank.res_rdata[15:0]$_DFF_P_   QN
 
 # REGISTERS THAT CHANGE
-odd_valid_d[0]           net     u_reg_core.op_valid[1]$_DFFE_PP_           D
-odd_valid_d[1]           net     u_reg_core.op_valid[3]$_DFFE_PP_           D
-odd_valid_d[2]           net     u_reg_core.op_valid[5]$_DFFE_PP_           D
-odd_valid_d[3]           net     u_reg_core.op_valid[7]$_DFFE_PP_           D
-odd_valid_pair_d[0]      cut     u_reg_core.op_valid[1]$_DFFE_PP_           D
-odd_valid_pair_d[1]      cut     u_reg_core.op_valid[3]$_DFFE_PP_           D
-odd_valid_pair_d[2]      cut     u_reg_core.op_valid[5]$_DFFE_PP_           D
-odd_valid_pair_d[3]      cut     u_reg_core.op_valid[7]$_DFFE_PP_           D
+valid_set_n[0]           net     _52600_                                    A
+valid_set_n[1]           net     _52639_                                    A
+valid_set_n[2]           net     _52686_                                    A
+valid_set_n[3]           net     _52736_                                    A
+valid_set_pair[0]        cut     _52601_                                    C1
+valid_set_pair[1]        cut     _52640_                                    C1
+valid_set_pair[2]        cut     _52687_                                    C1
+valid_set_pair[3]        cut     _52737_                                    C1
 rdata_high_d[15:0]       net     u_reg_core.rdata[31:16]$_DFFE_PP_          D
+
+# CONSTANT
+# A tie-high of the base near the register core, whose net has no load. An
+# island's own tie-high has no net, and the sign-off command's frozen figures
+# count such a cell as added once it gains one.
+one                      net     _52827_                                    H
 rdata_high_pair_d[15:0]  cut     u_reg_core.rdata[31:16]$_DFFE_PP_          D

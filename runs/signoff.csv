@@ -85,16 +85,16 @@ msa_top_900_meco,bench_pair_access_ns,50.01
 msa_top_900_meco,cell_area_um2,5899.29
 msa_top_900_meco,core_area_um2,49291.1
 msa_top_900_meco,die_area_um2,50705.7
-msa_top_900_meco,excepted_endpoints,548
+msa_top_900_meco,excepted_endpoints,552
 msa_top_900_meco,exceptions,8
-msa_top_900_meco,hold_slack_ns,0.015016
+msa_top_900_meco,hold_slack_ns,0.013985
 msa_top_900_meco,max_delays_ns,1.111
 msa_top_900_meco,period_ns,1.111
-msa_top_900_meco,power_mw,241.142
-msa_top_900_meco,setup_slack_ns,0.055751
-msa_top_900_meco,synth_cells,30205
-msa_top_900_meco,timed_endpoints,35646
-msa_top_900_meco,wire_length_um,376195
+msa_top_900_meco,power_mw,241.163
+msa_top_900_meco,setup_slack_ns,0.054109
+msa_top_900_meco,synth_cells,29825
+msa_top_900_meco,timed_endpoints,35648
+msa_top_900_meco,wire_length_um,377782
 msa_top_eco,bench_copies_per_kcycle,2000
 msa_top_eco,bench_idle_end_ns,8048
 msa_top_eco,bench_idle_start_ns,6173

@@ -211,11 +211,12 @@ def copies(net):
 def reference(gate):
     net = output_net[gate]
     points = [place[c] for c, _ in moved_pins.get(net, []) if c in place]
-    # A buffer of a base net goes beside that net's driver, so that it drives
-    # the long way in place of a weak flop.
+    # A buffer or inverter of a base net goes beside that net's driver, so
+    # that it drives the long way in place of a weak flop, and the base net
+    # gains only a short branch.
     master, pins = gates[gate]
     inputs = [n for p, n in pins.items() if p not in OUTPUT_PINS]
-    if not points and master.startswith("BUF") and inputs[0] in port_net:
+    if not points and master.startswith(("BUF", "INV")) and inputs[0] in port_net:
         driver = drivers.get(port_net[inputs[0]], (None, None))[0]
         if driver in place:
             points = [place[driver]]
@@ -230,6 +231,7 @@ def ready(gate):
     return all(g in position for g in readers[output_net[gate]])
 
 
+held = set(choices.values())
 used = set()
 assignment = {}
 position = {}
@@ -245,7 +247,8 @@ while remaining:
             if spare in used or spare not in spares[master]:
                 fail(f"choice {spare} for {gate} is used or not a free {master}")
         else:
-            free = [s for s in spares[master] if s not in used and s not in avoided]
+            # A spare that a choice holds for another gate is not free.
+            free = [s for s in spares[master] if s not in used and s not in avoided and s not in held]
             if not free:
                 fail(f"no free spare {master} left for {gate}")
             x, y = reference(gate)
@@ -347,6 +350,20 @@ for port, pins in sorted(moved_pins.items()):
         tcl.append(f"[eco_pin {tcl_name(inst)} {pin}] disconnect")
         tcl.append(f"[eco_pin {tcl_name(inst)} {pin}] connect {net_command(target)}")
 
+# Spares that the binding names (a flop of the fix), with the distance to
+# the farthest new gate that reads or drives them
+bound_spares = {}
+all_spares = {name: master for master, names in spares.items() for name in names}
+for port, mode, inst, pin in bindings:
+    if inst in all_spares:
+        bound_spares.setdefault(inst, []).append(port)
+for inst, ports in sorted(bound_spares.items()):
+    x, y = place[inst]
+    readers_at = [position[g] for port in ports for g in readers.get(port, [])]
+    readers_at += [position[g] for g in gates if output_net[g] in ports]
+    distance = max((abs(px - x) + abs(py - y) for px, py in readers_at), default=0.0)
+    report.append(f"{'+'.join(sorted(ports))},{all_spares[inst]},{inst},{x:.3f},{y:.3f},{distance:.1f}")
+
 with open(args.edits, "w") as out:
     out.write("\n".join(tcl) + "\n")
 # Net names as the database and DEF write them
@@ -355,7 +372,8 @@ with open(args.nets, "w") as out:
 with open(args.assignment, "w") as out:
     out.write("\n".join(report) + "\n")
 types = collections.Counter(gates[g][0] for g in gates)
-print(f"meco-delta: {len(gates)} gates on spares, {len(changed)} nets changed, "
+types.update(all_spares[inst] for inst in bound_spares)
+print(f"meco-delta: {len(gates) + len(bound_spares)} cells on spares, {len(changed)} nets changed, "
       f"{sum(len(p) for p in moved_pins.values())} base pins moved")
 for master, count in sorted(types.items()):
     print(f"meco-delta: {master} {count} used of {len(spares[master])}")

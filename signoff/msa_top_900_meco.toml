@@ -38,7 +38,7 @@ max = 0
 # The nets that the fix changes (build/grade900/msa_top_meco/layout/changed_nets.txt)
 [[goal]]
 figure = "nets_rerouted"
-max = 312
+max = 376
 
 [[goal]]
 figure = "bench_drop_sweep_cycles"
