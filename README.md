@@ -4,11 +4,11 @@ The MSA is the egress mirror block of a 25.6 Tb/s switch. It takes mirror reques
 
 The pipe slice (`msa_slice`, four 256x64 SRAMs and two 128x64 register files) is hardened once and placed four times. The top (`msa_top`) holds eight budget banks on 128x64 register files, the input and output crossbars and the register port.
 
-![Routed 900 MHz top of release 1.4 with the DROPS_PAIR fix: the spare islands in grey, the 161 spares that the metal-only fix took in red](doc/images/msa_top_900_meco_routed.png)
+![Routed 900 MHz top of release 1.4 with the DROPS_PAIR fix: the spare islands in grey, the 207 spares and the spare flop that the metal-only fix took in red](doc/images/msa_top_900_meco_routed.png)
 
-The picture is drawn by `make grade900-meco-picture` from the fixed top of run meco-01, which release-06 rebuilt unchanged (`scripts/meco_picture.py`, copied to `doc/images`). The routed 1.3 top is `doc/images/msa_top_900_routed.png` (run release-05), and the 1.2 top with the cells of its ECO in red is `doc/images/msa_top_eco_routed.png` (run release-04).
+The picture is drawn by `make grade900-meco-picture` from the fixed top of run meco-03 (`scripts/meco_picture.py`, copied to `doc/images`). The routed 1.3 top is `doc/images/msa_top_900_routed.png` (run release-05), and the 1.2 top with the cells of its ECO in red is `doc/images/msa_top_eco_routed.png` (run release-04).
 
-Release 1.4 rebuilds the 900 MHz grade with spare cells in its base layers and adds the paired drop-count read `DROPS_PAIR[s]` to the routed top as a metal-only fix built from those spares, level `msa_top_900_meco` (*MSA plan*, Release 1.4). In the clean rebuild of commit 96e1661 (run release-06, `runs/release-06.rst`) the sign-off command gave SIGNOFF PASS at all six levels, and again with `--release`: `msa_slice`, `msa_top` and `msa_top_eco` (the 800 MHz grade, as in 1.2), `msa_slice_900`, `msa_top_900` (the base with spares) and `msa_top_900_meco` (the fixed top). Every project check passed on both grades but one: the fixed top misses the crosstalk bound at SS by 142.4 ps, which five trials did not close (run meco-02). It stands in `signoff/pending`, so the fixed top is not signed off by the project's own rule below.
+Release 1.4 rebuilds the 900 MHz grade with spare cells in its base layers and adds the paired drop-count read `DROPS_PAIR[s]` to the routed top as a metal-only fix built from those spares, level `msa_top_900_meco` (*MSA plan*, Release 1.4). In the clean rebuild of commit 96e1661 (run release-06, `runs/release-06.rst`) the sign-off command gave SIGNOFF PASS at all six levels, and again with `--release`: `msa_slice`, `msa_top` and `msa_top_eco` (the 800 MHz grade, as in 1.2), `msa_slice_900`, `msa_top_900` (the base with spares) and `msa_top_900_meco` (the fixed top). Every project check passed on both grades but one: that fix missed the crosstalk bound at SS by 142.4 ps (runs meco-01, meco-02). The fix was then rebuilt on the same base with a pair flag taken with the command on a spare flop (run meco-03, commit 1abcade): in this work's build `msa_top_900_meco` gives SIGNOFF PASS (30 passed) and every project check of the fixed top passes, the crosstalk bound at +9.4 ps, and `signoff/pending` is empty. A clean rebuild of that commit has not yet been recorded, so release-06 is the last one.
 
 Release 1.3 adds the 900 MHz grade of the 1.2 design and is signed off at five levels. In the clean rebuild of commit 1a5f60d (run release-05, `runs/release-05.rst`) the sign-off command gave SIGNOFF PASS for `msa_slice`, `msa_top` and `msa_top_eco` (the 800 MHz grade, as in 1.2) and for `msa_slice_900` and `msa_top_900` (the 900 MHz grade), and every project check passed on both grades. `signoff/pending` is empty.
 
@@ -54,7 +54,7 @@ Figures from run release-06, the clean rebuild of commit 96e1661: the sign-off r
 | Setup at SS, func and shift | >= 0 ps | +42.8 ps | +61.5 ps | +55.8 ps |
 | Hold, every corner | >= 0 ps | +10.4 ps (FF) | +14.9 ps (FF) | +15.0 ps (FF) |
 | Flat setup and hold, func and shift, SS and FF | >= 0 ps | | +43.2 ps, +14.1 ps | +43.2 ps, +13.4 ps |
-| Crosstalk bound, setup at SS x2, hold at FF x0 | >= 0 ps | | +9.4 ps, +7.9 ps | **-142.4 ps** (listed miss, run meco-02), +7.8 ps |
+| Crosstalk bound, setup at SS x2, hold at FF x0 | >= 0 ps | | +9.4 ps, +7.9 ps | +9.4 ps, +7.9 ps (run meco-03; -142.4 ps in release-06) |
 | core_clk skew across the hierarchy, SS and FF | <= 100 ps | | 64.4 ps, 35.6 ps | 68.3 ps, 37.2 ps |
 | Static IR drop, worst rail | 0.6% slice, 1.9% top | 0.565% | 1.22% | 1.22% |
 | Idle standard-cell power against full load | <= 15% | | 8.5%: 2.85 against 33.61 mW | 8.5%: 2.87 against 33.68 mW |
@@ -73,7 +73,7 @@ Version 1.4 is commit 96e1661 (run release-06, `runs/release-06.rst`). Release 1
 - The 900 MHz grade is rebuilt with islands of spare cells in its base layers: 1,584 spares at the top in bank, register core and coverage islands, and 280 in the slice, LVT only, inputs tied through their island's tie cells, flops on the scan chains and sinks of the clock tree, every spare fixed after the tree (*MSA plan*, Release 1.4). `make grade900-check-spares` holds each to its insertion record, and `make grade900-spare-coverage` gives its reach (runs spares-01, spares-02).
 - `DROPS_PAIR[s]` at 0x2400 + s for even s reads and clears the drop counts of sessions s and s + 1 in one access, so 512 accesses sweep all counts in 27,625 cycles, inside the 72,000-cycle interval (*MSA interface*, Register map, and *MSA integration notes*). It is added to the routed base as a metal-only fix, level `msa_top_900_meco`: 161 spares, no cell added, removed, moved or resized, only the 312 changed nets routed with every other net held, twelve masks (M2 to M7 and V1 to V6) changed (run meco-01).
 - The hand-off of the 900 MHz grade ships the fixed top: its database and extraction are read from the fix's spliced DEF (`flow/meco_final.tcl`), and its views, constraints and reports come from the `msa_top_900_meco` sign-off run and checks.
-- Open: the fixed top misses the crosstalk bound at SS by 142.4 ps on the upper half of `rdata`, the odd `op_valid` and two banks' read data (`signoff/pending`, run meco-02). The delta must override `addr_q[10]` so that the base decodes a pair read as a drop-count read, and that puts the decoded bit about 100 ps after the flop's own where the base has 74 ps at the bound; five trials did not close it. The 800 MHz grade does not change.
+- Open in release-06: the fixed top missed the crosstalk bound at SS by 142.4 ps on the upper half of `rdata`, the odd `op_valid` and two banks' read data, since that delta forced `addr_q[10]` to 0 after the flop, about 100 ps late where the base has 74 ps at the bound (run meco-02). Commit 1abcade rebuilds the fix with the pair flag taken with the command and passes the bound at +9.4 ps in this work's build (run meco-03); its clean rebuild is not yet recorded. The 800 MHz grade does not change.
 
 | Figure | 1.3, 900 MHz (1a5f60d, release-05) | 1.4, 900 MHz (96e1661, release-06) |
 |---|---|---|
