@@ -127,3 +127,47 @@ builds from these files.
   of the list: ``init_done`` rises once after a core reset and stays, and
   WAIT is reached only with it set, so that mutant does not change the
   design's behaviour.
+
+Sign-off and the project's checks
+---------------------------------
+
+``signoff run signoff/msa_top_900_meco.toml --record`` on the layout of step
+g: SIGNOFF PASS, 30 passed (antenna, rebuilt, faults and record not
+applicable), 1,098 s of checks. Its figures went into ``runs/signoff.csv``::
+
+  setup_slack_ns=0.054109 hold_slack_ns=0.013985 power_mw=241.16
+  bench_drop_sweep_cycles=27625 bench_pair_access_cycles=5 bench_latency_cycles=10
+  goals: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 376 (at most 376)
+  ir: VDD 1.224 % (8.57 mV), VSS 1.1454 % (8.02 mV)
+
+The project's checks of the fixed top (``make grade900-meco-check-NAME``),
+on that run's netlist and extraction with ``msa_slice_900``:
+
+=================  ===========================================================
+check              result
+=================  ===========================================================
+slvt               0 SLVT instances
+floorplan, spares  clean; 1,830 spares recorded, 1,830 in place, 0 faults
+skew               core_clk 68.3 ps at SS, 37.6 ps at FF, over 19,427 flops
+flat-timing        func SS +43.2 / +36.3 ps, func FF +305.7 / +13.3 ps,
+                   shift SS +706.7 / +36.3 ps, shift FF +936.6 / +13.3 ps
+                   (setup / hold)
+crosstalk          func SS x2 setup +9.4 ps; func FF x0 hold +7.9 ps;
+                   shift SS x2 +658.8 ps, shift FF x0 +7.9 ps: PASS
+scan               8 chains traced and matched
+xprop-final        PASS (netlist, seed 1)
+power-ratio        idle 2.8693 mW against 33.6960 mW at full load, 8.5%
+=================  ===========================================================
+
+Paths through the new logic (``make grade900-meco-paths``, the sign-off
+extraction, no coupling factor): the worst setup ends at SS are
+``op_valid[1]`` +161.9 ps, ``op_valid[5]`` +172.8 ps and ``rdata[23]``
++182.5 ps; the flag's flop has +730.6 ps from the register core and
++538.7 ps on the crossing from the command's flops, and ``addr_q[10]``'s
+new input +718.9 ps. The worst hold ends at FF are the flag flop's scan
+output into the next chain element, +48.5 ps, and ``rdata[30]`` +53.4 ps.
+The masks are those listed above.
+
+CI (``.ci/run`` in a clean clone of 1abcade, with an empty HOME): 19 passed,
+0 failed, in 934 s, with the fixed top's lock, design and bench and the 22
+DROPS_PAIR mutants.
