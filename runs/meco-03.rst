@@ -46,7 +46,8 @@ The delta (``eco/pair_delta.sv``, ``eco/pair_binding.txt``):
   and the pair flag's spare flop takes ``take ? pair : flag`` from the
   base's own take net.
 - Pair flag: spare flop ``spare_core_1_83`` (SDFHx1, core_clk, on its scan
-  chain), 5 um from the captured address.
+  chain), about 7 um from ``addr_q[10]``; its farthest new gate is 31.2 um
+  away.
 - Operation valids: each odd ``op_valid`` has an AO332 at its D whose C term
   sets it, with C2 = WAIT out of reset. The delta replaces C1, the inverter
   of the set term, by a NAND of the same net and the pair's start term
@@ -116,7 +117,11 @@ builds from these files.
 - Spares used: 207 (77 BUFx4, 27 INVx2, 18 NAND2, 12 NOR2, 2 OA211,
   17 OA21, 32 OA22, 16 OAI211, 5 OAI22, 1 SDFHx1); 0 cells added, removed,
   moved or resized. The assignment with each spare's distance to its
-  farthest load is ``build/grade900/msa_top_meco/layout/reports/assignment.csv``.
+  farthest load is ``build/grade900/msa_top_meco/layout/reports/assignment.csv``;
+  the longest is 155.3 um, the buffer beside a read data flop of bank 7 to
+  its OA22 in the register core's islands; the far inputs' buffers stand
+  beside their flops and drive the long way by design. The longest of any
+  other gate is 52.2 um, the inverter beside ``u_sweep.init_done``.
 - Nets changed and rerouted: 376 of 376.
 - Masks changed: M2 to M7 and V1 to V6 (``make grade900-meco-layers``),
   M1 and the base layers not.
