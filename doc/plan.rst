@@ -744,7 +744,7 @@ Paired drop-count read
 
 ``DROPS_PAIR[s]`` at 0x2400 + s for even s returns the count of session s in [15:0] and of session s + 1 in [31:16], and clears both. Odd addresses of the range read 0 and clear nothing, and a write has no effect. The address carries the even session, so the captured address gives the word (``addr_q[9:3]``) and the even bank (``addr_q[2:0]``) as for ``DROPS[s]``, and the odd bank is the next one at the same word.
 
-The register core starts both bank operations on the same edge. A register operation waits only for the sweep slot, which all eight banks share, so both banks take and complete in the same cycles. Both halves are captured on the even bank's completion, and an assertion checks that the two completions coincide. The one-hot assertion on the operation valids allows a pair.
+The register core takes a pair read as the drop-count read of the even session: on the take, bit 10 of the command's address is cleared on its way into ``addr_q`` and a flag ``pair_q`` is taken beside it, so the decode, the bank access and the clear of 1.2 serve the pair as they stand. ``pair_q`` runs on the ungated clock, whose spare flop carries it in the fix; a take while the clock gate is shut is taken again on the edge that leaves IDLE, which the gate passes. The register core starts both bank operations on the same edge. A register operation waits only for the sweep slot, which all eight banks share, so both banks take and complete in the same cycles. Both halves are captured on the even bank's completion, the upper half from the odd bank beside the even bank that completes, and an assertion checks that the two completions coincide. The one-hot assertion on the operation valids allows a pair.
 
 The change is ``eco/pair_rtl.patch``, all in ``msa_reg_core``, and ``eco/pair_tb.patch`` for the model and the bench. Both apply on top of the 1.2 patches (``make grade900-meco-src``). The banks, the spine and the slices do not change, nor does any other register.
 
