@@ -68,3 +68,4 @@ meco-01,2026-12-25,msa_top_900_meco,signoff,55.8,0.0,15.0,,0,5899.3,40738,DROPS_
 meco-02,2026-12-25,msa_top_900_meco,check-crosstalk,-142.4,-1959.9,7.8,,0,,,crosstalk bound of the fixed top at SS x2: five trials of routing and of the delta; the first fix stays (-142.4 ps); try 5 with buffered inputs and single-gate joins read -199.5 ps
 release-06,2026-12-25,all,signoff,55.8,0.0,15.0,,0,5899.3,40738,clean rebuild of 96e1661: msa_slice; msa_top; msa_top_eco; msa_slice_900; msa_top_900 and msa_top_900_meco SIGNOFF PASS in make signoff (54 steps; 205 min) and with --release; every project check passes but the fixed top crosstalk bound (-142.4 ps; listed miss); hand-off of the 900 MHz grade ships the fixed top
 meco-03,2026-12-25,msa_top_900_meco,signoff,54.1,0.0,14.0,,0,5899.3,40738,DROPS_PAIR with a pair flag taken with the command on a spare flop and bit 10 cleared before the take: 207 spares and 1 spare flop; 0 cells added removed moved resized; 376 nets rerouted of 376 changed; SIGNOFF PASS; crosstalk bound +9.4 ps (register core +23.7 ps); 22 of 22 pair mutants caught
+release-07,2026-12-25,all,signoff,54.1,0.0,14.0,,0,5899.3,40738,clean rebuild of 1abcade: msa_slice; msa_top; msa_top_eco; msa_slice_900; msa_top_900 and msa_top_900_meco SIGNOFF PASS in make signoff (54 steps passed; 180 min) and with --release; every project check passes; fixed top crosstalk bound +9.4 ps
