@@ -11,7 +11,7 @@ The figures come from those two runs unless the text names another source, such 
 
 Release 1.3 is the 900 MHz grade. It is the 1.2 design, KEEP included, closed at 1.111 ns at SS on the same trimmed cell list without SLVT, with its own sign-off levels ``msa_slice_900`` and ``msa_top_900``. It keeps the outline, pins, pin order, layers, supply pins and bump sites of 1.2, so it drops into the same place in the chip, which the sign-off command's frozen check confirms against the routed 1.2 top. In the clean rebuild of run release-05 both levels pass sign-off and every project check passes on the grade. Figures from runs release-03 and release-04 are of the 800 MHz grade, and those of the 900 MHz grade are from release-05. Release 1.4 rebuilds the 900 MHz grade with spare cells and adds ``DROPS_PAIR`` to its routed top as a metal-only fix; where a figure of the grade changed, release-06 (the fixed top, which the hand-off ships) is given beside release-05.
 
-Release 1.4 rebuilds the 900 MHz grade with islands of spare cells in its base layers and adds ``DROPS_PAIR[s]`` to its routed top as a metal-only fix built from those spares, sign-off level ``msa_top_900_meco``. The fix adds, removes, moves and resizes no cell, and keeps the ports, pins, pin order, outline, clock tree and base layers of the 1.4 base, so the grade still drops into the place of 1.2. In the clean rebuild of run release-06 the sign-off command passes all six levels, and every project check passes on both grades but one: that fix missed the project's crosstalk bound (flat setup at SS with coupling doubled) by 142.4 ps on the register core's read data and operation valids. The fix was rebuilt on the same base with the pair flag taken with the command (run meco-03): the fixed top then passes sign-off and every project check, the bound at +9.4 ps. The 900 MHz hand-off is the fixed top; the figures of it below are from release-06 where no later run is named.
+Release 1.4 rebuilds the 900 MHz grade with islands of spare cells in its base layers and adds ``DROPS_PAIR[s]`` to its routed top as a metal-only fix built from those spares, sign-off level ``msa_top_900_meco``. The fix adds, removes, moves and resizes no cell, and keeps the ports, pins, pin order, outline, clock tree and base layers of the 1.4 base, so the grade still drops into the place of 1.2. In the clean rebuild of run release-07 the sign-off command passes all six levels, also with ``--release``, and every project check passes on both grades, the project's crosstalk bound (flat setup at SS with coupling doubled) of the fixed top at +9.4 ps. The first fix of 1.4 (run release-06) missed that bound by 142.4 ps; the fix of release-07 takes the pair flag with the command (run meco-03). The 900 MHz hand-off is the fixed top of release-07.
 
 Outline and pins
 ----------------
@@ -123,7 +123,7 @@ The static drop is held to 2.5% of the supply on each rail, shared between the s
      - 1.10%, 7.7 mV at TT (estimate)
      - release-04
 
-Each drop is taken at the workload's power at TT, with 3.0 mW added to each 256x64 SRAM and 2.0 mW to each 128x64 register file over its Liberty power. The power figures are in the power report of the hand-off. The 900 MHz grade is held to the same shares, with the memory power scaled with the clock to 3.375 mW and 2.25 mW. Its drops were 0.565% (3.96 mV) in the slice and 1.22% (8.56 mV) at the top, each on its worst rail (release-05), and 0.565% (3.96 mV) and 1.224% (8.57 mV) with the spares and the fix of release 1.4 (release-06).
+Each drop is taken at the workload's power at TT, with 3.0 mW added to each 256x64 SRAM and 2.0 mW to each 128x64 register file over its Liberty power. The power figures are in the power report of the hand-off. The 900 MHz grade is held to the same shares, with the memory power scaled with the clock to 3.375 mW and 2.25 mW. Its drops were 0.565% (3.96 mV) in the slice and 1.22% (8.56 mV) at the top, each on its worst rail (release-05), and 0.565% (3.96 mV) and 1.224% (8.57 mV) with the spares and the fix of release 1.4 (release-06 and release-07).
 
 Clocks
 ------
@@ -204,7 +204,7 @@ Clocks
      - 41.1
      - 44.0
 
-Min is the least early arrival over the registers of a row, mean the mean of each register's early and late arrival, and max the largest late arrival. The late arrivals of ``core_clk`` at all flops of the hierarchy spread over 54.4 ps at SS and 28.4 ps at FF. The project's skew check, which counts the 5% derates as well, finds 66.0 ps at SS and 41.6 ps at FF over all 19,373 clock pins of ``core_clk`` in runs release-03 and release-04, against the limit of 100 ps. The ECO of release 1.2 keeps the clock tree, and the hand-off clock report of release-04 reads every group within 1 ps of release-03's, so the table above stands for 1.2. The 900 MHz grade has a tree of its own. Its hand-off clock report (release-05) reads ``core_clk`` at all flops of the hierarchy from 392.4 to 440.7 ps (mean 413.7 ps) at SS and from 208.3 to 234.5 ps (mean 220.8 ps) at FF, and ``reg_clk`` at the front end's 138 flops from 78.5 to 87.7 ps (mean 83.1 ps) at SS. The skew check finds 54.9 ps at SS and 27.1 ps at FF. In release 1.4 the spare flops are sinks of the tree: the hand-off clock report of the fixed top (release-06) reads ``core_clk`` at all flops from 391.7 to 449.1 ps (mean 416.5 ps) at SS and from 210.1 to 243.4 ps (mean 225.5 ps) at FF, and ``reg_clk`` from 76.9 to 86.3 ps (mean 81.7 ps) at SS, and the skew check finds 68.3 ps at SS and 37.2 ps at FF.
+Min is the least early arrival over the registers of a row, mean the mean of each register's early and late arrival, and max the largest late arrival. The late arrivals of ``core_clk`` at all flops of the hierarchy spread over 54.4 ps at SS and 28.4 ps at FF. The project's skew check, which counts the 5% derates as well, finds 66.0 ps at SS and 41.6 ps at FF over all 19,373 clock pins of ``core_clk`` in runs release-03 and release-04, against the limit of 100 ps. The ECO of release 1.2 keeps the clock tree, and the hand-off clock report of release-04 reads every group within 1 ps of release-03's, so the table above stands for 1.2. The 900 MHz grade has a tree of its own. Its hand-off clock report (release-05) reads ``core_clk`` at all flops of the hierarchy from 392.4 to 440.7 ps (mean 413.7 ps) at SS and from 208.3 to 234.5 ps (mean 220.8 ps) at FF, and ``reg_clk`` at the front end's 138 flops from 78.5 to 87.7 ps (mean 83.1 ps) at SS. The skew check finds 54.9 ps at SS and 27.1 ps at FF. In release 1.4 the spare flops are sinks of the tree: the hand-off clock report of the fixed top (release-07) reads ``core_clk`` at all flops from 389.8 to 447.7 ps (mean 415.2 ps) at SS and from 209.3 to 243.2 ps (mean 225.0 ps) at FF, and ``reg_clk`` from 77.4 to 86.9 ps (mean 82.2 ps) at SS, and the skew check finds 68.3 ps at SS and 37.6 ps at FF.
 
 The Liberty views carry the insertion delay as clock tree path arcs of each clock pin. The parent must provide at the pins:
 
@@ -238,7 +238,7 @@ The chip's tree should balance ``core_clk`` at the pin against the block's inser
 Port timing
 -----------
 
-Every budget is an external delay counted from the mean arrival of its clock at the top's own registers, not from the clock edge at the pin. For the 800 MHz grade, sign-off measures that mean arrival as 407.9 ps at SS, 286.7 ps at TT and 218.3 ps at FF for ``core_clk``, and as 82.9 ps, 58.2 ps and 44.1 ps for ``reg_clk`` (release-04; 1.1 read 407.2, 286.2 and 217.8 ps for ``core_clk``). For the 900 MHz grade it is 418.5 ps, 292.2 ps and 220.8 ps for ``core_clk`` and 83.3 ps, 58.4 ps and 44.2 ps for ``reg_clk`` (release-05), and with the spares and the fix of release 1.4 426.8 ps, 301.9 ps and 230.8 ps for ``core_clk`` and 81.9 ps, 57.4 ps and 43.5 ps for ``reg_clk`` (release-06). An input with a budget of 625 ps must therefore be stable at its pin 407.9 + 625 = 1,033 ps after the ``core_clk`` edge at the pin at SS. The 900 MHz grade follows the same rule with its own budgets and mean arrival. An output with a budget of 500 ps is settled at its pin 500 ps before the next mean arrival, which leaves those 500 ps to the parent. Every minimum delay is 0, so an input may change from the mean arrival on and an output changes no earlier than the mean arrival. The hand-off constraints name the register that stands for the mean arrival of each clock, within 0.2 ps of the mean at SS, TT and FF.
+Every budget is an external delay counted from the mean arrival of its clock at the top's own registers, not from the clock edge at the pin. For the 800 MHz grade, sign-off measures that mean arrival as 407.9 ps at SS, 286.7 ps at TT and 218.3 ps at FF for ``core_clk``, and as 82.9 ps, 58.2 ps and 44.1 ps for ``reg_clk`` (release-04; 1.1 read 407.2, 286.2 and 217.8 ps for ``core_clk``). For the 900 MHz grade it is 418.5 ps, 292.2 ps and 220.8 ps for ``core_clk`` and 83.3 ps, 58.4 ps and 44.2 ps for ``reg_clk`` (release-05), and with the spares and the fix of release 1.4 426.3 ps, 301.7 ps and 230.6 ps for ``core_clk`` and 82.4 ps, 57.8 ps and 43.8 ps for ``reg_clk`` (release-07). An input with a budget of 625 ps must therefore be stable at its pin 407.9 + 625 = 1,033 ps after the ``core_clk`` edge at the pin at SS. The 900 MHz grade follows the same rule with its own budgets and mean arrival. An output with a budget of 500 ps is settled at its pin 500 ps before the next mean arrival, which leaves those 500 ps to the parent. Every minimum delay is 0, so an input may change from the mean arrival on and an output changes no earlier than the mean arrival. The hand-off constraints name the register that stands for the mean arrival of each clock, within 0.2 ps of the mean at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ The pipe slice (`msa_slice`, four 256x64 SRAMs and two 128x64 register files) is
 
 The picture is drawn by `make grade900-meco-picture` from the fixed top of run meco-03 (`scripts/meco_picture.py`, copied to `doc/images`). The routed 1.3 top is `doc/images/msa_top_900_routed.png` (run release-05), and the 1.2 top with the cells of its ECO in red is `doc/images/msa_top_eco_routed.png` (run release-04).
 
-Release 1.4 rebuilds the 900 MHz grade with spare cells in its base layers and adds the paired drop-count read `DROPS_PAIR[s]` to the routed top as a metal-only fix built from those spares, level `msa_top_900_meco` (*MSA plan*, Release 1.4). In the clean rebuild of commit 96e1661 (run release-06, `runs/release-06.rst`) the sign-off command gave SIGNOFF PASS at all six levels, and again with `--release`: `msa_slice`, `msa_top` and `msa_top_eco` (the 800 MHz grade, as in 1.2), `msa_slice_900`, `msa_top_900` (the base with spares) and `msa_top_900_meco` (the fixed top). Every project check passed on both grades but one: that fix missed the crosstalk bound at SS by 142.4 ps (runs meco-01, meco-02). The fix was then rebuilt on the same base with a pair flag taken with the command on a spare flop (run meco-03, commit 1abcade): in this work's build `msa_top_900_meco` gives SIGNOFF PASS (30 passed) and every project check of the fixed top passes, the crosstalk bound at +9.4 ps, and `signoff/pending` is empty. A clean rebuild of that commit has not yet been recorded, so release-06 is the last one.
+Release 1.4 rebuilds the 900 MHz grade with spare cells in its base layers and adds the paired drop-count read `DROPS_PAIR[s]` to the routed top as a metal-only fix built from those spares, level `msa_top_900_meco` (*MSA plan*, Release 1.4). In the clean rebuild of commit 1abcade (run release-07, `runs/release-07.rst`) the sign-off command gave SIGNOFF PASS at all six levels, and again with `--release`: `msa_slice`, `msa_top` and `msa_top_eco` (the 800 MHz grade, as in 1.2), `msa_slice_900`, `msa_top_900` (the base with spares) and `msa_top_900_meco` (the fixed top), and every project check passed on both grades, the fixed top's crosstalk bound included. `signoff/pending` is empty. The first fix of 1.4 (commit 96e1661, run release-06) missed that bound by 142.4 ps; the fix of 1abcade takes the pair flag with the command (run meco-03).
 
 Release 1.3 adds the 900 MHz grade of the 1.2 design and is signed off at five levels. In the clean rebuild of commit 1a5f60d (run release-05, `runs/release-05.rst`) the sign-off command gave SIGNOFF PASS for `msa_slice`, `msa_top` and `msa_top_eco` (the 800 MHz grade, as in 1.2) and for `msa_slice_900` and `msa_top_900` (the 900 MHz grade), and every project check passed on both grades. `signoff/pending` is empty.
 
@@ -18,7 +18,7 @@ The project's sign-off is the installed `signoff` command (`signoff run signoff/
 
 ## Targets and results
 
-Figures are from run release-05, the clean rebuild of commit 1a5f60d: the sign-off command's runs of each level and the project checks that `make signoff` runs after them (`runs/release-05.rst`). The 800 MHz columns are the slice and the 1.2 top (`msa_top_eco`), which gave the figures of release-04 again; the rebuilt 1.1 top gave those of release-03. Timing is with 5% OCV and 35 ps of setup uncertainty, at 1.25 ns and at 1.111 ns. In run release-06, the clean rebuild of release 1.4, the 800 MHz levels and their checks gave these figures again; the 900 MHz columns are release 1.3's, and release 1.4's 900 MHz figures follow in the next table.
+Figures are from run release-05, the clean rebuild of commit 1a5f60d: the sign-off command's runs of each level and the project checks that `make signoff` runs after them (`runs/release-05.rst`). The 800 MHz columns are the slice and the 1.2 top (`msa_top_eco`), which gave the figures of release-04 again; the rebuilt 1.1 top gave those of release-03. Timing is with 5% OCV and 35 ps of setup uncertainty, at 1.25 ns and at 1.111 ns. In runs release-06 and release-07, the clean rebuilds of release 1.4, the 800 MHz levels and their checks gave these figures again; the 900 MHz columns are release 1.3's, and release 1.4's 900 MHz figures follow in the next table.
 
 | Target | Limit | Slice, 800 MHz | Top 1.2, 800 MHz | Slice, 900 MHz | Top, 900 MHz |
 |---|---|---|---|---|---|
@@ -46,50 +46,50 @@ The run table is `runs/runs.csv`, and the records in `runs/` give the reports' l
 
 ### Release 1.4, 900 MHz grade
 
-Figures from run release-06, the clean rebuild of commit 96e1661: the sign-off runs of the slice, the base with spares and the fixed top, with the project checks of `make signoff` run on each (`runs/release-06.rst`). They equal those of runs spares-02 and meco-01, whose layouts the release rebuilt unchanged.
+Figures from run release-07, the clean rebuild of commit 1abcade: the sign-off runs of the slice, the base with spares and the fixed top, with the project checks of `make signoff` run on each (`runs/release-07.rst`). They equal those of runs spares-02 and meco-03, whose layouts the release rebuilt unchanged.
 
 | Target | Limit | Slice, 900 MHz | Top with spares | Fixed top (`msa_top_900_meco`) |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS |
-| Setup at SS, func and shift | >= 0 ps | +42.8 ps | +61.5 ps | +55.8 ps |
-| Hold, every corner | >= 0 ps | +10.4 ps (FF) | +14.9 ps (FF) | +15.0 ps (FF) |
-| Flat setup and hold, func and shift, SS and FF | >= 0 ps | | +43.2 ps, +14.1 ps | +43.2 ps, +13.4 ps |
-| Crosstalk bound, setup at SS x2, hold at FF x0 | >= 0 ps | | +9.4 ps, +7.9 ps | +9.4 ps, +7.9 ps (run meco-03; -142.4 ps in release-06) |
-| core_clk skew across the hierarchy, SS and FF | <= 100 ps | | 64.4 ps, 35.6 ps | 68.3 ps, 37.2 ps |
+| Setup at SS, func and shift | >= 0 ps | +42.8 ps | +61.5 ps | +54.1 ps |
+| Hold, every corner | >= 0 ps | +10.4 ps (FF) | +14.9 ps (FF) | +14.0 ps (FF) |
+| Flat setup and hold, func and shift, SS and FF | >= 0 ps | | +43.2 ps, +14.1 ps | +43.2 ps, +13.3 ps |
+| Crosstalk bound, setup at SS x2, hold at FF x0 | >= 0 ps | | +9.4 ps, +7.9 ps | +9.4 ps, +7.9 ps |
+| core_clk skew across the hierarchy, SS and FF | <= 100 ps | | 64.4 ps, 35.6 ps | 68.3 ps, 37.6 ps |
 | Static IR drop, worst rail | 0.6% slice, 1.9% top | 0.565% | 1.22% | 1.22% |
-| Idle standard-cell power against full load | <= 15% | | 8.5%: 2.85 against 33.61 mW | 8.5%: 2.87 against 33.68 mW |
+| Idle standard-cell power against full load | <= 15% | | 8.5%: 2.85 against 33.61 mW | 8.5%: 2.87 against 33.70 mW |
 | SLVT instances, scan shift, four-state reset, floorplan and scan rules | 0, pass | pass | pass | pass |
 | Copies per 1,000 cycles, latency | >= 2,000, <= 12 cycles | | 2,000, 10 | 2,000, 10 |
 | Sweep of 512 `DROPS_PAIR` reads | <= 72,000 cycles | | | 27,625 cycles (30.7 us) |
 | Cells added, removed, moved, resized by the fix | 0 | | | 0, 0, 0, 0 |
-| Nets rerouted by the fix | <= nets changed (312) | | | 312 |
-| Spare cells (and tie cells) | about 1,300 to 1,600 at the top, about 2% in the slice | 280 (48) | 1,584 (246) | 161 used |
+| Nets rerouted by the fix | <= nets changed (376) | | | 376 |
+| Spare cells (and tie cells) | about 1,300 to 1,600 at the top, about 2% in the slice | 280 (48) | 1,584 (246) | 207 and 1 flop used |
 | Own cells, standard-cell area | | 12,979, 1,981.7 um2 | 40,738, 5,899.3 um2 | the same |
 
 ## Release notes
 
-Version 1.4 is commit 96e1661 (run release-06, `runs/release-06.rst`). Release 1.3 is commit 1a5f60d.
+Version 1.4 is commit 1abcade (run release-07, `runs/release-07.rst`). Release 1.3 is commit 1a5f60d. Commit 96e1661 (run release-06) held the first fix, which missed the crosstalk bound.
 
 - The 900 MHz grade is rebuilt with islands of spare cells in its base layers: 1,584 spares at the top in bank, register core and coverage islands, and 280 in the slice, LVT only, inputs tied through their island's tie cells, flops on the scan chains and sinks of the clock tree, every spare fixed after the tree (*MSA plan*, Release 1.4). `make grade900-check-spares` holds each to its insertion record, and `make grade900-spare-coverage` gives its reach (runs spares-01, spares-02).
-- `DROPS_PAIR[s]` at 0x2400 + s for even s reads and clears the drop counts of sessions s and s + 1 in one access, so 512 accesses sweep all counts in 27,625 cycles, inside the 72,000-cycle interval (*MSA interface*, Register map, and *MSA integration notes*). It is added to the routed base as a metal-only fix, level `msa_top_900_meco`: 161 spares, no cell added, removed, moved or resized, only the 312 changed nets routed with every other net held, twelve masks (M2 to M7 and V1 to V6) changed (run meco-01).
+- `DROPS_PAIR[s]` at 0x2400 + s for even s reads and clears the drop counts of sessions s and s + 1 in one access, so 512 accesses sweep all counts in 27,625 cycles, inside the 72,000-cycle interval (*MSA interface*, Register map, and *MSA integration notes*). It is added to the routed base as a metal-only fix, level `msa_top_900_meco`: the register core takes a pair read as the even session's drop-count read with a flag beside it, on a spare flop, so no new gate stands after the captured address; 207 spares and the flop, no cell added, removed, moved or resized, only the 376 changed nets routed with every other net held, twelve masks (M2 to M7 and V1 to V6) changed (run meco-03).
 - The hand-off of the 900 MHz grade ships the fixed top: its database and extraction are read from the fix's spliced DEF (`flow/meco_final.tcl`), and its views, constraints and reports come from the `msa_top_900_meco` sign-off run and checks.
-- Open in release-06: the fixed top missed the crosstalk bound at SS by 142.4 ps on the upper half of `rdata`, the odd `op_valid` and two banks' read data, since that delta forced `addr_q[10]` to 0 after the flop, about 100 ps late where the base has 74 ps at the bound (run meco-02). Commit 1abcade rebuilds the fix with the pair flag taken with the command and passes the bound at +9.4 ps in this work's build (run meco-03); its clean rebuild is not yet recorded. The 800 MHz grade does not change.
+- Open: a second placement seed, glitch noise analysis, four top mutants that no bench output shows (run mut-top-02) and one timing view of the memories, as before. The 800 MHz grade does not change.
 
-| Figure | 1.3, 900 MHz (1a5f60d, release-05) | 1.4, 900 MHz (96e1661, release-06) |
+| Figure | 1.3, 900 MHz (1a5f60d, release-05) | 1.4, 900 MHz (1abcade, release-07) |
 |---|---|---|
-| Setup at SS, slice, base top, fixed top | +46.5 ps, +54.1 ps | +42.8 ps, +61.5 ps, +55.8 ps |
-| Hold at FF, slice, base top, fixed top | +11.5 ps, +13.2 ps | +10.4 ps, +14.9 ps, +15.0 ps |
-| Crosstalk bound, setup, base and fixed top | +21.8 ps | +9.4 ps, -142.4 ps |
-| core_clk skew, SS and FF, base and fixed top | 54.9 ps, 27.1 ps | 64.4 ps, 35.6 ps; 68.3 ps, 37.2 ps |
+| Setup at SS, slice, base top, fixed top | +46.5 ps, +54.1 ps | +42.8 ps, +61.5 ps, +54.1 ps |
+| Hold at FF, slice, base top, fixed top | +11.5 ps, +13.2 ps | +10.4 ps, +14.9 ps, +14.0 ps |
+| Crosstalk bound, setup, base and fixed top | +21.8 ps | +9.4 ps, +9.4 ps |
+| core_clk skew, SS and FF, base and fixed top | 54.9 ps, 27.1 ps | 64.4 ps, 35.6 ps; 68.3 ps, 37.6 ps |
 | Own cells, slice and top | 14,399, 38,943 | 12,979, 40,738 |
 | Spare cells, slice and top | none | 280, 1,584 (with 48 and 246 tie cells) |
 | Standard-cell area, slice and top | 2,009.5 um2, 5,713.0 um2 | 1,981.7 um2, 5,899.3 um2 |
 | Placed utilization, slice and spine | 51.8%, 40.7% | 52.7%, 42.1% |
-| Standard-cell power, full load and idle | 33.32 mW, 2.76 mW (8.3%) | base 33.61 mW, 2.85 mW (8.5%); fixed top 33.68 mW, 2.87 mW (8.5%) |
+| Standard-cell power, full load and idle | 33.32 mW, 2.76 mW (8.3%) | base 33.61 mW, 2.85 mW (8.5%); fixed top 33.70 mW, 2.87 mW (8.5%) |
 | IR drop, slice and top, worst rail | 0.565%, 1.22% | 0.565%, 1.22% |
 | Latency, uncontended | 10 cycles | 10 cycles |
 | Sweep of all drop counts | 1,024 reads, about 82 us | 512 pair reads, 27,625 cycles (30.7 us) |
-| The fix: cells used, layers changed | | 161 spares; M2 to M7 and V1 to V6 |
+| The fix: cells used, layers changed | | 207 spares and 1 spare flop; M2 to M7 and V1 to V6 |
 
 Version 1.3, with figures from commit 1a5f60d (run release-05, `runs/release-05.rst`). Release 1.2 is commit e734857.
 
@@ -208,4 +208,4 @@ Tools needed: the synthesis, layout, simulation and equivalence tools named in `
 | `make signoff` | Every level of both grades from a clean checkout to GDS, then the sign-off command and the project's checks (`scripts/signoff_steps.sh`); the two grades run side by side, one sign-off run at a time |
 | `make handoff`, `make pictures` | The views for chip integration of both grades, and pictures of the placed and routed layouts |
 
-`make handoff` builds the views that chip integration takes into `build/handoff/grade800` and `build/handoff/grade900`, for each grade from the final layouts of its slice and top (the ECO'd top at 800 MHz, the fixed top of release 1.4 at 900 MHz) and what the sign-off runs wrote for them, once the power-ratio check of each top has written its report. *MSA integration notes* (section Hand-off views) lists each view with its target. The hand-off never reruns the layout, and it stops when a layout differs from the one its sign-off run read. In run release-02 it took 296 s in all: each corner of the top's Liberty, with its LEF at SS, 5 to 6 s, each constraint file with its check 5 s for the slice and 15 s for the top, the clock insertion delays 107 s at SS and 115 s at FF, the GDS merge check 7 s, the SLVT count of the four netlists 6 s and the pin list 0.3 s. Each copied database, GDS, netlist and parasitics file took under 0.2 s. The whole `make signoff` took 166 minutes in run release-05, with both grades side by side and one sign-off run at a time: the steps of the 800 MHz chain 126 minutes, those of the 900 MHz chain 97 minutes (with the waits for the lock) besides 60 minutes of waiting for the 1.2 top, then the hand-off of both grades 10 minutes (`runs/release-05.rst`). With the fixed top of release 1.4 it took 205 minutes in run release-06: the 800 MHz chain 122 minutes, the 900 MHz chain 139 minutes besides 56 minutes of waiting for the 1.2 top, and the hand-off 10 minutes, while the `--release` runs of the levels shared the lock (`runs/release-06.rst`).
+`make handoff` builds the views that chip integration takes into `build/handoff/grade800` and `build/handoff/grade900`, for each grade from the final layouts of its slice and top (the ECO'd top at 800 MHz, the fixed top of release 1.4 at 900 MHz) and what the sign-off runs wrote for them, once the power-ratio check of each top has written its report. *MSA integration notes* (section Hand-off views) lists each view with its target. The hand-off never reruns the layout, and it stops when a layout differs from the one its sign-off run read. In run release-02 it took 296 s in all: each corner of the top's Liberty, with its LEF at SS, 5 to 6 s, each constraint file with its check 5 s for the slice and 15 s for the top, the clock insertion delays 107 s at SS and 115 s at FF, the GDS merge check 7 s, the SLVT count of the four netlists 6 s and the pin list 0.3 s. Each copied database, GDS, netlist and parasitics file took under 0.2 s. The whole `make signoff` took 166 minutes in run release-05, with both grades side by side and one sign-off run at a time: the steps of the 800 MHz chain 126 minutes, those of the 900 MHz chain 97 minutes (with the waits for the lock) besides 60 minutes of waiting for the 1.2 top, then the hand-off of both grades 10 minutes (`runs/release-05.rst`). With the fixed top of release 1.4 it took 205 minutes in run release-06: the 800 MHz chain 122 minutes, the 900 MHz chain 139 minutes besides 56 minutes of waiting for the 1.2 top, and the hand-off 10 minutes, while the `--release` runs of the levels shared the lock (`runs/release-06.rst`), and 180 minutes in run release-07 (`runs/release-07.rst`).
