@@ -128,3 +128,8 @@ arrivals of 426.3, 301.7 and 230.6 ps for ``core_clk`` and 82.4, 57.8 and
 43.8 ps for ``reg_clk`` at SS, TT and FF.
 
 Not run: a second placement seed, and glitch noise analysis.
+
+The hand-off reports of this run name their sign-off runs ``release-06``,
+the label that ``flow/handoff.mk`` held at 1abcade; the views and reports
+are those of this run's sign-off steps. The label names release-07 from the
+commit after this record on.
