@@ -11,14 +11,24 @@ export FLOW_HOME PDK_ROOT
 # SPEED GRADE
 # Empty for the 800 MHz grade. GRADE=900 builds the 900 MHz grade of the 1.2
 # design, with its own constraints and settings, in a build folder of its own.
+# GRADE=compact builds the compact derivative of the 800 MHz grade: the 1.2
+# design with the lane FIFO depth at 12, in a smaller outline, with the 1.2
+# constraints.
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 ifeq ($(GRADE),)
 PERIOD_NS      := 1.25
 LANE_BUDGET_PS := 625
+SDC_SUFFIX     :=
 else ifeq ($(GRADE),900)
 PERIOD_NS      := 1.111
 LANE_BUDGET_PS := 555.5
+SDC_SUFFIX     := _900
+else ifeq ($(GRADE),compact)
+PERIOD_NS      := 1.25
+LANE_BUDGET_PS := 625
+SDC_SUFFIX     :=
+GRADE_PATCHES  := eco/compact.patch
 else
 $(error no speed grade $(GRADE))
 endif
@@ -99,12 +109,27 @@ grade900-%:
 	$(MAKE) --no-print-directory GRADE=900 BUILD=$(GRADE900_BUILD) SIGNOFF_OUT=$(BUILD)/signoff \
 	  DROPIN_DEF=$(BUILD)/msa_top_eco/layout/6_final.def HANDOFF=$(BUILD)/handoff/grade900 $*
 
+# THE COMPACT DERIVATIVE
+# Any target of this file, built for the compact derivative of the 800 MHz
+# grade, as in make compact-place. Its pins are placed by the 1.2 pin
+# placement on the new edges, in the order of the 1.2 slice and the routed 1.2
+# top, which this build makes first. The slice's pins stand from its floorplan
+# on, so its floorplan gives the order of the routed slice.
+COMPACT_BUILD := $(BUILD)/compact
+
+compact-%:
+	$(MAKE) --no-print-directory GRADE=compact BUILD=$(COMPACT_BUILD) SIGNOFF_OUT=$(BUILD)/signoff \
+	  PIN_ORDER_msa_slice=$(BUILD)/msa_slice/layout/1_1_floorplan.def PIN_ORDER_msa_top=$(BUILD)/msa_top_eco/layout/6_final.def \
+	  HANDOFF=$(BUILD)/handoff/compact $*
+
 # HAND-OFF
-# The views of both grades, in build/handoff/grade800 and build/handoff/grade900
+# The views of both grades and of the compact derivative, in build/handoff/grade800,
+# build/handoff/grade900 and build/handoff/compact
 .PHONY: handoff
 handoff:
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory grade900-handoff-views
+	$(MAKE) --no-print-directory compact-handoff-views
 
 signoff:
 	bash scripts/signoff_steps.sh

@@ -72,7 +72,7 @@ power_ratio = $(POWER_ENV) POWER_RTL_FILES="$(BENCH_FILES)" \
   POWER_SIM_OPTIONS="$(call sim_random_start_untimed,1,msa_top)" \
   POWER_LIBS=$(KIT)/lib_TT.list POWER_TOP=msa_top POWER_NETLISTS="$(2) $(3)" \
   POWER_SPEF=$(4) POWER_BLOCKS="$(SLICES)" POWER_BLOCK_SPEF=$(5) \
-  POWER_SDC=constraints/msa_top$(GRADE_SUFFIX)_func.sdc bash scripts/check_power_ratio.sh $(1)
+  POWER_SDC=constraints/msa_top$(SDC_SUFFIX)_func.sdc bash scripts/check_power_ratio.sh $(1)
 
 .PHONY: check-power-ratio
 check-power-ratio: $(CELL_MODELS) $(KIT)/cells.txt $(SYNTH_SOURCES)
@@ -101,7 +101,7 @@ mode_of   = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 
 flat-%: checks-force $(KIT)/cells.txt
-	@$(call flat_session,$(CHECKS)/flat/$*,$(call mode_of,$*),$(call corner_of,$*),$(KIT)/lib_$(call corner_of,$*).list,msa_top,$(TOP_FINAL_V) $(SLICE_FINAL_V),$(TOP_FINAL)/parasitics/$(call corner_of,$*).spef,$(SLICES),$(SLICE_FINAL)/parasitics/$(call corner_of,$*).spef,constraints/msa_top$(GRADE_SUFFIX)_$(call mode_of,$*).sdc,$(if $(filter func,$(call mode_of,$*)),core_clk,none))
+	@$(call flat_session,$(CHECKS)/flat/$*,$(call mode_of,$*),$(call corner_of,$*),$(KIT)/lib_$(call corner_of,$*).list,msa_top,$(TOP_FINAL_V) $(SLICE_FINAL_V),$(TOP_FINAL)/parasitics/$(call corner_of,$*).spef,$(SLICES),$(SLICE_FINAL)/parasitics/$(call corner_of,$*).spef,constraints/msa_top$(SDC_SUFFIX)_$(call mode_of,$*).sdc,$(if $(filter func,$(call mode_of,$*)),core_clk,none))
 
 .PHONY: check-skew check-flat-timing
 check-skew: flat-func_SS flat-func_FF
@@ -122,7 +122,7 @@ CROSSTALK_REPORTS  := $(foreach session,$(CROSSTALK_SESSIONS),$(CHECKS)/crosstal
 coupling_of = $(if $(filter SS,$(1)),2,0)
 
 crosstalk-%: checks-force $(KIT)/cells.txt
-	@$(call flat_session,$(CHECKS)/crosstalk/$*,$(call mode_of,$*),$(call corner_of,$*),$(KIT)/lib_$(call corner_of,$*).list,msa_top,$(TOP_FINAL_V) $(SLICE_FINAL_V),$(TOP_FINAL)/parasitics/$(call corner_of,$*).spef,$(SLICES),$(SLICE_FINAL)/parasitics/$(call corner_of,$*).spef,constraints/msa_top$(GRADE_SUFFIX)_$(call mode_of,$*).sdc,none,$(call coupling_of,$(call corner_of,$*)))
+	@$(call flat_session,$(CHECKS)/crosstalk/$*,$(call mode_of,$*),$(call corner_of,$*),$(KIT)/lib_$(call corner_of,$*).list,msa_top,$(TOP_FINAL_V) $(SLICE_FINAL_V),$(TOP_FINAL)/parasitics/$(call corner_of,$*).spef,$(SLICES),$(SLICE_FINAL)/parasitics/$(call corner_of,$*).spef,constraints/msa_top$(SDC_SUFFIX)_$(call mode_of,$*).sdc,none,$(call coupling_of,$(call corner_of,$*)))
 
 .PHONY: check-crosstalk
 check-crosstalk: $(addprefix crosstalk-,$(CROSSTALK_SESSIONS))
@@ -147,7 +147,7 @@ $(BOUND_PATHS)/lib_SS.list: $(KIT)/lib_SS.list checks-force
 	sed -e 's|^[^/].*/kit/|$(abspath $(KIT))/|' $< > $@
 
 # $(call bound_session,name,mode,coupling factor,paths below ps)
-bound_session = export FLAT_PATHS_BELOW=$(4) && $(call flat_session,$(BOUND_PATHS)/$(1),$(2),SS,$(BOUND_PATHS)/lib_SS.list,msa_top,$(TOP_FINAL_V) $(SLICE_FINAL_V),$(TOP_FINAL)/parasitics/SS.spef,$(SLICES),$(SLICE_FINAL)/parasitics/SS.spef,constraints/msa_top$(GRADE_SUFFIX)_$(2).sdc,none,$(3))
+bound_session = export FLAT_PATHS_BELOW=$(4) && $(call flat_session,$(BOUND_PATHS)/$(1),$(2),SS,$(BOUND_PATHS)/lib_SS.list,msa_top,$(TOP_FINAL_V) $(SLICE_FINAL_V),$(TOP_FINAL)/parasitics/SS.spef,$(SLICES),$(SLICE_FINAL)/parasitics/SS.spef,constraints/msa_top$(SDC_SUFFIX)_$(2).sdc,none,$(3))
 
 # Shift waits for the plain session, so that no more than two flat sessions
 # run at once under any -j.

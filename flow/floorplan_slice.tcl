@@ -162,6 +162,13 @@ source $flow_dir/grid_slice.tcl
 
 # PINS
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# A layout that keeps an earlier interface places each pin group in the order
+# that its pins had there (flow/pin_order.tcl).
+if {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
+  source $flow_dir/pin_order.tcl
+  set pin_places [pin_places $::env(PIN_ORDER_DEF)]
+}
 set die_cy [expr {$die_h / 2.0}]
 place_pin -pin_name $clock_port -layer $pin_layer -location [list $die_w $die_cy] -force_to_die_boundary
 foreach group $pin_groups {
@@ -176,8 +183,12 @@ foreach group $pin_groups {
     error "floorplan: pin group $patterns matches no port"
   }
   set side [dict get {west left east right north top south bottom} $edge]
-  set_io_pin_constraint -pin_names $names \
-    -region [format "%s:%.3f-%.3f" $side [expr {$low * $die_h}] [expr {$high * $die_h}]]
+  if {[info exists pin_places]} {
+    constrain_ordered_group $pin_places $names $edge $side [expr {$low * $die_h}] [expr {$high * $die_h}] $clock_port $die_cy
+  } else {
+    set_io_pin_constraint -pin_names $names \
+      -region [format "%s:%.3f-%.3f" $side [expr {$low * $die_h}] [expr {$high * $die_h}]]
+  }
 }
 place_pins -hor_layers $pin_layer -ver_layers M5 -exclude top:* -exclude bottom:*
 

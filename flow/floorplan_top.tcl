@@ -188,6 +188,13 @@ source $flow_dir/grid_top.tcl
 
 # PINS
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# A layout that keeps an earlier interface places each pin group in the order
+# that its pins had there (flow/pin_order.tcl).
+if {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
+  source $flow_dir/pin_order.tcl
+  set pin_places [pin_places $::env(PIN_ORDER_DEF)]
+}
 lassign $pin_layers hor_layer ver_layer
 
 # A drop-in grade takes every signal pin of the layout it replaces, with its
@@ -250,7 +257,11 @@ foreach group $pin_groups {
     set end   [expr {$high * $die_h}]
   }
   set side [dict get {west left east right north top south bottom} $edge]
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side $begin $end]
+  if {[info exists pin_places]} {
+    constrain_ordered_group $pin_places $names $edge $side $begin $end $clock_port $centre_x
+  } else {
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side $begin $end]
+  }
 }
 if {[llength $pin_groups]} {
   place_pins -hor_layers $hor_layer -ver_layers $ver_layer \

@@ -14,15 +14,20 @@ TOP_POWER_RUN   ?= $(TOP_RUN)
 
 # Release 1.2 ships the ECO'd top, with its own sign-off run and checks. The
 # 900 MHz grade ships its top with the metal-only fix of release 1.4, with
-# that level's sign-off run and checks.
+# that level's sign-off run and checks. The compact derivative ships its top
+# as laid out.
 ifeq ($(GRADE),)
 TOP_LAYOUT        ?= msa_top_eco
 HANDOFF_TOP_FINAL ?= $(SIGNOFF_OUT)/$(TOP_LAYOUT)
 HANDOFF_CHECKS    ?= $(BUILD)/checks_eco
-else
+else ifeq ($(GRADE),900)
 TOP_LAYOUT        ?= msa_top_meco
 HANDOFF_TOP_FINAL ?= $(SIGNOFF_OUT)/msa_top$(GRADE_SUFFIX)_meco
 HANDOFF_CHECKS    ?= $(BUILD)/checks_meco
+else
+TOP_LAYOUT        ?= msa_top
+HANDOFF_TOP_FINAL ?= $(SIGNOFF_OUT)/msa_top$(GRADE_SUFFIX)
+HANDOFF_CHECKS    ?= $(BUILD)/checks
 endif
 TOP_POWER_REPORT  ?= $(HANDOFF_TOP_FINAL)/report.json
 LAYOUT_DIR_msa_slice := msa_slice
@@ -50,7 +55,7 @@ timed = mkdir -p $(HANDOFF_TIMES) && start=$$(date +%s%N) && $(2) \
 # TOP ABSTRACT AND LIBERTY
 # Written like the slice's, each corner in a session of its own and from
 # constraints without the driving cell.
-TOP_VIEW_SDC := $(TOP_VIEWS)/msa_top$(GRADE_SUFFIX)_func.sdc
+TOP_VIEW_SDC := $(TOP_VIEWS)/msa_top$(SDC_SUFFIX)_func.sdc
 
 $(TOP_VIEW_SDC): $(call sdc_of,msa_top,func) $(call sdc_of,msa_top,common)
 	@mkdir -p $(TOP_VIEWS)

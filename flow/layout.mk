@@ -22,13 +22,16 @@ LAYOUT_LIBS_msa_top_SS   = $(call kit_list,lib_SS.list) $(SLICE_VIEWS)/msa_slice
 LAYOUT_LIBS_msa_top_FF   = $(call kit_list,lib_FF.list) $(SLICE_VIEWS)/msa_slice_FF.lib
 LAYOUT_LIBS_msa_top_TT   = $(call kit_list,lib_TT.list) $(SLICE_VIEWS)/msa_slice_TT.lib
 
+# A level that keeps an earlier interface takes the pin order of that layout
+# from PIN_ORDER_LEVEL (a DEF).
 # level, corner, input database or empty
 layout_env = DESIGN_NAME=$(1) FLOW_GRADE=$(GRADE) PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF="$(LAYOUT_TECH_LEF)" SC_LEF="$(LAYOUT_CELL_LEFS)" ADDITIONAL_LEFS="$(LAYOUT_LEFS_$(1))" \
   LIB_FILES="$(LAYOUT_LIBS_$(1)_$(2))" NETLIST=$(BUILD)/$(1)/synth/synth.v \
-  SDC_FILE=$(or $(SDC_FILE),constraints/$(1)$(GRADE_SUFFIX)_func.sdc) \
+  SDC_FILE=$(or $(SDC_FILE),constraints/$(1)$(SDC_SUFFIX)_func.sdc) \
   RESULTS_DIR=$(BUILD)/$(1)/layout REPORTS_DIR=$(BUILD)/$(1)/layout/reports \
-  NUM_CORES=$(PNR_THREADS) $(if $(3),ODB_FILE=$(3)) $(if $(DROPIN_DEF),DROPIN_DEF=$(DROPIN_DEF))
+  NUM_CORES=$(PNR_THREADS) $(if $(3),ODB_FILE=$(3)) $(if $(DROPIN_DEF),DROPIN_DEF=$(DROPIN_DEF)) \
+  $(if $(PIN_ORDER_$(1)),PIN_ORDER_DEF=$(PIN_ORDER_$(1)))
 
 # level, script, input stage or empty, output stage
 define layout_stage
@@ -43,7 +46,7 @@ LAYOUT_COMMON := flow/load.tcl flow/checks.tcl flow/settings/%.tcl flow/settings
 
 # Settings and constraints of a level in this grade
 settings_of = flow/settings/$(1).tcl $(if $(GRADE),flow/settings/$(1)_$(GRADE).tcl)
-sdc_of      = constraints/$(1)$(GRADE_SUFFIX)_$(2).sdc
+sdc_of      = constraints/$(1)$(SDC_SUFFIX)_$(2).sdc
 floorplan_grade_options = $(if $(GRADE),--override flow/settings/$(1)_$(GRADE).tcl --limits signoff/$(1)_$(GRADE).limits.toml)
 
 .PHONY: place place-slice place-top views-slice ci-place-slice check-floorplan check-stage-cases check-floorplan-top pictures
@@ -56,12 +59,12 @@ ci-place-slice: place-slice
 
 # FLOORPLAN
 $(BUILD)/msa_slice/layout/1_1_floorplan.odb: $(BUILD)/msa_slice/synth/synth.v $(call sdc_of,msa_slice,func) $(KIT_DIR)/cells.txt \
-    flow/floorplan_slice.tcl flow/grid_slice.tcl flow/load.tcl flow/checks.tcl $(call settings_of,msa_slice)
+    $(PIN_ORDER_msa_slice) flow/pin_order.tcl flow/floorplan_slice.tcl flow/grid_slice.tcl flow/load.tcl flow/checks.tcl $(call settings_of,msa_slice)
 	$(call layout_stage,msa_slice,floorplan_slice,,1_1_floorplan)
 
 $(BUILD)/msa_top/layout/1_1_floorplan.odb: $(BUILD)/msa_top/synth/synth.v $(call sdc_of,msa_top,func) $(KIT_DIR)/cells.txt \
-    $(SLICE_VIEWS)/msa_slice.lef $(SLICE_VIEWS)/msa_slice_SS.lib $(DROPIN_DEF) \
-    flow/floorplan_top.tcl flow/grid_top.tcl flow/load.tcl flow/checks.tcl $(call settings_of,msa_top)
+    $(SLICE_VIEWS)/msa_slice.lef $(SLICE_VIEWS)/msa_slice_SS.lib $(DROPIN_DEF) $(PIN_ORDER_msa_top) \
+    flow/pin_order.tcl flow/floorplan_top.tcl flow/grid_top.tcl flow/load.tcl flow/checks.tcl $(call settings_of,msa_top)
 	$(call layout_stage,msa_top,floorplan_top,,1_1_floorplan)
 
 # SCAN, PLACEMENT
@@ -96,7 +99,7 @@ $(BUILD)/%/layout/3_place.def: $(BUILD)/%/layout/3_place.odb
 # Each corner in a session of its own, from the constraints without the
 # driving cell, which would be counted into every arc of the view.
 # The func constraints source the common file beside them, so both are copied.
-VIEW_SDC := $(SLICE_VIEWS)/msa_slice$(GRADE_SUFFIX)_func.sdc
+VIEW_SDC := $(SLICE_VIEWS)/msa_slice$(SDC_SUFFIX)_func.sdc
 
 $(VIEW_SDC): $(call sdc_of,msa_slice,func) $(call sdc_of,msa_slice,common)
 	@mkdir -p $(SLICE_VIEWS)

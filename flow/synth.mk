@@ -17,9 +17,9 @@ TOP_RTL    := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 # SOURCES OF A SPEED GRADE
 # A grade builds from the 1.2 sources: the frozen RTL with the 1.2 patches and
-# the grade's own, applied by make to a copy.
+# the grade's own (GRADE_PATCHES), applied by make to a copy.
 ECO_SRC     := $(BUILD)/eco/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch $(if $(GRADE),$(sort $(wildcard grade$(GRADE)/*.patch)))
+ECO_PATCHES := eco/rtl.patch eco/tb.patch $(GRADE_PATCHES)
 
 $(ECO_SRC)/patched: $(ECO_PATCHES) $(TOP_RTL) $(filter-out +%,$(shell sed -e 's/\#.*//' tb/msa_tb.f 2>/dev/null)) tb/msa_tb.f
 	rm -rf $(ECO_SRC)
@@ -53,8 +53,8 @@ endef
 
 SLICE_SYNTH := $(BUILD)/msa_slice/synth
 TOP_SYNTH   := $(BUILD)/msa_top/synth
-SLICE_SDC   := constraints/msa_slice$(GRADE_SUFFIX)_func.sdc constraints/msa_slice$(GRADE_SUFFIX)_common.sdc
-TOP_SDC     := constraints/msa_top$(GRADE_SUFFIX)_func.sdc constraints/msa_top$(GRADE_SUFFIX)_common.sdc
+SLICE_SDC   := constraints/msa_slice$(SDC_SUFFIX)_func.sdc constraints/msa_slice$(SDC_SUFFIX)_common.sdc
+TOP_SDC     := constraints/msa_top$(SDC_SUFFIX)_func.sdc constraints/msa_top$(SDC_SUFFIX)_common.sdc
 
 $(SLICE_SYNTH)/synth.v: $(SYNTH_SOURCES) $(SLICE_SDC) $(SYNTH_SCRIPT) $(KIT)/cells.txt
 	$(call synthesize,msa_slice,$(@D),$(firstword $(SLICE_SDC)),$(SLICE_SYNTH_RTL),,)
