@@ -24,6 +24,13 @@ steps=(
   "early-slice|signoff run signoff/msa_slice.toml --early build/msa_slice/layout/3_place.def --out build/ci/early_slice"
   "synth-top|make synth-top"
   "early-top|signoff run signoff/msa_top.toml --early build/msa_top/synth/synth.v --out build/ci/early_top"
+  "lock-bench-slice-compact|make compact-eco-src && signoff run signoff/msa_slice_compact.toml --only lock,design,bench --out build/ci/signoff_slice_compact"
+  "lock-bench-top-compact|make compact-eco-src && signoff run signoff/msa_top_compact.toml --only lock,design,bench --out build/ci/signoff_top_compact"
+  "place-slice-compact|make compact-ci-place-slice"
+  "floorplan-rules-compact|make compact-check-floorplan"
+  "early-slice-compact|signoff run signoff/msa_slice_compact.toml --early build/compact/msa_slice/layout/3_place.def --out build/ci/early_slice_compact"
+  "synth-top-compact|make compact-synth-top"
+  "early-top-compact|signoff run signoff/msa_top_compact.toml --early build/compact/msa_top/synth/synth.v --out build/ci/early_top_compact"
 )
 
 passed=0
