@@ -153,10 +153,12 @@ proc least_straps {supplies shift} {
 # layer above cross them whole, and the floorplan leaves the register files
 # with one VDD strap, the next ending 4 nm past their bars. Such a macro is
 # stepped by whole sites, within its halo, to the nearest place where every
-# supply net has more straps, if it overlaps no other macro there.
+# supply net has more straps, if it overlaps no other macro there. The step
+# stays a site short of the whole halo, because the rows end 10 nm from its
+# edge: a step of 1.08 um left the rails 10 nm from the macro's obstruction.
 proc step_macros_under_straps {} {
   set site_width [[[lindex [$::block getRows] 0] getSite] getWidth]
-  set reach [expr {int([lindex $::macro_halo 0] * [$::block getDbUnitsPerMicron] / $site_width)}]
+  set reach [expr {int([lindex $::macro_halo 0] * [$::block getDbUnitsPerMicron] / $site_width) - 1}]
   set core [$::block getCoreArea]
   set macros {}
   foreach inst [$::block getInsts] {
