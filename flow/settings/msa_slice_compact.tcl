@@ -21,7 +21,11 @@ set spare_groups {
 }
 
 # MACROS
-# 0.37 puts the regfiles' pin edges half an M5 pitch off the tracks, as on the
-# 1.2 slice. At 0.36 they fell 0.042 um off, and the router left 632 spacing
-# faults on M4 between the read-data wires and the regfiles' supply bars.
-set slice_column_shares {0.37 0.27 0.36}
+# The lane FIFOs take 40% less area at depth 12, so their column narrows. The
+# shares put each regfile under two M5 strap pairs of each supply, as the 1.2
+# slice's regfiles are after the step under the straps at the clock tree stage,
+# with their pin edges half an M5 pitch off the tracks, and the RAM pair's pins
+# as far off them as on the 1.2 slice. At 0.36 the regfile pins fell 0.042 um
+# off the tracks and the router left 632 M4 spacing faults there; at 0.37 they
+# had one VDD strap pair, and the slice's drop read 0.668% at a regfile.
+set slice_column_shares {0.312 0.304 0.384}
