@@ -151,7 +151,8 @@ check-floorplan-top: $(BUILD)/msa_top/layout/3_place.def $(BUILD)/msa_top/layout
 	  --settings flow/settings/msa_top.tcl $(call floorplan_grade_options,msa_top) --lef "$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_LEFS_msa_top)"
 
 # PICTURES
-pictures: $(BUILD)/msa_slice/layout/3_place.png $(BUILD)/msa_top/layout/3_place.png $(BUILD)/msa_top/layout/6_final.png
+pictures: $(BUILD)/msa_slice/layout/3_place.png $(BUILD)/msa_top/layout/3_place.png $(BUILD)/msa_top/layout/6_final.png \
+  $(BUILD)/msa_top/layout/congestion.png
 
 $(BUILD)/%/layout/3_place.png: $(BUILD)/%/layout/3_place.def flow/picture.tcl
 	$(call layout_env,$*,SS,) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(if $(filter msa_top,$*),0.25,0.2) \
@@ -161,6 +162,15 @@ $(BUILD)/%/layout/3_place.png: $(BUILD)/%/layout/3_place.def flow/picture.tcl
 $(BUILD)/%/layout/6_final.png: $(BUILD)/%/layout/6_final.def flow/picture.tcl
 	$(call layout_env,$*,SS,) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.4 PICTURE_WIRES=1 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/$*/layout/logs/picture_final.log 2>&1
+
+# The top's global-route overflow after repair, marked on its routed layout
+$(BUILD)/msa_top/layout/congestion.png: $(BUILD)/msa_top/layout/6_final.gds scripts/congestion_picture.py
+	$(KLAYOUT_PYTHON) scripts/congestion_picture.py $< $(BUILD)/msa_top/layout/reports/congestion_repaired.rpt $@
+
+# ROW UTILIZATION OF THE SPINE
+.PHONY: spine-utilization
+spine-utilization: $(BUILD)/msa_top/layout/3_place.def scripts/spine_utilization.py
+	python3 scripts/spine_utilization.py --def $< --lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_LEFS_msa_top)
 
 LAYOUT_STAGES := 1_1_floorplan 1_2_scan 2_1_gplace 2_2_spares 2_2_stitch 3_place
 .SECONDARY: $(foreach level,msa_slice msa_top,$(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(level)/layout/$(stage).odb))
