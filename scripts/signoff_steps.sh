@@ -5,23 +5,22 @@
 # The two speed grades and the compact derivative run side by side. The 900
 # MHz top takes the pins of the 1.2 top, and the derivative the pin order of
 # the 1.2 slice and top, so those layouts wait for the steps of the 800 MHz
-# chain that make them. The hand-off of all three follows the chains. Memory
-# allows one sign-off run of a top and one of a slice at a time, so those
-# steps take one of two locks.
+# chain that make them. The hand-off of all three follows the chains. One
+# sign-off run at a time fits in memory beside the other chains' layouts and
+# checks, so those steps take a lock.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/release
 rm -f build/release/*.done
 
-top_signoff="flock build/release/signoff.lock signoff run"
-slice_signoff="flock build/release/signoff_slice.lock signoff run"
+signoff_run="flock build/release/signoff.lock signoff run"
 
 grade800=(
   "layout-slice|make finish-slice views-slice"
-  "signoff-slice|$slice_signoff signoff/msa_slice.toml --release"
+  "signoff-slice|$signoff_run signoff/msa_slice.toml --release"
   "layout-top|make finish-top"
   "bump-sites|make check-bump-sites check-bump-sites-bad"
-  "signoff-top|$top_signoff signoff/msa_top.toml --release"
+  "signoff-top|$signoff_run signoff/msa_top.toml --release"
   "slvt-final|tclsh scripts/slvt_count.tcl build/signoff/msa_slice/layout/final.v build/signoff/msa_top/layout/final.v"
   "floorplan-top|make check-floorplan-top"
   "four-state-reset-final|make check-xprop-final"
@@ -32,7 +31,7 @@ grade800=(
   "crosstalk|make check-crosstalk"
   "eco-sources|make eco-src eco-synth"
   "layout-top-eco|make eco-layout eco-paths"
-  "signoff-top-eco|$top_signoff signoff/msa_top_eco.toml --release"
+  "signoff-top-eco|$signoff_run signoff/msa_top_eco.toml --release"
   "slvt-final-eco|make eco-check-slvt"
   "floorplan-top-eco|make eco-check-floorplan"
   "four-state-reset-final-eco|make eco-check-xprop-final"
@@ -45,11 +44,11 @@ grade800=(
 
 grade900=(
   "layout-slice-900|make grade900-finish-slice grade900-views-slice"
-  "signoff-slice-900|$slice_signoff signoff/msa_slice_900.toml --release"
+  "signoff-slice-900|$signoff_run signoff/msa_slice_900.toml --release"
   "wait-top-eco|while [ ! -f build/release/layout-top-eco.done ]; do sleep 20; done; grep -qx pass build/release/layout-top-eco.done"
   "layout-top-900|make grade900-finish-top"
   "bump-sites-900|make grade900-check-bump-sites grade900-check-bump-sites-bad"
-  "signoff-top-900|$top_signoff signoff/msa_top_900.toml --release"
+  "signoff-top-900|$signoff_run signoff/msa_top_900.toml --release"
   "slvt-final-900|tclsh scripts/slvt_count.tcl build/signoff/msa_slice_900/layout/final.v build/signoff/msa_top_900/layout/final.v"
   "floorplan-900|make grade900-check-floorplan grade900-check-floorplan-slice-routed grade900-check-floorplan-top"
   "four-state-reset-final-900|make grade900-check-xprop-final"
@@ -61,7 +60,7 @@ grade900=(
   "bound-paths-900|make grade900-bound-paths"
   "spares-900|make grade900-check-spares grade900-check-spares-bad grade900-spare-coverage"
   "layout-meco|make grade900-meco-layout grade900-meco-synth"
-  "signoff-meco|$top_signoff signoff/msa_top_900_meco.toml --release"
+  "signoff-meco|$signoff_run signoff/msa_top_900_meco.toml --release"
   "slvt-final-meco|make grade900-meco-check-slvt"
   "floorplan-meco|make grade900-meco-check-floorplan grade900-meco-check-spares"
   "four-state-reset-final-meco|make grade900-meco-check-xprop-final"
@@ -78,12 +77,12 @@ grade900=(
 compact=(
   "wait-slice|while [ ! -f build/release/layout-slice.done ]; do sleep 20; done; grep -qx pass build/release/layout-slice.done"
   "layout-slice-compact|make compact-finish-slice compact-views-slice"
-  "signoff-slice-compact|$slice_signoff signoff/msa_slice_compact.toml --release"
+  "signoff-slice-compact|$signoff_run signoff/msa_slice_compact.toml --release"
   "lane-fifo-fill-compact|make compact-check-lane-fifo-fill"
   "wait-top-eco-compact|while [ ! -f build/release/layout-top-eco.done ]; do sleep 20; done; grep -qx pass build/release/layout-top-eco.done"
   "layout-top-compact|make compact-finish-top"
   "bump-sites-compact|make compact-check-bump-sites compact-check-bump-sites-bad"
-  "signoff-top-compact|$top_signoff signoff/msa_top_compact.toml --release"
+  "signoff-top-compact|$signoff_run signoff/msa_top_compact.toml --release"
   "slvt-final-compact|tclsh scripts/slvt_count.tcl build/signoff/msa_slice_compact/layout/final.v build/signoff/msa_top_compact/layout/final.v"
   "floorplan-compact|make compact-check-floorplan compact-check-floorplan-slice-routed compact-check-floorplan-top"
   "four-state-reset-final-compact|make compact-check-xprop-final"
