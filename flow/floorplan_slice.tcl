@@ -161,36 +161,32 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source $flow_dir/grid_slice.tcl
 
 # PINS
+# A layout that keeps an earlier interface takes that layout's pins at its
+# own edge lengths (flow/pin_order.tcl).
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# A layout that keeps an earlier interface places each pin group in the order
-# that its pins had there (flow/pin_order.tcl).
 if {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
   source $flow_dir/pin_order.tcl
-  set pin_places [pin_places $::env(PIN_ORDER_DEF)]
-}
-set die_cy [expr {$die_h / 2.0}]
-place_pin -pin_name $clock_port -layer $pin_layer -location [list $die_w $die_cy] -force_to_die_boundary
-foreach group $pin_groups {
-  lassign $group edge low high patterns
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+  place_earlier_pins $::env(PIN_ORDER_DEF)
+} else {
+  set die_cy [expr {$die_h / 2.0}]
+  place_pin -pin_name $clock_port -layer $pin_layer -location [list $die_w $die_cy] -force_to_die_boundary
+  foreach group $pin_groups {
+    lassign $group edge low high patterns
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+      }
     }
-  }
-  if {$names eq ""} {
-    error "floorplan: pin group $patterns matches no port"
-  }
-  set side [dict get {west left east right north top south bottom} $edge]
-  if {[info exists pin_places]} {
-    constrain_ordered_group $pin_places $names $edge $side [expr {$low * $die_h}] [expr {$high * $die_h}] $clock_port $die_cy
-  } else {
+    if {$names eq ""} {
+      error "floorplan: pin group $patterns matches no port"
+    }
+    set side [dict get {west left east right north top south bottom} $edge]
     set_io_pin_constraint -pin_names $names \
       -region [format "%s:%.3f-%.3f" $side [expr {$low * $die_h}] [expr {$high * $die_h}]]
   }
+  place_pins -hor_layers $pin_layer -ver_layers M5 -exclude top:* -exclude bottom:*
 }
-place_pins -hor_layers $pin_layer -ver_layers M5 -exclude top:* -exclude bottom:*
 
 run_hook floorplan_end
 save_stage 1_1_floorplan

@@ -189,12 +189,6 @@ source $flow_dir/grid_top.tcl
 # PINS
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# A layout that keeps an earlier interface places each pin group in the order
-# that its pins had there (flow/pin_order.tcl).
-if {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
-  source $flow_dir/pin_order.tcl
-  set pin_places [pin_places $::env(PIN_ORDER_DEF)]
-}
 lassign $pin_layers hor_layer ver_layer
 
 # A drop-in grade takes every signal pin of the layout it replaces, with its
@@ -232,8 +226,14 @@ proc copy_pins {def_file} {
   puts "floorplan: $copied pins copied from $def_file"
 }
 
+# A layout that keeps an earlier interface in a new outline takes that
+# layout's pins at its own edge lengths (flow/pin_order.tcl).
 if {[info exists ::env(DROPIN_DEF)] && $::env(DROPIN_DEF) ne ""} {
   copy_pins $::env(DROPIN_DEF)
+  set pin_groups {}
+} elseif {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
+  source $flow_dir/pin_order.tcl
+  place_earlier_pins $::env(PIN_ORDER_DEF)
   set pin_groups {}
 } else {
   place_pin -pin_name $clock_port -layer $ver_layer -location [list $centre_x $die_h] -force_to_die_boundary
@@ -257,11 +257,7 @@ foreach group $pin_groups {
     set end   [expr {$high * $die_h}]
   }
   set side [dict get {west left east right north top south bottom} $edge]
-  if {[info exists pin_places]} {
-    constrain_ordered_group $pin_places $names $edge $side $begin $end $clock_port $centre_x
-  } else {
-    set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side $begin $end]
-  }
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side $begin $end]
 }
 if {[llength $pin_groups]} {
   place_pins -hor_layers $hor_layer -ver_layers $ver_layer \

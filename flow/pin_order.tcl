@@ -1,88 +1,84 @@
-# PIN ORDER OF AN EARLIER LAYOUT
-# A layout that keeps the interface of an earlier one keeps the edge and the
-# order of every pin along it, while the edges' lengths change. The earlier
-# layout's DEF gives each signal pin's place along its edge; place_pins then
-# takes each pin group in that order (set_io_pin_constraint -group -order).
+# PINS OF AN EARLIER LAYOUT
+# A layout that keeps the interface of an earlier one keeps the edge of every
+# pin and its order along that edge while the edges change length. Each pin
+# takes its earlier place along its edge scaled by the ratio of the edge
+# lengths, on the nearest track of its layer at least two tracks past the pin
+# before it, with its earlier layer and shape.
 
-# Returns a dict from port name to {edge position}, edge one of west, east,
-# south and north, position along the edge in DEF units.
-proc pin_places {def_file} {
+proc earlier_pins {def_file} {
   set channel [open $def_file]
   set text [read $channel]
   close $channel
-  if {![regexp {DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $text -> die_lx die_ly die_ux die_uy]
+  if {![regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $text -> units]
+      || ![regexp {DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $text -> die_lx die_ly die_ux die_uy]
       || ![regexp {\nPINS\s+\d+\s*;(.*?)\nEND PINS} $text -> pins]} {
-    error "pin order: no die area or pins in $def_file"
+    error "pin order: no units, die area or pins in $def_file"
   }
-  set places [dict create]
+  set die_w [expr {double($die_ux - $die_lx) / $units}]
+  set die_h [expr {double($die_uy - $die_ly) / $units}]
+  set places {}
   foreach statement [split $pins ";"] {
     if {![regexp {^\s*-\s+(\S+)\s+\+\s+NET} $statement -> name] || [regexp {\+\s+USE\s+(POWER|GROUND)} $statement]} {
       continue
     }
-    if {![regexp {(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $statement -> x y]} {
+    if {![regexp {LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $statement -> layer x1 y1 x2 y2]
+        || ![regexp {(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $statement -> x y orient]} {
       error "pin order: unparsed pin $name in $def_file"
     }
-    set name [string map {\\ {}} $name]
-    set distances [list [list west [expr {$x - $die_lx}] $y] [list east [expr {$die_ux - $x}] $y] \
-      [list south [expr {$y - $die_ly}] $x] [list north [expr {$die_uy - $y}] $x]]
-    set nearest [lindex [lsort -integer -index 1 $distances] 0]
-    dict set places $name [list [lindex $nearest 0] [lindex $nearest 2]]
+    if {$orient ni {N FN S FS}} {
+      lassign [list $y1 $x1 $y2 $x2] x1 y1 x2 y2
+    }
+    set x [expr {double($x - $die_lx) / $units}]
+    set y [expr {double($y - $die_ly) / $units}]
+    set edges [list [list west $x $y] [list east [expr {$die_w - $x}] $y] \
+      [list south $y $x] [list north [expr {$die_h - $y}] $x]]
+    lassign [lindex [lsort -real -index 1 $edges] 0] edge -> position
+    set size [list [expr {double($x2 - $x1) / $units}] [expr {double($y2 - $y1) / $units}]]
+    lappend places [list [string map {\\ {}} $name] $edge $position $layer $size]
   }
-  return $places
+  return [list $die_w $die_h $places]
 }
 
-# The ports of a group, each once (patterns of a group may overlap), in the
-# earlier layout's order along the edge. Each must lie on the group's edge there.
-proc ordered_pins {places names edge} {
-  set keyed {}
-  foreach name [lsort -unique $names] {
-    if {![dict exists $places $name]} {
-      error "pin order: port $name has no pin in the earlier layout"
-    }
-    lassign [dict get $places $name] old_edge position
-    if {$old_edge ne $edge} {
-      error "pin order: port $name lay on the $old_edge edge, its group is on the $edge edge"
-    }
-    lappend keyed [list $name $position]
+proc place_earlier_pins {def_file} {
+  lassign [earlier_pins $def_file] old_w old_h places
+  set dbu [$::block getDbUnitsPerMicron]
+  set die [$::block getDieArea]
+  set new_w [expr {double([$die dx]) / $dbu}]
+  set new_h [expr {double([$die dy]) / $dbu}]
+  set signal_ports [expr {[llength [get_ports *]] - [llength [get_ports -quiet {VDD VSS}]]}]
+  if {[llength $places] != $signal_ports} {
+    error "pin order: $def_file has [llength $places] signal pins for $signal_ports signal ports"
   }
-  set ordered {}
-  foreach entry [lsort -integer -index 1 $keyed] {
-    lappend ordered [lindex $entry 0]
-  }
-  return $ordered
-}
 
-# Constrains one pin group to its stretch of the edge (side, begin and end in
-# um, as place_pins takes them) in the earlier order. Where the clock pin, which
-# is placed on its own at clock_at um along the same edge, lay amid the group,
-# the group is split there, so that the clock keeps its place in the order.
-proc constrain_ordered_group {places names edge side begin end clock_port clock_at} {
-  set names [ordered_pins $places $names $edge]
-  set parts [list [list $names $begin $end]]
-  if {[dict exists $places $clock_port]} {
-    lassign [dict get $places $clock_port] clock_edge clock_position
-    if {$clock_edge eq $edge} {
-      set before {}
-      set after {}
-      foreach name $names {
-        if {[lindex [dict get $places $name] 1] < $clock_position} {
-          lappend before $name
-        } else {
-          lappend after $name
-        }
+  foreach edge {west east south north} {
+    set along [expr {$edge in {west east} ? $new_h : $new_w}]
+    set old_along [expr {$edge in {west east} ? $old_h : $old_w}]
+    set last ""
+    foreach place [lsort -real -index 2 [lsearch -all -inline -index 1 $places $edge]] {
+      lassign $place name -> position layer_name size
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      set grid [$::block findTrackGrid $layer]
+      if {$edge in {west east}} {
+        lassign [$grid getGridPatternY 0] origin count step
+      } else {
+        lassign [$grid getGridPatternX 0] origin count step
       }
-      if {[llength $before] && [llength $after]} {
-        if {$clock_at <= $begin || $clock_at >= $end} {
-          error "pin order: the clock pin at $clock_at um is outside the group's stretch $begin-$end um"
-        }
-        set gap 0.5
-        set parts [list [list $before $begin [expr {$clock_at - $gap}]] [list $after [expr {$clock_at + $gap}] $end]]
+      set scaled [expr {$position * $along / $old_along}]
+      set track [expr {round(($scaled * $dbu - $origin) / double($step))}]
+      if {$last ne "" && $track < $last + 2} {
+        set track [expr {$last + 2}]
       }
+      if {$track < 0 || $track >= $count} {
+        error "pin order: $name falls off the tracks of $layer_name on the $edge edge"
+      }
+      set last $track
+      set at [expr {($origin + $track * $step) / double($dbu)}]
+      lassign $size width height
+      set location [dict get [list \
+        west [list [expr {$width / 2}] $at] east [list [expr {$new_w - $width / 2}] $at] \
+        south [list $at [expr {$height / 2}]] north [list $at [expr {$new_h - $height / 2}]]] $edge]
+      place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
     }
   }
-  foreach part $parts {
-    lassign $part part_names part_begin part_end
-    set_io_pin_constraint -pin_names $part_names -group -order
-    set_io_pin_constraint -pin_names $part_names -region [format "%s:%.3f-%.3f" $side $part_begin $part_end]
-  }
+  puts "floorplan: [llength $places] pins placed as in $def_file, scaled to the new edges"
 }
