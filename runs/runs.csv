@@ -69,3 +69,5 @@ meco-02,2026-12-25,msa_top_900_meco,check-crosstalk,-142.4,-1959.9,7.8,,0,,,cros
 release-06,2026-12-25,all,signoff,55.8,0.0,15.0,,0,5899.3,40738,clean rebuild of 96e1661: msa_slice; msa_top; msa_top_eco; msa_slice_900; msa_top_900 and msa_top_900_meco SIGNOFF PASS in make signoff (54 steps; 205 min) and with --release; every project check passes but the fixed top crosstalk bound (-142.4 ps; listed miss); hand-off of the 900 MHz grade ships the fixed top
 meco-03,2026-12-25,msa_top_900_meco,signoff,54.1,0.0,14.0,,0,5899.3,40738,DROPS_PAIR with a pair flag taken with the command on a spare flop and bit 10 cleared before the take: 207 spares and 1 spare flop; 0 cells added removed moved resized; 376 nets rerouted of 376 changed; SIGNOFF PASS; crosstalk bound +9.4 ps (register core +23.7 ps); 22 of 22 pair mutants caught
 release-07,2026-12-25,all,signoff,54.1,0.0,14.0,,0,5899.3,40738,clean rebuild of 1abcade: msa_slice; msa_top; msa_top_eco; msa_slice_900; msa_top_900 and msa_top_900_meco SIGNOFF PASS in make signoff (54 steps passed; 180 min) and with --release; every project check passes; fixed top crosstalk bound +9.4 ps
+compact-01,2026-12-25,msa_slice_compact,3_place,-13.1,-13.1,4.9,,,7015.2,,first placed run of the compact derivative (depth 12): die 77.328 x 90.720 um; 51.6% sized and 50.0% placed; pins at the 1.2 places scaled to the new edges; 24 tracks of overflow on 21 edges after repair
+compact-01,2026-12-25,msa_top_compact,3_place,148.5,0.0,28.7,,,46532.8,,first placed run of the compact derivative: die 236.736 x 196.560 um (1.20:1); spine rows 56.4% own and 58.3% with spares; port strips 4.9 um; 24 tracks of overflow on 24 edges after repair
