@@ -300,6 +300,86 @@ Every budget is an external delay counted from the mean arrival of its clock at 
 
 The lane budgets are half the ``core_clk`` period and the enqueue budgets 40% of it in both grades, and the ``shift`` budgets do not depend on the grade. Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every output to drive 5 fF, in both modes. The Liberty views are written without the driving cell, so the parent's own drivers and loads count in its timing. All outputs come from flops. Each input passes one buffer before it reaches a slice or a flop. Note that ``enq<q>_ready`` advances the enqueue port's output register in the same cycle and must be settled within its budget. Lane ``ready`` does not depend on lane ``valid``. In ``func`` nothing samples the scan ports, and their budget only keeps the chain ends timed.
 
+Lane back-pressure
+~~~~~~~~~~~~~~~~~~
+
+Each lane ends in a skid FIFO of 20 entries in the 800 MHz grade of release 1.2 and in the 900 MHz grade, and of 12 entries in the compact derivative of release 1.5. Lane ``ready`` falls at the edge that writes the last free entry and rises in the cycle after the first request leaves the FIFO, so it gives no early warning (*MSA interface*, Lane handshake). Counted from the edge at which ``ready`` falls, the FIFO absorbs requests for 0 cycles, at 12 entries as at 20.
+
+The pipe must therefore judge each transfer by the ``ready`` of the same cycle, within the 625 ps that the output budget leaves to the parent at 1.25 ns (555.5 ps at 900 MHz). A pipe that acts on ``ready`` a cycle or more late has no spare entry to rely on. It must keep each request until it has seen ``valid`` and ``ready`` high together, because a request offered while ``ready`` is low is not taken. At 12 entries ``ready`` falls sooner under the same load, but the rule does not change.
+
+We ran the bench at 1.25 ns on the patched sources of the compact derivative and of release 1.2 with ``scripts/lane_fifo_fill.sh``, which binds a probe into every lane FIFO (run lane-fifo-fill-01). Every case passed at both depths, and nine of the twelve fill a lane FIFO. In every case ``ready`` was low after init only in cycles in which its FIFO was full, and no request was taken while it was low. The 900 MHz grade has the sources of release 1.2 and was not run on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench case
+     - Most entries, depth 12
+     - Lanes full, depth 12
+     - Most entries, depth 20
+     - Lanes full, depth 20
+   * - ``workload``
+     - 12
+     - 8 of 8
+     - 20
+     - 8 of 8
+   * - ``latency``
+     - 1
+     - 0 of 8
+     - 1
+     - 0 of 8
+   * - ``enq_ready``
+     - 12
+     - 8 of 8
+     - 20
+     - 8 of 8
+   * - ``registers``
+     - 12
+     - 8 of 8
+     - 20
+     - 8 of 8
+   * - ``sampling``
+     - 12
+     - 8 of 8
+     - 20
+     - 8 of 8
+   * - ``core_reset``
+     - 12
+     - 8 of 8
+     - 20
+     - 8 of 8
+   * - ``reg_reset``
+     - 12
+     - 8 of 8
+     - 20
+     - 8 of 8
+   * - ``both_reset``
+     - 12
+     - 8 of 8
+     - 20
+     - 8 of 8
+   * - ``bank``
+     - 12
+     - 8 of 8
+     - 20
+     - 8 of 8
+   * - ``budget``
+     - 12
+     - 5 of 8
+     - 20
+     - 1 of 8
+   * - ``reset_clear``
+     - 1
+     - 0 of 8
+     - 1
+     - 0 of 8
+   * - ``sweep``
+     - 1
+     - 0 of 8
+     - 1
+     - 0 of 8
+
+The bench's pipes obey ``ready`` in the same cycle, so a late pipe was not simulated. One that took a refused request for transferred would lose it, as the ready timing above shows.
+
 Resets
 ------
 

@@ -188,7 +188,25 @@ The slice is hardened once and placed four times. Every port but the lanes is re
 Lane handshake
 --------------
 
-A request is transferred on a rising edge of ``core_clk`` at which ``valid`` and ``ready`` are both high. ``ready`` comes from a flop and does not depend on ``valid`` in the same cycle. The pipe may raise ``valid`` at any time and may drop it or change ``data`` while ``ready`` is low. Each lane has a skid FIFO of ``LANE_FIFO_DEPTH`` entries. ``ready`` is low while the lane's logic is in reset, until init is done, and when the FIFO cannot take a further request.
+A request is transferred on a rising edge of ``core_clk`` at which ``valid`` and ``ready`` are both high. ``ready`` comes from a flop and does not depend on ``valid`` in the same cycle. The pipe may raise ``valid`` at any time and may drop it or change ``data`` while ``ready`` is low. Each lane has a skid FIFO of ``LANE_FIFO_DEPTH`` entries, which depends on the configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``LANE_FIFO_DEPTH``
+   * - 800 MHz grade, release 1.2
+     - 20
+   * - 900 MHz grade, releases 1.3 and 1.4
+     - 20
+   * - Compact derivative of the 800 MHz grade, release 1.5
+     - 12
+
+``ready`` is low while the lane's logic is in reset, until init is done, and while the FIFO holds ``LANE_FIFO_DEPTH`` entries. Its flop is loaded with the fill that the FIFO will have after the edge, counting that edge's write and read. It falls at the edge that writes the last free entry in a cycle with no read, and rises at the edge after the first read. A write and a read in the same cycle with one entry free leave it high.
+
+The FIFO therefore never overflows for a pipe that obeys ``ready``, and it holds no spare entry above the point where ``ready`` falls. The last request that it absorbs is the one transferred at the edge at which ``ready`` falls. Counted from that edge, it absorbs requests for 0 cycles, at depth 12 as at depth 20, until a read frees an entry. A request offered while ``ready`` is low is not transferred and stays with the pipe. The depth sets only how many requests a lane holds before ``ready`` falls.
+
+We checked this in simulation with ``scripts/lane_fifo_fill.sh`` (run lane-fifo-fill-01) on the patched sources of the compact derivative (depth 12) and of release 1.2 (depth 20). A single lane FIFO, written in every cycle with no read, dropped ``ready`` at the 12th (20th) transfer with 12 (20) entries, took none of the 10 requests offered while ``ready`` was low, raised ``ready`` in the cycle after a read and returned every transferred word in order. In the bench at 1.25 ns, with a probe bound into every lane FIFO, ``ready`` after init was low in exactly the cycles in which its FIFO was full, in all twelve cases at both depths, and no request was taken while it was low. The fill of each case is given in *MSA integration notes*, Lane back-pressure.
 
 Requests of one lane are handled in lane order. The two lanes of a slice are merged round-robin. When both lanes hold a request, the lane that did not issue last issues next, so the order between the lanes is set by that rule and is otherwise free.
 

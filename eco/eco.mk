@@ -28,6 +28,15 @@ eco-sim-four-state: $(ECO_SRC)/patched
 	  if [ $$status -eq 0 ] && tail -n 1 $(BUILD)/eco/four_state/$$t.log | grep -qx 'BENCH PASS'; then echo "pass $$t"; else echo "FAIL $$t"; fail=1; fi; \
 	done; exit $$fail
 
+# LANE FIFO FILL
+# The grade's bench cases with a probe in every lane FIFO, and ready timed
+# against the fill on one FIFO of the grade's depth.
+LANE_FIFO_FILL_TESTS := $(shell sed -n 's/.*"+test=\([a-z_0-9]*\).*/\1/p' designs/msa_top_$(or $(GRADE),eco).json)
+
+.PHONY: check-lane-fifo-fill
+check-lane-fifo-fill: $(ECO_SRC)/patched
+	PERIOD_NS=$(PERIOD_NS) bash scripts/lane_fifo_fill.sh $(ECO_SRC) $(BUILD)/lane_fifo_fill $(LANE_FIFO_FILL_TESTS)
+
 # SYNTHESIS OF THE PATCHED RTL
 # The reference for the equivalence of the ECO'd netlist. The layout does not
 # use this netlist.
