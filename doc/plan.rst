@@ -794,3 +794,80 @@ The edit stage (``flow/meco_edit.tcl``, 7_1_meco_edit) connects the spares and t
 ``msa_top_900_meco`` has the locked limits of ``msa_top_900`` and a ``[frozen]`` table that starts from the routed base and keeps ports, pins, pin order, outline, clock tree and base layers. Its goals are 0 cells added, removed, moved and resized, at most as many nets rerouted as the fix changes, and a sweep of all 512 pairs in at most 72,000 cycles. Equivalence is proved against the synthesized patched RTL, and the project's checks run on the fixed top with ``msa_slice_900``.
 
 In the runs of this work the fix takes 207 spares, adds, removes, moves and resizes no cell, changes and reroutes 376 nets and twelve masks (M2 to M7, V1 to V6), and passes sign-off at +54.1 ps of setup and +14.0 ps of hold, and the crosstalk bound at +9.4 ps, where the worst end of the register core has +23.7 ps (run meco-03). The first fix (run meco-01) forced ``addr_q[10]`` to 0 after the flop, which put the range decode about 100 ps late where the base has 74 ps at the bound, and five trials of routing and of that delta left the bound 142 ps short (run meco-02). The flag taken with the command removes that decode, and with it the need for a base with more margin. Two findings of those runs stay in the spare plan's notes: the odd ``op_valid`` flops lie 17 um from the nearest island, so a join at their D doubles back on the sweep slot's path, and an island's tie-high cell has no net in the base, so a fix that connects it counts as an added cell in the sign-off command's frozen figures; the fix takes its constant from a tie-high of the base instead.
+
+Release 1.5: a compact derivative of the 800 MHz grade
+------------------------------------------------------
+
+Release 1.5 is the 1.2 design at 800 MHz with the lane FIFO depth at 12, laid out in a new outline of at most 46,800 um² for the cost-down die of the line card, under the 1.2 floorplan rules. Clocks, modes, port budgets, constraints, register map and targets are those of the 800 MHz grade, which stays in main at depth 20, as does the 900 MHz grade. The derivative carries spare cells by the 1.4 spare plan.
+
+``make compact-TARGET`` builds any target for it in ``build/compact``. Its only source change is ``eco/compact.patch``, applied after the 1.2 patches to a copy of the sources. Its levels are ``msa_slice_compact`` and ``msa_top_compact``, whose limits equal those of ``msa_slice`` and ``msa_top_eco`` but for the die-area goals of 7,300 and 46,800 um². Each has a ``[frozen]`` table that starts from the routed 1.2 level (``msa_slice``, and the 1.2 top ``msa_top_eco``) and keeps ports and pin order. The locked 1.2 bench runs on the derivative at 1.25 ns.
+
+Lane FIFO depth 12
+~~~~~~~~~~~~~~~~~~
+
+The slice is bound by its macros. The four SRAMs and two register files with their halos block 3,797 um², and they set the least core height of 88.32 um (two RAM rows with halos and the 2.16 um band between them). At depth 20 and 52% the slice stays near 7,900 um² and the top near 48,800 um², so the outline can only come down with fewer cells. The lane FIFOs are the one part of the slice that the specification lets us size: 12 entries is the low end of the accepted 12 to 20. Each entry of both lanes costs about 365 cells and 52 um² of synthesized area, and the derivative's slice synthesizes to 8,194 cells and 1,176.6 um² against 11,119 and 1,590.4 um² at depth 20.
+
+A lane's ``ready`` still falls while the FIFO has room for every request that the pipe may send after it, so the interface is unchanged. *MSA integration notes* (Lane back-pressure) give what 12 and 20 entries absorb.
+
+Outline
+~~~~~~~
+
+The floorplan scripts size both levels as in 1.2, from the first synthesis at depth 12, with the settings of ``flow/settings/LEVEL_compact.tcl``. The measured outline of run compact-01 stands beside the plan's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - 1.2
+     - Estimate
+     - Measured (run compact-01)
+   * - lane FIFO depth
+     - 20
+     - 12
+     - 12
+   * - slice cells, sized with scan flops and hold allowance
+     - 1,965.3 um²
+     - about 1,500 um²
+     - 1,495.1 um²
+   * - slice die
+     - 82.944 x 95.040 um, 7,883 um²
+     - about 78 x 90.7 um, 7,100 um²
+     - 77.328 x 90.720 um, 7,015.2 um²
+   * - slice utilization at start
+     - 52.5%
+     - 52%
+     - 51.6%
+   * - top die
+     - 247.104 x 205.200 um, 50,706 um²
+     - about 236 to 238 x 196.6 um, 46,400 to 46,800 um²
+     - 236.736 x 196.560 um, 46,532.8 um² (1.20:1)
+   * - spine width
+     - 62.640 um
+     -
+     - 66.096 um, 65.699 um needed at 50%
+   * - spine rows, utilization
+     - 56.2% (57.0% with taps)
+     - about 55 to 60%
+     - 56.3%, 58.2% with spares
+   * - spare cells, slice and top
+     - none
+     - about 280 and 1,580
+     - 280 and 1,584, with 48 and 246 tie cells
+
+The slice's core comes to 6,695 um² at 52% (1,495 um² of cells over 2,898 um² free, with the 3,797 um² of macros), which at the least core height gives 75.6 um of width. The top's height is two slices, the 10.8 um channel and the margins, 196.56 um. At 1.2:1 that asks for a width of 235.9 um, and the spine that the top's 5,172 um² of sized cells need at 50% asks for 236.3 um. The die takes the wider on the 0.864 um step.
+
+The changes from the 1.2 settings follow from the outline:
+
+- The port strips narrow from 6 to 4.9 um. At 6 um the die would be 238.9 um wide and 47,043 um². The strips hold only the lane port buffers, and 4.9 um still leaves 6 um of logic clearance in front of the slices' pin edges, which 4.0 um did not.
+- The slice's column shares are 0.312, 0.304 and 0.384, so the lane FIFO column narrows with the FIFOs. The shares put each register file under two M5 strap pairs of each supply, as on the 1.2 slice, with its pins half an M5 pitch off the tracks. Other shares left 632 M4 spacing faults at the register file pins, or one VDD strap pair and a drop of 0.668% in the slice.
+- The top's grid keeps the 1.2 rules for the new slice width: two M7 straps of each rail within 1.8 um of each slice's centre line, and the other M7 pairs of a slice 3 um clear of them. The M9 straps keep their 1.2 offset from the die's west edge. Moved to keep their 1.2 place against the slices' centre line, they left a VDD strap 0.04 um wide at the west core edge. The bump map is drawn again on the new die: 40 bumps of each rail on a 23.67 x 24.57 um checkerboard.
+- The spare islands keep their places within the outline.
+
+Pins keep their edge and their order along it. The 1.2 pin placement runs on the new edges with each pin group in the order of the 1.2 layout (``flow/pin_order.tcl``), because its trial placement follows the netlist and alone changed the order of 252 slice pins. A group that held the clock pin in 1.2 is split there.
+
+Flow
+~~~~
+
+The derivative runs the flow of the 900 MHz grade: the ECO stage at the crosstalk bounds times with sign-off's extraction of the routed layout, both levels order their chains down the clock tree and repair hold only at ends that miss, and the top's H is balanced against the slices' insertion delay as it stands. One fault that the new outline brought out was fixed in the flow for every level. The clock tree stage steps a macro under the supply straps by at most a site short of its halo, because a step of the whole halo put the top's west banks against the rail ends, where the router left 992 spacing faults on M1 and M2. The 800 and 900 MHz layouts never stepped that far, so they do not change.
+
+The first routed run met every target (run compact-02): setup +83.6 ps and +63.8 ps at SS, the crosstalk bound +33.4 ps of setup and +11.4 ps of hold, skew 60.4 ps, and a drop of 0.516% in the slice and 1.535% at the top.

@@ -60,11 +60,13 @@ Decisions at the floorplan
   drop read 0.668% at a regfile in sign-off. The shares 0.312, 0.304 and
   0.384 put each regfile under two pairs of each supply, with its pins half a
   pitch off the tracks as on the 1.2 slice.
-- The top's M9 straps and the slice straps of its grid were set for the new
-  slice width (``flow/settings/msa_top_compact.tcl``). The bump map has 40
-  bumps of each rail on a 23.67 x 24.57 um checkerboard, 540 feed points
-  each, and ``make compact-check-bump-sites`` agrees with the sign-off
-  configuration.
+- The slice straps of the top's grid were set for the new slice width
+  (``flow/settings/msa_top_compact.tcl``). The M9 straps keep the 1.2 offset
+  from the die's west edge: moved to keep their 1.2 place against the
+  slices' centre line, they left a VDD strap 0.04 um wide at the west core
+  edge. The bump map has 40 bumps of each rail on a 23.67 x 24.57 um
+  checkerboard, 580 VDD and 480 VSS feed points, and
+  ``make compact-check-bump-sites`` agrees with the sign-off configuration.
 
 Global route
 ------------

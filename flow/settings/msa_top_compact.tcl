@@ -21,8 +21,6 @@ set port_strip         4.9
 # of them, as on the 1.2 slice.
 set slice_strap_m7_centre {0.544 0.656 2.4 36.864 2}
 set slice_strap_m7     {0.544 0.656 10.8 0.264}
-# A VDD strap on M9 2.286 um east of the west slices' centre line, as in 1.2.
-set strap_m9           {1.8 1.2 6.0 1.998}
 
 # SPARE CELLS
 # The four cover islands keep their places beside the spine's centre line,
