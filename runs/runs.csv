@@ -71,3 +71,5 @@ meco-03,2026-12-25,msa_top_900_meco,signoff,54.1,0.0,14.0,,0,5899.3,40738,DROPS_
 release-07,2026-12-25,all,signoff,54.1,0.0,14.0,,0,5899.3,40738,clean rebuild of 1abcade: msa_slice; msa_top; msa_top_eco; msa_slice_900; msa_top_900 and msa_top_900_meco SIGNOFF PASS in make signoff (54 steps passed; 180 min) and with --release; every project check passes; fixed top crosstalk bound +9.4 ps
 compact-01,2026-12-25,msa_slice_compact,3_place,-13.1,-13.1,4.9,,,7015.2,,first placed run of the compact derivative (depth 12): die 77.328 x 90.720 um; 51.6% sized and 50.0% placed; pins at the 1.2 places scaled to the new edges; 24 tracks of overflow on 21 edges after repair
 compact-01,2026-12-25,msa_top_compact,3_place,148.5,0.0,28.7,,,46532.8,,first placed run of the compact derivative: die 236.736 x 196.560 um (1.20:1); spine rows 56.4% own and 58.3% with spares; port strips 4.9 um; 24 tracks of overflow on 24 edges after repair
+compact-02,2026-12-25,msa_slice_compact,signoff,83.6,0.0,11.7,,0,1474.9,,first routed run of the compact derivative (pins packed by group): every sign-off check passes but record (no rows yet); IR drop 0.516% after 0.668% with a regfile under one VDD strap pair
+compact-02,2026-12-25,msa_top_compact,signoff,63.8,0.0,15.4,,0,5927.2,,first routed run: every sign-off check passes but record and levels; IR drop 1.535%; crosstalk bound +33.4 ps setup and +11.4 ps hold; skew 60.4 and 34.4 ps; idle 9.8% of full load; every project check passes
