@@ -35,6 +35,24 @@ msa_slice_900,setup_slack_ns,0.046466
 msa_slice_900,synth_cells,11024
 msa_slice_900,timed_endpoints,12648
 msa_slice_900,wire_length_um,105447
+msa_slice_compact,bench_copies_per_kcycle,2000
+msa_slice_compact,bench_idle_end_ns,8048
+msa_slice_compact,bench_idle_start_ns,6173
+msa_slice_compact,bench_latency_cycles,10
+msa_slice_compact,bench_load_end_ns,58798
+msa_slice_compact,bench_load_start_ns,8048
+msa_slice_compact,cell_area_um2,1470.42
+msa_slice_compact,core_area_um2,6695.14
+msa_slice_compact,die_area_um2,7015.2
+msa_slice_compact,excepted_endpoints,0
+msa_slice_compact,exceptions,2
+msa_slice_compact,hold_slack_ns,0.011761
+msa_slice_compact,period_ns,1.25
+msa_slice_compact,power_mw,37.5813
+msa_slice_compact,setup_slack_ns,0.086621
+msa_slice_compact,synth_cells,8194
+msa_slice_compact,timed_endpoints,9568
+msa_slice_compact,wire_length_um,84976.9
 msa_top,bench_copies_per_kcycle,2000
 msa_top,bench_idle_end_ns,8048
 msa_top,bench_idle_start_ns,6173
@@ -95,6 +113,25 @@ msa_top_900_meco,setup_slack_ns,0.054109
 msa_top_900_meco,synth_cells,29825
 msa_top_900_meco,timed_endpoints,35648
 msa_top_900_meco,wire_length_um,377782
+msa_top_compact,bench_copies_per_kcycle,2000
+msa_top_compact,bench_idle_end_ns,8048
+msa_top_compact,bench_idle_start_ns,6173
+msa_top_compact,bench_latency_cycles,10
+msa_top_compact,bench_load_end_ns,58798
+msa_top_compact,bench_load_start_ns,8048
+msa_top_compact,cell_area_um2,5984.43
+msa_top_compact,core_area_um2,45177.9
+msa_top_compact,die_area_um2,46532.8
+msa_top_compact,excepted_endpoints,548
+msa_top_compact,exceptions,8
+msa_top_compact,hold_slack_ns,0.014391
+msa_top_compact,max_delays_ns,1.25
+msa_top_compact,period_ns,1.25
+msa_top_compact,power_mw,210.537
+msa_top_compact,setup_slack_ns,0.143932
+msa_top_compact,synth_cells,29493
+msa_top_compact,timed_endpoints,35646
+msa_top_compact,wire_length_um,372144
 msa_top_eco,bench_copies_per_kcycle,2000
 msa_top_eco,bench_idle_end_ns,8048
 msa_top_eco,bench_idle_start_ns,6173
