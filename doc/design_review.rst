@@ -231,3 +231,48 @@ The spare plan and the metal-only fix of ``DROPS_PAIR`` were reviewed in the sam
      - minor
      - The integration notes name the releases and grades that have the register.
      - *MSA integration notes*, Register programming.
+
+Review of release 1.5
+---------------------
+
+The plan of the compact derivative was reviewed before the work began, against the requirements, the floorplan scripts and settings, the 1.2 and 1.4 run records and the locked limits. Six cases were found, and the plan was fixed as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - 31
+     - The first plan reached its 45,600 um² by a 1.08:1 outline with slices starting at 65%, which breaks two floorplan rules (about 1.2:1, slices starting at 52%). At 52% and depth 20 the slice stays near 7,900 um² and the top near 48,800 um².
+     - serious
+     - Both rules stay. The area comes from the lane FIFO depth at 12 and the slices at their least height: a slice of about 7,100 um² and a top of 46,400 to 46,800 um², with goals of 7,300 and 46,800 um².
+     - The floorplan check with the 1.2 rules on the placed and routed layouts of both compact levels (``make compact-check-floorplan compact-check-floorplan-slice-routed compact-check-floorplan-top``), and the die-area goals of their sign-off: 7,015.2 and 46,532.8 um² (runs compact-01 to compact-03).
+   * - 32
+     - Counting the port strips and the slice channels, which hold no logic, a 222 um die would put the top's unchanged cells in the spine's rows at about 75%, above the top's placement density of 0.70, where the crosstalk bound (+17.4 ps in 1.2) would not hold.
+     - serious
+     - The top's width follows from 1.2:1 and from the spine, whose rows stay near the 57% of 1.2. Spine row utilization is judged at the first placed run.
+     - ``make compact-spine-utilization``: 56.4%, 58.3% with spares, against 56.2% in 1.2 (run compact-01). The crosstalk bound of ``msa_top_compact`` (``make compact-check-crosstalk``): +35.3 ps of setup and +12.5 ps of hold (run compact-03).
+   * - 33
+     - The slice's IR drop was scaled by die area, but it is local to the slice grid and follows cell density. At 65% the 0.50% of 1.2 becomes about 0.62% against 0.6%.
+     - serious
+     - The slice stays at 52%. Its grid has fewer M6 straps over its 90.7 um height, so it is checked at the first routed run.
+     - The IR drop of ``msa_slice_compact`` at sign-off: 0.516% with 17 M6 straps of each rail (runs compact-02 and compact-03), after a first 0.668% with a regfile under one VDD strap pair.
+   * - 34
+     - The H arms to the slice clock pins were said to shrink by about 25 um. They shrink by a few um.
+     - minor
+     - Corrected. The top's leaves are balanced against the slices' new insertion delay.
+     - ``make compact-check-skew``: 56.5 ps at SS and 39.3 ps at FF across the hierarchy (run compact-03).
+   * - 35
+     - The 1.3 pin copy takes absolute positions, so east pins at x = 247.104 um fall outside the new die.
+     - minor
+     - Pin order is kept, and the pins are placed by the 1.2 pin placement at the new edge lengths (``flow/pin_order.tcl``).
+     - The frozen check of ports and pin order of ``msa_slice_compact`` and ``msa_top_compact`` against the routed ``msa_slice`` and ``msa_top_eco``, with each pin at its 1.2 place scaled to the new edge (runs compact-01 and compact-03).
+   * - 36
+     - Eight levels make ``make signoff`` about 225 minutes, and separate ``--release`` runs about 4.5 hours more, which leaves little room for a rerun in a session.
+     - minor
+     - The release passes ``--release`` to the sign-off runs of ``make signoff``, and the chains of the two grades and the derivative run side by side, with one sign-off run at a time.
+     - The release run's record with its start and end times (run release-08).

@@ -13,6 +13,8 @@ Release 1.3 is the 900 MHz grade. It is the 1.2 design, KEEP included, closed at
 
 Release 1.4 rebuilds the 900 MHz grade with islands of spare cells in its base layers and adds ``DROPS_PAIR[s]`` to its routed top as a metal-only fix built from those spares, sign-off level ``msa_top_900_meco``. The fix adds, removes, moves and resizes no cell, and keeps the ports, pins, pin order, outline, clock tree and base layers of the 1.4 base, so the grade still drops into the place of 1.2. In the clean rebuild of run release-07 the sign-off command passes all six levels, also with ``--release``, and every project check passes on both grades, the project's crosstalk bound (flat setup at SS with coupling doubled) of the fixed top at +9.4 ps. The first fix of 1.4 (run release-06) missed that bound by 142.4 ps; the fix of release-07 takes the pair flag with the command (run meco-03). The 900 MHz hand-off is the fixed top of release-07.
 
+Release 1.5 adds the compact derivative of the 800 MHz grade, levels ``msa_slice_compact`` and ``msa_top_compact``: the 1.2 design with 12-entry lane FIFOs, in a die of 236.736 x 196.560 um (46,532.8 um²) with the ports, pin edges and pin order of the 1.2 top. Its register map, clocks, modes, port budgets and cycle timing are those of the 800 MHz grade of 1.2, without ``DROPS_PAIR``. Its figures are from run compact-03, and its release run is still to be made.
+
 Outline and pins
 ----------------
 
@@ -50,6 +52,37 @@ Signal pins lie on all four edges. Positions count from the south end of the wes
      - ``scan_in`` at the west end, then the register port interleaved with ``reg_clk`` (115.884), ``scan_out``, ``core_clk`` (123.564), ``scan_en`` and ``reg_rst_n``, and ``core_rst_n`` at the east end
 
 Each lane takes one unbroken run of 98 pins, its ``ready`` and ``valid`` side by side inside the run. The data bits of a lane, and the bits of the north and south interfaces, are not in bit order, because the pin placer ordered them by their wiring within each edge's region. The least pin pitch is 0.096 um on every edge. The pin list of the hand-off gives every pin with its layer, edge and position.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact top is 236.736 x 196.560 um (46,532.8 um², 1.20:1). Its slices of 77.328 x 90.720 um sit 2 x 2 as in 1.2, at x = 6.912 um in the west column and 152.496 um in the east column, with the 10.8 um channel between the north and south slice of each column. Every pin keeps its 1.2 edge, layer and shape, and its place scaled by the ratio of the edge lengths, so the order along each edge is that of 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span, um
+   * - west
+     - M4
+     - 392
+     - 3.948 to 192.636
+   * - east
+     - M4
+     - 392
+     - 3.948 to 192.636
+   * - south
+     - M5
+     - 264
+     - 100.908 to 140.652
+   * - north
+     - M5
+     - 104
+     - 89.580 to 139.980, with ``reg_clk`` at 111.036 and ``core_clk`` at 118.380
+
+The least pin pitch is 0.096 um on every edge. The M9 supply straps keep the 1.2 pitch and offset from the west edge: 39 VDD and 40 VSS straps over 2.151 to 194.409 um, of which the first of each rail, at the west core edge, is 0.9 um wide and the rest 1.8 um. The IR analysis assumed 40 VDD and 40 VSS bumps on a checkerboard of 23.67 x 24.57 um, each feeding every M9 strap of its rail under its 16 um pad, so bumps of one rail are at most 47.3 um apart in x and 49.1 um in y. The static drop was 0.516% in the slice and 1.572% at the top (11.0 mV on VSS at bank 1), within the shares of 0.6% and 1.9%.
 
 Layers
 ------

@@ -848,7 +848,7 @@ The floorplan scripts size both levels as in 1.2, from the first synthesis at de
    * - spine rows, utilization
      - 56.2% (57.0% with taps)
      - about 55 to 60%
-     - 56.3%, 58.2% with spares
+     - 56.4%, 58.3% with spares
    * - spare cells, slice and top
      - none
      - about 280 and 1,580
@@ -863,11 +863,11 @@ The changes from the 1.2 settings follow from the outline:
 - The top's grid keeps the 1.2 rules for the new slice width: two M7 straps of each rail within 1.8 um of each slice's centre line, and the other M7 pairs of a slice 3 um clear of them. The M9 straps keep their 1.2 offset from the die's west edge. Moved to keep their 1.2 place against the slices' centre line, they left a VDD strap 0.04 um wide at the west core edge. The bump map is drawn again on the new die: 40 bumps of each rail on a 23.67 x 24.57 um checkerboard.
 - The spare islands keep their places within the outline.
 
-Pins keep their edge and their order along it. The 1.2 pin placement runs on the new edges with each pin group in the order of the 1.2 layout (``flow/pin_order.tcl``), because its trial placement follows the netlist and alone changed the order of 252 slice pins. A group that held the clock pin in 1.2 is split there.
+Pins keep their edge and their order along it. Each pin takes its place in the 1.2 layout scaled by the ratio of the edge lengths, on the nearest track at least two tracks past the pin before it, with its 1.2 layer and shape (``flow/pin_order.tcl``). The 1.2 pin placement alone changed the order of 252 slice pins, because its trial placement follows the netlist, and grouping each pin group in the 1.2 order packed the group at the least pitch.
 
 Flow
 ~~~~
 
 The derivative runs the flow of the 900 MHz grade: the ECO stage at the crosstalk bounds times with sign-off's extraction of the routed layout, both levels order their chains down the clock tree and repair hold only at ends that miss, and the top's H is balanced against the slices' insertion delay as it stands. One fault that the new outline brought out was fixed in the flow for every level. The clock tree stage steps a macro under the supply straps by at most a site short of its halo, because a step of the whole halo put the top's west banks against the rail ends, where the router left 992 spacing faults on M1 and M2. The 800 and 900 MHz layouts never stepped that far, so they do not change.
 
-The first routed run met every target (run compact-02): setup +83.6 ps and +63.8 ps at SS, the crosstalk bound +33.4 ps of setup and +11.4 ps of hold, skew 60.4 ps, and a drop of 0.516% in the slice and 1.535% at the top.
+The first routed run met every target (run compact-02). With the pins at their 1.2 places scaled to the new edges (run compact-03) the derivative has setup +86.6 ps and +143.9 ps at SS, the crosstalk bound +35.3 ps of setup and +12.5 ps of hold, skew 56.5 ps, and a drop of 0.516% in the slice and 1.572% at the top.
