@@ -597,7 +597,7 @@ The kit's scan flop has only an inverted output, so a chain delivers its input s
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each grade into ``build/handoff/grade800`` and ``build/handoff/grade900``, and in each the views of each level into its own folder, ``msa_top`` and ``msa_slice``, from the final routed databases and from what the sign-off runs wrote for them. It never reruns the layout. Its inputs check stops the hand-off when a layout, view or constraint file differs from the one that the sign-off run read, so a level that was rebuilt after its run cannot be shipped. The layout is not signed off until both runs pass, and the views carry the status given at the top of these notes. Both grades have the same views, under the same names. The 900 MHz grade's top is the fixed top of release 1.4, whose database and extraction are read from the fix's spliced DEF, with the views, constraints and reports of its own sign-off run; the 800 MHz grade's top is the ECO'd 1.2 top.
+``make handoff`` writes the views of each grade into ``build/handoff/grade800`` and ``build/handoff/grade900``, and those of the compact derivative into ``build/handoff/compact``, and in each the views of each level into its own folder, ``msa_top`` and ``msa_slice``, from the final routed databases and from what the sign-off runs wrote for them. It never reruns the layout. Its inputs check stops the hand-off when a layout, view or constraint file differs from the one that the sign-off run read, so a level that was rebuilt after its run cannot be shipped. The layout is not signed off until both runs pass, and the views carry the status given at the top of these notes. Both grades have the same views, under the same names. The 900 MHz grade's top is the fixed top of release 1.4, whose database and extraction are read from the fix's spliced DEF, with the views, constraints and reports of its own sign-off run; the 800 MHz grade's top is the ECO'd 1.2 top, and the compact derivative's top is its top as laid out, with the views of the ``msa_slice_compact`` and ``msa_top_compact`` sign-off runs.
 
 .. list-table::
    :header-rows: 1
