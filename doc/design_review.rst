@@ -275,4 +275,4 @@ The plan of the compact derivative was reviewed before the work began, against t
      - Eight levels make ``make signoff`` about 225 minutes, and separate ``--release`` runs about 4.5 hours more, which leaves little room for a rerun in a session.
      - minor
      - The release passes ``--release`` to the sign-off runs of ``make signoff``, and the chains of the two grades and the derivative run side by side, with one sign-off run at a time.
-     - The release run's record with its start and end times (run release-08).
+     - The release run's record with its start and end times (run release-08): 23:40 to 03:00 UTC, 200 minutes for all eight levels, each signed once with ``--release``.

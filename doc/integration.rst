@@ -13,7 +13,7 @@ Release 1.3 is the 900 MHz grade. It is the 1.2 design, KEEP included, closed at
 
 Release 1.4 rebuilds the 900 MHz grade with islands of spare cells in its base layers and adds ``DROPS_PAIR[s]`` to its routed top as a metal-only fix built from those spares, sign-off level ``msa_top_900_meco``. The fix adds, removes, moves and resizes no cell, and keeps the ports, pins, pin order, outline, clock tree and base layers of the 1.4 base, so the grade still drops into the place of 1.2. In the clean rebuild of run release-07 the sign-off command passes all six levels, also with ``--release``, and every project check passes on both grades, the project's crosstalk bound (flat setup at SS with coupling doubled) of the fixed top at +9.4 ps. The first fix of 1.4 (run release-06) missed that bound by 142.4 ps; the fix of release-07 takes the pair flag with the command (run meco-03). The 900 MHz hand-off is the fixed top of release-07.
 
-Release 1.5 adds the compact derivative of the 800 MHz grade, levels ``msa_slice_compact`` and ``msa_top_compact``: the 1.2 design with 12-entry lane FIFOs, in a die of 236.736 x 196.560 um (46,532.8 um²) with the ports, pin edges and pin order of the 1.2 top. Its register map, clocks, modes, port budgets and cycle timing are those of the 800 MHz grade of 1.2, without ``DROPS_PAIR``. Its figures are from run compact-03, and its release run is still to be made.
+Release 1.5 adds the compact derivative of the 800 MHz grade, levels ``msa_slice_compact`` and ``msa_top_compact``: the 1.2 design with 12-entry lane FIFOs, in a die of 236.736 x 196.560 um (46,532.8 um²) with the ports, pin edges and pin order of the 1.2 top. Its register map, clocks, modes, port budgets and cycle timing are those of the 800 MHz grade of 1.2, without ``DROPS_PAIR``. Its figures are from run compact-03, and its release run is release-08 (commit 0635b65).
 
 Outline and pins
 ----------------

@@ -4,7 +4,7 @@ Release notes
 Release 1.5: compact derivative of the 800 MHz grade
 ----------------------------------------------------
 
-Release 1.4 is commit 1abcade (run release-07). Release 1.5 has no release commit yet: the clean rebuild of all eight levels in one ``make signoff``, with ``--release``, is still to be made, and its commit and run will be named here. The figures below are those of run compact-03 (``runs/compact-03.rst``), the sign-off runs and project checks of the derivative's layouts at commit ce0acc4.
+Version 1.5 is commit 0635b65 (run release-08, ``runs/release-08.rst``). Release 1.4 is commit 1abcade. In the clean rebuild of 0635b65 one ``make signoff`` built all eight levels in 200 minutes, passed all 71 steps, and gave SIGNOFF PASS with ``--release`` at ``msa_slice``, ``msa_top``, ``msa_top_eco``, ``msa_slice_900``, ``msa_top_900``, ``msa_top_900_meco``, ``msa_slice_compact`` and ``msa_top_compact``. The layouts equal those of run compact-03 (``runs/compact-03.rst``), whose figures are given below.
 
 * The compact derivative of the 800 MHz grade is the 1.2 design with the lane FIFO depth at 12, the low end of its accepted range (``eco/compact.patch``), laid out afresh in a die of 46,532.8 um², 8.2% less than the 50,706 um² of 1.2, under the 1.2 floorplan rules (*MSA plan*, Release 1.5). Its levels are ``msa_slice_compact`` and ``msa_top_compact``, built by ``make compact-TARGET`` in ``build/compact``, with the limits of ``msa_slice`` and ``msa_top_eco`` and die-area goals of 7,300 and 46,800 um².
 * Ports and the edge and order of every pin are those of the routed 1.2 slice and top, which the frozen check of each level confirms. Each pin takes its 1.2 place scaled to the new edge length (``flow/pin_order.tcl``). The register map is that of the 800 MHz grade of 1.2, without ``DROPS_PAIR``.
@@ -13,7 +13,7 @@ Release 1.4 is commit 1abcade (run release-07). Release 1.5 has no release commi
 * Flow changes for every level: the clock tree stage steps a macro under the supply straps by at most a site short of its halo (at a full halo the compact top's banks met the rail ends), and a level that keeps an earlier interface takes its pins at the new edge lengths. The 800 and 900 MHz layouts do not change.
 * ``make signoff`` builds and signs off all eight levels, each with ``--release``, in three chains side by side with one sign-off run at a time. ``make handoff`` writes the derivative's views to ``build/handoff/compact``.
 * The slice of 1.4 has 1,748 fewer own cells than that of 1.3; the 12,979 of the 1.4 tables includes 328 spare and tie cells. The clock tree stage's repair removed most of the ``scan_en`` buffer tree in 1.4 and kept it in 1.3 (run slice-cells-13-14).
-* Open: the release run of 1.5; the locked bench passes a lane FIFO whose ``ready`` falls an entry early, which only the fill probe catches; and the open items of 1.4.
+* Open: the locked bench passes a lane FIFO whose ``ready`` falls an entry early, which only the fill probe catches; and the open items of 1.4.
 
 .. list-table::
    :header-rows: 1

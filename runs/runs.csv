@@ -75,3 +75,4 @@ compact-02,2026-12-25,msa_slice_compact,signoff,83.6,0.0,11.7,,0,1474.9,,first r
 compact-02,2026-12-25,msa_top_compact,signoff,63.8,0.0,15.4,,0,5927.2,,first routed run: every sign-off check passes but record and levels; IR drop 1.535%; crosstalk bound +33.4 ps setup and +11.4 ps hold; skew 60.4 and 34.4 ps; idle 9.8% of full load; every project check passes
 compact-03,2026-12-25,msa_slice_compact,signoff,86.6,0.0,11.8,,0,1470.4,9550,compact derivative with the 1.2 pins scaled to the new edges: SIGNOFF PASS with --record; IR drop 0.516%; lane FIFO fill check at depth 12 passes
 compact-03,2026-12-25,msa_top_compact,signoff,143.9,0.0,14.4,,0,5984.4,39341,compact derivative with the 1.2 pins scaled to the new edges and the 1.2 M9 offset: SIGNOFF PASS with --record; die 46532.8 um2; IR drop 1.572%; crosstalk bound +35.3 ps setup and +12.5 ps hold; skew 56.5 and 39.3 ps; idle 9.9% of full load; every project check passes; hand-off views in build/handoff/compact
+release-08,2026-12-26,all,signoff,143.9,0.0,14.4,,0,5984.4,39341,clean rebuild of 0635b65 (release 1.5): all eight levels SIGNOFF PASS with --release in one make signoff (71 steps passed; 200 min; 23:40 to 03:00 UTC); every project check passes on both grades and the compact derivative; layouts equal release-07 and compact-03

@@ -10,7 +10,7 @@ The routed top of the compact derivative, 236.736 x 196.560 um, with its signal 
 
 ## Targets and results
 
-The 800 MHz and 900 MHz columns are the levels that each grade's hand-off ships. Timing is with 5% OCV and 35 ps of setup uncertainty, at 1.25 ns for the 800 MHz grade and 1.111 ns for the 900 MHz grade. Checks that run across the hierarchy are given in the top's column. The 800 and 900 MHz figures come from run release-07, the clean rebuild of commit 1abcade (`runs/release-07.rst`), except where a cell names run release-05. That run is the clean rebuild of release 1.3, and runs release-06 and release-07 gave its 800 MHz figures again. The compact derivative's figures come from run compact-03 (`runs/compact-03.rst`), its sign-off runs and project checks at 1.25 ns in this work, before a release rebuild.
+The 800 MHz and 900 MHz columns are the levels that each grade's hand-off ships. Timing is with 5% OCV and 35 ps of setup uncertainty, at 1.25 ns for the 800 MHz grade and 1.111 ns for the 900 MHz grade. Checks that run across the hierarchy are given in the top's column. The 800 and 900 MHz figures come from run release-07, the clean rebuild of commit 1abcade (`runs/release-07.rst`), except where a cell names run release-05. That run is the clean rebuild of release 1.3, and runs release-06 and release-07 gave its 800 MHz figures again. The compact derivative's figures come from run compact-03 (`runs/compact-03.rst`), whose layouts the release run release-08 rebuilt unchanged and signed off again.
 
 | Target | Limit | 800 MHz slice (`msa_slice`) | 800 MHz top (`msa_top_eco`) | 900 MHz slice (`msa_slice_900`) | 900 MHz top (`msa_top_900_meco`) | Compact slice (`msa_slice_compact`) | Compact top (`msa_top_compact`) |
 |---|---|---|---|---|---|---|---|
@@ -34,7 +34,7 @@ The records in `runs/` give the reports' lines behind each figure, and `runs/run
 
 ## Release
 
-Release 1.4 is commit 1abcade, and run release-07 (`runs/release-07.rst`) is its clean rebuild. There `make signoff` passed all 54 of its steps, every project check on both grades included, and the sign-off command gave these verdicts:
+Release 1.5 is commit 0635b65, and run release-08 (`runs/release-08.rst`) is its clean rebuild. There `make signoff` built all eight levels in 200 minutes, passed all 71 of its steps, every project check on both grades and the compact derivative included, and ran each sign-off with `--release`:
 
 ```
 SIGNOFF PASS msa_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -43,17 +43,11 @@ SIGNOFF PASS msa_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 SIGNOFF PASS msa_slice_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 SIGNOFF PASS msa_top_900: 31 passed; not applicable: antenna, rebuilt, faults
 SIGNOFF PASS msa_top_900_meco: 31 passed; not applicable: antenna, rebuilt, faults
+SIGNOFF PASS msa_slice_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS msa_top_compact: 31 passed; not applicable: antenna, rebuilt, faults
 ```
 
-Each level gave the same verdict again in its own run with `--release`, and `signoff/pending` is empty.
-
-Release 1.5, the compact derivative, has no release run yet: `make signoff` has not yet built all eight levels from a clean clone. In this work's runs (run compact-03) both of its levels pass the sign-off command, in the runs that wrote their figures to `runs/signoff.csv`, which leave the record check out, and every project check passes:
-
-```
-SIGNOFF PASS msa_slice_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-SIGNOFF PASS msa_top_compact: 30 passed; not applicable: antenna, rebuilt, faults, record
-```
- `msa_top` is the 1.1 top, which is still built and signed off because the 1.2 ECO starts from its routed layout. `msa_top_900` is the 900 MHz base with spares on which the fix is made. What each release changed, with its figures, is in [*Release notes*](doc/releases.rst).
+`signoff/pending` is empty. The layouts equal those of runs release-07 and compact-03, so the figures of the table stand. `msa_top` is the 1.1 top, which is still built and signed off because the 1.2 ECO starts from its routed layout. `msa_top_900` is the 900 MHz base with spares on which the fix of 1.4 is made. Release 1.4 is commit 1abcade (run release-07). What each release changed, with its figures, is in [*Release notes*](doc/releases.rst).
 
 ## Building and testing
 
@@ -79,7 +73,7 @@ SIGNOFF PASS msa_top_compact: 30 passed; not applicable: antenna, rebuilt, fault
 | `make signoff` | All eight levels of both grades and the compact derivative from a clean checkout to GDS, then the sign-off command with `--release` and the project's checks (`scripts/signoff_steps.sh`); the three chains run side by side, one sign-off run at a time |
 | `make handoff`, `make pictures` | The views for chip integration of both grades and the compact derivative, and pictures of the placed and routed layouts |
 
-`make handoff` builds the views that chip integration takes into `build/handoff/grade800`, `build/handoff/grade900` and `build/handoff/compact`, for each from the final layouts of its slice and top (the ECO'd top at 800 MHz, the fixed top of release 1.4 at 900 MHz, the compact top as laid out) and what the sign-off runs wrote for them, once the power-ratio check of each top has written its report. *MSA integration notes* (section Hand-off views) lists each view with its target. The hand-off never reruns the layout, and it stops when a layout differs from the one its sign-off run read. The whole `make signoff` took 180 minutes in run release-07.
+`make handoff` builds the views that chip integration takes into `build/handoff/grade800`, `build/handoff/grade900` and `build/handoff/compact`, for each from the final layouts of its slice and top (the ECO'd top at 800 MHz, the fixed top of release 1.4 at 900 MHz, the compact top as laid out) and what the sign-off runs wrote for them, once the power-ratio check of each top has written its report. *MSA integration notes* (section Hand-off views) lists each view with its target. The hand-off never reruns the layout, and it stops when a layout differs from the one its sign-off run read. The whole `make signoff` took 200 minutes for all eight levels in run release-08.
 
 The project's sign-off is the installed `signoff` command (`signoff run signoff/msa_slice.toml`, `signoff run signoff/msa_top.toml`, then `signoff run signoff/msa_top_eco.toml`, and for the 900 MHz grade `signoff run signoff/msa_slice_900.toml`, then `signoff run signoff/msa_top_900.toml` and `signoff run signoff/msa_top_900_meco.toml`, and for the compact derivative `signoff run signoff/msa_slice_compact.toml`, then `signoff run signoff/msa_top_compact.toml`). Only SIGNOFF PASS at every level, with every project check passing, signs the design off.
 
@@ -89,7 +83,6 @@ Tools needed: the synthesis, layout, simulation and equivalence tools named in `
 
 ## Open items
 
-- Release 1.5 has no release run yet: one `make signoff` of all eight levels from a clean clone, with `--release`, is still to be made and recorded.
 - The locked bench passes a lane FIFO whose `ready` falls an entry early; only the fill probe of `make check-lane-fifo-fill` catches it (run lane-fifo-fill-01).
 - A second placement seed is untried.
 - Glitch noise and timing windows are not analysed.
