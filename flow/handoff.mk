@@ -8,8 +8,8 @@ TOP_VIEWS       := $(HANDOFF_WORK)/msa_top/views
 HANDOFF_MODES   := func shift
 CLOCK_CORNERS   := SS FF
 SLICE_COPIES    := 4
-SLICE_RUN       ?= release-07
-TOP_RUN         ?= release-07
+SLICE_RUN       ?= release-08
+TOP_RUN         ?= release-08
 TOP_POWER_RUN   ?= $(TOP_RUN)
 
 # Release 1.2 ships the ECO'd top, with its own sign-off run and checks. The
