@@ -281,34 +281,40 @@ Every budget is an external delay counted from the mean arrival of its clock at 
      - Clock
      - ``func``, 800 MHz grade
      - ``func``, 900 MHz grade
-     - ``shift``
+     - ``shift``, 800 MHz grade
+     - ``shift``, 900 MHz grade
    * - ``pipe<p>_lane<l>_valid``, ``pipe<p>_lane<l>_data``
      - input
      - ``core_clk``
      - 625 ps
      - 555.5 ps
      - 625 ps
+     - 555.5 ps
    * - ``pipe<p>_lane<l>_ready``
      - output
      - ``core_clk``
      - 625 ps
      - 555.5 ps
      - 625 ps
+     - 555.5 ps
    * - ``enq<q>_valid``, ``enq<q>_data``
      - output
      - ``core_clk``
      - 500 ps
      - 444.4 ps
      - 500 ps
+     - 444.4 ps
    * - ``enq<q>_ready``
      - input
      - ``core_clk``
      - 500 ps
      - 444.4 ps
      - 500 ps
+     - 444.4 ps
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - input
      - ``reg_clk``
+     - 4 ns
      - 4 ns
      - 4 ns
      - 4 ns
@@ -318,11 +324,13 @@ Every budget is an external delay counted from the mean arrival of its clock at 
      - 4 ns
      - 4 ns
      - 4 ns
+     - 4 ns
    * - ``scan_in``, ``scan_out``
      - input, output
      - ``core_clk``, ``scan_out[7]`` on ``reg_clk``
      - 625 ps
      - 555.5 ps
+     - 1 ns
      - 1 ns
    * - ``core_rst_n``, ``reg_rst_n``
      - input
@@ -330,8 +338,9 @@ Every budget is an external delay counted from the mean arrival of its clock at 
      - at most 1.25 ns from the pin to the first synchronizer stage
      - at most 1.111 ns from the pin to the first synchronizer stage
      - as in ``func`` of the grade
+     - as in ``func`` of the grade
 
-The lane budgets are half the ``core_clk`` period and the enqueue budgets 40% of it in both grades, and the ``shift`` budgets do not depend on the grade. Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every output to drive 5 fF, in both modes. The Liberty views are written without the driving cell, so the parent's own drivers and loads count in its timing. All outputs come from flops. Each input passes one buffer before it reaches a slice or a flop. Note that ``enq<q>_ready`` advances the enqueue port's output register in the same cycle and must be settled within its budget. Lane ``ready`` does not depend on lane ``valid``. In ``func`` nothing samples the scan ports, and their budget only keeps the chain ends timed.
+The lane budgets are half the ``core_clk`` period and the enqueue budgets 40% of it in both grades. In ``shift`` every port but the scan ports keeps the budget of its grade's ``func``, and the scan ports have 1 ns at both grades. Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every output to drive 5 fF, in both modes. The Liberty views are written without the driving cell, so the parent's own drivers and loads count in its timing. All outputs come from flops. Each input passes one buffer before it reaches a slice or a flop. Note that ``enq<q>_ready`` advances the enqueue port's output register in the same cycle and must be settled within its budget. Lane ``ready`` does not depend on lane ``valid``. In ``func`` nothing samples the scan ports, and their budget only keeps the chain ends timed.
 
 Lane back-pressure
 ~~~~~~~~~~~~~~~~~~
@@ -428,18 +437,18 @@ Resets
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles, 20 ns at 800 MHz and 17.8 ns at 900 MHz
      - everything on ``core_clk``, after which init clears every SRAM word
-     - Lane ``ready`` and ``enq<q>_valid`` are low from the reset until init is done. ``reg_ack`` stays low, except that a request whose operation had already completed may be acknowledged in the first ``reg_clk`` cycles of the reset with its result from before it. A request raised meanwhile waits and is performed after init. The descriptor staging register keeps its value.
+     - Lane ``ready`` and ``enq<q>_valid`` are low from the reset until init is done. ``reg_ack`` stays low, except that a request whose operation had already completed may be acknowledged with its result from before the reset, no later than the third ``reg_clk`` edge after ``core_rst_n`` falls. A request raised meanwhile waits and is performed after init. The descriptor staging register keeps its value.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles, 40 ns at both grades
      - the register front end, with the descriptor staging register
-     - ``reg_ack`` stays low. A request cut off by the reset may or may not take effect and never acknowledges a later request, so the host repeats it and restarts a descriptor from its low half. The lanes and the enqueue ports carry on undisturbed.
+     - From the first ``reg_clk`` edge that samples ``reg_rst_n`` low until it is high again, the host holds ``reg_req`` low. An acknowledgement at that first edge completes its request, and ``reg_ack`` stays low after it. A request cut off by the reset may or may not take effect and never acknowledges a later request, so the host repeats it and restarts a descriptor from its low half. The lanes and the enqueue ports carry on undisturbed.
 
 Each minimum length counts with the reset's own clock running, and the lengths in ns are those of ``func``. What each length covers is given in cycles and in ns for both grades under Resets in *MSA interface*. A ``core_rst_n`` pulse of at least 20 ns in ``func`` serves both grades.
 
 Reset and init sequence
 -----------------------
 
-After ``core_rst_n`` rises, the top leaves reset two cycles later and the slices four cycles later. The slices then clear their descriptor replicas and sampling counters, which takes 256 cycles, and the banks clear their entries meanwhile. About 265 ``core_clk`` cycles after ``core_rst_n`` rises (330 ns at 800 MHz, 295 ns at 900 MHz), the lanes raise ``ready`` and the register port starts to serve requests.
+After ``core_rst_n`` rises, the top leaves reset two cycles later and the slices four cycles later. The slices then clear their descriptor replicas and sampling counters, which takes 256 cycles, and the banks clear their entries meanwhile. When ``core_rst_n`` rises in cycle n, lane ``ready`` is first high in cycle n + 260 (325 ns later at 800 MHz, 289 ns at 900 MHz), and the register port starts to serve requests.
 
 The host does not have to poll for the end of init. A register request raised during reset or init waits and is performed after init. The first acknowledgement after the reset's early one, if any, therefore marks the end of init.
 
@@ -448,7 +457,7 @@ After a core reset all sessions are disabled and all budgets, counters and drop 
 Register programming
 --------------------
 
-The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``. An access takes about 8 ``reg_clk`` cycles, 80 ns, at both grades (estimate from two synchronizer crossings each way and at most 16 ``core_clk`` cycles of work, which are 20 ns at 800 MHz and 17.8 ns at 900 MHz). Setting up all 1,024 sessions with three writes each takes about 250 us at either grade.
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``. With the next request one ``reg_clk`` cycle after each acknowledgement, an access takes 6.0 ``reg_clk`` cycles, 60 ns, at both grades. Setting up all 1,024 sessions with three writes each takes about 185 us at either grade.
 
 A session is set up in this order:
 
@@ -503,7 +512,7 @@ At 800 MHz every rate of the table is set exactly. At 900 MHz R is the nearest i
 
 A session that carries traffic is retuned by a write of ``BUDGET[s]`` with KEEP at 1. It sets the new B and R and keeps the credit, cut to the new 16 x B where it is larger, so a retune grants no burst. A write with KEEP at 0 fills the credit as at set-up. KEEP reads 0. Release 1.1 ignores bit 15 and fills the credit on every write, so software that retunes must know which release it drives.
 
-``DROPS[s]`` returns the drops of session s since the last read and clears the count in the same operation, and no drop is lost. The count saturates at 65,535. One session can drop at most 0.875 copies per cycle, the capacity of its bank, because every eighth cycle of the bank belongs to the sweep. A count can therefore reach 65,535 after 65,535 / 0.875 = 74,897 cycles, and the host reads each count at least once every 72,000 cycles:
+``DROPS[s]`` returns the drops of session s since the last read and clears the count in the same operation, and no drop is lost. A read cut off by ``reg_rst_n`` may clear the counts without returning them. The count saturates at 65,535. One session can drop at most 0.875 copies per cycle, the capacity of its bank, because every eighth cycle of the bank belongs to the sweep. A count can therefore reach 65,535 after 65,535 / 0.875 = 74,897 cycles, and the host reads each count at least once every 72,000 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -518,7 +527,7 @@ A session that carries traffic is retuned by a write of ``BUDGET[s]`` with KEEP 
      - 83.2 us
      - 80 us
 
-At 900 MHz a sweep of 1,024 ``DROPS[s]`` reads does not fit the interval, since it takes about 82 us at the access time above. Release 1.4 of the 900 MHz grade adds ``DROPS_PAIR[s]`` (*MSA interface*, Register map), which reads and clears the counts of sessions s and s + 1 in one access, so 512 accesses sweep all counts. In the bench, whose host starts the next request one ``reg_clk`` cycle after each acknowledgement, a pair read took 5.0 ``reg_clk`` cycles (50 ns at 10 ns) and the sweep of all 512 pairs took 27,625 ``core_clk`` cycles, 30.7 us at 1.111 ns. The 72,000-cycle interval (80 us) then leaves the host 49.3 us, about 96 ns per access, for its own work between accesses. A pair read under full drop load on both sessions returns each count within the bounds of a ``DROPS`` read, and no drop is lost or counted twice.
+A sweep of 1,024 ``DROPS[s]`` reads takes about 61.4 us at the access time above, about 55,300 ``core_clk`` cycles at 1.111 ns, which fits the interval at both grades. Release 1.4 of the 900 MHz grade adds ``DROPS_PAIR[s]`` (*MSA interface*, Register map), which reads and clears the counts of sessions s and s + 1 in one access, so 512 accesses sweep all counts. In the bench, whose host starts the next request one ``reg_clk`` cycle after each acknowledgement, a pair read took 6.0 ``reg_clk`` cycles (60 ns at 10 ns) and the sweep of all 512 pairs took 27,625 ``core_clk`` cycles, 30.7 us at 1.111 ns. The 72,000-cycle interval (80 us) then leaves the host 49.3 us, about 96 ns per access, for its own work between accesses. A pair read under full drop load on both sessions returns each count within the bounds of a ``DROPS`` read, and no drop is lost or counted twice. A pair read cut off by ``reg_rst_n`` may clear both counts without returning them.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +537,7 @@ At 900 MHz a sweep of 1,024 ``DROPS[s]`` reads does not fit the interval, since 
    * - 1.1 to 1.4, 800 MHz
      - 1,024 ``DROPS[s]`` reads
    * - 1.3, 900 MHz
-     - 1,024 ``DROPS[s]`` reads, longer than the interval
+     - 1,024 ``DROPS[s]`` reads
    * - 1.4, 900 MHz
      - 512 ``DROPS_PAIR[s]`` reads
 
@@ -539,7 +548,7 @@ A host that drives a release or grade without the register reads 0 at the pair a
 Scan
 ----
 
-The block has full mux-D scan with eight chains, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is 1 in ``shift`` and must be held at 0 in functional operation. It also forces every clock gate open. Both clocks are driven at 100 MHz from the same tester clock while shifting, at either grade, and the scan ports then have the 1 ns budgets of the port timing table. The resets need not be held during shift.
+The block has full mux-D scan with eight chains, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is 1 in ``shift`` and must be held at 0 in functional operation. It also forces every clock gate open. ``scan_en`` is constant in each mode and is not timed, so it must settle before the first clock edge after it changes. Both clocks are driven at 100 MHz from the same tester clock while shifting, at either grade, and the scan ports then have the 1 ns budgets of the port timing table. The resets need not be held during shift.
 
 Every chain runs from its ``scan_in`` pin through slices 0, 1, 3 and 2 and then through the top's own flops to its ``scan_out`` pin. The lengths below are traced on the final netlists by the project's scan shift check:
 

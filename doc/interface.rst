@@ -188,7 +188,7 @@ The slice is hardened once and placed four times. Every port but the lanes is re
 Lane handshake
 --------------
 
-A request is transferred on a rising edge of ``core_clk`` at which ``valid`` and ``ready`` are both high. ``ready`` comes from a flop and does not depend on ``valid`` in the same cycle. The pipe may raise ``valid`` at any time and may drop it or change ``data`` while ``ready`` is low. Each lane has a skid FIFO of ``LANE_FIFO_DEPTH`` entries, which depends on the configuration:
+A request is transferred on a rising edge of ``core_clk`` at which ``valid`` and ``ready`` are both high. It is taken in the cycle that this edge ends. ``ready`` comes from a flop and does not depend on ``valid`` in the same cycle. The pipe may raise ``valid`` at any time and may drop it or change ``data`` while ``ready`` is low. Each lane has a skid FIFO of ``LANE_FIFO_DEPTH`` entries, which depends on the configuration:
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +236,7 @@ Sampling and truncation
 Each request is looked up in the session descriptor of its session.
 
 * A request of a disabled session (enable = 0) is discarded. Its sampling counter is not changed.
-* For an enabled session with sampling interval N and counter C (16 bits, one per session): if N is 0 or 1, or C >= N - 1, the request is sampled and C is set to 0. Otherwise C is incremented by 1 and the request is discarded. Lowering N in mid-count therefore samples the next request when C already lies at or above the new N - 1.
+* For an enabled session with sampling interval N and counter C (16 bits, one per session in each slice): if N is 0 or 1, or C >= N - 1, the request is sampled and C is set to 0. Otherwise C is incremented by 1 and the request is discarded. Lowering N in mid-count therefore samples the next request when C already lies at or above the new N - 1.
 * A sampled request becomes a copy. With snap length S and request length L, the copy length is S when S is not 0 and L > S, and the copy is marked truncated. Otherwise the copy length is L and truncated is 0.
 
 A descriptor write does not change the sampling counter. After reset all counters are 0.
@@ -272,7 +272,7 @@ Each session has one bank entry in bank session[2:0], word session[9:3]. The ent
 * Refill: the bank visits its 128 words in turn in every eighth cycle, so each entry is refilled once every 1,024 cycles. Word 0 is visited in the first cycle after init of the whole block (the banks and all four slices) ends, within a few cycles of lane ``ready`` first rising, and word k in every eighth cycle after it, modulo 128. A visit sets credit to min(credit + 16 x R, 16 x B), with the sum formed in 21 bits.
 * Budget write with KEEP = 0: sets B and R and sets credit to 16 x B, with the new B. The drop count is unchanged.
 * Budget write with KEEP = 1: sets B and R and sets credit to min(credit, 16 x B), with the new B and the credit that every earlier operation of the entry left. A credit at or below 16 x B is kept; a larger one is cut to 16 x B. The drop count is unchanged. A budget write never raises the credit when KEEP = 1, so a retune of B or R grants no burst.
-* Drop count read: returns the drop count and sets it to 0 in the same operation, so no drop is lost or counted twice. The credit, B and R are unchanged.
+* Drop count read: returns the drop count and sets it to 0 in the same operation, so no drop is lost or counted twice. A read cut off by ``reg_rst_n`` may clear the counts without returning them. The credit, B and R are unchanged.
 * Budget read: returns B and R. The credit and drop count are unchanged.
 
 Only a budget write changes the credit among register operations. A read of ``BUDGET[s]`` or ``DROPS[s]`` carries no write data and keeps the credit whatever its bit 15 would be.
@@ -291,10 +291,12 @@ Enqueue handshake
 
 A copy is transferred on a rising edge of ``core_clk`` at which ``enq<q>_valid`` and ``enq<q>_ready`` are both high. ``valid`` and ``data`` come from flops, do not depend on ``ready`` in the same cycle, and stay unchanged while ``valid`` is high and ``ready`` is low. Each copy is transferred exactly once. ``valid`` is low from reset until init is done.
 
+Back-pressure on one port is not isolated. Copies for different ports share each bank's output FIFO and the spine FIFOs, so a port that is held not ready stops every bank whose next copy is for it, and then the spine FIFOs and the slices behind those banks. Copies for every port, and then the lanes of every pipe, can wait until that port takes copies again.
+
 Register port
 -------------
 
-The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until a ``reg_clk`` cycle in which ``reg_ack`` is high. ``reg_rdata`` is valid in that cycle. ``reg_ack`` is high for exactly one cycle per request. ``reg_req`` high in the cycle after the acknowledgement starts the next request. While the core domain is in reset or init a request waits. The front end keeps at most one request in flight.
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until a ``reg_clk`` cycle in which ``reg_ack`` is high. ``reg_rdata`` is valid in that cycle. ``reg_ack`` is high for exactly one cycle per request. ``reg_req`` high in the cycle after the acknowledgement starts the next request. While the core domain is in reset or init a request waits. The front end keeps at most one request in flight. From the first ``reg_clk`` edge that samples ``reg_rst_n`` low until it is high again, the host holds ``reg_req`` low. An acknowledgement at that first edge completes its request.
 
 Register map (word addresses; every register is 32 bits):
 
@@ -315,7 +317,7 @@ Register map (word addresses; every register is 32 bits):
      - DESC_HI[s]
      - RW
      - 0
-     - Descriptor bits [63:32]. A write commits {write data, staging register} to session s in all four slice replicas. A read returns bits [63:32] of replica 0.
+     - Descriptor bits [63:32]. A write commits {write data, staging register} to session s in all four slice replicas and is acknowledged once all four replicas have committed. A read returns bits [63:32] of replica 0.
    * - 0x1000 + s
      - BUDGET[s]
      - RW
@@ -352,7 +354,7 @@ Outcomes where requests meet
    * - Meeting
      - Outcome
    * - Descriptor commit against lookups of that session
-     - Each replica takes the 64-bit write in one cycle that belongs to configuration, between two issue slots. A request issued after that cycle in its slice uses the new descriptor, and one issued before uses the old. The four replicas commit within a few cycles of each other, so across pipes the switch-over point is free within that window. A descriptor is never seen half written.
+     - Each replica takes the 64-bit write in one cycle that belongs to configuration, between two issue slots. A request issued after that cycle in its slice uses the new descriptor, and one issued before uses the old. The four replicas commit within two cycles of each other, so across pipes the switch-over point is free within that window. A descriptor is never seen half written.
    * - Budget write or drop read against a copy or refill of the same entry
      - Applied in the bank's order: refill has its own cycle, and in any other cycle a register operation goes ahead of a waiting copy. Each operation sees every earlier one, including B and R just written (a refill right after a budget write uses the new B and R).
    * - Budget write with KEEP = 1 against copies of the same entry
@@ -383,12 +385,12 @@ Both resets are synchronous and active low. Each is first passed through a two-f
      - What it clears
    * - ``core_rst_n`` alone
      - 16 ``core_clk`` cycles
-     - Every ``core_clk`` flop: lane FIFOs, pipelines, copy buffers, spine FIFOs, banks' pipelines and output FIFOs, enqueue registers, lane counters, the core side of the register port. After it ends, an init sequence writes 0 to every SRAM word (all sessions disabled, counters, credits, limits and drop counts 0), which takes 256 cycles for the descriptor replicas. A register request in flight is performed after init and then acknowledged. A request whose operation the core had already completed when the reset began may instead be acknowledged, with its result from before the reset, in the first ``reg_clk`` cycles of the reset, because its acknowledgement was already crossing. The staging register keeps its value.
+     - Every ``core_clk`` flop: lane FIFOs, pipelines, copy buffers, spine FIFOs, banks' pipelines and output FIFOs, enqueue registers, lane counters, the core side of the register port. After it ends, an init sequence writes 0 to every SRAM word (all sessions disabled, counters, credits, limits and drop counts 0), which takes 256 cycles for the descriptor replicas. A register request in flight is performed after init and then acknowledged. A request whose operation the core had already completed when the reset began may instead be acknowledged, with its result from before the reset, because its acknowledgement was already crossing. ``reg_ack`` then rises no later than the third ``reg_clk`` edge after ``core_rst_n`` falls. The staging register keeps its value.
    * - ``reg_rst_n`` alone
      - 4 ``reg_clk`` cycles
-     - The register front end: staging register, request and acknowledge state. A request cut off by it may or may not take effect in the core and never acknowledges a later request. Core traffic is not disturbed.
+     - The register front end: staging register, request and acknowledge state. A request cut off by it may or may not take effect in the core and never acknowledges a later request. From the first ``reg_clk`` edge that samples ``reg_rst_n`` low until it is high again, the host holds ``reg_req`` low. An acknowledgement at that first edge completes its request. Core traffic is not disturbed.
 
-No port accepts a transfer while the logic behind it is in reset or init: lane ``ready`` and ``enq<q>_valid`` are low, and ``reg_ack`` stays low apart from the late acknowledgement of a completed request described above.
+No port accepts a transfer while the logic behind it is in reset or init: lane ``ready`` and ``enq<q>_valid`` are low, and ``reg_ack`` stays low apart from the late acknowledgement of a completed request and the acknowledgement at the first edge of a ``reg_rst_n`` reset described above.
 
 The core minimum of 16 cycles covers the two synchronizer stages, the two register stages to the slices, and one cycle in which every flop takes its reset with the clock gates open, with margin for the copy-credit loop, whose four cycles of flight are cleared on both sides. The register minimum of 4 cycles covers the two synchronizer stages and one cycle of reset inside the front end. Every item is a count of cycles of the reset's own clock, so the same minimum lengths hold at 1.111 ns as at 1.25 ns. ``reg_clk`` runs at 10 ns in both grades, and the lengths in ns below are those of ``func``.
 

@@ -251,9 +251,8 @@ The core minimum of 16 ``core_clk`` cycles comes from these needs. Each need bel
 * The slice's ``init_done`` must be low before the top samples it again after reset. The slice clears it on edge 5 and the top samples it from edge L+3, which gives L >= 4.
 * The top and the slices must be in reset together while the copy credit loop empties. They overlap on edges 5 to L+2, which is L - 2 edges. We ask for a whole loop of four cycles in that overlap, although the registered ports strictly need one. That gives L >= 7.
 * The core side of the register handshake (request synchronizer, state, acknowledge and idle levels) clears on one edge. A front end still waiting keeps its request high, and the request is performed after init. A front end that waits for the acknowledge to fall is released, because it stays low for at least 16 + 256 cycles.
-* A front end that caught the acknowledge just before the reset samples the core's read data up to two ``reg_clk`` cycles (20 ns) after the acknowledge fell on edge 3. After the reset the core needs three edges to take a new request and clears its read-data register on the edge after that, edge L+6. So (L + 3) x 1.25 ns >= 20 ns, which gives L >= 13, and L >= 14 with the lost edge.
 
-The largest need is 14 cycles, and 16 leaves a margin of 2. The last need is the reason why the core minimum is two ``reg_clk`` periods.
+Counted stage by stage as in *MSA interface*, Resets, the two synchronizer stages, the two register stages to the slices, one reset edge in every flop and the four cycles of the copy-credit loop come to 9 cycles, and the minimum of 16 leaves 7 to spare.
 
 The register minimum of 4 ``reg_clk`` cycles covers the front end's own flops:
 
@@ -336,12 +335,16 @@ The top's budgets are those of the specification (see *MSA integration notes*). 
      - 750 ps input and output delay
      - 465 ps between pin and flop
      - about 715 ps across the channel
-   * - ``scan_in``, ``scan_out``, ``scan_en`` (``shift``)
+   * - ``scan_in``, ``scan_out`` (``shift``)
      - 2 ns input and output delay (20% of 10 ns)
      -
      -
+   * - ``scan_in``, ``scan_out`` (``func``)
+     - 700 ps input and output delay, the lane budget
+     -
+     -
 
-Each level charges 35 ps of uncertainty, and 465 + 715 + 2 x 35 = 1,250 ps on the registered paths. The flat timing check across the hierarchy confirms these paths with the real clock skew. In ``shift`` the other ports keep their ``func`` budgets. In ``func``, ``scan_en`` is held at 0. Nothing samples ``scan_in`` and ``scan_out`` in that mode, and they get a zero external delay, which keeps the chain ends timed without pulling their registers toward the pins.
+Each level charges 35 ps of uncertainty, and 465 + 715 + 2 x 35 = 1,250 ps on the registered paths. The flat timing check across the hierarchy confirms these paths with the real clock skew. In ``shift`` the other ports keep their ``func`` budgets. ``scan_en`` is held constant in each mode, at 1 in ``shift`` and at 0 in ``func``, and is not timed. Nothing samples ``scan_in`` and ``scan_out`` in ``func``, and the lane budget only keeps the chain ends timed. At the top they get the lane budget of the grade, 625 ps or 555.5 ps (see *MSA integration notes*, Port timing).
 
 The lane FIFO's clock gate takes its enable from the lane's ``valid`` in the same cycle. That path has the 515 ps less the gate's setup and less the gate's earlier clock, since the gate sits above the FIFO's branch of the tree. The gate is therefore placed beside the lane pins.
 
@@ -735,7 +738,7 @@ The project's checks run on the grade as on 1.2, with ``msa_slice_900`` in the f
 Release 1.4: spare cells and a metal-only fix
 ---------------------------------------------
 
-Release 1.4 rebuilds the 900 MHz grade with islands of spare cells in its base layers, and then adds the paired drop-count read ``DROPS_PAIR[s]`` (*MSA interface*, Register map) to the routed top as a metal-only fix built from those spares. The 800 MHz grade does not change. There a sweep of all 1,024 ``DROPS[s]`` reads fits the 90 us interval, and at 900 MHz it does not.
+Release 1.4 rebuilds the 900 MHz grade with islands of spare cells in its base layers, and then adds the paired drop-count read ``DROPS_PAIR[s]`` (*MSA interface*, Register map) to the routed top as a metal-only fix built from those spares. The 800 MHz grade does not change. A sweep of all 1,024 ``DROPS[s]`` reads fits the interval at both grades, and at 900 MHz the paired read halves the number of accesses.
 
 The levels are ``msa_slice_900`` and ``msa_top_900`` for the base, still a drop-in for 1.2, and ``msa_top_900_meco`` for the fixed top.
 
