@@ -59,7 +59,8 @@
       "+test=bank",
       "+test=budget",
       "+test=reset_clear",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=desc_hi_reg_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -143,3 +143,18 @@ $(BUILD)/msa_top_eco/layout/6_final.png: $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)
 
 .PHONY: eco-picture
 eco-picture: $(BUILD)/msa_top_eco/layout/6_final.png
+
+# DESC_HI CUT OFF BY REG_RST_N
+# The bench case on a front end whose reset clears the staging word at once,
+# while the core can still take a waiting DESC_HI: the case must fail.
+DESC_HI_BAD := $(BUILD)/eco/desc_hi_bad
+
+.PHONY: desc-hi-reset-bad
+desc-hi-reset-bad: $(ECO_SRC)/patched
+	rm -rf $(DESC_HI_BAD)
+	mkdir -p $(DESC_HI_BAD)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(DESC_HI_BAD)/
+	cp tests/cases/eco/msa_reg_front_staging_reset.sv $(DESC_HI_BAD)/rtl/top/msa_reg_front.sv
+	$(call expect_failure,desc-hi-reset,(cd $(DESC_HI_BAD) && $(SIMULATE) -f tb/msa_tb.f --top msa_tb --seed 1 $(SIM_THREADS) \
+	  +test=desc_hi_reg_reset +period_ns=$(PERIOD_NS)) > $(DESC_HI_BAD)/run.log 2>&1; cat $(DESC_HI_BAD)/run.log; \
+	  tail -n 1 $(DESC_HI_BAD)/run.log | grep -qx 'BENCH PASS',BENCH FAIL desc_hi_reg_reset)

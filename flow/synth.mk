@@ -16,10 +16,11 @@ SLICE_RTL  := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL    := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 # SOURCES OF A SPEED GRADE
-# A grade builds from the 1.2 sources: the frozen RTL with the 1.2 patches and
-# the grade's own (GRADE_PATCHES), applied by make to a copy.
+# A grade builds from the 1.2 sources: the frozen RTL with the 1.2 patches, the
+# grade's own (GRADE_PATCHES) and the bench case of the DESC_HI commit cut off
+# by reg_rst_n, applied by make to a copy.
 ECO_SRC     := $(BUILD)/eco/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch $(GRADE_PATCHES)
+ECO_PATCHES := eco/rtl.patch eco/tb.patch $(GRADE_PATCHES) eco/desc_hi_reset_tb.patch
 
 $(ECO_SRC)/patched: $(ECO_PATCHES) $(TOP_RTL) $(filter-out +%,$(shell sed -e 's/\#.*//' tb/msa_tb.f 2>/dev/null)) tb/msa_tb.f
 	rm -rf $(ECO_SRC)

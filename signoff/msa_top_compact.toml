@@ -102,8 +102,13 @@ reason = "four-phase request, acknowledge and idle levels, each into a two-flop 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_front.cmd_write", "u_reg_front.cmd_addr", "u_reg_front.cmd_wdata", "u_reg_front.cmd_headroom", "u_reg_front.staging"]
-reason = "command words held unchanged from launch to the next launch, taken after the synchronized request"
+from = ["u_reg_front.cmd_write", "u_reg_front.cmd_addr", "u_reg_front.cmd_wdata", "u_reg_front.cmd_headroom"]
+reason = "command words without reset, held unchanged from launch to the next launch, which waits for the synchronized idle level, and taken after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.staging"]
+reason = "staging word loaded only when a DESC_LO write is acknowledged, and cleared by reset only once the synchronized idle level, sampled again after reset, shows the core idle, so it holds from the launch of a DESC_HI write until the core has taken or dropped that request, and is taken with the command after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -29,6 +29,7 @@ module msa_reg_front (
   logic launch;
   logic finish;
   logic desc_low_write;
+  logic clear_pending;
 
   // SYNCHRONIZERS
   msa_reset_sync u_reset_sync (
@@ -66,12 +67,32 @@ module msa_reg_front (
       req_level <= 1'b0;
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
-      staging   <= '0;
     end else begin
       req_level <= launch | (req_level & !ack_seen);
       reg_ack   <= finish;
       reg_rdata <= finish ? core_rdata : 32'b0;
-      if (finish & desc_low_write)
+    end
+  end
+
+  // STAGING REGISTER
+  // The core takes the staging word with the command of a DESC_HI write, so
+  // a reset leaves the word unchanged while the core may still take it. The
+  // clear that reset asks for waits until the idle level, synchronized again
+  // after reset, shows the core idle. The request level has then been low for
+  // at least a reg_clk period, so the core has taken the request or dropped
+  // it, and no new request has been launched yet.
+  always_ff @(posedge reg_clk) begin
+    if (!rst_n)
+      clear_pending <= 1'b1;
+    else if (idle_seen)
+      clear_pending <= 1'b0;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (rst_n) begin
+      if (clear_pending & idle_seen)
+        staging <= '0;
+      else if (finish & desc_low_write)
         staging <= cmd_wdata;
     end
   end
