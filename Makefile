@@ -10,7 +10,8 @@ export FLOW_HOME PDK_ROOT
 
 # SPEED GRADE
 # Empty for the 800 MHz grade. GRADE=900 builds the 900 MHz grade of the 1.2
-# design, with its own constraints and settings, in a build folder of its own.
+# design with DROPS_PAIR, with its own constraints and settings, in a build
+# folder of its own.
 # GRADE=compact builds the compact derivative of the 800 MHz grade: the 1.2
 # design with the lane FIFO depth at 12, in a smaller outline, with the 1.2
 # constraints.
@@ -24,6 +25,7 @@ else ifeq ($(GRADE),900)
 PERIOD_NS      := 1.111
 LANE_BUDGET_PS := 555.5
 SDC_SUFFIX     := _900
+GRADE_PATCHES  := eco/pair_rtl.patch eco/pair_tb.patch
 else ifeq ($(GRADE),compact)
 PERIOD_NS      := 1.25
 LANE_BUDGET_PS := 625
@@ -40,7 +42,6 @@ include flow/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/mutants.mk
-include eco/meco.mk
 
 # SIMULATION
 BENCH_FILES := $(filter-out +%,$(shell sed -e 's/\#.*//' tb/msa_tb.f 2>/dev/null))

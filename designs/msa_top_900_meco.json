@@ -1,14 +1,14 @@
 {
   "top": "msa_top",
   "files": [
-    "build/grade900/meco/src/rtl/common/msa_pkg.sv",
-    "build/grade900/meco/src/rtl/common/msa_sram_256x64.sv",
-    "build/grade900/meco/src/rtl/common/msa_rf_128x64.sv",
-    "build/grade900/meco/src/rtl/common/msa_clock_gate.sv",
-    "build/grade900/meco/src/rtl/common/msa_sync2.sv",
-    "build/grade900/meco/src/rtl/common/msa_reset_sync.sv",
-    "build/grade900/meco/src/rtl/slice/*.sv",
-    "build/grade900/meco/src/rtl/top/*.sv"
+    "build/grade900/eco/src/rtl/common/msa_pkg.sv",
+    "build/grade900/eco/src/rtl/common/msa_sram_256x64.sv",
+    "build/grade900/eco/src/rtl/common/msa_rf_128x64.sv",
+    "build/grade900/eco/src/rtl/common/msa_clock_gate.sv",
+    "build/grade900/eco/src/rtl/common/msa_sync2.sv",
+    "build/grade900/eco/src/rtl/common/msa_reset_sync.sv",
+    "build/grade900/eco/src/rtl/slice/*.sv",
+    "build/grade900/eco/src/rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -41,8 +41,8 @@
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeregfile_128x64.sv",
       "tb/models/ICGx1_ASAP7_75t_R.sv",
-      "build/grade900/meco/src/tb/msa_model.sv",
-      "build/grade900/meco/src/tb/msa_tb.sv"
+      "build/grade900/eco/src/tb/msa_model.sv",
+      "build/grade900/eco/src/tb/msa_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -64,7 +64,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/grade900/meco/src/tb/msa_model.sv",
+  "model": "build/grade900/eco/src/tb/msa_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_128x64",

@@ -12,18 +12,13 @@ SLICE_RUN       ?= release-08
 TOP_RUN         ?= release-08
 TOP_POWER_RUN   ?= $(TOP_RUN)
 
-# Release 1.2 ships the ECO'd top, with its own sign-off run and checks. The
-# 900 MHz grade ships its top with the metal-only fix of release 1.4, with
-# that level's sign-off run and checks. The compact derivative ships its top
+# The 800 MHz grade ships the ECO'd top of release 1.2, with its own sign-off
+# run and checks. The 900 MHz grade and the compact derivative ship their tops
 # as laid out.
 ifeq ($(GRADE),)
 TOP_LAYOUT        ?= msa_top_eco
 HANDOFF_TOP_FINAL ?= $(SIGNOFF_OUT)/$(TOP_LAYOUT)
 HANDOFF_CHECKS    ?= $(BUILD)/checks_eco
-else ifeq ($(GRADE),900)
-TOP_LAYOUT        ?= msa_top_meco
-HANDOFF_TOP_FINAL ?= $(SIGNOFF_OUT)/msa_top$(GRADE_SUFFIX)_meco
-HANDOFF_CHECKS    ?= $(BUILD)/checks_meco
 else
 TOP_LAYOUT        ?= msa_top
 HANDOFF_TOP_FINAL ?= $(SIGNOFF_OUT)/msa_top$(GRADE_SUFFIX)

@@ -59,19 +59,8 @@ grade900=(
   "crosstalk-900|make grade900-check-crosstalk"
   "bound-paths-900|make grade900-bound-paths"
   "spares-900|make grade900-check-spares grade900-check-spares-bad grade900-spare-coverage"
-  "layout-meco|make grade900-meco-layout grade900-meco-synth"
-  "signoff-meco|$signoff_run signoff/msa_top_900_meco.toml --release"
-  "slvt-final-meco|make grade900-meco-check-slvt"
-  "floorplan-meco|make grade900-meco-check-floorplan grade900-meco-check-spares"
-  "four-state-reset-final-meco|make grade900-meco-check-xprop-final"
-  "scan-shift-meco|make grade900-meco-check-scan"
-  "power-ratio-meco|make grade900-meco-check-power-ratio"
-  "skew-meco|make grade900-meco-check-skew"
-  "flat-timing-meco|make grade900-meco-check-flat-timing"
-  "crosstalk-meco|make grade900-meco-check-crosstalk"
-  "masks-meco|make grade900-meco-layers grade900-check-meco-cases"
-  "paths-meco|make grade900-meco-paths"
-  "mutants-meco|make grade900-meco-mutants"
+  "signoff-top-900-meco|$signoff_run signoff/msa_top_900_meco.toml --release"
+  "pair-mutants-900|make grade900-pair-mutants"
 )
 
 compact=(

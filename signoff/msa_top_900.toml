@@ -20,6 +20,10 @@ start = "build/msa_top_eco/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 900 MHz grade keeps the 1.2 die, pins and pin order; cells and macros are placed afresh"
 
+[[goal]]
+figure = "bench_drop_sweep_cycles"
+max = 72000
+
 [[mode]]
 name = "func"
 sdc = ["constraints/msa_top_900_func.sdc"]
@@ -106,7 +110,6 @@ reason = "command words without reset, held unchanged from launch to the next la
 scheme = "qualified"
 from = ["u_reg_front.staging"]
 reason = "staging word loaded only when a DESC_LO write is acknowledged, and cleared by reset only once the synchronized idle level, sampled again after reset, shows the core idle, so it holds from the launch of a DESC_HI write until the core has taken or dropped that request, and is taken with the command after the synchronized request"
-
 
 [[crossing]]
 scheme = "qualified"

@@ -1,44 +1,23 @@
 include = "signoff/msa_top_900_meco.limits.toml"
 design = "designs/msa_top_900_meco.json"
 
-# The grade's build folder, and the layout stage that is read
+# The 900 MHz top with DROPS_PAIR, laid out from the 1.4 sources. This level
+# reads the same layout as msa_top_900.
 [vars]
 grade_build = "build/grade900"
 stage = "6_final"
 
 [files]
-synth = "$grade_build/msa_top_meco/synth/synth.v"
-def = "$grade_build/msa_top_meco/layout/$stage.def"
-gds = "$grade_build/msa_top_meco/layout/6_final.gds"
+synth = "$grade_build/msa_top/synth/synth.v"
+def = "$grade_build/msa_top/layout/$stage.def"
+gds = "$grade_build/msa_top/layout/6_final.gds"
 
-# METAL-ONLY FIX
-# DROPS_PAIR on the routed 1.4 top with spares: the fix connects spares and
-# routes only the nets that it changes.
+# RELEASE 1.2 OUTLINE
+# The 900 MHz grade is a drop-in for the 1.2 top, which make builds.
 [frozen]
-start = "$grade_build/msa_top/layout/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-reason = "a metal-only fix keeps every cell, the clock tree and the base layers of the routed base"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The nets that the fix changes (build/grade900/msa_top_meco/layout/changed_nets.txt)
-[[goal]]
-figure = "nets_rerouted"
-max = 376
+start = "build/msa_top_eco/layout/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 900 MHz grade keeps the 1.2 die, pins and pin order; cells and macros are placed afresh"
 
 [[goal]]
 figure = "bench_drop_sweep_cycles"
@@ -130,7 +109,6 @@ reason = "command words without reset, held unchanged from launch to the next la
 scheme = "qualified"
 from = ["u_reg_front.staging"]
 reason = "staging word loaded only when a DESC_LO write is acknowledged, and cleared by reset only once the synchronized idle level, sampled again after reset, shows the core idle, so it holds from the launch of a DESC_HI write until the core has taken or dropped that request, and is taken with the command after the synchronized request"
-
 
 [[crossing]]
 scheme = "qualified"
