@@ -9,9 +9,10 @@ LEVELS  := msa_slice msa_top
 export FLOW_HOME PDK_ROOT
 
 # SPEED GRADE
-# Empty for the 800 MHz grade. GRADE=900 builds the 900 MHz grade of the 1.2
-# design with DROPS_PAIR, with its own constraints and settings, in a build
-# folder of its own.
+# Empty for the 800 MHz grade, whose top keeps the outline and pins of the
+# shipped 1.2 top (flow/pins/msa_top.def). GRADE=900 builds the 900 MHz grade
+# of the 1.2 design with DROPS_PAIR, with its own constraints and settings, in
+# a build folder of its own.
 # GRADE=compact builds the compact derivative of the 800 MHz grade: the 1.2
 # design with the lane FIFO depth at 12, in a smaller outline, with the 1.2
 # constraints.
@@ -21,6 +22,7 @@ ifeq ($(GRADE),)
 PERIOD_NS      := 1.25
 LANE_BUDGET_PS := 625
 SDC_SUFFIX     :=
+DROPIN_DEF     := flow/pins/msa_top.def
 else ifeq ($(GRADE),900)
 PERIOD_NS      := 1.111
 LANE_BUDGET_PS := 555.5

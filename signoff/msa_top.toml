@@ -6,6 +6,14 @@ synth = "build/msa_top/synth/synth.v"
 def = "build/msa_top/layout/6_final.def"
 gds = "build/msa_top/layout/6_final.gds"
 
+# SHIPPED OUTLINE AND PINS
+# The top keeps the outline and every signal pin of the shipped 1.2 top, which
+# flow/pins/msa_top.def holds.
+[frozen]
+start = "flow/pins/msa_top.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 800 MHz top drops into the place of the shipped 1.2 top, with its outline, pins and pin order"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/msa_top_func.sdc"]
@@ -91,7 +99,6 @@ reason = "command words without reset, held unchanged from launch to the next la
 scheme = "qualified"
 from = ["u_reg_front.staging"]
 reason = "staging word loaded only when a DESC_LO write is acknowledged, and cleared by reset only once the synchronized idle level, sampled again after reset, shows the core idle, so it holds from the launch of a DESC_HI write until the core has taken or dropped that request, and is taken with the command after the synchronized request"
-
 
 [[crossing]]
 scheme = "qualified"

@@ -1,5 +1,10 @@
 # FLOORPLAN
 set die_aspect         1.2              ;# width over height
+
+# The outline of the frozen 1.1 RTL, which the chip floorplan holds. Cells
+# that need more spine than this width gives fill it past the 50% that sizes
+# it.
+set die_width          247.104
 set top_utilization    0.50             ;# least spine width, from the top's own cells
 set placed_utilization_band {0.25 0.62}
 set core_margin        {2.16 2.16 0.864 0.864}   ;# bottom top left right, um; keeps the slices on rows and M4 tracks
