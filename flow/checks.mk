@@ -221,3 +221,16 @@ check-bad-inputs: $(CELL_MODELS) $(KIT)/cells.txt
 	$(call expect_failure,flat-missing,$(call TINY_FLAT,missing,no_such.spef),cannot run. missing tests/cases/flat/no_such.spef)
 	$(call expect_failure,crosstalk,$(call TINY_FLAT,coupled,tiny_part_coupled.spef) && ! grep FAIL $(CHECKS)/cases/flat-coupled/timing.txt && $(call TINY_CROSSTALK,coupled,tiny_part_coupled.spef,SS,2) && ! grep FAIL $(CHECKS)/cases/crosstalk-coupled/timing.txt,check-crosstalk func SS: FAIL)
 	$(call expect_failure,bound-paths,python3 scripts/bound_paths.py --run case --csv $(CHECKS)/cases/bound-paths.csv --session func_SS tests/cases/bound_paths/bad_row.tsv tests/cases/bound_paths/nominal.tsv,bad_row.tsv:4: unparsed row)
+
+# SHIPPED PINS
+# The 800 MHz tops keep the outline and signal pins of the shipped 1.2 top.
+.PHONY: check-pins check-pins-bad
+check-pins: $(BUILD)/msa_top/layout/6_final.def $(BUILD)/msa_top_eco/layout/6_final.def
+	python3 scripts/check_pins.py $(BUILD)/msa_top/layout/6_final.def --pins flow/pins/msa_top.def
+	python3 scripts/check_pins.py $(BUILD)/msa_top_eco/layout/6_final.def --pins flow/pins/msa_top.def
+
+# reg_clk moved to where the pin placer put it in a run without the pin file
+check-pins-bad:
+	@mkdir -p $(CHECKS)/cases
+	sed 's/+ PLACED ( 115884 205158 ) N/+ PLACED ( 108972 205158 ) N/' flow/pins/msa_top.def > $(CHECKS)/cases/pins_moved.def
+	$(call expect_failure,check-pins,python3 scripts/check_pins.py $(CHECKS)/cases/pins_moved.def --pins flow/pins/msa_top.def,reg_clk at)

@@ -10,6 +10,7 @@ steps=(
   "lock-bench-top-eco|make eco-src && signoff run signoff/msa_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_eco"
   "keep-mutants|make eco-mutants eco-mutants-bad"
   "desc-hi-reset-bad|make desc-hi-reset-bad"
+  "pins-bad|make check-pins-bad"
   "lock-bench-slice-900|make grade900-eco-src && signoff run signoff/msa_slice_900.toml --only lock,design,bench --out build/ci/signoff_slice_900"
   "lock-bench-top-900|make grade900-eco-src && signoff run signoff/msa_top_900.toml --only lock,design,bench --out build/ci/signoff_top_900"
   "lock-bench-top-900-meco|make grade900-eco-src && signoff run signoff/msa_top_900_meco.toml --only lock,design,bench --out build/ci/signoff_top_900_meco"

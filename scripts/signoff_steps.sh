@@ -31,6 +31,7 @@ grade800=(
   "crosstalk|make check-crosstalk"
   "eco-sources|make eco-src eco-synth"
   "layout-top-eco|make eco-layout eco-paths"
+  "pins-top|make check-pins check-pins-bad"
   "signoff-top-eco|$signoff_run signoff/msa_top_eco.toml --release"
   "slvt-final-eco|make eco-check-slvt"
   "floorplan-top-eco|make eco-check-floorplan"

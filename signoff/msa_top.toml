@@ -6,14 +6,6 @@ synth = "build/msa_top/synth/synth.v"
 def = "build/msa_top/layout/6_final.def"
 gds = "build/msa_top/layout/6_final.gds"
 
-# SHIPPED OUTLINE AND PINS
-# The top keeps the outline and every signal pin of the shipped 1.2 top, which
-# flow/pins/msa_top.def holds.
-[frozen]
-start = "flow/pins/msa_top.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 800 MHz top drops into the place of the shipped 1.2 top, with its outline, pins and pin order"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/msa_top_func.sdc"]
