@@ -15,6 +15,8 @@ Release 1.4 rebuilds the 900 MHz grade with islands of spare cells in its base l
 
 Release 1.5 adds the compact derivative of the 800 MHz grade, levels ``msa_slice_compact`` and ``msa_top_compact``: the 1.2 design with 12-entry lane FIFOs, in a die of 236.736 x 196.560 um (46,532.8 um²) with the ports, pin edges and pin order of the 1.2 top. Its register map, clocks, modes, port budgets and cycle timing are those of the 800 MHz grade of 1.2, without ``DROPS_PAIR``. Its figures are from run compact-03, and its release run is release-08 (commit 0635b65).
 
+Release 1.6 mends the register front end of every top, so that a ``DESC_HI`` write cut off by ``reg_rst_n`` commits either nothing or the 64 bits that the host wrote (*MSA interface*, Resets). Every top is laid out again, and the slices are those of 1.5. The 800 MHz top keeps the outline and every signal pin of the shipped 1.2 top, which ``make check-pins`` confirms, and the 900 MHz top and the compact top take their pins from it as before. The 900 MHz top is laid out from the sources with ``DROPS_PAIR`` and is signed off as ``msa_top_900`` and as ``msa_top_900_meco``, the level that the hand-off of 1.4 shipped. Its register map is unchanged. Its figures are from run release-09 (see *Release notes*).
+
 Outline and pins
 ----------------
 
@@ -440,7 +442,7 @@ Resets
      - Lane ``ready`` and ``enq<q>_valid`` are low from the reset until init is done. ``reg_ack`` stays low, except that a request whose operation had already completed may be acknowledged with its result from before the reset, no later than the third ``reg_clk`` edge after ``core_rst_n`` falls. A request raised meanwhile waits and is performed after init. The descriptor staging register keeps its value.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles, 40 ns at both grades
-     - the register front end, with the descriptor staging register
+     - the register front end, with the descriptor staging register once the core has taken or dropped a request that the reset cut off
      - From the first ``reg_clk`` edge that samples ``reg_rst_n`` low until it is high again, the host holds ``reg_req`` low. An acknowledgement at that first edge completes its request, and ``reg_ack`` stays low after it. A request cut off by the reset may or may not take effect and never acknowledges a later request, so the host repeats it and restarts a descriptor from its low half. The lanes and the enqueue ports carry on undisturbed.
 
 Each minimum length counts with the reset's own clock running, and the lengths in ns are those of ``func``. What each length covers is given in cycles and in ns for both grades under Resets in *MSA interface*. A ``core_rst_n`` pulse of at least 20 ns in ``func`` serves both grades.
@@ -527,7 +529,7 @@ A session that carries traffic is retuned by a write of ``BUDGET[s]`` with KEEP 
      - 83.2 us
      - 80 us
 
-A sweep of 1,024 ``DROPS[s]`` reads takes about 61.4 us at the access time above, about 55,300 ``core_clk`` cycles at 1.111 ns, which fits the interval at both grades. Release 1.4 of the 900 MHz grade adds ``DROPS_PAIR[s]`` (*MSA interface*, Register map), which reads and clears the counts of sessions s and s + 1 in one access, so 512 accesses sweep all counts. In the bench, whose host starts the next request one ``reg_clk`` cycle after each acknowledgement, a pair read took 6.0 ``reg_clk`` cycles (60 ns at 10 ns) and the sweep of all 512 pairs took 27,625 ``core_clk`` cycles, 30.7 us at 1.111 ns. The 72,000-cycle interval (80 us) then leaves the host 49.3 us, about 96 ns per access, for its own work between accesses. A pair read under full drop load on both sessions returns each count within the bounds of a ``DROPS`` read, and no drop is lost or counted twice. A pair read cut off by ``reg_rst_n`` may clear both counts without returning them.
+A sweep of 1,024 ``DROPS[s]`` reads takes about 61.4 us at the access time above, about 55,300 ``core_clk`` cycles at 1.111 ns, which fits the interval at both grades. Release 1.4 of the 900 MHz grade adds ``DROPS_PAIR[s]`` (*MSA interface*, Register map), which reads and clears the counts of sessions s and s + 1 in one access, so 512 accesses sweep all counts. In the bench, whose host starts the next request one ``reg_clk`` cycle after each acknowledgement, a pair read took 5.0 ``reg_clk`` cycles from request to acknowledgement and 6.0 cycles (60 ns at 10 ns) from one request to the next, and the sweep of all 512 pairs took 27,625 ``core_clk`` cycles, 30.7 us at 1.111 ns. The 72,000-cycle interval (80 us) then leaves the host 49.3 us, about 96 ns per access, for its own work between accesses. A pair read under full drop load on both sessions returns each count within the bounds of a ``DROPS`` read, and no drop is lost or counted twice. A pair read cut off by ``reg_rst_n`` may clear both counts without returning them.
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +608,7 @@ The kit's scan flop has only an inverted output, so a chain delivers its input s
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each grade into ``build/handoff/grade800`` and ``build/handoff/grade900``, and those of the compact derivative into ``build/handoff/compact``, and in each the views of each level into its own folder, ``msa_top`` and ``msa_slice``, from the final routed databases and from what the sign-off runs wrote for them. It never reruns the layout. Its inputs check stops the hand-off when a layout, view or constraint file differs from the one that the sign-off run read, so a level that was rebuilt after its run cannot be shipped. The layout is not signed off until both runs pass, and the views carry the status given at the top of these notes. Both grades have the same views, under the same names. The 900 MHz grade's top is the fixed top of release 1.4, whose database and extraction are read from the fix's spliced DEF, with the views, constraints and reports of its own sign-off run; the 800 MHz grade's top is the ECO'd 1.2 top, and the compact derivative's top is its top as laid out, with the views of the ``msa_slice_compact`` and ``msa_top_compact`` sign-off runs.
+``make handoff`` writes the views of each grade into ``build/handoff/grade800`` and ``build/handoff/grade900``, and those of the compact derivative into ``build/handoff/compact``, and in each the views of each level into its own folder, ``msa_top`` and ``msa_slice``, from the final routed databases and from what the sign-off runs wrote for them. It never reruns the layout. Its inputs check stops the hand-off when a layout, view or constraint file differs from the one that the sign-off run read, so a level that was rebuilt after its run cannot be shipped. The layout is not signed off until both runs pass, and the views carry the status given at the top of these notes. Both grades have the same views, under the same names. The 800 MHz grade's top is the ECO'd 1.2 top, and the 900 MHz grade's and the compact derivative's tops are their tops as laid out, each with the views, constraints and reports of its own sign-off run.
 
 .. list-table::
    :header-rows: 1

@@ -388,7 +388,7 @@ Both resets are synchronous and active low. Each is first passed through a two-f
      - Every ``core_clk`` flop: lane FIFOs, pipelines, copy buffers, spine FIFOs, banks' pipelines and output FIFOs, enqueue registers, lane counters, the core side of the register port. After it ends, an init sequence writes 0 to every SRAM word (all sessions disabled, counters, credits, limits and drop counts 0), which takes 256 cycles for the descriptor replicas. A register request in flight is performed after init and then acknowledged. A request whose operation the core had already completed when the reset began may instead be acknowledged, with its result from before the reset, because its acknowledgement was already crossing. ``reg_ack`` then rises no later than the third ``reg_clk`` edge after ``core_rst_n`` falls. The staging register keeps its value.
    * - ``reg_rst_n`` alone
      - 4 ``reg_clk`` cycles
-     - The register front end: staging register, request and acknowledge state. A request cut off by it may or may not take effect in the core and never acknowledges a later request. From the first ``reg_clk`` edge that samples ``reg_rst_n`` low until it is high again, the host holds ``reg_req`` low. An acknowledgement at that first edge completes its request. Core traffic is not disturbed.
+     - The register front end: request and acknowledge state, and the staging register. The staging register keeps its value until the core has taken or dropped a request that the reset cut off, and is cleared before the first request after the reset is taken. A request cut off by it may or may not take effect in the core and never acknowledges a later request. From the first ``reg_clk`` edge that samples ``reg_rst_n`` low until it is high again, the host holds ``reg_req`` low. An acknowledgement at that first edge completes its request. Core traffic is not disturbed.
 
 No port accepts a transfer while the logic behind it is in reset or init: lane ``ready`` and ``enq<q>_valid`` are low, and ``reg_ack`` stays low apart from the late acknowledgement of a completed request and the acknowledgement at the first edge of a ``reg_rst_n`` reset described above.
 

@@ -145,7 +145,8 @@ Register port
 The front end runs on ``reg_clk``. It holds the host's command in registers, together with the descriptor staging register, and passes each request to ``core_clk`` by a four-phase level handshake. All requests cross, the low descriptor half included, so that all requests wait alike through a core reset and init and are acknowledged in order. The staging register takes the low half when that write is acknowledged. Three levels cross through two-flop synchronizers: the request toward the core, and the acknowledge and the core's idle level back. These rules make the crossing safe:
 
 * The front end launches a request only while its copy of the core's idle level is high and its copy of the acknowledge is low. The idle level is low, and the handshake busy, from the moment the core takes a request until that request has fallen and its operation is over. The idle synchronizer reads busy out of reset. After a ``reg_rst_n`` a new request therefore waits until the core has finished or dropped the one that was cut off.
-* The core captures the command once, when it leaves its idle state on the synchronized request. That is at most about four ``core_clk`` cycles (5 ns) after the front end raised the request, before any later ``reg_clk`` edge can change the command. The command stays unchanged until the next launch, which waits for the core to be idle.
+* The core captures the command once, when it leaves its idle state on the synchronized request. Outside init that is at most about four ``core_clk`` cycles (5 ns) after the front end raised the request. After a core reset the capture waits for the end of init, about 260 cycles. The command registers have no reset, and they stay unchanged until the next launch, which waits for the core to be idle.
+* The staging register is loaded only when a ``DESC_LO`` write is acknowledged, so it holds from the launch of a ``DESC_HI`` write until that request ends. ``reg_rst_n`` does not clear it at once. The clear waits until the idle synchronizer, which the reset holds at busy, reads idle again. The request level has then been low for at least a ``reg_clk`` period, so the core has taken the cut-off request with the low half it was launched with, or dropped it, and no new request has been launched.
 * The command and read-data buses are held stable while a level crosses. Every path between the two clocks, levels and words alike, is held to a maximum delay of one ``core_clk`` period without clock latency. A word has then settled at its capture flops before the synchronized level that enables them, which comes at least two ``core_clk`` edges after the level is launched. Hold is not checked across the crossing.
 * The core's read-data register has no reset. It is cleared only when the core starts its next request, to avoid a core reset changing the word while the front end samples it.
 * A core operation takes at most 16 ``core_clk`` cycles from the synchronized request to the acknowledge level. The longest is a descriptor read from replica 0, at about 11 cycles (estimate).
@@ -304,9 +305,12 @@ Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes. In ``func``
    * - core idle level
      - ``core_clk``, ``reg_clk``
      - two-flop synchronizer, reads busy out of reset
-   * - command (write, address, write data, staging register)
+   * - command (write, address, write data)
      - ``reg_clk``, ``core_clk``
-     - held while the request level crosses
+     - held while the request level crosses, no reset
+   * - staging register
+     - ``reg_clk``, ``core_clk``
+     - held while the request level crosses, and the clear of ``reg_rst_n`` waits for the synchronized idle level
    * - read data (32 bits)
      - ``core_clk``, ``reg_clk``
      - held while the acknowledge level crosses
@@ -794,7 +798,7 @@ The fix starts from the routed base. It is written as a delta on named nets of t
 
 The edit stage (``flow/meco_edit.tcl``, 7_1_meco_edit) connects the spares and takes out the wires of every changed net. The routing stage (``flow/meco_route.tcl``, 7_2_meco_route) runs in a scratch session from the DEF. Every other net becomes a special net with its wires as fixed shapes, and only the changed nets are routed. ``scripts/meco_splice.py`` puts their wires into the edited DEF, and stops unless every other net and every cell is as in the base. No cell is added, removed, moved or resized, and fill stays.
 
-``msa_top_900_meco`` has the locked limits of ``msa_top_900`` and a ``[frozen]`` table that starts from the routed base and keeps ports, pins, pin order, outline, clock tree and base layers. Its goals are 0 cells added, removed, moved and resized, at most as many nets rerouted as the fix changes, and a sweep of all 512 pairs in at most 72,000 cycles. Equivalence is proved against the synthesized patched RTL, and the project's checks run on the fixed top with ``msa_slice_900``.
+In release 1.4, ``msa_top_900_meco`` had the locked limits of ``msa_top_900`` and a ``[frozen]`` table that started from the routed base and kept ports, pins, pin order, outline, clock tree and base layers. Its goals were 0 cells added, removed, moved and resized, at most as many nets rerouted as the fix changed, and a sweep of all 512 pairs in at most 72,000 cycles. Equivalence was proved against the synthesized patched RTL, and the project's checks ran on the fixed top with ``msa_slice_900``. Release 1.6 lays the 900 MHz top out from the sources with ``DROPS_PAIR`` (see Release 1.6).
 
 In the runs of this work the fix takes 207 spares, adds, removes, moves and resizes no cell, changes and reroutes 376 nets and twelve masks (M2 to M7, V1 to V6), and passes sign-off at +54.1 ps of setup and +14.0 ps of hold, and the crosstalk bound at +9.4 ps, where the worst end of the register core has +23.7 ps (run meco-03). The first fix (run meco-01) forced ``addr_q[10]`` to 0 after the flop, which put the range decode about 100 ps late where the base has 74 ps at the bound, and five trials of routing and of that delta left the bound 142 ps short (run meco-02). The flag taken with the command removes that decode, and with it the need for a base with more margin. Two findings of those runs stay in the spare plan's notes: the odd ``op_valid`` flops lie 17 um from the nearest island, so a join at their D doubles back on the sweep slot's path, and an island's tie-high cell has no net in the base, so a fix that connects it counts as an added cell in the sign-off command's frozen figures; the fix takes its constant from a tie-high of the base instead.
 
@@ -874,3 +878,14 @@ Flow
 The derivative runs the flow of the 900 MHz grade: the ECO stage at the crosstalk bounds times with sign-off's extraction of the routed layout, both levels order their chains down the clock tree and repair hold only at ends that miss, and the top's H is balanced against the slices' insertion delay as it stands. One fault that the new outline brought out was fixed in the flow for every level. The clock tree stage steps a macro under the supply straps by at most a site short of its halo, because a step of the whole halo put the top's west banks against the rail ends, where the router left 992 spacing faults on M1 and M2. The 800 and 900 MHz layouts never stepped that far, so they do not change.
 
 The first routed run met every target (run compact-02). With the pins at their 1.2 places scaled to the new edges (run compact-03) the derivative has setup +86.6 ps and +143.9 ps at SS, the crosstalk bound +35.3 ps of setup and +12.5 ps of hold, skew 56.5 ps, and a drop of 0.516% in the slice and 1.572% at the top.
+
+Release 1.6: the staging register under reg_rst_n
+-------------------------------------------------
+
+Release 1.6 keeps the staging register unchanged through ``reg_rst_n`` until the core has taken or dropped a request that the reset cut off (Register port, above), so that a cut-off ``DESC_HI`` write commits either nothing or the 64 bits that the host wrote. The bench case ``desc_hi_reg_reset`` (``eco/desc_hi_reset_tb.patch``) sweeps the reset over the end of init at every ``reg_clk`` phase, and ``make desc-hi-reset-bad`` must see it fail on a front end whose reset clears the word at once (run desc-hi-reset-01).
+
+Every top is laid out from the mended RTL. The slices are those of 1.5.
+
+* The 800 MHz grade runs its 1.2 chain: the 1.1 top from the mended RTL, then the KEEP ECO of 1.2 on it. The mended top needs 0.34 um more spine than the 1.1 outline gives at 50%, and the pin placer follows the netlist, so the top is held to the shipped outline (``die_width`` in ``flow/settings/msa_top.tcl``) and copies every signal pin from ``flow/pins/msa_top.def``, the outline and pins of the routed 1.2 top of 1.5. ``make check-pins`` compares both tops with that file.
+* The 900 MHz top is laid out from the sources with ``DROPS_PAIR``, with the spare plan of 1.4 and the pins of the new 1.2 top. The metal-only fix of 1.4 binds nets of its base by the names that synthesis and repair gave them, so it cannot be carried to a new base. ``msa_top_900`` and ``msa_top_900_meco`` sign off this one layout, and ``make grade900-pair-mutants`` runs the pair mutants on the grade's sources.
+* The compact top takes the pins of the 1.2 top at its edge lengths, as in 1.5.

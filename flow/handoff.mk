@@ -8,8 +8,8 @@ TOP_VIEWS       := $(HANDOFF_WORK)/msa_top/views
 HANDOFF_MODES   := func shift
 CLOCK_CORNERS   := SS FF
 SLICE_COPIES    := 4
-SLICE_RUN       ?= release-08
-TOP_RUN         ?= release-08
+SLICE_RUN       ?= release-09
+TOP_RUN         ?= release-09
 TOP_POWER_RUN   ?= $(TOP_RUN)
 
 # The 800 MHz grade ships the ECO'd top of release 1.2, with its own sign-off

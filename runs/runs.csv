@@ -76,3 +76,8 @@ compact-02,2026-12-25,msa_top_compact,signoff,63.8,0.0,15.4,,0,5927.2,,first rou
 compact-03,2026-12-25,msa_slice_compact,signoff,86.6,0.0,11.8,,0,1470.4,9550,compact derivative with the 1.2 pins scaled to the new edges: SIGNOFF PASS with --record; IR drop 0.516%; lane FIFO fill check at depth 12 passes
 compact-03,2026-12-25,msa_top_compact,signoff,143.9,0.0,14.4,,0,5984.4,39341,compact derivative with the 1.2 pins scaled to the new edges and the 1.2 M9 offset: SIGNOFF PASS with --record; die 46532.8 um2; IR drop 1.572%; crosstalk bound +35.3 ps setup and +12.5 ps hold; skew 56.5 and 39.3 ps; idle 9.9% of full load; every project check passes; hand-off views in build/handoff/compact
 release-08,2026-12-26,all,signoff,143.9,0.0,14.4,,0,5984.4,39341,clean rebuild of 0635b65 (release 1.5): all eight levels SIGNOFF PASS with --release in one make signoff (71 steps passed; 200 min; 23:40 to 03:00 UTC); every project check passes on both grades and the compact derivative; layouts equal release-07 and compact-03
+desc-hi-reset-01,2026-12-26,msa_top_eco,bench,,,,,,,,DESC_HI cut off by reg_rst_n at the end of init: the case fails at 8 of 328 points on the front end before the mend (descriptor 3e766f6c00000000) at 1.25 and 1.111 ns and on the compact sources; passes with the mend (108 cut off; 220 taken)
+layout-16-01,2026-12-26,msa_top,signoff-only,142.3,0.0,13.7,,,5735.6,,mended front end; first run widened the die to 247.968 um and moved the north pins; second run holds the 1.1 outline and copies the 1.2 pins (flow/pins/msa_top.def); flat +148.8/+13.7 ps; crosstalk bound +28.6/+6.9 ps
+layout-16-01,2026-12-26,msa_top_eco,signoff-only,141.5,0.0,13.5,,,5814.3,,KEEP ECO on the mended 1.1 top; pins equal the shipped 1.2 top; flat +145.9/+13.5 ps; crosstalk bound +28.6/+6.8 ps
+layout-16-01,2026-12-26,msa_top_900,signoff-only,31.2,0.0,14.9,,,5969.3,30539,900 MHz top laid out from the sources with DROPS_PAIR and the 1.4 spare plan; also signed off as msa_top_900_meco
+layout-16-01,2026-12-26,msa_top_compact,signoff-only,143.9,0.0,15.3,,,6000.4,,compact top again with the mended front end and the pins of the new 1.2 top

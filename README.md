@@ -2,7 +2,7 @@
 
 The MSA is the egress mirror block of a 25.6 Tb/s switch. It takes mirror requests from the eight lanes of the four packet pipes, samples them 1 in N per session, cuts each copy to the session's snap length, polices each session's mirror bandwidth with a byte-credit bucket, and enqueues passing copies on four mirror-queue ports. A register port on its own 100 MHz clock programs the 1,024 sessions and reads the counters. It is built in ASAP7 on LVT, RVT and SRAM-flavour cells only (no SLVT), in two speed grades: 800 MHz and 900 MHz at SS (0.63 V, 100 C).
 
-The pipe slice (`msa_slice`, four 256x64 SRAMs and two 128x64 register files) is hardened once and placed four times. The top (`msa_top`) holds eight budget banks on 128x64 register files, the input and output crossbars and the register port. The 1.1 RTL is frozen at commit 41a0eaa, and the 1.2 design changes it only by the patches in `eco/`. At 800 MHz the 1.2 top is an ECO on the routed 1.1 top (`msa_top_eco`). The 900 MHz grade is a fresh layout of the 1.2 sources at 1.111 ns with the die, pins and bump sites of the 1.2 top. Its top carries the paired drop-count read `DROPS_PAIR[s]` of release 1.4 as a metal-only fix built from spare cells (`msa_top_900_meco`). The compact derivative of release 1.5 (`msa_slice_compact`, `msa_top_compact`) is the 1.2 design at 800 MHz with the lane FIFO depth at 12, laid out afresh in a die 8% smaller with the 1.2 ports and pin order.
+The pipe slice (`msa_slice`, four 256x64 SRAMs and two 128x64 register files) is hardened once and placed four times. The top (`msa_top`) holds eight budget banks on 128x64 register files, the input and output crossbars and the register port. The 1.1 RTL is frozen at commit 41a0eaa, and the 1.2 design changes it only by the patches in `eco/`. At 800 MHz the 1.2 top is an ECO on the routed 1.1 top (`msa_top_eco`), and both keep the outline and pins of the shipped 1.2 top (`flow/pins/msa_top.def`). The 900 MHz grade is a layout of the 1.2 sources with the paired drop-count read `DROPS_PAIR[s]` of release 1.4 at 1.111 ns, with spare cells and the die, pins and bump sites of the 1.2 top (`msa_top_900`, signed off also as `msa_top_900_meco`). The compact derivative of release 1.5 (`msa_slice_compact`, `msa_top_compact`) is the 1.2 design at 800 MHz with the lane FIFO depth at 12, laid out in a die 8% smaller with the 1.2 ports and pin order. Release 1.6 mends the register front end, so that a `DESC_HI` write cut off by `reg_rst_n` never commits a low half that the host did not write, and lays out every top again.
 
 <img src="doc/images/msa_top_compact_routed.png" alt="Routed top of the compact derivative, four slices around the spine" width="320">
 
@@ -55,7 +55,7 @@ SIGNOFF PASS msa_top_compact: 31 passed; not applicable: antenna, rebuilt, fault
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: lock, design, bench, coverage and mutant checks at both levels and on the patched 1.2 sources, the KEEP mutants, the lock check and the bench at 1.111 ns of both 900 MHz levels, the bench in both simulators and from random start states, the four-state reset check, the slice through placement with the stage checks, the floorplan rules, equivalence of the placed slice, the early sign-off of both levels, and for the compact derivative the lock check and the bench at 1.25 ns of both levels, the placed slice with the floorplan rules and the early sign-off of both levels. It ends with a line `ci: N passed, N failed`. |
+| `make ci` | The test command that CI runs: lock, design, bench, coverage and mutant checks at both levels and on the patched 1.2 sources, the KEEP mutants, the `DESC_HI` reset case and the pin check on their bad inputs, the lock check and the bench at 1.111 ns of both 900 MHz levels with the `DROPS_PAIR` mutants, the bench in both simulators and from random start states, the four-state reset check, the slice through placement with the stage checks, the floorplan rules, equivalence of the placed slice, the early sign-off of both levels, and for the compact derivative the lock check and the bench at 1.25 ns of both levels, the placed slice with the floorplan rules and the early sign-off of both levels. It ends with a line `ci: N passed, N failed`. |
 | `make sim`, `make sim-four-state` | Every bench run in Verilator or in the four-state simulator |
 | `make synth`, `make place` | Synthesis and layout through placement of both levels |
 | `make check-xprop`, `make check-scan-placed` | Four-state reset check, scan shift check |
@@ -63,15 +63,19 @@ SIGNOFF PASS msa_top_compact: 31 passed; not applicable: antenna, rebuilt, fault
 | `make check-power-ratio` | Idle against full-load standard-cell power on the final netlists with their parasitics |
 | `make check-bump-sites`, `make check-bad-inputs` | The top's bump sites against its sign-off configuration, and the project checks on their bad inputs (the bump-site and hand-off checks have theirs in `check-bump-sites-bad` and `check-handoff-cases`) |
 | `make eco-src`, `make eco-sim`, `make eco-mutants` | The patched 1.2 sources in `build/eco/src`, the patched bench in Verilator, and the mutants of the KEEP logic |
+| `make desc-hi-reset-bad` | The bench case of a `DESC_HI` cut off by `reg_rst_n` on the front end before the mend of 1.6, which must fail |
+| `make check-pins`, `make check-pins-bad` | The outline and signal pins of the 1.1 and ECO'd tops against `flow/pins/msa_top.def`, the shipped 1.2 top's, and the check on a moved pin |
 | `make eco-layout`, `make eco-paths`, `make eco-picture` | The layout ECO on the routed 1.1 top, the path from B and the debit loop on both tops, and the picture with the new cells marked |
 | `make eco-check-NAME` | A project check on the ECO'd top (`flat-timing`, `crosstalk`, `skew`, `scan`, `xprop-final`, `power-ratio`, `floorplan`, `slvt`) |
 | `make grade900-TARGET` | Any target above for the 900 MHz grade, in `build/grade900`, as in `make grade900-finish-top` or `make grade900-check-crosstalk`. Its top takes the pins of the 1.2 top, so `make eco-layout` comes first. |
 | `make bound-paths` | Every setup end under 160 ps at the crosstalk bound, by class, with cell, wire and coupling delay |
-| `make grade900-meco-layout`, `grade900-meco-mutants`, `grade900-meco-check-NAME`, `grade900-check-spares`, `grade900-spare-coverage`, `grade900-meco-layers`, `grade900-meco-picture` | Release 1.4: the metal-only `DROPS_PAIR` fix on the routed 900 MHz top with spares, its mutants, the project checks on the fixed top, the spare record check and coverage, the masks that the fix changes, and its picture |
+| `make grade900-pair-mutants`, `grade900-check-spares`, `grade900-spare-coverage` | The `DROPS_PAIR` mutants on the 900 MHz sources, and the spare record check and coverage of the 900 MHz top |
 | `make compact-TARGET` | Any target above for the compact derivative, in `build/compact`, as in `make compact-finish-top`, `make compact-check-crosstalk` or `make compact-spine-utilization`. It takes the pins of the 1.2 slice and top, so `make place-slice eco-layout` comes first. |
 | `make check-lane-fifo-fill` | Lane `ready` against the FIFO's fill, and the bench with a probe in every lane FIFO (`make compact-check-lane-fifo-fill` at depth 12) |
 | `make signoff` | All eight levels of both grades and the compact derivative from a clean checkout to GDS, then the sign-off command with `--release` and the project's checks (`scripts/signoff_steps.sh`); the three chains run side by side, one sign-off run at a time |
 | `make handoff`, `make pictures` | The views for chip integration of both grades and the compact derivative, and pictures of the placed and routed layouts |
+
+The metal-only `DROPS_PAIR` fix of release 1.4 is no longer needed, since the 900 MHz top is laid out from sources that carry the pair read. Its files stay in the tree outside the build and CI (`eco/meco.mk`, `eco/pair_binding.txt`, `eco/pair_choices.txt`, `eco/pair_delta.sv`, `eco/pair_delta.sdc`, `flow/meco_*.tcl`, `scripts/meco_*.py`, `scripts/gds_layers.py`, `tests/cases/meco`), and they run at commit 0635b65 (release 1.5), where `make grade900-meco-layout` builds the fix on its base.
 
 `make handoff` builds the views that chip integration takes into `build/handoff/grade800`, `build/handoff/grade900` and `build/handoff/compact`, for each from the final layouts of its slice and top (the ECO'd top at 800 MHz, the fixed top of release 1.4 at 900 MHz, the compact top as laid out) and what the sign-off runs wrote for them, once the power-ratio check of each top has written its report. *MSA integration notes* (section Hand-off views) lists each view with its target. The hand-off never reruns the layout, and it stops when a layout differs from the one its sign-off run read. The whole `make signoff` took 200 minutes for all eight levels in run release-08.
 
