@@ -59,8 +59,7 @@
       "+test=bank",
       "+test=budget",
       "+test=reset_clear",
-      "+test=sweep",
-      "+test=desc_hi_reg_reset"
+      "+test=sweep"
     ]
   },
   "spec": "doc/plan.rst",

@@ -882,7 +882,7 @@ The first routed run met every target (run compact-02). With the pins at their 1
 Release 1.6: the staging register under reg_rst_n
 -------------------------------------------------
 
-Release 1.6 keeps the staging register unchanged through ``reg_rst_n`` until the core has taken or dropped a request that the reset cut off (Register port, above), so that a cut-off ``DESC_HI`` write commits either nothing or the 64 bits that the host wrote. The bench case ``desc_hi_reg_reset`` (``eco/desc_hi_reset_tb.patch``) sweeps the reset over the end of init at every ``reg_clk`` phase, and ``make desc-hi-reset-bad`` must see it fail on a front end whose reset clears the word at once (run desc-hi-reset-01).
+Release 1.6 keeps the staging register unchanged through ``reg_rst_n`` until the core has taken or dropped a request that the reset cut off (Register port, above), so that a cut-off ``DESC_HI`` write commits either nothing or the 64 bits that the host wrote. The bench case ``desc_hi_reg_reset`` (``eco/desc_hi_reset_tb.patch``) sweeps the reset over the end of init at every ``reg_clk`` phase. The sign-off bench takes twelve runs at most, which each level's cases fill, so ``make desc-hi-reset`` runs it at each grade, and ``make desc-hi-reset-bad`` must see it fail on a front end whose reset clears the word at once (run desc-hi-reset-01).
 
 Every top is laid out from the mended RTL. The slices are those of 1.5.
 

@@ -145,8 +145,19 @@ $(BUILD)/msa_top_eco/layout/6_final.png: $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)
 eco-picture: $(BUILD)/msa_top_eco/layout/6_final.png
 
 # DESC_HI CUT OFF BY REG_RST_N
-# The bench case on a front end whose reset clears the staging word at once,
-# while the core can still take a waiting DESC_HI: the case must fail.
+# The sign-off bench takes twelve runs at most, which the level's cases fill,
+# so this case runs here, in the four-state simulator at the grade's period.
+# On a front end whose reset clears the staging word at once, while the core
+# can still take a waiting DESC_HI, the case must fail.
+.PHONY: desc-hi-reset
+desc-hi-reset: $(ECO_SRC)/patched
+	@mkdir -p $(BUILD)/eco/desc_hi
+	@(cd $(ECO_SRC) && $(SIMULATE) -f tb/msa_tb.f --top msa_tb --seed 1 $(SIM_THREADS) +test=desc_hi_reg_reset \
+	  +period_ns=$(PERIOD_NS)) > $(BUILD)/eco/desc_hi/run.log 2>&1; status=$$?; \
+	grep -h "cut off at" $(BUILD)/eco/desc_hi/run.log; \
+	if [ $$status -eq 0 ] && tail -n 1 $(BUILD)/eco/desc_hi/run.log | grep -qx 'BENCH PASS'; then echo "pass desc_hi_reg_reset"; \
+	else echo "FAIL desc_hi_reg_reset, see $(BUILD)/eco/desc_hi/run.log"; exit 1; fi
+
 DESC_HI_BAD := $(BUILD)/eco/desc_hi_bad
 
 .PHONY: desc-hi-reset-bad

@@ -47,7 +47,9 @@ The eight misses are the eight core cycles of one ``reg_clk`` period, resets
 compact sources (``make grade900-desc-hi-reset-bad``,
 ``make compact-desc-hi-reset-bad``).
 
-With the mend, on each grade's patched sources in the four-state simulator::
+With the mend, on each grade's patched sources in the four-state simulator
+(``make desc-hi-reset``, ``make grade900-desc-hi-reset``,
+``make compact-desc-hi-reset``)::
 
   reg_clk phase 6, resets 32 before to 8 after the end of init: ----------+++++++++++++++++++++++++++++++
   DESC_HI cut off at 108 points, taken at 220, neither at 0
@@ -56,7 +58,10 @@ With the mend, on each grade's patched sources in the four-state simulator::
 at 1.25 ns (800 MHz and compact sources) and at 1.111 ns (900 MHz
 sources). The other phases give the same lines as before the mend. The
 bench cases ``reg_reset``, ``both_reset`` and ``registers`` gave logs equal
-to those without the patch. A case takes about 209 us of simulated time at
+to those without the patch. The case is not in the sign-off bench lists,
+whose twelve runs are the most that the sign-off command takes (as a
+thirteenth run it failed the design check: ``bench/runs: 13 runs (at most
+12)``). A case takes about 209 us of simulated time at
 1.25 ns and a second or two of wall time.
 
 Not checked

@@ -9,7 +9,7 @@ steps=(
   "lock-bench-top|signoff run signoff/msa_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top"
   "lock-bench-top-eco|make eco-src && signoff run signoff/msa_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_eco"
   "keep-mutants|make eco-mutants eco-mutants-bad"
-  "desc-hi-reset-bad|make desc-hi-reset-bad"
+  "desc-hi-reset|make desc-hi-reset desc-hi-reset-bad grade900-desc-hi-reset grade900-desc-hi-reset-bad compact-desc-hi-reset compact-desc-hi-reset-bad"
   "pins-bad|make check-pins-bad"
   "lock-bench-slice-900|make grade900-eco-src && signoff run signoff/msa_slice_900.toml --only lock,design,bench --out build/ci/signoff_slice_900"
   "lock-bench-top-900|make grade900-eco-src && signoff run signoff/msa_top_900.toml --only lock,design,bench --out build/ci/signoff_top_900"

@@ -30,6 +30,7 @@ grade800=(
   "flat-timing|make check-flat-timing"
   "crosstalk|make check-crosstalk"
   "eco-sources|make eco-src eco-synth"
+  "desc-hi-reset|make desc-hi-reset desc-hi-reset-bad"
   "layout-top-eco|make eco-layout eco-paths"
   "pins-top|make check-pins check-pins-bad"
   "signoff-top-eco|$signoff_run signoff/msa_top_eco.toml --release"
@@ -62,6 +63,7 @@ grade900=(
   "spares-900|make grade900-check-spares grade900-check-spares-bad grade900-spare-coverage"
   "signoff-top-900-meco|$signoff_run signoff/msa_top_900_meco.toml --release"
   "pair-mutants-900|make grade900-pair-mutants"
+  "desc-hi-reset-900|make grade900-desc-hi-reset grade900-desc-hi-reset-bad"
 )
 
 compact=(
@@ -82,6 +84,7 @@ compact=(
   "flat-timing-compact|make compact-check-flat-timing"
   "crosstalk-compact|make compact-check-crosstalk"
   "spares-compact|make compact-check-spares compact-check-spares-bad compact-spare-coverage"
+  "desc-hi-reset-compact|make compact-desc-hi-reset compact-desc-hi-reset-bad"
 )
 
 # A chain's steps in order. Each step's verdict is kept in NAME.done, and a

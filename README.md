@@ -55,7 +55,7 @@ SIGNOFF PASS msa_top_compact: 31 passed; not applicable: antenna, rebuilt, fault
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: lock, design, bench, coverage and mutant checks at both levels and on the patched 1.2 sources, the KEEP mutants, the `DESC_HI` reset case and the pin check on their bad inputs, the lock check and the bench at 1.111 ns of both 900 MHz levels with the `DROPS_PAIR` mutants, the bench in both simulators and from random start states, the four-state reset check, the slice through placement with the stage checks, the floorplan rules, equivalence of the placed slice, the early sign-off of both levels, and for the compact derivative the lock check and the bench at 1.25 ns of both levels, the placed slice with the floorplan rules and the early sign-off of both levels. It ends with a line `ci: N passed, N failed`. |
+| `make ci` | The test command that CI runs: lock, design, bench, coverage and mutant checks at both levels and on the patched 1.2 sources, the KEEP mutants, the `DESC_HI` reset case at each grade and on its bad input, the pin check on its bad input, the lock check and the bench at 1.111 ns of both 900 MHz levels with the `DROPS_PAIR` mutants, the bench in both simulators and from random start states, the four-state reset check, the slice through placement with the stage checks, the floorplan rules, equivalence of the placed slice, the early sign-off of both levels, and for the compact derivative the lock check and the bench at 1.25 ns of both levels, the placed slice with the floorplan rules and the early sign-off of both levels. It ends with a line `ci: N passed, N failed`. |
 | `make sim`, `make sim-four-state` | Every bench run in Verilator or in the four-state simulator |
 | `make synth`, `make place` | Synthesis and layout through placement of both levels |
 | `make check-xprop`, `make check-scan-placed` | Four-state reset check, scan shift check |
@@ -63,7 +63,7 @@ SIGNOFF PASS msa_top_compact: 31 passed; not applicable: antenna, rebuilt, fault
 | `make check-power-ratio` | Idle against full-load standard-cell power on the final netlists with their parasitics |
 | `make check-bump-sites`, `make check-bad-inputs` | The top's bump sites against its sign-off configuration, and the project checks on their bad inputs (the bump-site and hand-off checks have theirs in `check-bump-sites-bad` and `check-handoff-cases`) |
 | `make eco-src`, `make eco-sim`, `make eco-mutants` | The patched 1.2 sources in `build/eco/src`, the patched bench in Verilator, and the mutants of the KEEP logic |
-| `make desc-hi-reset-bad` | The bench case of a `DESC_HI` cut off by `reg_rst_n` on the front end before the mend of 1.6, which must fail |
+| `make desc-hi-reset`, `make desc-hi-reset-bad` | The bench case of a `DESC_HI` cut off by `reg_rst_n` (`eco/desc_hi_reset_tb.patch`), and the same case on the front end before the mend of 1.6, which must fail. The sign-off bench takes twelve runs at most, which each level's cases fill, so make runs this one. |
 | `make check-pins`, `make check-pins-bad` | The outline and signal pins of the 1.1 and ECO'd tops against `flow/pins/msa_top.def`, the shipped 1.2 top's, and the check on a moved pin |
 | `make eco-layout`, `make eco-paths`, `make eco-picture` | The layout ECO on the routed 1.1 top, the path from B and the debit loop on both tops, and the picture with the new cells marked |
 | `make eco-check-NAME` | A project check on the ECO'd top (`flat-timing`, `crosstalk`, `skew`, `scan`, `xprop-final`, `power-ratio`, `floorplan`, `slvt`) |
