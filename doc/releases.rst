@@ -1,6 +1,44 @@
 Release notes
 =============
 
+Release 1.6: the staging register under reg_rst_n
+-------------------------------------------------
+
+Version 1.6 is commit 600d7ad (run release-09, ``runs/release-09.rst``). Release 1.5 is commit 0635b65. In the clean rebuild of 600d7ad one ``make signoff`` built all eight levels in 204 minutes, passed all 64 steps, and gave SIGNOFF PASS with ``--release`` at every level.
+
+* A ``DESC_HI`` write cut off by ``reg_rst_n`` commits either nothing or the 64 bits that the host wrote. The front end keeps the staging register unchanged through the reset until the core has taken or dropped the cut-off request (*MSA plan*, Register port). In 1.5 and earlier, a reset in the core cycle before the core took a ``DESC_HI`` that waited for the end of init committed the written high half with a low half of 0, at every grade.
+* The bench case ``desc_hi_reg_reset`` (``eco/desc_hi_reset_tb.patch``) sweeps the reset over the end of init at every ``reg_clk`` phase, 328 points. ``make desc-hi-reset`` runs it at each grade, and it fails at 8 points on the front end of 1.5 (run desc-hi-reset-01).
+* Every top is laid out again. The 800 MHz tops keep the outline and every signal pin of the shipped 1.2 top (``flow/pins/msa_top.def``, ``make check-pins``). The 900 MHz top is laid out from the sources with ``DROPS_PAIR`` and the 1.4 spare plan, and is signed off as ``msa_top_900`` and as ``msa_top_900_meco``. The files of the metal-only fix of 1.4 stay in the tree outside the build and CI, and run at commit 0635b65. The compact top keeps its outline and pins. The slices are those of 1.5.
+* The register map, ports, clocks, budgets and cycle timing do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5 (runs release-07, compact-03)
+     - 1.6 (run release-09)
+   * - Setup at SS, 800 MHz, 900 MHz and compact top
+     - +111.0 ps, +54.1 ps, +143.9 ps
+     - +141.5 ps, +31.2 ps, +143.9 ps
+   * - Hold at FF, same tops
+     - +13.2 ps, +14.0 ps, +14.4 ps
+     - +13.5 ps, +14.9 ps, +15.3 ps
+   * - Crosstalk bound, setup at SS x2 and hold at FF x0, same tops
+     - +17.4 and +3.4 ps, +9.4 and +7.9 ps, +35.3 and +12.5 ps
+     - +28.6 and +6.8 ps, +5.2 and +7.9 ps, +80.1 and +10.5 ps
+   * - core_clk skew at SS, same tops
+     - 66.0 ps, 68.3 ps, 56.5 ps
+     - 56.6 ps, 59.0 ps, 55.9 ps
+   * - IR drop at the top, worst rail
+     - 1.10%, 1.224%, 1.572%
+     - 1.093%, 1.223%, 1.571%
+   * - Standard-cell area, same tops
+     - 5,739.1 um², 5,899.3 um² (base), 5,984.4 um²
+     - 5,814.3 um², 5,969.3 um², 6,000.4 um²
+   * - Idle against full-load standard-cell power, same tops
+     - 8.1%, 8.5%, 9.9%
+     - 8.2%, 8.7%, 10.1%
+
 Release 1.5: compact derivative of the 800 MHz grade
 ----------------------------------------------------
 

@@ -81,3 +81,4 @@ layout-16-01,2026-12-26,msa_top,signoff-only,142.3,0.0,13.7,,,5735.6,,mended fro
 layout-16-01,2026-12-26,msa_top_eco,signoff-only,141.5,0.0,13.5,,,5814.3,,KEEP ECO on the mended 1.1 top; pins equal the shipped 1.2 top; flat +145.9/+13.5 ps; crosstalk bound +28.6/+6.8 ps
 layout-16-01,2026-12-26,msa_top_900,signoff-only,31.2,0.0,14.9,,,5969.3,30539,900 MHz top laid out from the sources with DROPS_PAIR and the 1.4 spare plan; also signed off as msa_top_900_meco
 layout-16-01,2026-12-26,msa_top_compact,signoff-only,143.9,0.0,15.3,,,6000.4,,compact top again with the mended front end and the pins of the new 1.2 top
+release-09,2026-12-26,all,signoff,141.5,0.0,13.5,,0,5814.3,,clean rebuild of 600d7ad (release 1.6): all eight levels SIGNOFF PASS with --release in one make signoff (64 steps passed; 204 min; 11:56 to 15:20 UTC); every project check passes on both grades and the compact derivative; 900 MHz crosstalk bound +5.2 ps; CI 27 of 27 in 1,487 s

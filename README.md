@@ -6,35 +6,34 @@ The pipe slice (`msa_slice`, four 256x64 SRAMs and two 128x64 register files) is
 
 <img src="doc/images/msa_top_compact_routed.png" alt="Routed top of the compact derivative, four slices around the spine" width="320">
 
-The routed top of the compact derivative, 236.736 x 196.560 um, with its signal wires (run compact-03, `make compact-pictures`).
+The routed top of the compact derivative, 236.736 x 196.560 um, with its signal wires (run release-09, `make compact-pictures`).
 
 ## Targets and results
 
-The 800 MHz and 900 MHz columns are the levels that each grade's hand-off ships. Timing is with 5% OCV and 35 ps of setup uncertainty, at 1.25 ns for the 800 MHz grade and 1.111 ns for the 900 MHz grade. Checks that run across the hierarchy are given in the top's column. The 800 and 900 MHz figures come from run release-07, the clean rebuild of commit 1abcade (`runs/release-07.rst`), except where a cell names run release-05. That run is the clean rebuild of release 1.3, and runs release-06 and release-07 gave its 800 MHz figures again. The compact derivative's figures come from run compact-03 (`runs/compact-03.rst`), whose layouts the release run release-08 rebuilt unchanged and signed off again.
+The 800 MHz and 900 MHz columns are the levels that each grade's hand-off ships. Timing is with 5% OCV and 35 ps of setup uncertainty, at 1.25 ns for the 800 MHz grade and 1.111 ns for the 900 MHz grade. Checks that run across the hierarchy are given in the top's column. Every figure comes from run release-09, the clean rebuild of commit 600d7ad (`runs/release-09.rst`). The slices' layouts are those of release 1.5, and their figures did not change.
 
-| Target | Limit | 800 MHz slice (`msa_slice`) | 800 MHz top (`msa_top_eco`) | 900 MHz slice (`msa_slice_900`) | 900 MHz top (`msa_top_900_meco`) | Compact slice (`msa_slice_compact`) | Compact top (`msa_top_compact`) |
+| Target | Limit | 800 MHz slice (`msa_slice`) | 800 MHz top (`msa_top_eco`) | 900 MHz slice (`msa_slice_900`) | 900 MHz top (`msa_top_900`, `msa_top_900_meco`) | Compact slice (`msa_slice_compact`) | Compact top (`msa_top_compact`) |
 |---|---|---|---|---|---|---|---|
-| Run | | release-07 | release-07 | release-07 | release-07 | compact-03 | compact-03 |
-| Setup at SS, func and shift | >= 0 ps (800 MHz top: +100 ps) | +110.2 ps | +111.0 ps | +42.8 ps | +54.1 ps | +86.6 ps | +143.9 ps |
-| Hold at SS, TT and FF | >= 0 ps | +14.8 ps (FF) | +13.2 ps (FF) | +10.4 ps (FF) | +14.0 ps (FF) | +11.8 ps (FF) | +14.4 ps (FF) |
-| Setup and hold flat across the hierarchy, func and shift, SS and FF | >= 0 ps | | +111.0 ps, +13.2 ps (release-05) | | +43.2 ps, +13.3 ps | | +148.7 ps, +14.5 ps |
-| Crosstalk bound: flat setup at SS with coupling doubled, hold at FF with coupling removed | >= 0 ps | | +17.4 ps, +3.4 ps (release-05) | | +9.4 ps, +7.9 ps | | +35.3 ps, +12.5 ps |
-| core_clk skew across the hierarchy, SS and FF | <= 100 ps | | 66.0 ps, 41.6 ps (release-05) | | 68.3 ps, 37.6 ps | | 56.5 ps, 39.3 ps |
-| Static IR drop at TT, VDD and VSS | 0.6% slice, 1.9% top | 0.50%, 0.50% | 1.10%, 1.02% | 0.558%, 0.565% | 1.224%, 1.145% | 0.516%, 0.514% | 1.508%, 1.572% |
-| SLVT instances in the final netlists | 0 | pass | pass | pass | pass | 0 of 9,884 | 0 of 41,183 |
+| Setup at SS, func and shift | >= 0 ps (800 MHz top: +100 ps) | +110.2 ps | +141.5 ps | +42.8 ps | +31.2 ps | +86.6 ps | +143.9 ps |
+| Hold at SS, TT and FF | >= 0 ps | +14.8 ps (FF) | +13.5 ps (FF) | +10.4 ps (FF) | +14.9 ps (FF) | +11.8 ps (FF) | +15.3 ps (FF) |
+| Setup and hold flat across the hierarchy, func and shift, SS and FF | >= 0 ps | | +145.9 ps, +13.5 ps | | +29.8 ps, +14.7 ps | | +146.1 ps, +15.3 ps |
+| Crosstalk bound: flat setup at SS with coupling doubled, hold at FF with coupling removed | >= 0 ps | | +28.6 ps, +6.8 ps | | +5.2 ps, +7.9 ps | | +80.1 ps, +10.5 ps |
+| core_clk skew across the hierarchy, SS and FF | <= 100 ps | | 56.6 ps, 31.9 ps | | 59.0 ps, 37.4 ps | | 55.9 ps, 36.5 ps |
+| Static IR drop at TT, VDD and VSS | 0.6% slice, 1.9% top | 0.498%, 0.504% | 1.093%, 1.022% | 0.558%, 0.565% | 1.223%, 1.144% | 0.516%, 0.514% | 1.508%, 1.571% |
+| SLVT instances in the final netlists | 0 | 0 of 14,662 | 0 of 39,683 | 0 of 12,985 | 0 of 41,636 | 0 of 9,884 | 0 of 41,600 |
 | Scan shift through all eight chains | pass | pass | pass | pass | pass | pass | pass |
 | Four-state reset of the final netlists | pass | | pass | | pass | | pass |
-| Idle standard-cell power against full load, final netlists | <= 15% | | 8.1%: 2.42 against 29.88 mW (release-05) | | 8.5%: 2.87 against 33.70 mW | | 9.9%: 2.52 against 25.57 mW |
+| Idle standard-cell power against full load, final netlists | <= 15% | | 8.2%: 2.47 against 30.14 mW | | 8.7%: 2.92 against 33.69 mW | | 10.1%: 2.62 against 25.88 mW |
 | Floorplan and scan rules | pass | | pass | pass | pass | pass | pass |
-| Copies per 1,000 cycles at full load | >= 2,000 | | 2,000 (release-05) | | 2,000 | | 2,000 |
-| Request to enqueue, uncontended | <= 12 cycles | | 10 (release-05) | | 10 | | 10 |
-| Die outline and area | compact: 7,300 and 46,800 um2 | 82.944 x 95.040 um | 247.104 x 205.200 um, 50,706 um2, the 1.1 outline (frozen check) | 82.944 x 95.040 um | 247.104 x 205.200 um, kept from the 1.2 top (frozen check) | 77.328 x 90.720 um, 7,015.2 um2 | 236.736 x 196.560 um, 46,532.8 um2, 1.2 ports and pin order (frozen check) |
+| Copies per 1,000 cycles at full load | >= 2,000 | | 2,000 | | 2,000 | | 2,000 |
+| Request to enqueue, uncontended | <= 12 cycles | | 10 | | 10 | | 10 |
+| Die outline and area | compact: 7,300 and 46,800 um2 | 82.944 x 95.040 um | 247.104 x 205.200 um, 50,706 um2, the outline and pins of the shipped 1.2 top (`make check-pins`) | 82.944 x 95.040 um | 247.104 x 205.200 um, kept from the 1.2 top (frozen check) | 77.328 x 90.720 um, 7,015.2 um2 | 236.736 x 196.560 um, 46,532.8 um2, 1.2 ports and pin order (frozen check) |
 
 The records in `runs/` give the reports' lines behind each figure, and `runs/runs.csv` lists the runs.
 
 ## Release
 
-Release 1.5 is commit 0635b65, and run release-08 (`runs/release-08.rst`) is its clean rebuild. There `make signoff` built all eight levels in 200 minutes, passed all 71 of its steps, every project check on both grades and the compact derivative included, and ran each sign-off with `--release`:
+Release 1.6 is commit 600d7ad, and run release-09 (`runs/release-09.rst`) is its clean rebuild. There `make signoff` built all eight levels in 204 minutes, passed all 64 of its steps, every project check on both grades and the compact derivative included, and ran each sign-off with `--release`:
 
 ```
 SIGNOFF PASS msa_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -47,7 +46,7 @@ SIGNOFF PASS msa_slice_compact: 30 passed; not applicable: antenna, rebuilt, lev
 SIGNOFF PASS msa_top_compact: 31 passed; not applicable: antenna, rebuilt, faults
 ```
 
-`signoff/pending` is empty. The layouts equal those of runs release-07 and compact-03, so the figures of the table stand. `msa_top` is the 1.1 top, which is still built and signed off because the 1.2 ECO starts from its routed layout. `msa_top_900` is the 900 MHz base with spares on which the fix of 1.4 is made. Release 1.4 is commit 1abcade (run release-07). What each release changed, with its figures, is in [*Release notes*](doc/releases.rst).
+`signoff/pending` is empty. `msa_top` is the 1.1 top with the mended front end, which is still built and signed off because the 1.2 ECO starts from its routed layout. `msa_top_900` and `msa_top_900_meco` sign off one layout, the 900 MHz top with `DROPS_PAIR`. Release 1.5 is commit 0635b65 (run release-08). What each release changed, with its figures, is in [*Release notes*](doc/releases.rst).
 
 ## Building and testing
 
@@ -87,6 +86,8 @@ Tools needed: the synthesis, layout, simulation and equivalence tools named in `
 
 ## Open items
 
+- The `DESC_HI` reset case reads descriptors from replica 0 only, and sweeps whole `core_clk` cycles of the locked `reg_clk`, not sub-cycle phases (run desc-hi-reset-01).
+- The 900 MHz top's crosstalk bound is +5.2 ps of setup, at a lane input path into slice 0's FIFO (run release-09).
 - The locked bench passes a lane FIFO whose `ready` falls an entry early; only the fill probe of `make check-lane-fifo-fill` catches it (run lane-fifo-fill-01).
 - A second placement seed is untried.
 - Glitch noise and timing windows are not analysed.
