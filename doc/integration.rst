@@ -9,9 +9,9 @@ Release 1.2, the 800 MHz grade, is signed off: in the clean rebuild of run relea
 
 The figures come from those two runs unless the text names another source, such as a report of the hand-off. Each figure is given once. A figure marked *(estimate)* rests on the typical corner alone, or on the single Liberty view of the memories (``fakeram_256x64`` in the slices and ``fakeregfile_128x64`` in the banks have one view for every corner, which the constraints derate by 10% each way).
 
-Release 1.3 is the 900 MHz grade. It is the 1.2 design, KEEP included, closed at 1.111 ns at SS on the same trimmed cell list without SLVT, with its own sign-off levels ``msa_slice_900`` and ``msa_top_900``. It keeps the outline, pins, pin order, layers, supply pins and bump sites of 1.2, so it drops into the same place in the chip, which the sign-off command's frozen check confirms against the routed 1.2 top. In the clean rebuild of run release-05 both levels pass sign-off and every project check passes on the grade. Figures from runs release-03 and release-04 are of the 800 MHz grade, and those of the 900 MHz grade are from release-05. Release 1.4 rebuilds the 900 MHz grade with spare cells and adds ``DROPS_PAIR`` to its routed top as a metal-only fix; where a figure of the grade changed, release-07 (the fixed top, which the hand-off ships) is given beside release-05.
+Release 1.3 is the 900 MHz grade. It is the 1.2 design, KEEP included, closed at 1.111 ns at SS on the same trimmed cell list without SLVT, with its own sign-off levels ``msa_slice_900`` and ``msa_top_900``. It keeps the outline, pins, pin order, layers, supply pins and bump sites of 1.2, so it drops into the same place in the chip, which the sign-off command's frozen check confirms against the routed 1.2 top. In the clean rebuild of run release-05 both levels pass sign-off and every project check passes on the grade. Figures from runs release-03 and release-04 are of the 800 MHz grade, and those of the 900 MHz grade are from release-05. Release 1.4 rebuilds the 900 MHz grade with spare cells and adds ``DROPS_PAIR`` to its routed top as a metal-only fix; where a figure of the grade changed, release-07 (the fixed top, which the hand-off of 1.4 and 1.5 shipped) is given beside release-05.
 
-Release 1.4 rebuilds the 900 MHz grade with islands of spare cells in its base layers and adds ``DROPS_PAIR[s]`` to its routed top as a metal-only fix built from those spares, sign-off level ``msa_top_900_meco``. The fix adds, removes, moves and resizes no cell, and keeps the ports, pins, pin order, outline, clock tree and base layers of the 1.4 base, so the grade still drops into the place of 1.2. In the clean rebuild of run release-07 the sign-off command passes all six levels, also with ``--release``, and every project check passes on both grades, the project's crosstalk bound (flat setup at SS with coupling doubled) of the fixed top at +9.4 ps. The first fix of 1.4 (run release-06) missed that bound by 142.4 ps; the fix of release-07 takes the pair flag with the command (run meco-03). The 900 MHz hand-off is the fixed top of release-07.
+Release 1.4 rebuilds the 900 MHz grade with islands of spare cells in its base layers and adds ``DROPS_PAIR[s]`` to its routed top as a metal-only fix built from those spares, sign-off level ``msa_top_900_meco``. The fix adds, removes, moves and resizes no cell, and keeps the ports, pins, pin order, outline, clock tree and base layers of the 1.4 base, so the grade still drops into the place of 1.2. In the clean rebuild of run release-07 the sign-off command passes all six levels, also with ``--release``, and every project check passes on both grades, the project's crosstalk bound (flat setup at SS with coupling doubled) of the fixed top at +9.4 ps. The first fix of 1.4 (run release-06) missed that bound by 142.4 ps; the fix of release-07 takes the pair flag with the command (run meco-03). The 900 MHz hand-off of 1.4 and 1.5 was the fixed top of release-07, and from 1.6 it is the top laid out from the sources with ``DROPS_PAIR``.
 
 Release 1.5 adds the compact derivative of the 800 MHz grade, levels ``msa_slice_compact`` and ``msa_top_compact``: the 1.2 design with 12-entry lane FIFOs, in a die of 236.736 x 196.560 um (46,532.8 um²) with the ports, pin edges and pin order of the 1.2 top. Its register map, clocks, modes, port budgets and cycle timing are those of the 800 MHz grade of 1.2, without ``DROPS_PAIR``. Its figures are from run compact-03, and its release run is release-08 (commit 0635b65).
 
