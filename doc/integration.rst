@@ -459,7 +459,7 @@ After a core reset all sessions are disabled and all budgets, counters and drop 
 Register programming
 --------------------
 
-The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``. With the next request one ``reg_clk`` cycle after each acknowledgement, an access takes 6.0 ``reg_clk`` cycles, 60 ns, at both grades. Setting up all 1,024 sessions with three writes each takes about 185 us at either grade.
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``. With the next request one ``reg_clk`` cycle after each acknowledgement, an access takes 6 or 7 ``reg_clk`` cycles (60 to 70 ns), depending on the operation and on the phase of ``reg_clk`` against ``core_clk``. Setting up all 1,024 sessions with three writes each takes about 185 to 215 us.
 
 A session is set up in this order:
 
@@ -529,7 +529,7 @@ A session that carries traffic is retuned by a write of ``BUDGET[s]`` with KEEP 
      - 83.2 us
      - 80 us
 
-A sweep of 1,024 ``DROPS[s]`` reads takes about 61.4 us at the access time above, about 55,300 ``core_clk`` cycles at 1.111 ns, which fits the interval at both grades. Release 1.4 of the 900 MHz grade adds ``DROPS_PAIR[s]`` (*MSA interface*, Register map), which reads and clears the counts of sessions s and s + 1 in one access, so 512 accesses sweep all counts. In the bench, whose host starts the next request one ``reg_clk`` cycle after each acknowledgement, a pair read took 5.0 ``reg_clk`` cycles from request to acknowledgement and 6.0 cycles (60 ns at 10 ns) from one request to the next, and the sweep of all 512 pairs took 27,625 ``core_clk`` cycles, 30.7 us at 1.111 ns. The 72,000-cycle interval (80 us) then leaves the host 49.3 us, about 96 ns per access, for its own work between accesses. A pair read under full drop load on both sessions returns each count within the bounds of a ``DROPS`` read, and no drop is lost or counted twice. A pair read cut off by ``reg_rst_n`` may clear both counts without returning them.
+A sweep of 1,024 ``DROPS[s]`` reads takes at most 7,168 ``reg_clk`` cycles (71.7 us), which fits the interval at both grades. Release 1.4 of the 900 MHz grade adds ``DROPS_PAIR[s]`` (*MSA interface*, Register map), which reads and clears the counts of sessions s and s + 1 in one access, so 512 accesses sweep all counts. In the bench, whose host starts the next request one ``reg_clk`` cycle after each acknowledgement, a pair read took 5.0 ``reg_clk`` cycles from request to acknowledgement and 6.0 cycles (60 ns at 10 ns) from one request to the next, and the sweep of all 512 pairs took 27,625 ``core_clk`` cycles, 30.7 us at 1.111 ns. The 72,000-cycle interval (80 us) then leaves the host 49.3 us, about 96 ns per access, for its own work between accesses. A pair read under full drop load on both sessions returns each count within the bounds of a ``DROPS`` read, and no drop is lost or counted twice. A pair read cut off by ``reg_rst_n`` may clear both counts without returning them.
 
 .. list-table::
    :header-rows: 1

@@ -160,7 +160,7 @@ Version 1.4 is commit 1abcade (run release-07, ``runs/release-07.rst``). Release
      - 10 cycles
      - 10 cycles
    * - Sweep of all drop counts
-     - 1,024 reads, about 61.4 us (6.0 ``reg_clk`` cycles each)
+     - 1,024 reads, at most 71.7 us (6 or 7 ``reg_clk`` cycles each)
      - 512 pair reads, 27,625 cycles (30.7 us)
    * - The fix: cells used, layers changed
      -
