@@ -615,7 +615,7 @@ Targets
 RTL freeze
 ----------
 
-The RTL is frozen at commit 41a0eaa. At the freeze the lane FIFO depth is 20, and the outlines are those of the first routed layouts:
+The RTL was frozen at commit 41a0eaa. Release 1.6 mends its register front end (``rtl/top/msa_reg_front.sv``) in place (see Release 1.6), and no other RTL file has changed since the freeze. At the freeze the lane FIFO depth is 20, and the outlines are those of the first routed layouts:
 
 .. list-table::
    :header-rows: 1
@@ -637,7 +637,7 @@ Release 1.2: the KEEP change as an ECO
 
 Release 1.2 adds the KEEP bit of ``BUDGET[s]`` (*MSA interface*, Byte budget). The slice does not change, and the top is not laid out again. We build 1.2 as an ECO on the routed top of release 1.1, as a block that has gone to chip integration takes a late change.
 
-The RTL, testbench and scripts of 1.1 stay as they are, and ``make`` still builds and signs off the 1.1 top from them. The change is kept as patches in ``eco/``: ``rtl.patch`` (``op_keep`` from bit 15 of the captured write data in the register core, taken to the eight banks, and the compare and select in each bank) and ``tb.patch`` (the reference model and the bench cases). ``make eco-src`` applies them to a copy in ``build/eco/src``. The patched RTL is synthesized for the equivalence check only.
+The change is kept as patches in ``eco/`` on the RTL (see RTL freeze), and ``make`` still builds and signs off the 1.1 top from the RTL without them: ``rtl.patch`` (``op_keep`` from bit 15 of the captured write data in the register core, taken to the eight banks, and the compare and select in each bank) and ``tb.patch`` (the reference model and the bench cases). ``make eco-src`` applies them to a copy in ``build/eco/src``. The patched RTL is synthesized for the equivalence check only.
 
 In each bank the credit of a budget write is 16 x B unless KEEP is set and the forwarded credit is below 16 x B in its upper 16 bits, when the forwarded credit stands. Where the upper bits equal B, 16 x B is the smaller or the same value, so the compare needs no low bits. Every other operation keeps the forwarded credit, as in 1.1.
 
@@ -685,7 +685,7 @@ Release 1.3: a 900 MHz speed grade
 
 Release 1.3 is the 1.2 design, KEEP included, closed at 1.111 ns at SS on the same trimmed cell list without SLVT, as a drop-in for the chip. The 800 MHz grade stays as it is, and ``make`` builds and signs off both. Every count in ``core_clk`` cycles keeps its value (*MSA interface*, Resets), so the RTL and the bench are those of 1.2.
 
-The grade is a fresh implementation, not an ECO. ``make grade900-TARGET`` builds any target for it in ``build/grade900``, from the frozen RTL with the 1.2 patches (and any patch in ``grade900/``, of which there is none), with the grade's own constraints and with settings in ``flow/settings/LEVEL_900.tcl`` that override the level's own. Its sign-off levels are ``msa_slice_900`` and ``msa_top_900``, with the same modes, clocks, port names, crossings and exceptions as 1.2. The top's level takes ``msa_slice_900`` as its macro, and both run the patched 1.2 bench at 1.111 ns.
+The grade is a fresh implementation, not an ECO. ``make grade900-TARGET`` builds any target for it in ``build/grade900``, from the RTL with the 1.2 patches (and any patch in ``grade900/``, of which there is none), with the grade's own constraints and with settings in ``flow/settings/LEVEL_900.tcl`` that override the level's own. Its sign-off levels are ``msa_slice_900`` and ``msa_top_900``, with the same modes, clocks, port names, crossings and exceptions as 1.2. The top's level takes ``msa_slice_900`` as its macro, and both run the patched 1.2 bench at 1.111 ns.
 
 Budgets
 ~~~~~~~

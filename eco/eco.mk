@@ -1,6 +1,6 @@
 # RELEASE 1.2: THE KEEP CHANGE
-# The change stands as patches on the frozen 1.1 sources, which make applies to
-# a copy (flow/synth.mk). The 1.1 sources still build the 1.1 top.
+# The change stands as patches on the RTL, which make applies to a copy
+# (flow/synth.mk). The RTL without them still builds the 1.1 top.
 ECO_TOP_RTL := $(SLICE_RTL) $(patsubst rtl/top/%,$(ECO_SRC)/rtl/top/%,$(sort $(wildcard rtl/top/*.sv)))
 ECO_TESTS   := $(shell sed -n 's/.*"+test=\([a-z_0-9]*\).*/\1/p' designs/msa_top_eco.json)
 

@@ -16,7 +16,7 @@ SLICE_RTL  := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL    := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 # SOURCES OF A SPEED GRADE
-# A grade builds from the 1.2 sources: the frozen RTL with the 1.2 patches, the
+# A grade builds from the 1.2 sources: the RTL with the 1.2 patches, the
 # grade's own (GRADE_PATCHES) and the bench case of the DESC_HI commit cut off
 # by reg_rst_n, applied by make to a copy.
 ECO_SRC     := $(BUILD)/eco/src

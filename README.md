@@ -2,7 +2,7 @@
 
 The MSA is the egress mirror block of a 25.6 Tb/s switch. It takes mirror requests from the eight lanes of the four packet pipes, samples them 1 in N per session, cuts each copy to the session's snap length, polices each session's mirror bandwidth with a byte-credit bucket, and enqueues passing copies on four mirror-queue ports. A register port on its own 100 MHz clock programs the 1,024 sessions and reads the counters. It is built in ASAP7 on LVT, RVT and SRAM-flavour cells only (no SLVT), in two speed grades: 800 MHz and 900 MHz at SS (0.63 V, 100 C).
 
-The pipe slice (`msa_slice`, four 256x64 SRAMs and two 128x64 register files) is hardened once and placed four times. The top (`msa_top`) holds eight budget banks on 128x64 register files, the input and output crossbars and the register port. The 1.1 RTL is frozen at commit 41a0eaa, and the 1.2 design changes it only by the patches in `eco/`. At 800 MHz the 1.2 top is an ECO on the routed 1.1 top (`msa_top_eco`), and both keep the outline and pins of the shipped 1.2 top (`flow/pins/msa_top.def`). The 900 MHz grade is a layout of the 1.2 sources with the paired drop-count read `DROPS_PAIR[s]` of release 1.4 at 1.111 ns, with spare cells and the die, pins and bump sites of the 1.2 top (`msa_top_900`, signed off also as `msa_top_900_meco`). The compact derivative of release 1.5 (`msa_slice_compact`, `msa_top_compact`) is the 1.2 design at 800 MHz with the lane FIFO depth at 12, laid out in a die 8% smaller with the 1.2 ports and pin order. Release 1.6 mends the register front end, so that a `DESC_HI` write cut off by `reg_rst_n` never commits a low half that the host did not write, and lays out every top again.
+The pipe slice (`msa_slice`, four 256x64 SRAMs and two 128x64 register files) is hardened once and placed four times. The top (`msa_top`) holds eight budget banks on 128x64 register files, the input and output crossbars and the register port. The RTL was frozen at commit 41a0eaa. Release 1.6 mends its register front end in place, so that a `DESC_HI` write cut off by `reg_rst_n` never commits a low half that the host did not write, and the 1.2 design changes it only by the patches in `eco/`. At 800 MHz the 1.2 top is an ECO on the routed 1.1 top (`msa_top_eco`), and both keep the outline and pins of the shipped 1.2 top (`flow/pins/msa_top.def`). The 900 MHz grade is a layout of the 1.2 sources with the paired drop-count read `DROPS_PAIR[s]` of release 1.4 at 1.111 ns, with spare cells and the die, pins and bump sites of the 1.2 top (`msa_top_900`, signed off also as `msa_top_900_meco`). The compact derivative of release 1.5 (`msa_slice_compact`, `msa_top_compact`) is the 1.2 design at 800 MHz with the lane FIFO depth at 12, laid out in a die 8% smaller with the 1.2 ports and pin order. Release 1.6 lays out every top again.
 
 <img src="doc/images/msa_top_compact_routed.png" alt="Routed top of the compact derivative, four slices around the spine" width="320">
 
